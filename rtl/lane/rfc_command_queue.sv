@@ -1,0 +1,71 @@
+// Command queue: command words enter a four-entry queue as soon as they are
+// registered, but an entry becomes visible to the resampler only after a
+// delay line as long as the block path, so every block sent before the
+// command has its last row written by then. The queue shifts on a pop, so
+// the head is always entry 0.
+module rfc_command_queue #(
+  parameter int WIDTH = 107,
+  parameter int DEPTH = 4,
+  parameter int DELAY = 6
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+
+  input  logic             command_valid,
+  input  logic [WIDTH-1:0] command_word,
+
+  output logic             head_valid,
+  output logic [WIDTH-1:0] head,
+  input  logic             pop
+);
+
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
+
+  logic [WIDTH-1:0]      entry_q [DEPTH];
+  logic [COUNT_BITS-1:0] stored_q;
+  logic [COUNT_BITS-1:0] visible_q;
+  logic [DELAY-1:0]      delay_q;
+  logic [COUNT_BITS-1:0] write_index;
+  logic                  entry_clk;
+
+  // Delay line and counts
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      delay_q <= '0;
+      stored_q <= '0;
+      visible_q <= '0;
+    end else begin
+      delay_q <= {delay_q[DELAY-2:0], command_valid};
+      stored_q <= stored_q + COUNT_BITS'(command_valid) - COUNT_BITS'(pop);
+      visible_q <= visible_q + COUNT_BITS'(delay_q[DELAY-1]) - COUNT_BITS'(pop);
+
+      // The top never has more than DEPTH commands outstanding in a lane
+      overflow : assert (!(command_valid && !pop && (stored_q == COUNT_BITS'(DEPTH))));
+    end
+  end
+
+  // Entries
+  assign write_index = stored_q - COUNT_BITS'(pop);
+
+  rfc_clock_gate u_entry_gate (
+    .clk         (clk),
+    .enable      (command_valid || pop),
+    .test_enable (scan_en),
+    .gated_clk   (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
+    for (int e = 0; e < DEPTH; e++) begin
+      if (command_valid && (write_index == COUNT_BITS'(e))) begin
+        entry_q[e] <= command_word;
+      end else if (pop && (e < DEPTH - 1)) begin
+        entry_q[e] <= entry_q[(e + 1) % DEPTH];
+      end
+    end
+  end
+
+  assign head_valid = visible_q != '0;
+  assign head = entry_q[0];
+
+endmodule
