@@ -1,0 +1,164 @@
+# Synthesis and layout of the lane and the top, included by the project's Makefile
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+TOOLS_MK := $(lastword $(MAKEFILE_LIST))
+FLOW_HOME ?= /opt/orfs/flow
+BUILD_DIR ?= $(PROJECT_DIR)/build
+THREADS ?= 4
+
+GATESYN ?= gatesyn
+LAYPNR ?= /usr/local/bin/laypnr
+OPENROAD ?= openroad
+CONVERT ?= convert
+
+LEVEL_TARGETS = synth floorplan place abstract check picture
+
+ifndef LEVEL
+
+# Entry points: each runs this file again for one level, with that level's config.mk.
+.PHONY: $(foreach stage,$(LEVEL_TARGETS),$(stage)-lane $(stage)-rfc)
+$(foreach stage,$(LEVEL_TARGETS),$(stage)-lane):
+	$(MAKE) --no-print-directory -f $(TOOLS_MK) LEVEL=lane $(@:-lane=)
+
+# The top's floorplan reads the placed lane's abstract.
+floorplan-rfc place-rfc check-rfc picture-rfc: abstract-lane
+$(foreach stage,$(LEVEL_TARGETS),$(stage)-rfc):
+	$(MAKE) --no-print-directory -f $(TOOLS_MK) LEVEL=rfc $(@:-rfc=)
+
+else
+
+include $(PROJECT_DIR)/flow/$(LEVEL)/config.mk
+
+PLATFORM_DIR = $(FLOW_HOME)/platforms/$(PLATFORM)
+OUT = $(BUILD_DIR)/$(LEVEL)
+STAMPS = $(OUT)/stamps
+ORFS_RESULTS = $(OUT)/orfs/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+ORFS_LOGS = $(OUT)/orfs/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+
+# Sources: rtl/files.f, one path a line from the project's root; +incdir+ and comments allowed
+FILE_LIST ?= $(PROJECT_DIR)/rtl/files.f
+RTL_FILES = $(addprefix $(PROJECT_DIR)/,$(shell sed -e 's@//.*@@' -e 's/#.*//' $(FILE_LIST) | grep -v '^[+-]' | grep .))
+RTL_INCLUDES = $(addprefix $(PROJECT_DIR)/,$(shell sed -n 's/^+incdir+//p' $(FILE_LIST) | tr '+' ' '))
+SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+SYNTH_LIBS = $(filter-out $(SYNTH_BLACKBOX_LIBS),$(SLOW_LIBS))
+SYNTH_DONT_USE = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dl* \
+                 sg13g2_antennanp sg13g2_fill_* sg13g2_decap_* sg13g2_ebufn_* sg13g2_einvn_*
+
+FLOORPLAN_SCRIPTS = $(wildcard $(PROJECT_DIR)/flow/$(LEVEL)/*.tcl) $(addprefix $(PROJECT_DIR)/flow/common/, \
+  tracks.tcl fastroute.tcl capture_flops.tcl scan_swap.tcl write_def.tcl)
+PLACE_SCRIPTS = $(addprefix $(PROJECT_DIR)/flow/common/,scan_stitch.tcl report_place.tcl)
+
+ORFS = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(PROJECT_DIR)/flow/$(LEVEL)/config.mk WORK_HOME=$(OUT)/orfs \
+       OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) SDC_FILE=$(SDC_FILE) \
+       SKIP_REPORT_METRICS=1
+
+# Layout scripts of our own (reports, DEF, abstracts) run in laypnr with these.
+LAYOUT_ENV = OUT=$(OUT) RESULTS_DIR=$(ORFS_RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(SDC_FILE) \
+             DESIGN_NAME=$(DESIGN_NAME) CHANNEL=$(CHANNEL)
+LAYPNR_SCRIPT = $(LAYPNR) -exit -no_init -threads $(THREADS)
+
+# A stage is redone only when the content of its inputs changes: it depends on a stamp that
+# holds the hash of its input files and its command line, and the stamp is rewritten only
+# when that hash changes.
+.PHONY: FORCE
+FORCE:
+$(STAMPS)/%.stamp: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(sort $(STAMP_INPUTS)); echo '$(STAMP_TEXT)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(LEVEL): inputs of $* changed"; fi
+
+TOOL_VERSIONS := $(shell $(GATESYN) --version 2>&1 | head -1; $(LAYPNR) -version 2>&1 | head -1)
+
+# Synthesis, in the functional mode: the test pins are held by the SDC's case analysis.
+$(STAMPS)/synth.stamp: STAMP_INPUTS = $(FILE_LIST) $(RTL_FILES) $(SDC_FILE) $(SYNTH_LIBS) \
+  $(PROJECT_DIR)/tools/synth.tcl $(PROJECT_DIR)/flow/$(LEVEL)/config.mk
+SYNTH = env -u RFC_TEST_PINS_FREE SYNTH_THREADS=$(THREADS) SLOW_LIB_FILES="$(SYNTH_LIBS)" \
+  DONT_USE_CELLS="$(SYNTH_DONT_USE)" TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+  SC_LEF=$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef ADDITIONAL_LEFS="$(ADDITIONAL_LEFS)" DESIGN_NAME=$(DESIGN_NAME) \
+  SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES)" VERILOG_FILES="$(RTL_FILES)" VERILOG_INCLUDE_DIRS="$(RTL_INCLUDES)" \
+  SDC_HELPER_DIR=/opt/signoff SDC_FILE=$(SDC_FILE) \
+  $(GATESYN) --run-record $(OUT)/synth/run.json $(PROJECT_DIR)/tools/synth.tcl $(OUT)/synth
+$(STAMPS)/synth.stamp: STAMP_TEXT = $(TOOL_VERSIONS) $(SYNTH)
+
+$(OUT)/synth/synth.v: $(STAMPS)/synth.stamp
+	rm -rf $(OUT)/synth
+	mkdir -p $(OUT)/synth
+	$(SYNTH) > $(OUT)/synth/synth.log 2>&1 || { tail -40 $(OUT)/synth/synth.log; exit 1; }
+	grep -h 'FLOW-040\|PROOF-001' $(OUT)/synth/synth.log
+
+.PHONY: synth
+synth: $(OUT)/synth/synth.v
+
+# floorplan: outline, pins, macros, scan flops, power grid
+$(STAMPS)/floorplan.stamp: $(OUT)/synth/synth.v
+$(STAMPS)/floorplan.stamp: STAMP_INPUTS = $(OUT)/synth/synth.v $(SDC_FILE) $(FLOORPLAN_SCRIPTS) \
+  $(PROJECT_DIR)/flow/$(LEVEL)/config.mk $(ADDITIONAL_LEFS) $(SLOW_LIBS) $(FAST_LIBS)
+$(STAMPS)/floorplan.stamp: STAMP_TEXT = $(TOOL_VERSIONS) $(ORFS) $(LAYOUT_ENV)
+
+$(OUT)/floorplan.odb: $(STAMPS)/floorplan.stamp
+	rm -rf $(OUT)/orfs
+	mkdir -p $(ORFS_RESULTS)
+	cp $(OUT)/synth/synth.v $(ORFS_RESULTS)/1_2_yosys.v
+	cp $(SDC_FILE) $(ORFS_RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-floorplan > $(OUT)/floorplan.log 2>&1 || { tail -40 $(OUT)/floorplan.log; exit 1; }
+	cp $(ORFS_RESULTS)/2_floorplan.odb $(OUT)/floorplan.odb
+	cp $(ORFS_RESULTS)/2_floorplan.sdc $(OUT)/floorplan.sdc
+	if [ -f $(ORFS_RESULTS)/power_taps.txt ]; then cp $(ORFS_RESULTS)/power_taps.txt $(OUT)/power_taps.txt; fi
+	env $(LAYOUT_ENV) $(LAYPNR_SCRIPT) -log $(OUT)/floorplan_def.log $(PROJECT_DIR)/flow/common/write_def.tcl \
+	  > /dev/null 2>&1 || { tail -20 $(OUT)/floorplan_def.log; exit 1; }
+
+.PHONY: floorplan
+floorplan: $(OUT)/floorplan.odb
+
+# placement: global placement, scan stitching, repair, detailed placement
+$(STAMPS)/place.stamp: $(OUT)/floorplan.odb
+$(STAMPS)/place.stamp: STAMP_INPUTS = $(OUT)/floorplan.odb $(OUT)/floorplan.sdc $(PLACE_SCRIPTS) \
+  $(PROJECT_DIR)/flow/$(LEVEL)/config.mk
+$(STAMPS)/place.stamp: STAMP_TEXT = $(TOOL_VERSIONS) $(ORFS) $(LAYOUT_ENV) $(SLOW_LIBS)
+
+$(OUT)/place.odb: $(STAMPS)/place.stamp
+	$(ORFS) do-place > $(OUT)/place.log 2>&1 || { tail -40 $(OUT)/place.log; exit 1; }
+	cp $(ORFS_RESULTS)/3_place.odb $(OUT)/place.odb
+	cp $(ORFS_RESULTS)/3_place.sdc $(OUT)/place.sdc
+	cp $(ORFS_RESULTS)/scan_chains.txt $(OUT)/scan_chains.txt
+	env $(LAYOUT_ENV) STAGE=place LIB_FILES="$(SLOW_LIBS)" $(LAYPNR_SCRIPT) -log $(OUT)/place_report.log \
+	  $(PROJECT_DIR)/flow/common/report_place.tcl \
+	  > /dev/null 2>&1 || { tail -20 $(OUT)/place_report.log; exit 1; }
+	cat $(OUT)/place_summary.txt
+
+.PHONY: place
+place: $(OUT)/place.odb
+
+# Abstract of the placed level: LEF, and a timing view for each corner, each in a session
+# of its own so that no corner's delays leak into another's view.
+$(OUT)/$(DESIGN_NAME).lef: $(OUT)/place.odb
+	env $(LAYOUT_ENV) CORNER=slow LIB_FILES="$(SLOW_LIBS)" $(LAYPNR_SCRIPT) -log $(OUT)/abstract_slow.log \
+	  $(PROJECT_DIR)/flow/common/abstract.tcl > /dev/null 2>&1 || { tail -20 $(OUT)/abstract_slow.log; exit 1; }
+	env $(LAYOUT_ENV) CORNER=fast LIB_FILES="$(FAST_LIBS)" $(LAYPNR_SCRIPT) -log $(OUT)/abstract_fast.log \
+	  $(PROJECT_DIR)/flow/common/abstract.tcl > /dev/null 2>&1 || { tail -20 $(OUT)/abstract_fast.log; exit 1; }
+
+.PHONY: abstract
+abstract: $(OUT)/$(DESIGN_NAME).lef
+
+# floorplan and scan targets held against the placed design
+.PHONY: check
+check: $(OUT)/place.odb
+	env $(foreach var,DIE_AREA CORE_AREA MACRO_PLACE_HALO SRAM_CHANNEL SCAN_CHAINS SCAN_EXCLUDE \
+	  MIN_ROUTING_LAYER MAX_ROUTING_LAYER CHECK_UTILIZATION SCAN_FIRST_PORT CHANNEL,$(var)="$($(var))") \
+	  DESIGN_LEVEL=$(LEVEL) PLATFORM_DIR=$(PLATFORM_DIR) LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+	  $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)" DEF=$(OUT)/place.def \
+	  $(OPENROAD) -exit -no_init -threads $(THREADS) $(PROJECT_DIR)/scripts/check_floorplan.tcl
+
+# Picture of the placed level, in um a pixel: cells are drawn only down to about 3.5. The
+# colours are then cut to 32 so that the file stays small enough to keep.
+PICTURE_RESOLUTION ?= $(if $(filter lane,$(LEVEL)),2,3)
+.PHONY: picture
+picture: $(OUT)/place.odb
+	env QT_QPA_PLATFORM=offscreen DEF=$(OUT)/place.def IMAGE=$(OUT)/place.png RESOLUTION=$(PICTURE_RESOLUTION) \
+	  LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)" \
+	  $(OPENROAD) -exit -no_init -threads $(THREADS) $(PROJECT_DIR)/flow/common/picture.tcl > $(OUT)/picture.log 2>&1
+	$(CONVERT) $(OUT)/place.png -colors 32 PNG8:$(OUT)/place.png
+
+endif
