@@ -1,0 +1,229 @@
+Floorplan, supply and clock plan
+================================
+
+The block is a strip about 6.2 mm long and 1.16 mm high between the decoder core
+(north) and the memory fabric (south). From west to east it holds lane 0, lane 1, the
+top centre, lane 2 and lane 3, with a plain 30 um channel between neighbours. A north
+corridor runs the full length above the lanes and a south corridor below them. The
+lanes are one hardened macro, ``rfc_lane``, placed four times: lanes 0 and 1 as drawn
+(R0), with their inner edge east, and lanes 2 and 3 mirrored (MY), so that every inner
+edge faces the top centre and the dispatch bus and the results pass from lane to lane
+straight across a channel.
+
+The scripts that build it are in ``flow/`` (settings in ``flow/LEVEL/config.mk``), and
+``scripts/check_floorplan.tcl`` holds a placed level to what this page states.
+
+Main sizes
+----------
+
+=============================== ================= =============================================
+item                            size (um)         from
+=============================== ================= =============================================
+lane                            990 x 1070        SRAM pairs, mid band, measured cell area
+top centre                      2090 x 1070       measured cell area at 62 %
+channels                        30                between all neighbours
+north corridor                  60.46             two 16 um spines and a band of four rows
+south corridor                  30                two 12 um spines
+block                           6170.40 x 1160.46 sum of the above, whole sites and rows
+=============================== ================= =============================================
+
+The block covers 7.16 mm2, which is over the 7 mm2 that the block may take (see
+Open points).
+
+Lane height. The four two-port SRAMs (702.83 x 136.97 um) stand in two back-to-back
+pairs around 40 um pin channels, so each pair is 2 x 136.97 + 40 = 313.94 um high and
+both take 627.9 um. The mid band between them holds the resampler and the 217 pins of
+the inner edge, which need 217 x 1.26 = 273 um at three Metal3 tracks each. With the
+core one row inside the die at the top and the bottom, 1070 um leaves a mid band of
+431 um.
+
+Lane width. The first placement at the planned 1150 um measured 407,756 um2 of cells
+(scan flops and repair included) in 825,818 um2 of core less macros, 49.4 %. At 63 % the
+core less macros must be 407,756 / 0.63 = 647,200 um2, so the core is 1,032,300 um2 and,
+at 1062.4 um of core height, 971.6 um wide; with 2 x 4.8 um of margin that gives 981 um,
+and we take 990 um. The RTL has since changed: the latest placement holds 404,455 um2,
+61.7 %.
+
+Top centre width. Synthesis gave 841,405 um2 of cells; the first placement held
+1,100,519 um2 in the top centre (scan, repair and the capture flops). At 62 % that needs
+1,775,000 um2 besides the nine SRAMs' 466,764 um2, 2,241,800 um2 in all, which over the
+lanes' height of 1070 um is 2095 um. The top centre is 2090 um wide and measured 62.2 %.
+
+Block width. 4 x 990 + 2090 + 4 x 30 = 6170 um, rounded up to a whole number of
+0.48 um sites. The height is 30 + 1070 + 60 = 1160 um, rounded up to whole rows of
+3.78 um.
+
+Lane
+----
+
+The SRAMs stand against the outer (west) edge and against the north and south sides,
+flush with the core. In each pair the upper SRAM is R0 and the lower one MX, so that all
+pins (on the SRAM's lower edge as drawn) face the channel, which opens onto the free
+column of about 270 um by the inner edge. No region binds the logic. In the current
+placement the unpacker's and the row reconstruction's named registers lie in the mid
+band's western half (centred at x = 166 and 303 um), between the two pairs' channels that
+they write, and the resampler's lie mostly in the free column (centred at x = 719 um),
+near the results' pins; the plan had these the other way round (see Open points).
+
+========================= =============================================
+SRAM (lane, by name)      place (lower-left, um), orientation
+========================= =============================================
+``g_bank[0].g_half[0]``   (4.80, 926.10) R0, north pair
+``g_bank[0].g_half[1]``   (4.80, 749.13) MX, north pair
+``g_bank[1].g_half[0]``   (4.80, 180.75) R0, south pair
+``g_bank[1].g_half[1]``   (4.80, 3.78) MX, south pair
+========================= =============================================
+
+Each SRAM keeps a 5 um keep-out (a hard placement blockage) on its open sides. The
+read data arrive 5.2 to 5.5 ns after the clock at the slow corner, which leaves well
+under a nanosecond of wire, so each flop that captures an SRAM output is fixed in the
+first free row in front of its pin before global placement (128 in a lane, 298 at the
+top).
+
+========================= ============ ========= ================================================
+pins                      edge         layer     place
+========================= ============ ========= ================================================
+``fwd_res_*``,            inner (east) Metal3    mid band, one every 1.26 um from the top:
+``disp_*``, ``res_*``                            forwarded results, dispatch bus, own results
+``outer_disp_*``,         outer (west) Metal3    each at the height of its inner twin
+``outer_res_*``                                  (``outer_disp_x`` at ``disp_x``,
+                                                 ``outer_res_x`` at ``res_x``)
+``clk``, ``rst_n``,       north        Metal4    from x = 722.9 um, every 1.92 um, just east
+``scan_*``                                       of the north pair's inner end
+``VDD``, ``VSS``          north, south TopMetal1 a stub at both ends of every strap
+========================= ============ ========= ================================================
+
+The lane routes signals on Metal2 to Metal5 and has no signal on TopMetal1.
+
+Top
+---
+
+The top centre holds the eight 256x32 data SRAMs (416.64 x 118.78 um) as four
+back-to-back pairs, R0 over MX around 40 um pin channels: way 0 in a north group and
+way 1 in a south group, each group a pair in a west column (x = 2040 um) and one in an
+east column (x = 3713.36 um). Between the columns is a gap of 1257 um. The tag SRAM
+(596.48 x 118.78 um) stands in the middle band, centred between the columns; the tag
+pipeline's registers gather next to it, centred about 155 um south of it.
+
+========================= ============ ========= ================================================
+pins                      edge         layer     place
+========================= ============ ========= ================================================
+``mc_*``, ``clk``,        north        Metal4    spread over the north gap between the columns
+``rst_n``, ``test_mode``,
+``scan_*``, ``pred_*``
+``axi_*``                 south        Metal4    spread over the south gap
+``cfg_*``                 west         Metal3    beside the north corridor; their wires run
+                                                 along it to the top centre
+``VDD``, ``VSS``          on spines    TopMetal1 the chip's taps (below)
+========================= ============ ========= ================================================
+
+Every macro, the lanes included, keeps a 5 um keep-out. Soft blockages cover the
+corridors and the channels, so global placement keeps logic in the top centre while
+buffers and repeaters can still be legalised there. Each lane's two reset pipeline
+stages are fixed in the north corridor's band above that lane's ``rst_n`` pin. The top routes signals on Metal2 to TopMetal1 and leaves TopMetal2 to the
+chip.
+
+Supply
+------
+
+There is one supply, ``VDD`` and ``VSS``. Drop is budgeted at 0.8 % of 1.2 V, 9.6 mV,
+for each level at peak power; the peak is about 0.33 W for the block (275 mA) and
+70 mA for a lane. Current density is held to 35 % of the technology LEF's DC limits.
+
+Lane grid. Metal1 rails follow the rows. TopMetal1 straps 4 um wide run the full height,
+one of each rail every 50 um (19 a rail), and end in pin stubs at both edges. Over each
+SRAM, Metal5 straps 2 um wide every 20 um cross its upright Metal4 supply pins
+(``VDD!``, ``VDDARRAY!``, ``VSS!``) and meet the TopMetal1 straps.
+
+A strap carries 70 mA / 19.8 = 3.5 mA, drawn evenly along its length and fed from both
+ends, so its largest drop, at mid-height, is I R / 8 with R = 0.021 x 1070 / 4 = 5.6 ohm:
+
+    3.5 mA x 5.6 ohm / 8 = 2.5 mV (0.21 %)
+
+A Metal1 rail between two straps 50 um apart carries about 0.4 uA/um and drops under
+0.1 mV, and each rail's via stack carries about 20 uA, so the lane stays near 3 mV,
+a third of its budget. A strap end carries 1.8 mA, 0.46 mA/um against 5.25 mA/um.
+
+Top grid. Each corridor carries a TopMetal1 spine of each rail along the whole block: in
+the north corridor VSS next to the lanes (16 um) and VDD at the die's edge (16 um), in
+the south corridor VDD next to the lanes (12 um) and VSS at the edge (12 um). Each
+spine stands 2 um from the lanes or the die's edge, and the south ones 2 um apart. Under
+each spine runs a Metal5 bar of its rail. Every upright TopMetal1 wire reaches its own
+rail's spine in both corridors: the lanes' strap ends, carried on as risers; the top centre's straps (4 um,
+one of each rail every 50 um); and one strap of each rail in every channel. A wire of the
+outer rail crosses the inner rail's spine through a gap in it, 1.64 um clear on each
+side, where the spine's current passes in its Metal5 bar and a Metal4 piece under the
+gap. Rows lie only in the north corridor's band between its spines (four rows), since a
+rail under a spine could reach only its own rail. The chip's TopMetal2 grid lands six
+taps of each rail on each of that rail's spines, at x = (k + 1/2) W / 6 (k = 0 to 5,
+W = 6170.40 um), moved to the nearest place where a whole 10 um tap fits between gaps;
+the flow writes them to ``build/rfc/power_taps.txt`` and makes them the block's supply
+pins.
+
+Each spine feeds half its rail's 275 mA, 22.3 uA/um along the block. Between taps
+s = W / 6 = 1028 um apart, and on the end pieces of s / 2, which drop alike, the largest
+drop is lambda s^2 rho / (8 w). TopMetal1 (0.021 ohm/sq) in parallel with its Metal5
+bar (0.103 ohm/sq) gives 0.0174 ohm/sq; in the gaps, 14 % of an inner spine's length,
+Metal5 and Metal4 in parallel give 0.052 ohm/sq, so an inner spine averages
+0.0223 ohm/sq.
+
+============ ========= ========== ===========
+spine        width um  rho ohm/sq drop mV
+============ ========= ========== ===========
+north VDD    16        0.0174     3.2
+north VSS    16        0.0223     4.1
+south VDD    12        0.0223     5.5
+south VSS    12        0.0174     4.3
+============ ========= ========== ===========
+
+Both spines of a rail feed it together, so the rail sees about 2 R1 R2 / (R1 + R2) of
+drop: 4.1 mV on VDD and 4.2 mV on VSS. The peak figures leave the top centre almost no
+current of its own (four lanes at 70 mA are already 280 mA), so we size its straps as if
+it drew 100 mA: 41 straps a rail carry 2.4 mA each and drop 1.7 mV. The top thus takes
+about 6 mV (0.5 %). Next to a tap a spine carries 11.5 mA each way, 0.96 mA/um on
+TopMetal1 (limit 5.25) and, in a gap, 0.48 mA/um on Metal5 and on Metal4 of the south
+spines (limit 0.7 each).
+
+These figures assume evenly drawn current; sign-off's drop analysis, fed at the taps,
+replaces them once the power of the workload is known.
+
+Clock
+-----
+
+``clk`` enters in the north gap of the top centre. The top's tree serves the top
+centre's registers and SRAMs from there and runs a trunk west and east through the north
+corridor's band to each lane's ``clk`` pin, which sits on the lane's north edge beside
+the inner end of its north SRAM pair; the trunk's buffers stand in the band's rows.
+Each lane has its own tree from that pin, built in the lane, and its insertion delay
+reaches the top through the lane's timing view, so that the top's tree can arrive at
+each lane pin early by that much. The lane's feedthrough registers are timed lane to lane
+over the channel, so the two lanes of a side should see their clock within the skew
+that the port budgets allow.
+
+``cfg_clk`` enters on the west edge with the register port and runs along the north
+corridor's band to the register port in the top centre, whose 121 scan flops and
+synchroniser stages are its only loads. Neither tree is built yet.
+
+Scan
+----
+
+There are 16 chains: chains 0 to 3 at the top, and three in each lane (4 + 3k to
+6 + 3k in lane k), stitched inside the lane. Every flop becomes its scan twin after the
+floorplan, except the reset synchronisers, their pipeline stages and the first stage of
+each synchroniser. After the first global placement the flops of each clock are cut
+into strips along the longer side of their spread and each strip is walked as a snake,
+one chain a strip, so no chain mixes ``clk`` and ``cfg_clk``. At the top ``clk`` takes
+chains 0 to 2 (about 4080 flops each) and ``cfg_clk`` chain 3 (121 flops). ``scan_en``
+reaches every scan flop and clock gate through a buffer tree of at most eight loads a
+net.
+
+Open points
+-----------
+
+- The block is 7.16 mm2 against its 7 mm2. The top centre synthesises to 37,116 cells,
+  about twice the 18,000 planned; at 70 % instead of 62 % it would be about 1905 um wide
+  and the block 6.95 mm2.
+- The lane's logic is not placed as planned (unpacker and reconstruction by the inner
+  edge, resampler in the mid band); timing met without it, and a placement region would
+  be the next step if routing or the lane-to-lane paths need it.
+- The clock trees, routing and sign-off's drop and current checks are not run yet.

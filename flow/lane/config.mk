@@ -1,0 +1,64 @@
+# Lane partition rfc_lane, hardened once and placed four times at the top
+export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = rfc_lane
+export DESIGN_NICKNAME = lane
+
+# One SDC with scan_en left free, so that placement and repair also see the shift paths
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/lane_func.sdc
+export RFC_TEST_PINS_FREE = 1
+
+# line-buffer SRAMs
+export SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib
+export CORNERS = slow fast
+export LOAD_ADDITIONAL_FILES = 0
+
+# Outline. The core stops one row and ten sites short of the die, so that edge pins
+# keep a clear track in front of them.
+export LANE_WIDTH ?= 990
+export LANE_HEIGHT ?= 1070
+export DIE_AREA = 0 0 $(LANE_WIDTH) $(LANE_HEIGHT)
+export CORE_AREA = 4.8 3.78 $(shell echo '$(LANE_WIDTH) - 4.8' | bc) $(shell echo '$(LANE_HEIGHT) - 3.78' | bc)
+
+# floorplan scripts
+export MAKE_TRACKS = $(PROJECT_DIR)/flow/common/tracks.tcl
+export FASTROUTE_TCL = $(PROJECT_DIR)/flow/common/fastroute.tcl
+export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/lane/pins.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/lane/macros.tcl
+export POST_MACRO_PLACE_TCL = $(PROJECT_DIR)/flow/common/capture_flops.tcl
+export PDN_TCL = $(PROJECT_DIR)/flow/lane/pdn.tcl
+export POST_PDN_TCL = $(PROJECT_DIR)/flow/lane/supply_pins.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/common/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
+
+# macros: keep-out around each, and the pin channel inside an SRAM pair
+export MACRO_PLACE_HALO = 5 5
+export SRAM_CHANNEL = 40
+
+# edge pins: pitch of the feedthrough pins on Metal3, in tracks
+export EDGE_PIN_TRACKS = 3
+
+# supply straps on TopMetal1, derived in the floorplan description
+export STRAP_WIDTH = 4.0
+export STRAP_PITCH = 50.0
+export SRAM_STRAP_WIDTH = 2.0
+export SRAM_STRAP_PITCH = 20.0
+
+# scan
+export SCAN_CHAINS = 3
+export SCAN_EXCLUDE = *reset_sync* *reset_pipeline* *first_stage*
+
+# routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# placement; the floorplan check holds utilisation to the first value, within the second
+export CHECK_UTILIZATION = 63 3
+export PLACE_DENSITY ?= 0.68
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1

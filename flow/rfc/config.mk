@@ -1,0 +1,82 @@
+# Top level rfc_top: the top centre's own logic and SRAMs, with the four lanes as hard macros
+export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = rfc_top
+export DESIGN_NICKNAME = rfc
+
+# One SDC with scan_en and test_mode left free, so that placement and repair also see the shift paths
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/rfc_func.sdc
+export RFC_TEST_PINS_FREE = 1
+
+# lanes, hardened: black boxes in synthesis, their abstract in layout
+export SYNTH_BLACKBOXES = rfc_lane
+export LANE_ABSTRACT_DIR ?= $(PROJECT_DIR)/build/lane
+
+# cache and tag SRAMs
+export SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef) $(LANE_ABSTRACT_DIR)/rfc_lane.lef
+export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib) \
+  $(LANE_ABSTRACT_DIR)/rfc_lane_slow.lib
+export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib) \
+  $(LANE_ABSTRACT_DIR)/rfc_lane_fast.lib
+export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
+# the lanes' views, which synthesis leaves out since it keeps the lanes as black boxes
+export SYNTH_BLACKBOX_LIBS = $(LANE_ABSTRACT_DIR)/rfc_lane_slow.lib
+export CORNERS = slow fast
+export LOAD_ADDITIONAL_FILES = 0
+
+# Outline: west to east lane 0, lane 1, the top centre, lane 2, lane 3, with channels between
+# them, under a north corridor and over a south corridor. The lanes' size is the abstract's.
+export CHANNEL = 30
+export NORTH_CORRIDOR = 60
+export SOUTH_CORRIDOR = 30
+export CENTRE_WIDTH ?= 2090
+LANE_SIZE := $(shell awk '/^ *SIZE/ {print $$2, $$4; exit}' $(LANE_ABSTRACT_DIR)/rfc_lane.lef 2>/dev/null)
+export LANE_WIDTH = $(or $(word 1,$(LANE_SIZE)),990)
+export LANE_HEIGHT = $(or $(word 2,$(LANE_SIZE)),1070)
+# The die is a whole number of sites wide and of rows high, so that the core fills it.
+TOP_WIDTH = $(shell awk 'BEGIN {w = 4 * $(LANE_WIDTH) + $(CENTRE_WIDTH) + 4 * $(CHANNEL); n = int(w / 0.48); if (n * 0.48 < w) n++; printf "%.2f", n * 0.48}')
+TOP_HEIGHT = $(shell awk 'BEGIN {h = $(SOUTH_CORRIDOR) + $(LANE_HEIGHT) + $(NORTH_CORRIDOR); n = int(h / 3.78); if (n * 3.78 < h) n++; printf "%.2f", n * 3.78}')
+export DIE_AREA = 0 0 $(TOP_WIDTH) $(TOP_HEIGHT)
+export CORE_AREA = 0 0 $(TOP_WIDTH) $(TOP_HEIGHT)
+
+# floorplan scripts
+export MAKE_TRACKS = $(PROJECT_DIR)/flow/common/tracks.tcl
+export FASTROUTE_TCL = $(PROJECT_DIR)/flow/common/fastroute.tcl
+export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/rfc/pins.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/rfc/macros.tcl
+export POST_MACRO_PLACE_TCL = $(PROJECT_DIR)/flow/common/capture_flops.tcl
+export PDN_TCL = $(PROJECT_DIR)/flow/rfc/pdn.tcl
+export POST_PDN_TCL = $(PROJECT_DIR)/flow/rfc/spines.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/common/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
+
+# macros: keep-out around each, the pin channel inside an SRAM pair
+export MACRO_PLACE_HALO = 5 5
+export SRAM_CHANNEL = 40
+
+# supply, derived in the floorplan description
+export STRAP_WIDTH = 4.0
+export STRAP_PITCH = 50.0
+export SRAM_STRAP_WIDTH = 2.0
+export SRAM_STRAP_PITCH = 20.0
+export SPINE_WIDTH_NORTH = 16.0
+export SPINE_WIDTH_SOUTH = 12.0
+export TAPS = 6
+
+# scan: the top's own chains are scan_in[0] to scan_in[3]; the lanes take the rest
+export SCAN_CHAINS = 4
+export SCAN_FIRST_PORT = 0
+export SCAN_EXCLUDE = *reset_sync* *reset_pipeline* g_lane_reset* *first_stage*
+
+# routing: the top also routes signals on TopMetal1, and leaves TopMetal2 to the chip
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+
+# placement; the floorplan check holds utilisation to the first value, within the second
+export CHECK_UTILIZATION = 62 3
+export PLACE_DENSITY ?= 0.66
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1

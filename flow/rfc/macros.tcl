@@ -1,0 +1,98 @@
+# Top macros
+source [file join [file dirname [info script]] geometry.tcl]
+
+proc instances {master_pattern} {
+  lsort -dictionary [lmap inst [$::block getInsts] {
+    if {![string match $master_pattern [[$inst getMaster] getName]]} continue
+    $inst getName
+  }]
+}
+
+proc place {name x y orientation} {
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+  [$::block findInst $name] setPlacementStatus FIRM
+}
+
+proc keepout {name} {
+  set box [[$::block findInst $name] getBBox]
+  set x0 [expr {max(0, [$box xMin] / double($::dbu) - $::keepout_x)}]
+  set y0 [expr {max(0, [$box yMin] / double($::dbu) - $::keepout_y)}]
+  set x1 [expr {min($::die_w, [$box xMax] / double($::dbu) + $::keepout_x)}]
+  set y1 [expr {min($::die_h, [$box yMax] / double($::dbu) + $::keepout_y)}]
+  create_blockage -region [list $x0 $y0 $x1 $y1]
+}
+
+set lanes [instances rfc_lane]
+if {$lanes ne {u_lane0 u_lane1 u_lane2 u_lane3}} {
+  error "top floorplan expects u_lane0 to u_lane3, found $lanes"
+}
+# Lanes 2 and 3 are mirrored, so that every lane's inner edge faces the top centre.
+foreach name $lanes x $lane_x orientation {R0 R0 MY MY} {
+  place $name $x $lane_y0 $orientation
+  keepout $name
+}
+
+# Data SRAMs: way 0 in the north group and way 1 in the south group, each as two back-to-back
+# pairs (R0 over MX, pins facing the pin channel), one in each column.
+set data [instances RM_IHPSG13_1P_256x32*]
+if {[llength $data] != 8} {
+  error "top floorplan expects 8 data SRAMs, found [llength $data]"
+}
+set channel $::env(SRAM_CHANNEL)
+set north_upper [expr {$lane_y1 - $data_h}]
+set north_lower [expr {$north_upper - $channel - $data_h}]
+set south_lower $lane_y0
+set south_upper [expr {$south_lower + $data_h + $channel}]
+set slots [list \
+  [list [lindex $column_x 0] $north_upper R0] [list [lindex $column_x 0] $north_lower MX] \
+  [list [lindex $column_x 1] $north_upper R0] [list [lindex $column_x 1] $north_lower MX] \
+  [list [lindex $column_x 0] $south_upper R0] [list [lindex $column_x 0] $south_lower MX] \
+  [list [lindex $column_x 1] $south_upper R0] [list [lindex $column_x 1] $south_lower MX]]
+foreach name $data slot $slots {
+  place $name {*}$slot
+  keepout $name
+}
+
+# Tag SRAM in the middle band, centred between the columns
+set tag [instances RM_IHPSG13_1P_256x48*]
+if {[llength $tag] != 1} {
+  error "top floorplan expects one tag SRAM, found [llength $tag]"
+}
+set tag_x [expr {round((($centre_x0 + $centre_x1 - $tag_w) / 2) / 0.48) * 0.48}]
+set tag_y [expr {($lane_y0 + $lane_y1 - $tag_h) / 2}]
+place [lindex $tag 0] $tag_x $tag_y R0
+keepout [lindex $tag 0]
+
+# Corridors and channels keep out logic in global placement; buffers, repeaters and the
+# lanes' reset stages may still be legalised there.
+create_blockage -soft -region [list 0 $lane_y1 $die_w $die_h]
+create_blockage -soft -region [list 0 0 $die_w $lane_y0]
+foreach x [list [expr {$lane_w}] [expr {2 * $lane_w + $channel}] $centre_x1 \
+             [expr {[lindex $lane_x 2] + $lane_w}]] {
+  create_blockage -soft -region [list $x $lane_y0 [expr {$x + $::channel}] $lane_y1]
+}
+
+# Each lane's reset stages sit in the north corridor's band, above that lane's reset pin.
+foreach name $lanes index {0 1 2 3} {
+  set lane [$block findInst $name]
+  set pin [[$lane findITerm rst_n] getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set stages [lsort -dictionary [lmap inst [$block getInsts] {
+    if {![regexp {^g_lane_reset\\?\[(\d+)\\?\]\.} [$inst getName] -> stage_lane] || $stage_lane != $index} continue
+    if {![[$inst getMaster] isSequential]} continue
+    set inst
+  }]]
+  set row_y [expr {int(ceil($band_y0 / 3.78)) * 3.78}]
+  foreach stage $stages {
+    set row [lindex [lmap row [$block getRows] {
+      if {abs([[$row getBBox] yMin] / double($dbu) - $row_y) > 0.01} continue
+      set row
+    }] 0]
+    if {$row eq ""} continue
+    $stage setOrient [$row getOrient]
+    $stage setLocation [expr {int($x / (0.48 * $dbu)) * int(0.48 * $dbu)}] [[$row getBBox] yMin]
+    $stage setPlacementStatus FIRM
+    set row_y [expr {$row_y + 3.78}]
+  }
+  puts "top: [llength $stages] reset stages of $name above its reset pin"
+}

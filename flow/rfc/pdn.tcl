@@ -1,0 +1,39 @@
+# Top supply grid; the corridor spines follow in spines.tcl
+source [file join [file dirname [info script]] geometry.tcl]
+
+# No rows under the spines, nor in the south corridor: a rail there could reach only one rail's
+# wires, since the other's vias would cut through the spine's Metal5 bar.
+set removed 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set y0 [expr {[$box yMin] / double($dbu)}]
+  set y1 [expr {[$box yMax] / double($dbu)}]
+  if {$y0 < $lane_y0 || ($y1 > $lane_y1 && ($y0 < $band_y0 || $y1 > $band_y1))} {
+    odb::dbRow_destroy $row
+    incr removed
+  }
+}
+puts "top: $removed rows under the spines removed"
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+set pitch $::env(STRAP_PITCH)
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width $::env(STRAP_WIDTH) -pitch $pitch \
+  -offset [expr {$centre_x0 + $pitch / 4}] -number_of_straps [expr {int(($::env(CENTRE_WIDTH) - $pitch / 4) / $pitch)}] \
+  -extend_to_boundary
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+define_pdn_grid -name sram -macro -cells {RM_IHPSG13_.*} -grid_over_boundary
+add_pdn_stripe -grid sram -layer Metal5 -width $::env(SRAM_STRAP_WIDTH) -pitch $::env(SRAM_STRAP_PITCH) \
+  -offset [expr {$::env(SRAM_STRAP_PITCH) / 4}]
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
