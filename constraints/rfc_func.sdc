@@ -1,0 +1,108 @@
+# rfc_top, functional mode
+
+# Clocks
+create_clock -name clk -period 6.666 [get_ports clk]
+create_clock -name cfg_clk -period 20.0 [get_ports cfg_clk]
+set_clock_uncertainty -setup 0.2 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# Sign-off counts the lanes' abstract views as typical-only, so they take 10% each way.
+set_timing_derate -early 0.90 -cell_delay [get_cells {u_lane0 u_lane1 u_lane2 u_lane3}]
+set_timing_derate -late 1.10 -cell_delay [get_cells {u_lane0 u_lane1 u_lane2 u_lane3}]
+
+# Test pins
+# The flow sets RFC_TEST_PINS_FREE so that it also repairs the shift paths.
+if {[info exists ::env(RFC_TEST_PINS_FREE)] && $::env(RFC_TEST_PINS_FREE)} {
+  # The test pins change only between test phases, so their paths into cfg_clk get the crossing bound, not a clk budget.
+  set_max_delay 6.666 -ignore_clock_latency -from [get_ports {scan_en test_mode}] -to [get_clocks cfg_clk]
+  # No hold check applies to a pin that is static while cfg_clk runs.
+  set_false_path -hold -from [get_ports {scan_en test_mode}] -to [get_clocks cfg_clk]
+} else {
+  # Scan shift is off in functional operation
+  set_case_analysis 0 [get_ports scan_en]
+  # The reset synchronisers are in use, not bypassed
+  set_case_analysis 0 [get_ports test_mode]
+}
+
+# Lane feedthrough
+# An inner lane forwards the dispatch mask shifted down, so bit 1 of its outer_disp_mask is always 0 and its timing view has no arc there.
+set_case_analysis 0 [get_pins {u_lane1/outer_disp_mask[1] u_lane2/outer_disp_mask[1]}]
+
+# Neighbours' drivers and loads
+# Timing views are written with RFC_NO_PORT_DRIVERS set, since a driver on clk would enter every arc.
+if {![info exists ::env(RFC_NO_PORT_DRIVERS)] || !$::env(RFC_NO_PORT_DRIVERS)} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
+set_load 0.020 [all_inputs]
+set_load 0.020 [all_outputs]
+
+# Budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set register_port [at_mean_arrival cfg_clk]
+
+# North edge, requests and predicted rows
+set north_inputs [get_ports {mc_valid mc_data[*] pred_ready}]
+set north_outputs [get_ports {mc_ready pred_valid pred_data[*]}]
+set_input_delay {*}$core -max 3.0 $north_inputs
+set_input_delay {*}$core -min 0.0 $north_inputs
+set_output_delay {*}$core -max 3.0 $north_outputs
+set_output_delay {*}$core -min 0.0 $north_outputs
+
+# North edge, scan and test
+set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
+set_input_delay {*}$core -max 3.0 $test_inputs
+set_input_delay {*}$core -min 0.0 $test_inputs
+set_output_delay {*}$core -max 3.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
+
+# South edge, AXI4 read
+set south_inputs [get_ports {axi_arready axi_rdata[*] axi_rresp[*] axi_rlast axi_rvalid}]
+set south_outputs [get_ports {axi_araddr[*] axi_arvalid axi_rready}]
+set_input_delay {*}$core -max 3.6 $south_inputs
+set_input_delay {*}$core -min 0.0 $south_inputs
+set_output_delay {*}$core -max 3.6 $south_outputs
+set_output_delay {*}$core -min 0.0 $south_outputs
+
+# West edge, register port on cfg_clk
+set west_inputs [get_ports {cfg_req cfg_write cfg_addr[*] cfg_wdata[*]}]
+set west_outputs [get_ports {cfg_ack cfg_rdata[*]}]
+set_input_delay {*}$register_port -max 8.0 $west_inputs
+set_input_delay {*}$register_port -min 0.0 $west_inputs
+set_output_delay {*}$register_port -max 8.0 $west_outputs
+set_output_delay {*}$register_port -min 0.0 $west_outputs
+
+# Asynchronous resets
+# rst_n only reaches the clear pins of reset synchronisers, so one clk period bounds it in place of a budget.
+set_max_delay 6.666 -ignore_clock_latency -from [get_ports rst_n]
+# Assertion is asynchronous and release passes two stages, so no hold check applies.
+set_false_path -hold -from [get_ports rst_n]
+# cfg_rst_n only reaches reset synchronisers in cfg_clk. It gets the same bound as rst_n.
+set_max_delay 6.666 -ignore_clock_latency -from [get_ports cfg_rst_n]
+# Assertion is asynchronous and release passes two stages, so no hold check applies.
+set_false_path -hold -from [get_ports cfg_rst_n]
+
+# Register port crossings, cfg_clk to clk
+# The request level enters the request synchroniser. One clk period bounds it, so a new level is sampled within two cycles.
+set_max_delay 6.666 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_pins -hierarchical *first_stage*/D]
+# Metastability is resolved by the second stage, so a hold check at the first stage means nothing.
+set_false_path -hold -from [get_clocks cfg_clk] -to [get_pins -hierarchical *first_stage*/D]
+# The holding registers are loaded together with the request and read only after the synchronised request, at least two clk cycles later. One clk period keeps them settled well before that.
+set_max_delay 6.666 -ignore_clock_latency -from [get_cells -hierarchical {*hold_write* *hold_addr* *hold_wdata*}] -to [get_clocks clk]
+# The holding registers do not change while the request is high, so no hold check applies.
+set_false_path -hold -from [get_cells -hierarchical {*hold_write* *hold_addr* *hold_wdata*}] -to [get_clocks clk]
+
+# Register port crossings, clk to cfg_clk
+# The acknowledge and core_ready levels enter their synchronisers in cfg_clk. One clk period bounds them, as in the other direction.
+set_max_delay 6.666 -ignore_clock_latency -from [get_clocks clk] -to [get_pins -hierarchical *first_stage*/D]
+# Metastability is resolved by the second stage, so a hold check at the first stage means nothing.
+set_false_path -hold -from [get_clocks clk] -to [get_pins -hierarchical *first_stage*/D]
+# The read data register is loaded together with the acknowledge and held while it is high. cfg_rdata takes it only after the synchronised acknowledge, two cfg_clk cycles later.
+set_max_delay 6.666 -ignore_clock_latency -from [get_clocks clk] -to [get_pins -hierarchical *cfg_rdata*/D]
+# The read data does not change while the acknowledge is high, so no hold check applies.
+set_false_path -hold -from [get_clocks clk] -to [get_pins -hierarchical *cfg_rdata*/D]

@@ -1,0 +1,74 @@
+# Sign-off configuration of the lane partition, as implemented
+include = "signoff/lane.limits.toml"
+design = "designs/lane.json"
+
+[files]
+synth = "build/lane/synth/synth.v"
+def = "build/lane/final.def"
+gds = "build/lane/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/lane_func.sdc"]
+[[mode]]
+name = "shift"
+sdc = ["constraints/lane_shift.sdc"]
+
+# Port budgets, derived in the constraints document from the top's period and the longest wire
+[[timing.port]]
+name = ["disp_*", "res_*", "fwd_res_*"]
+modes = ["func", "shift"]
+input_ns = [0.0, 3.6]
+output_ns = [0.0, 3.6]
+[[timing.port]]
+name = ["outer_*"]
+modes = ["func", "shift"]
+input_ns = [0.0, 3.6]
+output_ns = [0.0, 3.6]
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func", "shift"]
+input_ns = [0.0, 3.6]
+output_ns = [0.0, 3.6]
+
+# Top-level drivers and loads, every port and mode
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# Line-buffer SRAMs
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# Cache SRAMs of the top, for the top's RTL that the bench runs around the lane
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+# The forwarded mask is shifted down, so its upper bit is always 0
+[[allow]]
+what = "constant_output"
+names = ["outer_disp_mask[1]"]
+reason = "an outer lane takes a beat on bit 0 alone, so the inner lane forwards the mask shifted down with bit 1 tied low"
+
+# Reset
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+reason = "already synchronised at the top and released there on clk, or passed straight from the port in test mode; here it only drives asynchronous clears"
+
+# Scan is stitched in the layout flow
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched by location after global placement"
+
+# Power from the top's workload run, in the instance that design names
+[power]
+workload = "test=workload"
+from_ns = "power_start_ns"
+to_ns = "power_end_ns"

@@ -1,0 +1,130 @@
+# Sign-off configuration of the block, as implemented
+include = "signoff/rfc.limits.toml"
+design = "design.json"
+
+[vars]
+lane = "build/lane"
+
+[files]
+synth = "build/rfc/synth/synth.v"
+def = "build/rfc/final.def"
+gds = "build/rfc/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/rfc_func.sdc"]
+[[mode]]
+name = "shift"
+sdc = ["constraints/rfc_shift.sdc"]
+
+# Kit SRAMs: cache data and tags here, line buffers inside the lanes
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# Hardened lane, four instances
+[[macro]]
+name = "rfc_lane"
+lef = "$lane/rfc_lane.lef"
+gds = "$lane/final.gds"
+lib = { slow = "$lane/rfc_lane_slow.lib", typical = "$lane/rfc_lane_typ.lib", fast = "$lane/rfc_lane_fast.lib" }
+
+# Port budgets beyond the specification's: scan in both modes, every port while shifting
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+[[timing.port]]
+name = ["mc_*", "pred_*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+[[timing.port]]
+name = ["axi_*"]
+modes = ["shift"]
+input_ns = [0.0, 3.6]
+output_ns = [0.0, 3.6]
+[[timing.port]]
+name = ["cfg_req", "cfg_write", "cfg_addr*", "cfg_wdata*", "cfg_ack", "cfg_rdata*"]
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+
+# Reads are 16-byte aligned, so the low address bits are tied low
+[[allow]]
+what = "constant_output"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]"]
+reason = "every read is one 16-byte block at an aligned address, so axi_araddr[3:0] is always 0"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "each reset enters its own two-stage synchroniser, which asserts asynchronously and releases on its clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronisers, so the tester's resets reach the registers directly; they are held inactive while shifting"
+
+# Register port handshake levels
+[[crossing]]
+scheme = "synchroniser"
+from = ["*register_port.request*"]
+reason = "request level from cfg_clk into the two-stage synchroniser of the register file"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*register_file.acknowledge*", "*register_file.core_ready*"]
+reason = "acknowledge and core_ready levels from clk into the two-stage synchronisers of the front end"
+
+# Register port data, held while its level crosses
+[[crossing]]
+scheme = "qualified"
+from = ["*register_port.hold_write*", "*register_port.hold_addr*", "*register_port.hold_wdata*"]
+reason = "holding registers, loaded with the request and read in clk only after the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*register_file.read_data*"]
+reason = "read data, loaded together with the acknowledge and taken into cfg_rdata only after the synchronised acknowledge"
+
+# Scan is stitched in the layout flow
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched by location after global placement"
+
+# Power from the workload run's all-miss window, fed at the chip's taps
+# Each rail's six TopMetal2 taps land at x = (k + 1/2) W / 6 on its TopMetal1 spines in both
+# corridors. The points are the tap centres that the floorplan reports (power_taps.txt in its
+# build folder, W = 6170.4 um); they move with the outline and must be copied again when it changes.
+[power]
+workload = "test=workload"
+from_ns = "power_start_ns"
+to_ns = "power_end_ns"
+sources.VDD = [
+  ["TopMetal1", 514.20, 1152.46], ["TopMetal1", 1542.60, 1152.46], ["TopMetal1", 2571.00, 1152.46],
+  ["TopMetal1", 3593.50, 1152.46], ["TopMetal1", 4627.80, 1152.46], ["TopMetal1", 5656.20, 1152.46],
+  ["TopMetal1", 508.30, 22.00], ["TopMetal1", 1546.30, 22.00], ["TopMetal1", 2571.00, 22.00],
+  ["TopMetal1", 3593.50, 22.00], ["TopMetal1", 4623.70, 22.00], ["TopMetal1", 5661.70, 22.00],
+]
+sources.VSS = [
+  ["TopMetal1", 514.20, 1108.00], ["TopMetal1", 1542.60, 1108.00], ["TopMetal1", 2568.50, 1108.00],
+  ["TopMetal1", 3599.40, 1108.00], ["TopMetal1", 4627.80, 1108.00], ["TopMetal1", 5656.20, 1108.00],
+  ["TopMetal1", 514.20, 8.00], ["TopMetal1", 1542.60, 8.00], ["TopMetal1", 2568.50, 8.00],
+  ["TopMetal1", 3599.40, 8.00], ["TopMetal1", 4627.80, 8.00], ["TopMetal1", 5656.20, 8.00],
+]
