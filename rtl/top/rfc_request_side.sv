@@ -89,6 +89,10 @@ module rfc_request_side
 
   localparam int RECORDS = 8;
 
+  // Four requests between the sequencer and the lanes keep every lane queue
+  // fed; each command record is 130 bits of flops.
+  localparam int DISPATCH_RECORDS = 4;
+
   // request queue to mapper
   logic        request_valid;
   logic        request_ready;
@@ -256,7 +260,7 @@ module rfc_request_side
   logic dispatcher_idle;
 
   rfc_lane_dispatcher #(
-    .RECORDS (RECORDS)
+    .RECORDS (DISPATCH_RECORDS)
   ) u_lane_dispatcher (
     .clk                   (clk),
     .rst_n                 (rst_n),
