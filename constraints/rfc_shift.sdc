@@ -40,10 +40,17 @@ set core [at_mean_arrival clk]
 set register_port [at_mean_arrival cfg_clk]
 
 # Scan chains
-set_input_delay {*}$core -max 10.0 [get_ports {scan_in[*]}]
-set_input_delay {*}$core -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core -max 10.0 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
+# Chain 3 holds the register port's cfg_clk flops, the others clk flops.
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
+set_input_delay {*}$core -max 10.0 $core_scan_in
+set_input_delay {*}$core -min 0.0 $core_scan_in
+set_output_delay {*}$core -max 10.0 $core_scan_out
+set_output_delay {*}$core -min 0.0 $core_scan_out
+set_input_delay {*}$register_port -max 10.0 [get_ports {scan_in[3]}]
+set_input_delay {*}$register_port -min 0.0 [get_ports {scan_in[3]}]
+set_output_delay {*}$register_port -max 10.0 [get_ports {scan_out[3]}]
+set_output_delay {*}$register_port -min 0.0 [get_ports {scan_out[3]}]
 
 # North edge, requests, predicted rows and test pins
 set north_inputs [get_ports {mc_valid mc_data[*] pred_ready scan_en test_mode}]
