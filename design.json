@@ -75,7 +75,7 @@
       "tb"
     ],
     "data": [],
-    "seconds": null,
+    "seconds": 6,
     "plusargs": [
       "+test=workload",
       "+test=mixed +seed=1",
@@ -88,7 +88,8 @@
       "+test=invalidate +seed=8",
       "+test=ordering +seed=9",
       "+test=slot_sharing +seed=10"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "tb/rfc_model_pkg.sv",

@@ -64,7 +64,7 @@
       "tb"
     ],
     "data": [],
-    "seconds": null,
+    "seconds": 6,
     "instance": "dut.u_lane1",
     "plusargs": [
       "+test=workload",
@@ -78,7 +78,8 @@
       "+test=invalidate +seed=8",
       "+test=ordering +seed=9",
       "+test=slot_sharing +seed=10"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "tb/rfc_model_pkg.sv",

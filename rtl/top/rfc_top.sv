@@ -84,13 +84,18 @@ module rfc_top
   // The register port's synchronisers from clk are also cleared by a core
   // reset, so that the port learns of it at once rather than two cfg_clk
   // cycles late, when an acknowledge from before the reset could still
-  // arrive.
-  rfc_reset_sync u_crossing_reset_sync (
+  // arrive. The core reset gets its own synchroniser in cfg_clk, and the
+  // two synchronised resets are joined after it.
+  logic core_cfg_rst_n;
+
+  rfc_reset_sync u_core_cfg_reset_sync (
     .clk        (cfg_clk),
-    .rst_n      (cfg_rst_n & rst_n),
+    .rst_n      (rst_n),
     .test_mode  (test_mode),
-    .sync_rst_n (crossing_rst_n)
+    .sync_rst_n (core_cfg_rst_n)
   );
+
+  assign crossing_rst_n = port_rst_n & core_cfg_rst_n;
 
   // Register port and file
 
