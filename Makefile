@@ -1,0 +1,52 @@
+# Reference-frame decompressor and resampler: build, test and sign-off
+
+SHELL := /bin/bash
+PDK_ROOT ?= /opt/pdk
+BUILD := build
+THREADS ?= 4
+
+SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+KIT_MODELS := \
+  $(SRAM_MODELS)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+  $(SRAM_MODELS)/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
+  $(SRAM_MODELS)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+  $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+CELL_MODELS := tb/cells/sg13g2_slgcp_1.sv
+
+RTL_FILES = $(shell cat rtl/files.f)
+TB_FILES = $(shell python3 scripts/design_field.py design.json bench.files)
+
+.PHONY: all lint sim model doc-example ci signoff clean
+
+all: sim
+
+# Lint
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -DFUNCTIONAL --top-module rfc_top \
+	  $(KIT_MODELS) $(CELL_MODELS) $(RTL_FILES)
+
+# Testbench in Verilator, one run per plusargs entry of design.json
+$(BUILD)/sim/Vrfc_tb: $(RTL_FILES) $(TB_FILES) $(CELL_MODELS)
+	mkdir -p $(BUILD)/sim
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+	  -j $(THREADS) --top-module rfc_tb --Mdir $(BUILD)/sim/obj \
+	  -o ../Vrfc_tb $(KIT_MODELS) $(CELL_MODELS) $(RTL_FILES) $(TB_FILES) >$(BUILD)/sim/build.log 2>&1 \
+	  || (tail -30 $(BUILD)/sim/build.log; exit 1)
+
+sim: $(BUILD)/sim/Vrfc_tb
+	python3 scripts/run_bench.py $(BUILD)/sim/Vrfc_tb design.json $(BUILD)/sim
+
+# Integration checks, as CI runs them
+ci:
+	bash scripts/ci.sh
+
+# Generated documentation
+doc-example:
+	python3 model/block_example.py doc/block_example.rst
+
+include tools/tools.mk
+-include model/model.mk
+
+clean:
+	rm -rf $(BUILD)/sim
