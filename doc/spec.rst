@@ -179,8 +179,9 @@ phase tap 0 tap 1 tap 2 tap 3
 15    0     2     64    -2
 ===== ===== ===== ===== =====
 
-The weights are a Catmull-Rom cubic, scaled by 64 and rounded, with the
-rounding remainder put on the larger middle tap.
+The table is normative. Its weights are a Catmull-Rom cubic scaled by 64
+and rounded to the nearest integer, ties to even (phases 4 and 12 have
+ties), with any remainder from 64 put on the larger middle tap.
 
 The horizontal pass filters every reference row ``v`` at each output
 column::
@@ -257,7 +258,10 @@ costs one tag SRAM cycle and a miss two (lookup, then allocation write),
 so misses are sustained at one every two cycles. A lookup sees every
 allocation made before it, including those whose SRAM write lands after
 its SRAM read, through a bypass of the last two allocations. Two lookups
-of one absent block in a row therefore give one miss and then a hit.
+of one absent block in a row therefore give one miss and then a hit. An
+allocation writes the whole set word as its lookup saw it, the word read
+with the bypass applied, so that it never drops the other way's newer
+tag.
 
 Ordering. Every lookup and every command marker enters one dispatch
 queue in issue order, and leaves it in that order. A hit reads its way
@@ -282,15 +286,22 @@ outstanding. ``axi_arvalid`` and ``axi_araddr`` are flops, and
 Read errors. A beat with ``axi_rresp`` other than OKAY sets
 ``ERROR.axi_response``; a beat with ``axi_rlast`` low sets
 ``ERROR.rlast``. The block is used and cached as received either way;
-software recovers with an invalidate. A beat that arrives with no read
-outstanding (for instance a late beat during the sweep after a core
-reset) is dropped and sets ``ERROR.unexpected_beat``.
+software recovers with an invalidate. A beat that arrives while no read
+sent on AR awaits its data (for instance a late beat during the sweep
+after a core reset) is dropped and sets ``ERROR.unexpected_beat``. Once a
+new read has been sent, a stale beat cannot be told from its data, so
+the fabric's port must be reset with the block, as AXI4 requires, and
+return no beat for a read sent before the reset.
 
 Sweep. After every core reset, and after an invalidate, the tag
 pipeline writes all 256 sets invalid, one a cycle, with ``mc_ready`` low
-and ``STATUS.sweeping`` high. An invalidate (``CONTROL.invalidate``
-written 1) first stops the sequencer at a request boundary and waits
-until the dispatch queue is empty and no read is outstanding; requests
+and ``STATUS.sweeping`` high. A bypass entry lives two cycles and no lookup
+runs during a sweep, so no lookup after the sweep sees an allocation from
+before it. The LRU bits are left as they are, since an allocation takes
+an invalid way first. An invalidate (``CONTROL.invalidate`` written 1) first
+stops the sequencer at a request boundary and waits until the tag
+pipeline holds no lookup and no allocation write, the dispatch queue is
+empty and no read is outstanding; requests
 accepted before the write is performed are served from the old contents,
 those after it from the new. ``CONTROL.invalidate`` reads 1 until the
 sweep ends. Software must invalidate after rewriting a picture buffer or
@@ -435,7 +446,11 @@ lowers ``cfg_req``, and the block lowers ``cfg_ack``. The front end in
 ``cfg_clk`` copies the access into holding registers and hands it to the
 core side over a request and acknowledge pair, each through a two-stage
 synchroniser. The holding registers have no reset, so they are never
-cleared while an access crosses. The core side also drives
+cleared while an access crosses. The front end's synchronisers of the
+acknowledge and of ``core_ready`` are also reset by the core reset,
+through a reset synchroniser in ``cfg_clk``, so that an acknowledge
+already in flight when the core reset hits is discarded and the access is
+resent. The core side also drives
 ``core_ready``, high once it is out of reset and has seen the internal
 request low.
 
@@ -457,32 +472,74 @@ request low.
 
 No port accepts a transfer while the logic behind it is in reset.
 
+Clocks and test
+---------------
+
+======== ========= ============================================ ============
+clock    period    reaches                                      modes
+======== ========= ============================================ ============
+clk      6.666 ns  every core register, the SRAMs and the lanes func
+cfg_clk  20 ns     the register port's front end                func
+both     40 ns     as above, shifting the scan chains           shift
+======== ========= ============================================ ============
+
+``cfg_clk`` is asynchronous to ``clk``. The only signals that cross are
+the register port's internal request, acknowledge and ``core_ready``
+levels, each through a two-stage synchroniser, and the holding registers
+that those levels qualify (address, write flag and write data towards
+``clk``, read data towards ``cfg_clk``), which are stable while they are
+sampled.
+
+``clk`` enters at the north centre. A trunk on a double-width,
+double-spacing rule runs from a root buffer east and west along the north
+corridor as a balanced binary tree to the four lane clock pins and down
+into the top's own tree. It is symmetric about the centre, and the east
+lanes are mirrored, so equal lane pins see equal trunk delay. Each lane
+builds its own tree from its pin, and the top's tree is matched to the
+lanes' pin-to-register latency, so that skew across every register of the
+block stays within 0.7 ns. ``cfg_clk`` enters at the west end and runs
+along the corridor to the register front end at the centre on the same
+rule. Trunk nets are those above the leaf-cluster buffers, at both levels.
+
+Full scan uses the kit's scan flops in 16 chains: four at the top and
+three in each lane. No chain mixes ``clk`` and ``cfg_clk``, and none ends
+on a synchroniser's first stage. The reset synchronisers and their
+pipeline stages are kept off the chains. Clock gates are
+``sg13g2_slgcp_1`` behind a wrapper (``rfc_clock_gate``) with ``scan_en``
+on the test enable. In ``shift`` both clocks run at 40 ns with
+``scan_en`` and ``test_mode`` at 1; ``test_mode`` bypasses the reset
+synchronisers. In ``func`` both are 0. The SRAMs' BIST pins are tied off
+and their delay selects tied to 1.
+
 Sustained rates
 ---------------
 
 Lanes load a request's blocks before resampling it, with the next
 request loading while the current one resamples, so the sustained rate
-is set by block intake. A lane takes one block every 4 cycles. At scale
-1 a lane's window is 7 samples wide and spans two block columns unless it
-lies within one block column (columns ``x mod 8`` where the window fits).
-For a request of height ``H`` at scale 1 the window is ``H + 3`` rows,
-which spans ``ceil((H + 3 + (y>>4 mod 4)) / 4)`` block rows.
+is set by block intake in the busiest lane, at one block every 4 cycles.
+A lane's window at scale 1 is 7 samples wide and ``H + 3`` rows high, so
+it spans one or two block columns and ``(H + 3) / 4`` rounded up, or one
+more, block rows. The table gives the busiest lane's blocks over every
+position phase (counted by the footprint rules above).
 
-==================== ===================== =================== ==============
-request              blocks per lane       intake (cycles)     output (cycles)
-==================== ===================== =================== ==============
-16x16, scale 1       10 to 12              40 to 48            16
-8x8, scale 1         6 to 8                24 to 32            8
-4x4, scale 1         4 to 6                16 to 24            4
-16x16, scale 1/2     up to 20              up to 80            32
-==================== ===================== =================== ==============
+================= ================ ============== ========================
+request           blocks, busiest  intake cycles  output cycles
+                  lane
+================= ================ ============== ========================
+16x16, scale 1    10 to 12         40 to 48       16
+8x8, scale 1      6 to 8           24 to 32       8
+4x4, scale 1      2 to 6           8 to 24        4
+16x16, scale 3/4  14 to 16         56 to 64       about 22
+16x16, scale 1/2  18 to 30         72 to 120      35 to 70
+================= ================ ============== ========================
 
-A 16x16 request at scale 1 therefore sustains one request every 40 to
-48 cycles from the lanes, or 0.33 to 0.4 rows a cycle. With every block
-a miss, the tag SRAM allows one miss every two cycles, and a 16x16
-request has 12 to 16 distinct blocks per side, so the cache then sets the
-rate at about one request every 50 to 65 cycles. The output itself
-reaches one 16-sample row a cycle at scale 1 within a request.
+A stream of 16x16 requests at scale 1 therefore sustains one request
+every 40 to 48 cycles, or 0.33 to 0.4 rows a cycle, and within a request
+the rows leave at one a cycle. With every block a miss, the tag SRAM
+allows one miss every two cycles; a 16x16 request at scale 1 looks up 20
+to 36 blocks over its two sides (a block in both side rectangles is
+looked up once for each side, and the second lookup hits), so misses then
+set the rate at one request every 40 to 72 cycles.
 
 Top-level units and their signals
 ---------------------------------

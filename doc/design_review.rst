@@ -1,0 +1,185 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan, and who worked concrete cases through it. Each
+row gives the failing case, its severity, the fix that the plan or the
+specification now carries, and the test or run that covers it. Rows marked
+open are not yet covered by a run that has passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - O1
+     - A 16x16 request at x = 17.5, scale 1: lanes 1 and 3 need 10 blocks
+       each, 40 cycles of intake for 16 rows, so rows streamed as blocks
+       arrive come at 0.4 a cycle. An 8-wide request leaves lanes 2 and 3
+       idle, and an assembler that waits for four shares hangs.
+     - high
+     - A lane loads a whole request into its slots before resampling it,
+       then emits a row a cycle. The assembler waits only for the lanes
+       that the width uses. Sustained rates per size and scale are
+       derived in the specification.
+     - goals ``bench_scale1_row_cycles`` and ``bench_lane_block_cycles``;
+       bench runs with widths 4, 8 and 16
+   * - O2
+     - Set S: A hits way 0 and waits; B misses into way 1; C misses into
+       way 0. C's data, written on arrival, overwrites the block that A
+       still has to read.
+     - high
+     - One AXI ID, in-order data, and a fill written only when its miss is
+       at the head of the dispatch queue.
+     - Murphi tag pipeline model; bench ordering case with ``pred_ready``
+       low
+   * - O3
+     - A miss takes two tag SRAM cycles, so read data every cycle cannot be
+       sustained; power at the reachable peak lacks the missing fills.
+     - medium
+     - The specification states the rate. The power figure adds the
+       missing fills by calculation from sign-off's per-instance power,
+       marked as an estimate.
+     - workload run's power window; supply script (open)
+   * - O4
+     - Request P puts five blocks in lane 0's even bank and none in lane
+       1's; request Q then sends a block to both lanes with one slot
+       number, free in one and live in the other.
+     - medium
+     - One slot ring per side and bank, shared by the side's two lanes;
+       released when both lanes are done.
+     - bench slot-sharing case; sequencer assertion that a ring never
+       hands out a live slot
+   * - O5
+     - With one credit the outer lane's loop is 6 cycles; with two, beats
+       queue inside the lane and a block's last row lands 11 cycles after
+       acceptance.
+     - medium
+     - The top paces launches to one block per lane every 4 cycles and
+       only with free slots; the lane input is one register.
+     - goal ``bench_lane_latency_cycles``; ``LANE_LATENCY`` read by the
+       bench
+   * - O6
+     - Two lanes of a side whose pacers expire in the same cycle but whose
+       next blocks differ: the shared bus sends one and delays the other,
+       so a lane with blocks waiting takes 5 cycles and the mean intake
+       rises above 4.
+     - medium
+     - The inner lane takes beats only in even cycles and the outer lane
+       in odd ones; a block needed by both is sent once for each. Each
+       lane has its own queue at the top.
+     - goal ``bench_lane_block_cycles``
+   * - R1
+     - A core reset with 20 reads outstanding: stale beats from an
+       unreset fabric answer new reads.
+     - high
+     - ``rst_n`` is the AXI port's reset, as AXI4 requires; the fabric
+       port is reset with it; ``axi_arvalid`` and ``axi_rready`` are low
+       in reset; a beat with no read outstanding is dropped and flagged.
+     - bench core-reset run with reads outstanding and a late beat during
+       the sweep
+   * - R2
+     - As O2, found with ``pred_ready`` held low.
+     - high
+     - As O2.
+     - As O2.
+   * - R3
+     - A core reset clears the acknowledge while ``cfg_req`` is still
+       high, and the write is performed again; a register-port reset
+       after the core has seen a write aborts an access that landed.
+     - medium-high
+     - The core side serves a request only after seeing it low since its
+       reset; a write the core side has seen lands; holding registers are
+       never cleared while an access crosses.
+     - bench runs with each reset alone in mid-access and an access in
+       the first cycle after each reset
+   * - R4
+     - Reset pipeline flops on a scan chain assert the lanes' resets while
+       shifting and clear the lane chains.
+     - medium-high
+     - The pipeline stages belong to the reset synchroniser, have no scan
+       and assert asynchronously; the ``test_mode`` bypass follows the
+       last stage.
+     - scan shift simulation through all 16 chains (open); crossings check
+   * - R5
+     - Tag valid bits live in the SRAM, which reset does not clear; the
+       first request after reset hits a stale or random tag.
+     - medium
+     - A 256-cycle sweep after every core reset with ``mc_ready`` low.
+     - bench request in the first cycle after reset; gate-level runs from
+       random and all-ones starts (open)
+   * - R6
+     - A request reads block X of a picture; the picture buffer is
+       rewritten; a later request hits the stale X.
+     - high
+     - ``CONTROL.invalidate`` drains the dispatch queue and outstanding
+       reads and sweeps the tags; software invalidates after a rewrite.
+     - bench invalidate run
+   * - R7
+     - ``cfg_req`` is held high across a core reset; the core side waits
+       for it low, the host waits for ``cfg_ack``, and the port hangs.
+     - high
+     - The front end watches ``core_ready``, drops its internal request
+       while the core is in reset and resends the access once the core
+       side is ready, unless it was already acknowledged.
+     - bench run with an access pending across a core reset
+   * - R8
+     - ``axi_rvalid`` is registered, so ``axi_rready`` falls a cycle late
+       and a second beat is accepted; written on arrival, it overwrites a
+       victim that a queued hit still needs.
+     - high
+     - An 8-entry read FIFO behind the pins, ``axi_rready`` from its free
+       space with a margin of three; a beat is written and forwarded only
+       when its miss is at the head of the dispatch queue.
+     - Murphi models with the read FIFO; bench ordering case with back to
+       back beats
+   * - B1
+     - A TopMetal1 strap at the 35% density limit drops 59 mV (4.9%) over
+       a lane fed from one end, whatever the strap count.
+     - high
+     - Straps are sized for drop first; lanes route no signals on
+       TopMetal1; lanes are fed at both ends.
+     - sign-off ir at both levels; supply script (open)
+   * - B2
+     - With VSS fed only from a 30 um south spine, the spine alone drops
+       0.40% between taps.
+     - medium-high
+     - Both corridors carry both rails; the 2% is split 1.0% lane, 1.0%
+       top at 1.25 times peak, locked as 0.80% each at peak.
+     - sign-off ir at both levels (open)
+   * - B3
+     - Clock buffers in the north corridor had no VSS within 1.8 mm.
+     - medium
+     - Both rails in both corridors.
+     - sign-off grid check at the top (open)
+   * - B4
+     - SRAM groups without pin channels, lane clock pins landing on an SRAM
+       pair, and SRAM read data arriving 5.1 to 5.4 ns after the clock.
+     - medium-high
+     - Back-to-back pairs around 40 um pin channels with capture flops;
+       read data straight into a flop; lane north pins beside the inner
+       end of the north pair.
+     - placed timing at the slow corner; floorplan check script
+   * - M1
+     - Found by the message model: a lookup taken just before an invalidate
+       is still in the tag pipeline when the dispatch queue drains; its
+       miss writes the set word read before the sweep and revives an old
+       tag.
+     - high
+     - The invalidate also waits for an empty tag pipeline with no
+       allocation write pending.
+     - Murphi message model (planted ``idle_ignores_pipeline`` fails it);
+       bench invalidate run
+   * - M2
+     - Found by the message model: after a core reset, a stale beat that
+       arrives once a new read has been sent is taken as that read's data.
+     - medium
+     - The fabric's port is reset with the block and returns no beat for a
+       read sent before the reset; only beats with no read awaiting data
+       are dropped and flagged. Stated in the integration notes.
+     - Murphi message model (planted ``late_stray_beat``); bench core-reset
+       run with a late beat during the sweep
