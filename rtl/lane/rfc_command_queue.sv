@@ -39,11 +39,11 @@ module rfc_command_queue #(
       delay_q <= {delay_q[DELAY-2:0], command_valid};
       stored_q <= stored_q + COUNT_BITS'(command_valid) - COUNT_BITS'(pop);
       visible_q <= visible_q + COUNT_BITS'(delay_q[DELAY-1]) - COUNT_BITS'(pop);
-
-      // The top never has more than DEPTH commands outstanding in a lane
-      overflow : assert (!(command_valid && !pop && (stored_q == COUNT_BITS'(DEPTH))));
     end
   end
+
+  // The top never has more than DEPTH commands outstanding in a lane
+  overflow : assert property (@(posedge clk) disable iff (!rst_n) !(command_valid && !pop && (stored_q == COUNT_BITS'(DEPTH))));
 
   // Entries
   assign write_index = stored_q - COUNT_BITS'(pop);

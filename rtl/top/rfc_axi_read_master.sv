@@ -240,13 +240,9 @@ module rfc_axi_read_master (
   assign reads_idle = !request_waiting && !arvalid_q && outstanding == 6'd0 && fifo_count == 4'd0;
 
   // Checks
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (rst_n) begin
-      assert (!queue_push || request_count != 3'd4);
-      assert (outstanding <= 6'd32);
-      assert (!beat_expected || fifo_count != 4'd8);
-      assert (!fill_taken || fill_valid);
-    end
-  end
+  assert property (@(posedge clk) disable iff (!rst_n) !queue_push || request_count != 3'd4);
+  assert property (@(posedge clk) disable iff (!rst_n) outstanding <= 6'd32);
+  assert property (@(posedge clk) disable iff (!rst_n) !beat_expected || fifo_count != 4'd8);
+  assert property (@(posedge clk) disable iff (!rst_n) !fill_taken || fill_valid);
 
 endmodule

@@ -370,11 +370,7 @@ module rfc_block_cache (
   assign cache_idle = downstream_idle && pipeline_idle;
 
   // Checks
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (rst_n) begin
-      assert (!result_valid || queue_count != 7'd64);
-      assert (!access_go || !slot_ready[slot_write_pointer]);
-    end
-  end
+  assert property (@(posedge clk) disable iff (!rst_n) !result_valid || queue_count != 7'd64);
+  assert property (@(posedge clk) disable iff (!rst_n) !access_go || !slot_ready[slot_write_pointer]);
 
 endmodule

@@ -282,11 +282,7 @@ module rfc_block_sequencer
       end
 
       // a ring never hands out more than it holds
-      always_ff @(posedge clk or negedge rst_n) begin
-        if (rst_n) begin
-          assert (ring_free[s][b] <= 7'(SLOTS));
-        end
-      end
+      assert property (@(posedge clk) disable iff (!rst_n) ring_free[s][b] <= 7'(SLOTS));
     end
   end
 
@@ -300,11 +296,7 @@ module rfc_block_sequencer
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (rst_n && lane_done[k]) begin
-        assert (done_count[k] != 4'hf);
-      end
-    end
+    assert property (@(posedge clk) disable iff (!rst_n) (lane_done[k]) |-> (done_count[k] != 4'hf));
   end
 
   // status

@@ -272,20 +272,8 @@ module rfc_footprint_mapper
   assign mapper_idle = !busy;
 
   // one side is at most four block columns and ten block rows wide
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (rst_n && map_valid) begin
-      assert (map_columns[0] >= 3'd1 && map_columns[0] <= 3'd4);
-    end
-  end
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (rst_n && map_valid && map_side_used[1]) begin
-      assert (map_columns[1] >= 3'd1 && map_columns[1] <= 3'd4);
-    end
-  end
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (rst_n && map_valid) begin
-      assert (map_rows >= 4'd1 && map_rows <= 4'd10);
-    end
-  end
+  assert property (@(posedge clk) disable iff (!rst_n) (map_valid) |-> (map_columns[0] >= 3'd1 && map_columns[0] <= 3'd4));
+  assert property (@(posedge clk) disable iff (!rst_n) (map_valid && map_side_used[1]) |-> (map_columns[1] >= 3'd1 && map_columns[1] <= 3'd4));
+  assert property (@(posedge clk) disable iff (!rst_n) (map_valid) |-> (map_rows >= 4'd1 && map_rows <= 4'd10));
 
 endmodule

@@ -297,11 +297,7 @@ module rfc_lane_dispatcher
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (rst_n && lane_done[k]) begin
-        assert (commands_open[k] != '0);
-      end
-    end
+    assert property (@(posedge clk) disable iff (!rst_n) (lane_done[k]) |-> (commands_open[k] != '0));
   end
 
   // side buses
@@ -480,15 +476,7 @@ module rfc_lane_dispatcher
   assign dispatcher_idle = record_count == '0 && queues_empty && !bus_valid[0] && !bus_valid[1];
 
   // every marker has its record and names a lane
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (rst_n && take && block_command) begin
-      assert (record_count != '0);
-    end
-  end
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (rst_n && take) begin
-      assert (targets != 4'b0000);
-    end
-  end
+  assert property (@(posedge clk) disable iff (!rst_n) (take && block_command) |-> (record_count != '0));
+  assert property (@(posedge clk) disable iff (!rst_n) (take) |-> (targets != 4'b0000));
 
 endmodule

@@ -122,11 +122,7 @@ module rfc_output_assembler
     end
 
     // a lane sends only against credit
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (rst_n && result_valid[k]) begin
-        assert (queue_count[k] != 4'(RESULT_DEPTH) || queue_pop[k]);
-      end
-    end
+    assert property (@(posedge clk) disable iff (!rst_n) (result_valid[k]) |-> (queue_count[k] != 4'(RESULT_DEPTH) || queue_pop[k]));
   end
 
   // credits back to the lanes

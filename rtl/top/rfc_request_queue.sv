@@ -211,10 +211,6 @@ module rfc_request_queue
   assign queue_idle = count == '0 && !taken;
 
   // never written while full
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (rst_n && push) begin
-      assert (count != (POINTER_BITS+1)'(DEPTH) || pop);
-    end
-  end
+  assert property (@(posedge clk) disable iff (!rst_n) (push) |-> (count != (POINTER_BITS+1)'(DEPTH) || pop));
 
 endmodule

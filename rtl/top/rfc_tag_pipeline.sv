@@ -369,20 +369,12 @@ module rfc_tag_pipeline (
   assign invalidate_done = invalidate_done_q;
 
   // Checks
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (rst_n) begin
-      assert (entry_credits <= ENTRY_CREDITS);
-      assert (read_credits <= READ_CREDITS);
-      assert (request_credits <= REQUEST_CREDITS);
-    end
-  end
+  assert property (@(posedge clk) disable iff (!rst_n) entry_credits <= ENTRY_CREDITS);
+  assert property (@(posedge clk) disable iff (!rst_n) read_credits <= READ_CREDITS);
+  assert property (@(posedge clk) disable iff (!rst_n) request_credits <= REQUEST_CREDITS);
 
   // a set never holds one tag twice, which would mean a missed bypass
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (rst_n && compare_lookup) begin
-      assert (captured_word[47:42] == 6'd0);
-      assert (!(way0_entry[20] && way1_entry[20] && way0_entry[19:0] == way1_entry[19:0]));
-    end
-  end
+  assert property (@(posedge clk) disable iff (!rst_n) (compare_lookup) |-> (captured_word[47:42] == 6'd0));
+  assert property (@(posedge clk) disable iff (!rst_n) (compare_lookup) |-> (!(way0_entry[20] && way1_entry[20] && way0_entry[19:0] == way1_entry[19:0])));
 
 endmodule
