@@ -87,7 +87,8 @@
       "+test=cfg_reset +seed=7",
       "+test=invalidate +seed=8",
       "+test=ordering +seed=9",
-      "+test=slot_sharing +seed=10"
+      "+test=slot_sharing +seed=10",
+      "+test=backlog +seed=11"
     ],
     "timescale": "1ns/1ps"
   },

@@ -425,11 +425,14 @@ Resets
 requires of ARESETn. It is synchronised once at the top (two stages,
 asserted asynchronously, released on ``clk``) and passed to the four
 lanes and to the top's own registers through two more stages each, so
-that the whole core leaves reset in one cycle. These stages belong to the
-synchroniser: they have no scan and assert asynchronously. In
-``test_mode`` a multiplexer after the last stage gives each lane and the
-top tree ``rst_n`` directly. ``cfg_rst_n`` has its own synchroniser in
-``cfg_clk``.
+that the whole core leaves reset in one cycle. When ``rst_n`` rises at
+least 1 ns before a rising edge of ``clk``, the core leaves reset at the
+fourth edge counted from that one and first acts at the fifth, where
+``axi_rready`` rises. A release closer to an edge may count from the
+next edge. These stages belong to the synchroniser: they have no scan
+and assert asynchronously. In ``test_mode`` a multiplexer after the last
+stage gives each lane and the top tree ``rst_n`` directly. ``cfg_rst_n``
+has its own synchroniser in ``cfg_clk``.
 
 A core reset alone clears requests, rows in flight, the lanes, the
 registers (so the picture table and ``CONTROL.enable`` read zero) and,
@@ -535,11 +538,16 @@ request           blocks, busiest  intake cycles  output cycles
 
 A stream of 16x16 requests at scale 1 therefore sustains one request
 every 40 to 48 cycles, or 0.33 to 0.4 rows a cycle, and within a request
-the rows leave at one a cycle. With every block a miss, the tag SRAM
-allows one miss every two cycles; a 16x16 request at scale 1 looks up 20
-to 36 blocks over its two sides (a block in both side rectangles is
-looked up once for each side, and the second lookup hits), so misses then
-set the rate at one request every 40 to 72 cycles.
+the rows leave at one a cycle. Over cached blocks and with
+``pred_ready`` high, a stream of requests of one shape leaves one
+request every ``4*B`` cycles, where ``B`` is the number of blocks of the
+busiest lane (its own block columns over the side's block rows). A 16x16
+request at scale 1 whose lanes each need two block columns over six
+block rows, for example, leaves every 48 cycles. With every block a
+miss, the tag SRAM allows one miss every two cycles; a 16x16 request at
+scale 1 looks up 20 to 36 blocks over its two sides (a block in both
+side rectangles is looked up once for each side, and the second lookup
+hits), so misses then set the rate at one request every 40 to 72 cycles.
 
 Top-level units and their signals
 ---------------------------------

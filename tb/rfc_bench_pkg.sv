@@ -160,12 +160,16 @@ package rfc_bench_pkg;
     bit row_ready_held = 0;
     longint row_cycle_sum = 0;
     longint row_interval_sum = 0;
+    longint first_row_cycles [$];
 
     // Reset observation
     int reset_edges = 0;
     bit reset_acted = 0;
     longint release_cycle = 0;
     bit release_seen = 0;
+    realtime release_time = 0;
+    bit release_clean = 0;
+    bit rready_seen = 0;
     bit first_ready_seen = 0;
     bit pred_hold = 0;
     logic [127:0] pred_data_last = '0;
@@ -283,6 +287,7 @@ package rfc_bench_pkg;
                            describe(request), entry.row, entry.data, vif.pred_data, columns));
           end
           if (entry.row == 0) begin
+            first_row_cycles.push_back(cycle);
             row_first_cycle = cycle;
             row_ready_held = 1;
           end
@@ -318,8 +323,22 @@ package rfc_bench_pkg;
         release_seen = 1;
         release_cycle = cycle;
         first_ready_seen = 0;
+        rready_seen = 0;
+        release_clean = $realtime - release_time >= 1ns && $realtime - release_time < clk_period * 1ns;
       end
       if (!reset_acted) return;
+
+      // The core acts first at the fifth edge after the release, seen here one edge later
+      if (!rready_seen && vif.axi_rready === 1'b1) begin
+        rready_seen = 1;
+        if (release_clean && cycle - release_cycle != 5) begin
+          fail($sformatf("axi_rready rose at clk edge %0d after rst_n rose, not at edge 5", cycle - release_cycle));
+        end
+      end
+      if (!rready_seen && release_clean && cycle - release_cycle >= 5) begin
+        rready_seen = 1;
+        fail("axi_rready still low 5 clk edges after rst_n rose");
+      end
       if ($isunknown({vif.mc_ready, vif.pred_valid, vif.axi_arvalid, vif.axi_rready})) begin
         fail($sformatf("X on a control output: mc_ready %b pred_valid %b axi_arvalid %b axi_rready %b",
                        vif.mc_ready, vif.pred_valid, vif.axi_arvalid, vif.axi_rready));
@@ -675,9 +694,14 @@ package rfc_bench_pkg;
 
     task core_reset_release();
       @(negedge vif.clk);
+      release_core();
+    endtask
+
+    function void release_core();
+      release_time = $realtime;
       vif.rst_n = 1;
       abort = 0;
-    endtask
+    endfunction
 
     // Offer a request from the very next edge
     function void offer_now(bit [63:0] word);

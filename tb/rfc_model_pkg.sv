@@ -358,6 +358,19 @@ package rfc_model_pkg;
       end
     endfunction
 
+    // Blocks that lane k needs: its own columns over the common rows
+    function int lane_blocks(request_t request, int lane);
+      side_t sides [2];
+      int picture_width;
+      int first;
+      int last;
+      footprint(request, sides);
+      picture_width = 8 * table_width[request.picture];
+      first = clip(((request.x + 4 * lane * request.step) >>> 4) - 1, 0, picture_width - 1) >> 3;
+      last = clip(((request.x + (4 * lane + 3) * request.step) >>> 4) + 2, 0, picture_width - 1) >> 3;
+      return (last - first + 1) * sides[lane / 2].rows;
+    endfunction
+
     // Lookups of a request and its distinct block addresses
     function int request_blocks(request_t request, output bit [27:0] blocks [$]);
       side_t sides [2];

@@ -393,8 +393,7 @@ package rfc_tests_pkg;
       core_reset_assert();
       repeat (12) @(posedge vif.clk);
       @(negedge vif.cfg_clk);
-      vif.rst_n = 1;
-      abort = 0;
+      release_core();
       read(STATUS, value);
       if (value[0] !== 1'b1) fail($sformatf("STATUS %08h right after a core reset, sweeping expected", value));
       reset_pictures();
@@ -776,6 +775,135 @@ package rfc_tests_pkg;
       check_counters();
     endtask
 
+    // Requests piled up behind a stalled output, slot rings under pressure, sustained rates
+    task wait_intake_stall(int quiet, int limit);
+      int last_done;
+      int still;
+      last_done = offers_done;
+      still = 0;
+      for (int n = 0; n < limit && offers_done < offers_queued && still < quiet; n++) begin
+        @(posedge vif.clk);
+        if (offers_done != last_done) begin
+          last_done = offers_done;
+          still = 0;
+        end else begin
+          still++;
+        end
+      end
+    endtask
+
+    function bit [63:0] inside_request(int width_code, int height_code, int step);
+      int x;
+      int y;
+      x = 16 * random.range(8, 400);
+      x += random.range(0, 15);
+      y = 16 * random.range(4, 80);
+      y += random.range(0, 15);
+      return make_request(x, y, width_code, height_code, 0, step);
+    endfunction
+
+    // Identical requests back to back over cached blocks: one request per 4 cycles of each block of the
+    // busiest lane
+    task check_rate(bit [63:0] word, string name);
+      request_t request;
+      int busiest;
+      int first;
+      real period;
+      request = unpack_request(word);
+      busiest = 0;
+      for (int k = 0; k < request.width / 4; k++) begin
+        if (model.lane_blocks(request, k) > busiest) busiest = model.lane_blocks(request, k);
+      end
+      send(word);
+      wait_rows(3000);
+      first = first_row_cycles.size();
+      for (int n = 0; n < 10; n++) begin
+        pending_words.push_back(word);
+        offers_queued++;
+      end
+      wait_offers(offers_queued, 6000);
+      wait_rows(6000);
+      if (first_row_cycles.size() - first != 10) begin
+        fail($sformatf("%s: %0d first rows seen, 10 expected", name, first_row_cycles.size() - first));
+        return;
+      end
+      period = real'(first_row_cycles[first + 9] - first_row_cycles[first + 3]) / 6.0;
+      $display("FIGURE %s_request_cycles %0.2f (busiest lane %0d blocks)", name, period, busiest);
+      if (period > 4.0 * real'(busiest) + 1.0) begin
+        fail($sformatf("%s %s: one request every %0.2f cycles, the busiest lane's %0d blocks allow %0d", name,
+                       describe(request), period, busiest, 4 * busiest));
+      end
+    endtask
+
+    task test_backlog();
+      bit [63:0] word;
+      int ix;
+      watchdog_cycles = 80000;
+      fabric.latency_min = 4;
+      fabric.latency_max = 16;
+      ready_percent = 100;
+      configure_picture(0, 32'h0700_0000, 32'h0000_0400, 64, 32);
+      model.store_picture(0, 1, seed);
+      active_pictures = '{0};
+      enable();
+
+      // Commands queue up in the lanes while pred_ready is low: 4-wide, 8-wide, then 16-wide requests
+      for (int width_code = 0; width_code < 3; width_code++) begin
+        ready_force_low = 1;
+        for (int n = 0; n < 14; n++) begin
+          pending_words.push_back(inside_request(width_code, random.range(0, 1), random.chance(70) ? 16 : 24));
+          offers_queued++;
+        end
+        wait_intake_stall(400, 6000);
+        $display("%0d requests of width code %0d taken with pred_ready low", offers_done - (offers_queued - 14),
+                 width_code);
+        idle_cycles(200);
+        ready_force_low = 0;
+        wait_offers(offers_queued, 6000);
+        wait_rows(6000);
+      end
+
+      // Large requests below scale 1 fill the slot rings while pred_ready stalls for long stretches
+      stretch_low_min = 100;
+      stretch_low_max = 700;
+      for (int n = 0; n < 30; n++) begin
+        ix = 8 * random.range(2, 40) + random.range(0, 7);
+        word = make_request(16 * ix + random.range(0, 15), 16 * random.range(4, 60) + random.range(0, 15),
+                            random.chance(80) ? 2 : 1, 2, 0, random.chance(60) ? 32 : random.range(20, 31));
+        pending_words.push_back(word);
+        offers_queued++;
+      end
+      wait_offers(offers_queued, 30000);
+      stretch_low_max = 0;
+      wait_rows(6000);
+
+      // Intake intervals of one lane, counted exactly: a cached 4-wide request, repeated with idle gaps while
+      // pred_ready is low, so that its command waits in the lane's queue with no block behind it
+      word = make_request(16 * 70 + 6, 16 * 41 + 2, 0, 0, 0, 16);
+      send(word);
+      wait_rows(2000);
+      write(LANE_WAIT_CYCLES, 0);
+      write(LANE_WAIT_BLOCKS, 0);
+      ready_force_low = 1;
+      for (int n = 0; n < 8; n++) begin
+        send(word);
+        idle_cycles(60);
+      end
+      ready_force_low = 0;
+      wait_rows(3000);
+      expect_register(LANE_WAIT_BLOCKS, 8 * (model.lane_blocks(unpack_request(word), 0) - 1), '1,
+                      "LANE_WAIT_BLOCKS after requests apart");
+      expect_register(LANE_WAIT_CYCLES, 32 * (model.lane_blocks(unpack_request(word), 0) - 1), '1,
+                      "LANE_WAIT_CYCLES after requests apart");
+
+      // Sustained rates over cached blocks, with pred_ready high
+      check_rate(make_request(16 * 67, 16 * 20 + 5, 2, 2, 0, 16), "scale1_16x16");
+      check_rate(make_request(16 * 88 + 9, 16 * 30 + 3, 1, 2, 0, 32), "half_8x16");
+      check_rate(make_request(16 * 136 + 2, 16 * 40 + 11, 2, 2, 0, 32), "half_16x16");
+      check_rate(make_request(16 * 43 + 7, 16 * 50 + 1, 0, 0, 0, 16), "scale1_4x4");
+      check_counters();
+    endtask
+
     task run();
       void'($value$plusargs("test=%s", test_name));
       void'($value$plusargs("seed=%d", seed));
@@ -801,6 +929,7 @@ package rfc_tests_pkg;
         "invalidate": test_invalidate();
         "ordering": test_ordering();
         "slot_sharing": test_slot_sharing();
+        "backlog": test_backlog();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       finish_run();
