@@ -828,8 +828,9 @@ package rfc_tests_pkg;
         return;
       end
       period = real'(first_row_cycles[first + 9] - first_row_cycles[first + 3]) / 6.0;
-      $display("FIGURE %s_request_cycles %0.2f (busiest lane %0d blocks)", name, period, busiest);
-      if (period > 4.0 * real'(busiest) + 1.0) begin
+      $display("FIGURE %s_request_cycles %0.2f", name, period);
+      $display("FIGURE %s_busiest_lane_blocks %0d", name, busiest);
+      if (period > 4.0 * real'(busiest)) begin
         fail($sformatf("%s %s: one request every %0.2f cycles, the busiest lane's %0d blocks allow %0d", name,
                        describe(request), period, busiest, 4 * busiest));
       end
