@@ -10,8 +10,10 @@ GATESYN ?= gatesyn
 LAYPNR ?= /usr/local/bin/laypnr
 OPENROAD ?= openroad
 CONVERT ?= convert
+EQCHECK ?= eqcheck
+SIGNOFF ?= signoff
 
-LEVEL_TARGETS = synth floorplan place abstract check picture
+LEVEL_TARGETS = synth floorplan place abstract check picture equivalence early check-flow
 
 ifndef LEVEL
 
@@ -21,9 +23,13 @@ $(foreach stage,$(LEVEL_TARGETS),$(stage)-lane):
 	$(MAKE) --no-print-directory -f $(TOOLS_MK) LEVEL=lane $(@:-lane=)
 
 # The top's floorplan reads the placed lane's abstract.
-floorplan-rfc place-rfc check-rfc picture-rfc: abstract-lane
+floorplan-rfc place-rfc check-rfc picture-rfc equivalence-rfc early-rfc check-flow-rfc: abstract-lane
 $(foreach stage,$(LEVEL_TARGETS),$(stage)-rfc):
 	$(MAKE) --no-print-directory -f $(TOOLS_MK) LEVEL=rfc $(@:-rfc=)
+
+# CI: both levels synthesised and placed at full size, with the lane's views for the top
+.PHONY: ci-flow
+ci-flow: place-rfc
 
 else
 
@@ -41,6 +47,8 @@ RTL_FILES = $(addprefix $(PROJECT_DIR)/,$(shell sed -e 's@//.*@@' -e 's/#.*//' $
 RTL_INCLUDES = $(addprefix $(PROJECT_DIR)/,$(shell sed -n 's/^+incdir+//p' $(FILE_LIST) | tr '+' ' '))
 SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
 FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+TYP_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
+upper = $(shell echo $(1) | tr a-z A-Z)
 SYNTH_LIBS = $(filter-out $(SYNTH_BLACKBOX_LIBS),$(SLOW_LIBS))
 SYNTH_DONT_USE = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dl* \
                  sg13g2_antennanp sg13g2_fill_* sg13g2_decap_* sg13g2_ebufn_* sg13g2_einvn_*
@@ -66,13 +74,13 @@ LAYPNR_SCRIPT = $(LAYPNR) -exit -no_init -threads $(THREADS)
 FORCE:
 $(STAMPS)/%.stamp: FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(sort $(STAMP_INPUTS)); echo '$(STAMP_TEXT)'; } | sha256sum > $@.new
+	@{ sha256sum $(sort $(STAMP_INPUTS) $(TOOLS_MK)); echo '$(STAMP_TEXT)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(LEVEL): inputs of $* changed"; fi
 
 TOOL_VERSIONS := $(shell $(GATESYN) --version 2>&1 | head -1; $(LAYPNR) -version 2>&1 | head -1)
 
 # Synthesis, in the functional mode: the test pins are held by the SDC's case analysis.
-$(STAMPS)/synth.stamp: STAMP_INPUTS = $(FILE_LIST) $(RTL_FILES) $(SDC_FILE) $(SYNTH_LIBS) \
+$(STAMPS)/synth.stamp: STAMP_INPUTS = $(FILE_LIST) $(RTL_FILES) $(SDC_FILE) $(SYNTH_LIBS) $(ADDITIONAL_LEFS) \
   $(PROJECT_DIR)/tools/synth.tcl $(PROJECT_DIR)/flow/$(LEVEL)/config.mk
 SYNTH = env -u RFC_TEST_PINS_FREE SYNTH_THREADS=$(THREADS) SLOW_LIB_FILES="$(SYNTH_LIBS)" \
   DONT_USE_CELLS="$(SYNTH_DONT_USE)" TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
@@ -91,7 +99,9 @@ $(OUT)/synth/synth.v: $(STAMPS)/synth.stamp
 .PHONY: synth
 synth: $(OUT)/synth/synth.v
 
-# floorplan: outline, pins, macros, scan flops, power grid
+# floorplan: outline, pins, macros, scan flops, power grid. The scan swap makes the flops
+# again under their names, so the flow's own copy of the SDC drops exceptions that named them
+# (STA-3294); placement reads the project's SDC instead, whose patterns find them again.
 $(STAMPS)/floorplan.stamp: $(OUT)/synth/synth.v
 $(STAMPS)/floorplan.stamp: STAMP_INPUTS = $(OUT)/synth/synth.v $(SDC_FILE) $(FLOORPLAN_SCRIPTS) \
   $(PROJECT_DIR)/flow/$(LEVEL)/config.mk $(ADDITIONAL_LEFS) $(SLOW_LIBS) $(FAST_LIBS)
@@ -104,7 +114,8 @@ $(OUT)/floorplan.odb: $(STAMPS)/floorplan.stamp
 	cp $(SDC_FILE) $(ORFS_RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth do-floorplan > $(OUT)/floorplan.log 2>&1 || { tail -40 $(OUT)/floorplan.log; exit 1; }
 	cp $(ORFS_RESULTS)/2_floorplan.odb $(OUT)/floorplan.odb
-	cp $(ORFS_RESULTS)/2_floorplan.sdc $(OUT)/floorplan.sdc
+	cp $(SDC_FILE) $(ORFS_RESULTS)/2_floorplan.sdc
+	cp $(SDC_FILE) $(OUT)/floorplan.sdc
 	if [ -f $(ORFS_RESULTS)/power_taps.txt ]; then cp $(ORFS_RESULTS)/power_taps.txt $(OUT)/power_taps.txt; fi
 	env $(LAYOUT_ENV) $(LAYPNR_SCRIPT) -log $(OUT)/floorplan_def.log $(PROJECT_DIR)/flow/common/write_def.tcl \
 	  > /dev/null 2>&1 || { tail -20 $(OUT)/floorplan_def.log; exit 1; }
@@ -132,12 +143,19 @@ $(OUT)/place.odb: $(STAMPS)/place.stamp
 place: $(OUT)/place.odb
 
 # Abstract of the placed level: LEF, and a timing view for each corner, each in a session
-# of its own so that no corner's delays leak into another's view.
-$(OUT)/$(DESIGN_NAME).lef: $(OUT)/place.odb
-	env $(LAYOUT_ENV) CORNER=slow LIB_FILES="$(SLOW_LIBS)" $(LAYPNR_SCRIPT) -log $(OUT)/abstract_slow.log \
-	  $(PROJECT_DIR)/flow/common/abstract.tcl > /dev/null 2>&1 || { tail -20 $(OUT)/abstract_slow.log; exit 1; }
-	env $(LAYOUT_ENV) CORNER=fast LIB_FILES="$(FAST_LIBS)" $(LAYPNR_SCRIPT) -log $(OUT)/abstract_fast.log \
-	  $(PROJECT_DIR)/flow/common/abstract.tcl > /dev/null 2>&1 || { tail -20 $(OUT)/abstract_fast.log; exit 1; }
+# of its own so that no corner's delays leak into another's view. The views read the
+# project's SDC (SDC_FILE), not the flow's copy, with RFC_NO_PORT_DRIVERS set by abstract.tcl.
+ABSTRACT_CORNERS = slow typ fast
+$(STAMPS)/abstract.stamp: $(OUT)/place.odb
+$(STAMPS)/abstract.stamp: STAMP_INPUTS = $(OUT)/place.odb $(SDC_FILE) $(SLOW_LIBS) $(TYP_LIBS) $(FAST_LIBS) \
+  $(PROJECT_DIR)/flow/common/abstract.tcl
+$(STAMPS)/abstract.stamp: STAMP_TEXT = $(TOOL_VERSIONS) $(LAYOUT_ENV) $(ABSTRACT_CORNERS)
+
+$(OUT)/$(DESIGN_NAME).lef: $(STAMPS)/abstract.stamp
+	$(foreach corner,$(ABSTRACT_CORNERS),env $(LAYOUT_ENV) CORNER=$(corner) \
+	  LIB_FILES="$($(call upper,$(corner))_LIBS)" $(LAYPNR_SCRIPT) -log $(OUT)/abstract_$(corner).log \
+	  $(PROJECT_DIR)/flow/common/abstract.tcl > /dev/null 2>&1 || { tail -20 $(OUT)/abstract_$(corner).log; exit 1; };)
+	touch $@
 
 .PHONY: abstract
 abstract: $(OUT)/$(DESIGN_NAME).lef
@@ -145,7 +163,7 @@ abstract: $(OUT)/$(DESIGN_NAME).lef
 # floorplan and scan targets held against the placed design
 .PHONY: check
 check: $(OUT)/place.odb
-	env $(foreach var,DIE_AREA CORE_AREA MACRO_PLACE_HALO SRAM_CHANNEL SCAN_CHAINS SCAN_EXCLUDE \
+	env $(foreach var,DIE_AREA CORE_AREA MACRO_PLACE_HALO SRAM_CHANNEL SCAN_CHAINS SCAN_CLOCK_CHAINS SCAN_EXCLUDE \
 	  MIN_ROUTING_LAYER MAX_ROUTING_LAYER CHECK_UTILIZATION SCAN_FIRST_PORT CHANNEL,$(var)="$($(var))") \
 	  DESIGN_LEVEL=$(LEVEL) PLATFORM_DIR=$(PLATFORM_DIR) LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
 	  $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)" DEF=$(OUT)/place.def \
@@ -160,5 +178,71 @@ picture: $(OUT)/place.odb
 	  LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)" \
 	  $(OPENROAD) -exit -no_init -threads $(THREADS) $(PROJECT_DIR)/flow/common/picture.tcl > $(OUT)/picture.log 2>&1
 	$(CONVERT) $(OUT)/place.png -colors 32 PNG8:$(OUT)/place.png
+
+# Equivalence of the flow's last netlist, the placed one with scan, to the RTL. The checker
+# refuses paths through a symbolic link and inputs in its working folder, so it runs in the
+# real build folder with its inputs in in/. Scan is held off: scan_en and the test pins are
+# constants, and scan_out, which the RTL ties low, leaves both the reference and a copy of
+# the netlist. Hardened blocks stay black boxes.
+EQ_DIR = $(shell readlink -f $(OUT))/eqcheck
+define EQ_JOB
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
+verilog_design1_top: '$(DESIGN_NAME)'
+verilog_design2_top: '$(DESIGN_NAME)'
+liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(SYNTH_LIBS),'$(lib)'))]
+mode: replace
+golden_x: $(EQ_GOLDEN_X)
+coarse_cells: true
+clock: [$(subst $(eval) ,$(comma) ,$(foreach clock,$(EQ_CLOCKS),'$(clock)'))]
+constants: {$(EQ_CONSTANTS)}
+$(if $(word 2,$(EQ_CLOCKS)),control_rule: off)
+hints: ['in/stages']
+budget_wall_s: $(EQ_BUDGET_S)
+threads: $(THREADS)
+report_json: report.json
+log_file: eqcheck.log
+endef
+comma = ,
+EQ_BUDGET_S ?= 1800
+
+.PHONY: equivalence
+equivalence: $(OUT)/place.odb
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_DIR)/in
+	$(GATESYN) ref --top $(DESIGN_NAME) $(addprefix --lib ,$(SYNTH_LIBS)) $(addprefix --blackbox ,$(SYNTH_BLACKBOXES)) \
+	  --remove-port scan_out -o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/in/findings.txt $(RTL_FILES) \
+	  > $(EQ_DIR)/ref.log 2>&1 || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
+	perl -0pe 's/,\s*\bscan_out\b(?=\s*[,)])//; s/\boutput(\s+\[[^]]*\])?\s+scan_out;/wire$$1 scan_out;/' \
+	  $(OUT)/place.v > $(EQ_DIR)/in/net.v
+	! grep -q 'output.*scan_out' $(EQ_DIR)/in/net.v
+	cp -r $(OUT)/synth/stages $(EQ_DIR)/in/stages
+	$(file >$(OUT)/eqcheck.yaml,$(EQ_JOB))
+	grep -v '^$$' $(OUT)/eqcheck.yaml > $(EQ_DIR)/job.yaml
+	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; \
+	  echo "eqcheck $(LEVEL): exit $$status"; exit $$status
+
+# Sign-off's early run: constraints and taps on the placed layout
+.PHONY: early
+early: $(OUT)/place.odb
+	cd $(PROJECT_DIR) && $(SIGNOFF) run signoff/$(LEVEL).toml -j $(THREADS) --early $(OUT)/place.def \
+	  --out $(BUILD_DIR)/ci/early-$(LEVEL)
+
+# Placed database against its constraints, macros, supply and placement, one session a
+# mode: func and shift as sign-off reads them, flow with the test pins free as placement did
+CHECK_MODES = func shift flow
+CHECK_PENDING ?= $(PROJECT_DIR)/signoff/pending
+check_sdc = $(PROJECT_DIR)/constraints/$(DESIGN_NICKNAME)_$(if $(filter flow,$(1)),func,$(1)).sdc
+.PHONY: check-flow
+check-flow: $(OUT)/place.odb
+	status=0; $(foreach mode,$(CHECK_MODES),env $(if $(filter flow,$(mode)),RFC_TEST_PINS_FREE=1,-u RFC_TEST_PINS_FREE) \
+	  DESIGN_LEVEL=$(LEVEL) MODE=$(mode) FIRST_MODE=$(firstword $(CHECK_MODES)) DB=$(OUT)/place.odb \
+	  LIB_FILES="$(SLOW_LIBS)" SDC_FILES=$(call check_sdc,$(mode)) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  READ_LOGS=$(OUT)/floorplan.log FLOW_LOGS="$(OUT)/synth/synth.log $(OUT)/place.log" \
+	  PLACE_LOG=$(ORFS_LOGS)/3_3_place_gp.log OVERFLOW_LIMIT=0.10 PENDING=$(CHECK_PENDING) \
+	  $(LAYPNR_SCRIPT) -log $(OUT)/check_flow_$(mode).log $(PROJECT_DIR)/scripts/check_flow.tcl \
+	  > /dev/null 2>&1 || status=1; grep -E '^(ok|FAIL|pending|     )|^check_flow' $(OUT)/check_flow_$(mode).log;) \
+	exit $$status
 
 endif
