@@ -1,7 +1,7 @@
 Floorplan, supply and clock plan
 ================================
 
-The block is a strip about 6.2 mm long and 1.16 mm high between the decoder core
+The block is a strip 6.06 mm long and 1.15 mm high between the decoder core
 (north) and the memory fabric (south). From west to east it holds lane 0, lane 1, the
 top centre, lane 2 and lane 3, with a plain 30 um channel between neighbours. A north
 corridor runs the full length above the lanes and a south corridor below them. The
@@ -19,16 +19,16 @@ Main sizes
 =============================== ================= =============================================
 item                            size (um)         from
 =============================== ================= =============================================
-lane                            990 x 1070        SRAM pairs, mid band, measured cell area
-top centre                      2090 x 1070       measured cell area at 62 %
+lane                            976.32 x 1070     SRAM pairs, mid band, measured cell area at 63 %
+top centre                      2036 x 1070       measured cell area at 62 %
 channels                        30                between all neighbours
-north corridor                  60.46             two 16 um spines and a band of four rows
-south corridor                  30                two 12 um spines
-block                           6170.40 x 1160.46 sum of the above, whole sites and rows
+north corridor                  49.34             wires along it, two 12 um spines, three rows
+south corridor                  26                two 10 um spines
+block                           6061.44 x 1145.34 sum of the above, whole sites and rows
 =============================== ================= =============================================
 
-The block covers 7.16 mm2, which is over the 7 mm2 that the block may take (see
-Open points).
+The block covers 6.94 mm2 (6,942,410 um2), under the 7 mm2 that it may take, and its
+sides are 5.29 to 1.
 
 Lane height. The four two-port SRAMs (702.83 x 136.97 um) stand in two back-to-back
 pairs around 40 um pin channels, so each pair is 2 x 136.97 + 40 = 313.94 um high and
@@ -37,21 +37,67 @@ the inner edge, which need 217 x 1.26 = 273 um at three Metal3 tracks each. With
 core one row inside the die at the top and the bottom, 1070 um leaves a mid band of
 431 um.
 
-Lane width. The first placement at the planned 1150 um measured 407,756 um2 of cells
-(scan flops and repair included) in 825,818 um2 of core less macros, 49.4 %. At 63 % the
-core less macros must be 407,756 / 0.63 = 647,200 um2, so the core is 1,032,300 um2 and,
-at 1062.4 um of core height, 971.6 um wide; with 2 x 4.8 um of margin that gives 981 um,
-and we take 990 um. The RTL has since changed: the latest placement holds 404,455 um2,
-61.7 %.
+Lane width. Utilisation counts standard cells over the core less the macros, on the placed
+design before the clock tree, and the lane is held at 63 %. Placed at 990 um, the lane
+held 404,455 um2 of cells (scan flops and repair included), 61.7 %. At 63 % the core less
+macros must be 404,455 / 0.63 = 641,992 um2, so with the SRAMs' 385,067 um2 the core is
+1,027,059 um2 and, at 1062.44 um of core height, 966.70 um wide. With 2 x 4.8 um of
+margin that is 976.30 um, or 976.32 um in whole 0.48 um sites. Placed at that width the
+lane holds 404,236 um2, 63.0 %.
 
-Top centre width. Synthesis gave 841,405 um2 of cells; the first placement held
-1,100,519 um2 in the top centre (scan, repair and the capture flops). At 62 % that needs
-1,775,000 um2 besides the nine SRAMs' 466,764 um2, 2,241,800 um2 in all, which over the
-lanes' height of 1070 um is 2095 um. The top centre is 2090 um wide and measured 62.2 %.
+Top centre width. The top centre is held at 62 %. With four command records in the lane
+dispatcher, synthesis gives about 811,000 um2 of logic besides the SRAMs, against
+841,400 um2 before; the last placement turned 841,400 um2 into 1,099,668 um2 in the top
+centre (scan, repair and the capture flops), a factor of 1.307, so we expect
+1,060,000 um2. At 62 % that needs 1,709,700 um2 besides the nine SRAMs' 466,764 um2,
+2,176,500 um2 in all, which over the lanes' height of 1070 um is 2034 um. The top centre
+is 2036 um wide and measured 1,056,661 um2 of cells, 61.7 %.
 
-Block width. 4 x 990 + 2090 + 4 x 30 = 6170 um, rounded up to a whole number of
-0.48 um sites. The height is 30 + 1070 + 60 = 1160 um, rounded up to whole rows of
-3.78 um.
+Corridors. The north corridor carries every wire that runs along the block, since the
+lanes block Metal1 to Metal5 and TopMetal1 runs upright. Its busiest section is just west
+of the top centre:
+
+============================================ ======= ===============================
+wires                                        count   Metal3 tracks (0.42 um)
+============================================ ======= ===============================
+register port (``cfg_*``) but ``cfg_clk``    76      76
+lanes 0 and 1: ``rst_n``, ``scan_en``,       16      16
+three ``scan_in``, three ``scan_out``
+``clk`` trunk to lanes 0 and 1               1       3
+``cfg_clk`` trunk to the register port       1       3
+total                                                98
+============================================ ======= ===============================
+
+A trunk on the double-width (0.40 um), double-spacing (0.42 um) rule takes its own track
+and one on each side. Flat wires run on Metal3 across the whole corridor, since the
+spines above are TopMetal1 over Metal5 bars and leave Metal3 free, and on Metal5 in the
+band of rows between the spines. We plan for 70 % of those tracks, which leaves room for
+the pin access of the band's cells and for detours, so the 98 tracks need 140: at a
+corridor of h um with a band of h - 31.28 um that means (2 h - 31.28) / 0.42 >= 140, or
+h >= 45.0 um. The east half carries only lanes 2 and 3 (16 wires and the ``clk`` trunk).
+
+Across the corridor, from the lanes up, lie 2 um of margin, the VSS spine, 1.64 um of
+spacing, the band, 1.64 um, the VDD spine and 2 um to the die's edge. The band holds the
+trunk's buffers, the lanes' reset stages (two a lane) and the repeaters of the 2 mm wires
+to the register port. The top's placements put 4,900 to 6,200 um2 of cells outside the
+top centre, corridors and channels together, and one row of the west half alone offers
+7,700 um2, so three rows (11.34 um) leave room to spare. The rows lie on the die's 3.78 um
+grid, so with 12 um spines three whole rows need a corridor of 49.34 um, above the 45 um
+that the wires need; the band is then 18.06 um high and the corridor offers 160 tracks,
+61 % of them taken.
+
+The south corridor carries no signal, since the AXI pins sit on the south edge in the top
+centre's gap. It holds the two south spines, 2 um apart and 2 um from the lanes and the
+die's edge: 3 x 2 + 2 x 10 = 26 um. The spines' widths come from the drop budget (Supply).
+
+Channels. Each channel holds one TopMetal1 strap of each rail and the 5 um keep-outs of the
+lanes on both sides, and lets repeaters of the lane-to-lane and lane-to-centre wires be
+legalised in its middle. At 30 um each strap is (30 - 3 x 2) / 2 = 12 um wide; the
+channels stay at 30 um.
+
+Block width. 4 x 976.32 + 2036 + 4 x 30 = 6061.28 um, rounded up to 6061.44 um of whole
+sites. The height is 26 + 1070 + 49 = 1145 um, rounded up to 303 rows of 3.78 um,
+1145.34 um, which leaves the north corridor 49.34 um.
 
 Lane
 ----
@@ -59,11 +105,14 @@ Lane
 The SRAMs stand against the outer (west) edge and against the north and south sides,
 flush with the core. In each pair the upper SRAM is R0 and the lower one MX, so that all
 pins (on the SRAM's lower edge as drawn) face the channel, which opens onto the free
-column of about 270 um by the inner edge. No region binds the logic. In the current
+column of about 260 um by the inner edge. No region binds the logic. In the current
 placement the unpacker's and the row reconstruction's named registers lie in the mid
-band's western half (centred at x = 166 and 303 um), between the two pairs' channels that
-they write, and the resampler's lie mostly in the free column (centred at x = 719 um),
-near the results' pins; the plan had these the other way round (see Open points).
+band's western half (centred at x = 164 and 300 um), between the two pairs' channels that
+they write, and the resampler's lie mostly towards the free column (centred at
+x = 707 um), near the results' pins; the plan had these the other way round (see Open
+points). ``flow/lane/regions.tcl`` holds the unpacker's and the reconstruction's registers
+in a region of the free column at the inner pins' height, sized to hold them at 65 %, when
+``LANE_REGIONS`` is 1.
 
 ========================= =============================================
 SRAM (lane, by name)      place (lower-left, um), orientation
@@ -100,10 +149,12 @@ Top
 
 The top centre holds the eight 256x32 data SRAMs (416.64 x 118.78 um) as four
 back-to-back pairs, R0 over MX around 40 um pin channels: way 0 in a north group and
-way 1 in a south group, each group a pair in a west column (x = 2040 um) and one in an
-east column (x = 3713.36 um). Between the columns is a gap of 1257 um. The tag SRAM
+way 1 in a south group, each group a pair in a west column (x = 2012.64 um) and one in
+an east column (x = 3632.00 um). Between the columns is a gap of 1202.72 um. The tag SRAM
 (596.48 x 118.78 um) stands in the middle band, centred between the columns; the tag
-pipeline's registers gather next to it, centred about 155 um south of it.
+pipeline's registers gather south of it, centred about 280 um below its lower edge.
+The lanes' scan ports sit at the end of the north gap nearer their lane (chains 4 to 9
+west, 10 to 15 east), since their wires run along the north corridor.
 
 ========================= ============ ========= ================================================
 pins                      edge         layer     place
@@ -120,8 +171,8 @@ pins                      edge         layer     place
 Every macro, the lanes included, keeps a 5 um keep-out. Soft blockages cover the
 corridors and the channels, so global placement keeps logic in the top centre while
 buffers and repeaters can still be legalised there. Each lane's two reset pipeline
-stages are fixed in the north corridor's band above that lane's ``rst_n`` pin. The top routes signals on Metal2 to TopMetal1 and leaves TopMetal2 to the
-chip.
+stages are fixed in the north corridor's band above that lane's ``rst_n`` pin. The top
+routes signals on Metal2 to TopMetal1 and leaves TopMetal2 to the chip.
 
 Supply
 ------
@@ -145,23 +196,23 @@ A Metal1 rail between two straps 50 um apart carries about 0.4 uA/um and drops u
 a third of its budget. A strap end carries 1.8 mA, 0.46 mA/um against 5.25 mA/um.
 
 Top grid. Each corridor carries a TopMetal1 spine of each rail along the whole block: in
-the north corridor VSS next to the lanes (16 um) and VDD at the die's edge (16 um), in
-the south corridor VDD next to the lanes (12 um) and VSS at the edge (12 um). Each
+the north corridor VSS next to the lanes (12 um) and VDD at the die's edge (12 um), in
+the south corridor VDD next to the lanes (10 um) and VSS at the edge (10 um). Each
 spine stands 2 um from the lanes or the die's edge, and the south ones 2 um apart. Under
 each spine runs a Metal5 bar of its rail. Every upright TopMetal1 wire reaches its own
 rail's spine in both corridors: the lanes' strap ends, carried on as risers; the top centre's straps (4 um,
 one of each rail every 50 um); and one strap of each rail in every channel. A wire of the
 outer rail crosses the inner rail's spine through a gap in it, 1.64 um clear on each
 side, where the spine's current passes in its Metal5 bar and a Metal4 piece under the
-gap. Rows lie only in the north corridor's band between its spines (four rows), since a
+gap. Rows lie only in the north corridor's band between its spines (three rows), since a
 rail under a spine could reach only its own rail. The chip's TopMetal2 grid lands six
 taps of each rail on each of that rail's spines, at x = (k + 1/2) W / 6 (k = 0 to 5,
-W = 6170.40 um), moved to the nearest place where a whole 10 um tap fits between gaps;
+W = 6061.44 um), moved to the nearest place where a whole 10 um tap fits between gaps;
 the flow writes them to ``build/rfc/power_taps.txt`` and makes them the block's supply
 pins.
 
-Each spine feeds half its rail's 275 mA, 22.3 uA/um along the block. Between taps
-s = W / 6 = 1028 um apart, and on the end pieces of s / 2, which drop alike, the largest
+Each spine feeds half its rail's 275 mA, 22.7 uA/um along the block. Between taps
+s = W / 6 = 1010 um apart, and on the end pieces of s / 2, which drop alike, the largest
 drop is lambda s^2 rho / (8 w). TopMetal1 (0.021 ohm/sq) in parallel with its Metal5
 bar (0.103 ohm/sq) gives 0.0174 ohm/sq; in the gaps, 14 % of an inner spine's length,
 Metal5 and Metal4 in parallel give 0.052 ohm/sq, so an inner spine averages
@@ -170,19 +221,21 @@ Metal5 and Metal4 in parallel give 0.052 ohm/sq, so an inner spine averages
 ============ ========= ========== ===========
 spine        width um  rho ohm/sq drop mV
 ============ ========= ========== ===========
-north VDD    16        0.0174     3.2
-north VSS    16        0.0223     4.1
-south VDD    12        0.0223     5.5
-south VSS    12        0.0174     4.3
+north VDD    12        0.0174     4.2
+north VSS    12        0.0223     5.4
+south VDD    10        0.0223     6.5
+south VSS    10        0.0174     5.0
 ============ ========= ========== ===========
 
 Both spines of a rail feed it together, so the rail sees about 2 R1 R2 / (R1 + R2) of
-drop: 4.1 mV on VDD and 4.2 mV on VSS. The peak figures leave the top centre almost no
+drop: 5.1 mV on VDD and 5.2 mV on VSS. The peak figures leave the top centre almost no
 current of its own (four lanes at 70 mA are already 280 mA), so we size its straps as if
-it drew 100 mA: 41 straps a rail carry 2.4 mA each and drop 1.7 mV. The top thus takes
-about 6 mV (0.5 %). Next to a tap a spine carries 11.5 mA each way, 0.96 mA/um on
-TopMetal1 (limit 5.25) and, in a gap, 0.48 mA/um on Metal5 and on Metal4 of the south
-spines (limit 0.7 each).
+it drew 100 mA: 40 straps a rail carry 2.5 mA each and drop 1.8 mV. The top thus takes
+about 7 mV (0.6 %), which leaves 2.6 mV of the 9.6 mV budget for vias and uneven draw;
+that margin is what sets the spines at 12 and 10 um, where the earlier 16 and 12 um took
+6 mV. Next to a tap a spine carries 11.5 mA each way, at most 1.15 mA/um on TopMetal1
+(limit 5.25) and, in a gap, 0.57 mA/um on Metal5 and on Metal4 of the south spines
+(limit 0.7 each).
 
 These figures assume evenly drawn current; sign-off's drop analysis, fed at the taps,
 replaces them once the power of the workload is known.
@@ -202,7 +255,8 @@ that the port budgets allow.
 
 ``cfg_clk`` enters on the west edge with the register port and runs along the north
 corridor's band to the register port in the top centre, whose 121 scan flops and
-synchroniser stages are its only loads. Neither tree is built yet.
+synchroniser stages are its only loads. Neither tree of the top is built yet; the lane's
+own tree has only been tried, with the flow's defaults and at most eight sinks a cluster.
 
 Scan
 ----
@@ -212,18 +266,25 @@ There are 16 chains: chains 0 to 3 at the top, and three in each lane (4 + 3k to
 floorplan, except the reset synchronisers, their pipeline stages and the first stage of
 each synchroniser. After the first global placement the flops of each clock are cut
 into strips along the longer side of their spread and each strip is walked as a snake,
-one chain a strip, so no chain mixes ``clk`` and ``cfg_clk``. At the top ``clk`` takes
-chains 0 to 2 (about 4080 flops each) and ``cfg_clk`` chain 3 (121 flops). ``scan_en``
-reaches every scan flop and clock gate through a buffer tree of at most eight loads a
-net.
+one chain a strip, so no chain mixes ``clk`` and ``cfg_clk``. Each level's settings fix
+which chains a clock takes (``SCAN_CLOCK_CHAINS``), because the constraints time each scan
+port against its chain's clock: at the top ``clk`` takes chains 0 to 2 (about 3900 flops
+each) and ``cfg_clk`` chain 3 (121 flops), in the lane ``clk`` takes all three.
+``scan_en`` reaches every scan flop and clock gate through a buffer tree of at most eight
+loads a net. At the top the lanes' ``scan_en`` pins hang on a buffer of their own at the
+port, beside the root of that tree, so that they do not wait behind its levels.
 
 Open points
 -----------
 
-- The block is 7.16 mm2 against its 7 mm2. The top centre synthesises to 37,116 cells,
-  about twice the 18,000 planned; at 70 % instead of 62 % it would be about 1905 um wide
-  and the block 6.95 mm2.
+- The block fits its 7 mm2 by 0.8 %. The top centre's logic is still about twice its plan
+  (36,034 cells at synthesis against about 18,000), and its flops take 71 % of its placed
+  cell area (757,000 of 1,061,500 um2), so any growth of the top's registers comes
+  straight out of that margin.
 - The lane's logic is not placed as planned (unpacker and reconstruction by the inner
-  edge, resampler in the mid band); timing met without it, and a placement region would
-  be the next step if routing or the lane-to-lane paths need it.
+  edge, resampler in the mid band). A placement region does place it so and timing holds,
+  but the lane's global route then overflows about four times as much, so the region is
+  off (``LANE_REGIONS``).
+- The north corridor's track plan has not met a global route of the top; the router's
+  Metal3 adjustment of 0.5 leaves it fewer tracks than the 70 % planned here.
 - The clock trees, routing and sign-off's drop and current checks are not run yet.

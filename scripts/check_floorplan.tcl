@@ -431,6 +431,7 @@ set scan_flops [lmap inst [$block getInsts] {
 }]
 set first [expr {[info exists ::env(SCAN_FIRST_PORT)] && $::env(SCAN_FIRST_PORT) ne "" ? $::env(SCAN_FIRST_PORT) : 0}]
 set seen {}
+set chain_roots {}
 set chain_ok 1
 for {set chain $first} {$chain < $first + $::env(SCAN_CHAINS)} {incr chain} {
   set term [$block findBTerm "scan_in\[$chain\]"]
@@ -491,8 +492,28 @@ for {set chain $first} {$chain < $first + $::env(SCAN_CHAINS)} {incr chain} {
     fail "chain $chain ends on a synchroniser's first stage"
     set chain_ok 0
   }
+  dict set chain_roots $chain [dict keys $roots]
   puts "     chain $chain: [llength $members] flops on [dict keys $roots]"
 }
+# each chain on the clock that the settings give it, in order from the first port
+if {[info exists ::env(SCAN_CLOCK_CHAINS)] && $::env(SCAN_CLOCK_CHAINS) ne ""} {
+  set expected {}
+  foreach {clock count} $::env(SCAN_CLOCK_CHAINS) {
+    lappend expected {*}[lrepeat $count $clock]
+  }
+  set wrong {}
+  foreach clock $expected chain [lsort -integer [dict keys $chain_roots]] {
+    if {$chain eq "" || [dict get $chain_roots $chain] ne $clock} {
+      lappend wrong "chain $chain on [expr {$chain eq "" ? "-" : [dict get $chain_roots $chain]}], not $clock"
+    }
+  }
+  if {[llength $wrong] || [dict size $chain_roots] != [llength $expected]} {
+    fail "scan chains on the wrong clocks: $wrong"
+  } else {
+    pass "scan chains on their clocks: $expected"
+  }
+}
+
 set missing [expr {[llength $scan_flops] - [dict size $seen]}]
 if {$missing} {
   fail "$missing scan flops on no chain"

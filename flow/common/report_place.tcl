@@ -7,6 +7,7 @@ read_sdc $::env(OUT)/place.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 write_def $::env(OUT)/place.def
+write_verilog $::env(OUT)/place.v
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -90,6 +91,7 @@ if {[file exists $log]} {
 
 set wns [sta::worst_slack -max]
 set tns [sta::total_negative_slack -max]
+set hold_wns [sta::worst_slack -min]
 report_checks -path_delay max -group_path_count 20 -format end > $::env(OUT)/$::env(STAGE)_endpoints.rpt
 report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 3 > $::env(OUT)/$::env(STAGE)_paths.rpt
 
@@ -100,6 +102,7 @@ if {[llength [get_ports -quiet test_mode]]} {
 }
 set func_wns [sta::worst_slack -max]
 set func_tns [sta::total_negative_slack -max]
+set func_hold_wns [sta::worst_slack -min]
 report_checks -path_delay max -group_path_count 20 -format end > $::env(OUT)/$::env(STAGE)_func_endpoints.rpt
 report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 3 > $::env(OUT)/$::env(STAGE)_func_paths.rpt
 
@@ -127,8 +130,10 @@ puts $summary "buffers $buffers"
 puts $summary "overflow $overflow"
 puts $summary [format "wns_ns %.3f" $wns]
 puts $summary [format "tns_ns %.3f" $tns]
+puts $summary [format "hold_wns_ns %.3f" $hold_wns]
 puts $summary [format "func_wns_ns %.3f" $func_wns]
 puts $summary [format "func_tns_ns %.3f" $func_tns]
+puts $summary [format "func_hold_wns_ns %.3f" $func_hold_wns]
 puts $summary [format "func_wns_without_scan_in_ns %.3f" $core_wns]
 puts $summary [format "func_tns_without_scan_in_ns %.3f" $core_tns]
 close $summary

@@ -159,26 +159,45 @@ if {[dict size $domains] > $chain_count} {
   error "scan: [dict size $domains] clocks need more than $chain_count chains"
 }
 
-# chains for each clock, largest clocks first
+# Chains for each clock. SCAN_CLOCK_CHAINS fixes the order and count as {clock chains ...},
+# so that a clock's chains keep their ports whatever the flop counts; otherwise chains go
+# by flop count, largest clocks first.
 set total 0
 dict for {root flops} $domains {
   incr total [llength $flops]
 }
 set shares {}
-set left $chain_count
-set ranked [lsort -integer -decreasing -index 0 [lmap root [dict keys $domains] {
-  list [llength [dict get $domains $root]] $root
-}]]
-foreach item $ranked {
-  lassign $item size root
-  set rest [expr {[dict size $domains] - [dict size $shares] - 1}]
-  set count [expr {max(1, min($left - $rest, round(double($chain_count) * $size / $total)))}]
-  dict set shares $root $count
-  incr left -$count
-}
-if {$left > 0} {
-  set largest [lindex $ranked 0 1]
-  dict set shares $largest [expr {[dict get $shares $largest] + $left}]
+if {[info exists ::env(SCAN_CLOCK_CHAINS)] && $::env(SCAN_CLOCK_CHAINS) ne ""} {
+  foreach {root count} $::env(SCAN_CLOCK_CHAINS) {
+    if {![dict exists $domains $root]} {
+      error "scan: SCAN_CLOCK_CHAINS names $root, which clocks no scan flop"
+    }
+    dict set shares $root $count
+  }
+  foreach root [dict keys $domains] {
+    if {![dict exists $shares $root]} {
+      error "scan: $root clocks [llength [dict get $domains $root]] scan flops but has no chain in SCAN_CLOCK_CHAINS"
+    }
+  }
+  if {[tcl::mathop::+ {*}[dict values $shares]] != $chain_count} {
+    error "scan: SCAN_CLOCK_CHAINS gives [tcl::mathop::+ {*}[dict values $shares]] chains, not $chain_count"
+  }
+} else {
+  set left $chain_count
+  set ranked [lsort -integer -decreasing -index 0 [lmap root [dict keys $domains] {
+    list [llength [dict get $domains $root]] $root
+  }]]
+  foreach item $ranked {
+    lassign $item size root
+    set rest [expr {[dict size $domains] - [dict size $shares] - 1}]
+    set count [expr {max(1, min($left - $rest, round(double($chain_count) * $size / $total)))}]
+    dict set shares $root $count
+    incr left -$count
+  }
+  if {$left > 0} {
+    set largest [lindex $ranked 0 1]
+    dict set shares $largest [expr {[dict get $shares $largest] + $left}]
+  }
 }
 
 # Each clock's flops are cut into strips along their longer spread, one a chain, and each
@@ -238,18 +257,24 @@ dict for {root count} $shares {
 }
 
 # scan_en reaches every scan flop, and the clock gates' test enables that the RTL gives it,
-# through a buffer tree of at most eight loads a net; synthesis's own buffers on it go.
-proc enable_loads {net} {
+# through a buffer tree of at most eight loads a net. The buffers and inverter pairs that
+# synthesis and the floorplan's repair put on it go; every load must sit behind an even
+# number of inverters.
+proc enable_loads {net {inverted 0}} {
   set loads {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-      set output [[$inst findITerm X] getNet]
-      lappend loads {*}[enable_loads $output]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(buf|inv)_} $master -> kind]} {
+      set output [[$inst findITerm [expr {$kind eq "buf" ? "X" : "Y"}]] getNet]
+      lappend loads {*}[enable_loads $output [expr {$inverted ^ ($kind eq "inv")}]]
       odb::dbInst_destroy $inst
       odb::dbNet_destroy $output
     } else {
+      if {$inverted} {
+        error "scan: scan_en reaches [$inst getName]/[[$iterm getMTerm] getName] inverted"
+      }
       lappend loads [list $iterm {*}[location $inst]]
       $iterm disconnect
     }
@@ -257,7 +282,37 @@ proc enable_loads {net} {
   return $loads
 }
 lappend enables {*}[enable_loads $scan_en]
-set levels [buffer_tree $scan_en $enables scan_en_tree]
+
+# Hardened blocks' scan_en pins lie millimetres from the port. They get a branch of their
+# own from the port, so that they do not wait behind the levels of the flops' tree.
+set blocks {}
+set flops {}
+foreach load $enables {
+  if {[[[[lindex $load 0] getInst] getMaster] isBlock]} {
+    lappend blocks $load
+  } else {
+    lappend flops $load
+  }
+}
+set root $scan_en
+if {[llength $blocks]} {
+  set port_box [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
+  set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+  set port_y [expr {[$port_box yMin] - round(10 * $dbu)}]
+  foreach {name loads} [list scan_en_blocks $blocks scan_en_core {}] {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
+    set output [odb::dbNet_create $block $name]
+    [$buffer findITerm A] connect $scan_en
+    [$buffer findITerm X] connect $output
+    $buffer setLocation $port_x $port_y
+    $buffer setPlacementStatus PLACED
+    foreach load $loads {
+      [lindex $load 0] connect $output
+    }
+  }
+  set root [$block findNet scan_en_core]
+}
+set levels [buffer_tree $root $flops scan_en_tree]
 puts "scan: scan_en tree of $levels levels to [llength $enables] flops"
 
 set file [open $::env(RESULTS_DIR)/scan_chains.txt w]
@@ -270,3 +325,6 @@ foreach line $report {
   }
 }
 close $file
+
+# Cells made here join the supply by the floorplan's global connection rules.
+global_connect

@@ -20,7 +20,7 @@ export LOAD_ADDITIONAL_FILES = 0
 
 # Outline. The core stops one row and ten sites short of the die, so that edge pins
 # keep a clear track in front of them.
-export LANE_WIDTH ?= 990
+export LANE_WIDTH ?= 976.32
 export LANE_HEIGHT ?= 1070
 export DIE_AREA = 0 0 $(LANE_WIDTH) $(LANE_HEIGHT)
 export CORE_AREA = 4.8 3.78 $(shell echo '$(LANE_WIDTH) - 4.8' | bc) $(shell echo '$(LANE_HEIGHT) - 3.78' | bc)
@@ -51,14 +51,31 @@ export SRAM_STRAP_PITCH = 20.0
 
 # scan
 export SCAN_CHAINS = 3
+export SCAN_CLOCK_CHAINS = clk 3
 export SCAN_EXCLUDE = *reset_sync* *reset_pipeline* *first_stage*
 
 # routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
+# Placement regions for the unpacker and the row reconstruction by the inner edge. They are
+# off by default: they held timing, but the global route overflowed 2631 tracks with them
+# against 699 without. REGION_KEEPOUT repeats the macros' keep-out, which the flow drops
+# after the floorplan.
+export LANE_REGIONS ?= 0
+ifeq ($(LANE_REGIONS),1)
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/lane/regions.tcl
+export REGION_KEEPOUT = 5
+export REGION_DENSITY = 0.65
+endif
+
 # placement; the floorplan check holds utilisation to the first value, within the second
 export CHECK_UTILIZATION = 63 3
 export PLACE_DENSITY ?= 0.68
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# equivalence of the placed netlist, scan held off
+export EQ_CLOCKS = clk
+export EQ_CONSTANTS = scan_en: 0
+export EQ_GOLDEN_X = free

@@ -11,7 +11,7 @@ export RFC_TEST_PINS_FREE = 1
 
 # lanes, hardened: black boxes in synthesis, their abstract in layout
 export SYNTH_BLACKBOXES = rfc_lane
-export LANE_ABSTRACT_DIR ?= $(PROJECT_DIR)/build/lane
+export LANE_ABSTRACT_DIR ?= $(or $(BUILD_DIR),$(PROJECT_DIR)/build)/lane
 
 # cache and tag SRAMs
 export SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -21,7 +21,8 @@ export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_sl
   $(LANE_ABSTRACT_DIR)/rfc_lane_slow.lib
 export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib) \
   $(LANE_ABSTRACT_DIR)/rfc_lane_fast.lib
-export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib) \
+  $(LANE_ABSTRACT_DIR)/rfc_lane_typ.lib
 # the lanes' views, which synthesis leaves out since it keeps the lanes as black boxes
 export SYNTH_BLACKBOX_LIBS = $(LANE_ABSTRACT_DIR)/rfc_lane_slow.lib
 export CORNERS = slow fast
@@ -30,11 +31,11 @@ export LOAD_ADDITIONAL_FILES = 0
 # Outline: west to east lane 0, lane 1, the top centre, lane 2, lane 3, with channels between
 # them, under a north corridor and over a south corridor. The lanes' size is the abstract's.
 export CHANNEL = 30
-export NORTH_CORRIDOR = 60
-export SOUTH_CORRIDOR = 30
-export CENTRE_WIDTH ?= 2090
+export NORTH_CORRIDOR = 49
+export SOUTH_CORRIDOR = 26
+export CENTRE_WIDTH ?= 2036
 LANE_SIZE := $(shell awk '/^ *SIZE/ {print $$2, $$4; exit}' $(LANE_ABSTRACT_DIR)/rfc_lane.lef 2>/dev/null)
-export LANE_WIDTH = $(or $(word 1,$(LANE_SIZE)),990)
+export LANE_WIDTH = $(or $(word 1,$(LANE_SIZE)),976.32)
 export LANE_HEIGHT = $(or $(word 2,$(LANE_SIZE)),1070)
 # The die is a whole number of sites wide and of rows high, so that the core fills it.
 TOP_WIDTH = $(shell awk 'BEGIN {w = 4 * $(LANE_WIDTH) + $(CENTRE_WIDTH) + 4 * $(CHANNEL); n = int(w / 0.48); if (n * 0.48 < w) n++; printf "%.2f", n * 0.48}')
@@ -62,12 +63,14 @@ export STRAP_WIDTH = 4.0
 export STRAP_PITCH = 50.0
 export SRAM_STRAP_WIDTH = 2.0
 export SRAM_STRAP_PITCH = 20.0
-export SPINE_WIDTH_NORTH = 16.0
-export SPINE_WIDTH_SOUTH = 12.0
+export SPINE_WIDTH_NORTH = 12.0
+export SPINE_WIDTH_SOUTH = 10.0
 export TAPS = 6
 
 # scan: the top's own chains are scan_in[0] to scan_in[3]; the lanes take the rest
 export SCAN_CHAINS = 4
+# chains 0 to 2 on clk, chain 3 on cfg_clk, as the constraints time them
+export SCAN_CLOCK_CHAINS = clk 3 cfg_clk 1
 export SCAN_FIRST_PORT = 0
 export SCAN_EXCLUDE = *reset_sync* *reset_pipeline* g_lane_reset* *first_stage*
 
@@ -80,3 +83,8 @@ export CHECK_UTILIZATION = 62 3
 export PLACE_DENSITY ?= 0.66
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# equivalence of the placed netlist, scan and test held off, lanes as black boxes
+export EQ_CLOCKS = clk cfg_clk
+export EQ_CONSTANTS = scan_en: 0, test_mode: 0
+export EQ_GOLDEN_X = free

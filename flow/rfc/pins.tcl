@@ -30,8 +30,19 @@ proc spread {names edge from to layers track} {
   }
 }
 
-# The register port's pins stay on Metal3, which the spines' Metal5 bars leave free.
-set north [concat [ports mc_*] clk rst_n test_mode scan_en [ports scan_in*] [ports scan_out*] [ports pred_*]]
+# The lanes' scan ports go to the end of the north gap nearer their lane (chains 4 to 9 to
+# lanes 0 and 1 in the west, 10 to 15 to lanes 2 and 3 in the east), since their wires run
+# millimetres along the north corridor. The register port's pins stay on Metal3, which the
+# spines' Metal5 bars leave free.
+proc scan_ports {first last} {
+  set names {}
+  for {set chain $first} {$chain <= $last} {incr chain} {
+    lappend names "scan_in\[$chain\]" "scan_out\[$chain\]"
+  }
+  return $names
+}
+set north [concat [scan_ports 4 9] [ports mc_*] clk rst_n test_mode scan_en [scan_ports 0 3] \
+  [ports pred_*] [scan_ports 10 15]]
 spread $north north [expr {$gap_x0 + $keepout_x}] [expr {$gap_x1 - $keepout_x}] {Metal2 Metal4} $track_x
 spread [ports axi_*] south [expr {$gap_x0 + $keepout_x}] [expr {$gap_x1 - $keepout_x}] {Metal2 Metal4} $track_x
 spread [ports cfg_*] west $lane_y1 $die_h {Metal3 Metal3} $track_y

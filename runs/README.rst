@@ -1,0 +1,293 @@
+Layout runs
+===========
+
+These are the runs that built the flow and placed both levels, at the slow corner
+(1.08 V, 125 C), with scan flops, clock gates, 5 % derates and the SDC's uncertainty,
+before clock tree synthesis. All ran at 4 threads. Setup slack is given three ways: with
+the flow's SDC, which leaves ``scan_en`` and ``test_mode`` free (flow); with both held at
+0, as sign-off's functional mode does (func); and the same without paths from ``scan_in``
+(func, no scan_in). TNS is the flow's, hold the functional worst hold slack with ideal
+clocks (recorded from run 14 on). Cells are the level's whole standard-cell area;
+utilisation counts cells over the core less the macros, at the top over the top centre.
+Overflow is the last global placement's; before run 12 it was 0.0985 to 0.1000 in every
+run, the placer's stopping point, and is given as 0.10 where no closer figure was kept.
+
+=== ===== ============================== ======= ======== ======== ======== ====== ====== ======== ======= =====
+run level input                          reached flow     func     func, no flow   hold   overflow cells   util
+                                                 WNS ns   WNS ns   scan_in  TNS ns ns              um2 (k) %
+=== ===== ============================== ======= ======== ======== ======== ====== ====== ======== ======= =====
+1   lane  stand-in RTL, 1150 x 1070      placed  -0.607   --       --       -4.43  --     0.10     185     22.4
+2   lane  RTL, 1150 x 1070               placed  -0.124   --       --       -1.42  --     0.10     408     49.4
+3   lane  980 wide, capture flops fixed  placed  -3.548   --       --       -1519  --     0.10     410     63.5
+4   lane  scan_en tree                   placed  -0.023   --       --       -0.05  --     0.10     414     64.1
+5   lane  990 wide                       placed  -0.018   +0.063   --       -0.05  --     0.10     414     63.0
+6   lane  RTL of 16:55                   placed  +0.220   +0.432   +0.432   0      --     0.0996   404     61.7
+7   rfc   top centre 2090 wide           failed  --       --       --       --     --     --       --      --
+8   rfc   capture flops kept off lanes   placed  -6.379   -4.219   +0.394   -885   --     0.10     1107    62.2
+9   rfc   lanes' timing views read       placed  -5.990   -4.146   +0.210   -898   --     0.10     1105    62.0
+10  rfc   SDC of 17:23                   placed  -4.143   -4.143   -0.115   -44.3  --     0.10     1107    62.1
+11  rfc   keep-outs round the lanes      placed  -4.149   -4.149   +0.294   -15.7  --     0.0985   1106    62.1
+12  lane  976.32 wide                    placed  -0.194   +0.336   +0.336   -0.39  --     0.0998   404     63.0
+13  rfc   6061.44 x 1145.34, RTL of      placed  -2.660   +0.103   +0.103   -36.8  --     0.0983   1062    61.7
+          17:50, SDC with chain 3 on
+          cfg_clk
+14  lane  scan_en tree through inverter  placed  +0.073   +0.321   +0.321   0      -0.157 0.0998   404     63.0
+          pairs
+15  rfc   lanes' scan_en branch          placed  -1.746   -0.013   -0.013   -7.04  --     0.0988   1063    61.8
+16  rfc   lanes' scan ports at the near  placed  -1.888   +0.297   +0.297   -6.45  -0.509 0.0994   1062    61.7
+          ends of the north gap
+17  lane  region for unpacker and        placed  +0.010   +0.245   +0.245   0      -0.334 0.0989   406     63.2
+          reconstruction, whole band
+18  rfc   lane of run 17                 placed  -1.960   +0.377   +0.377   -12.8  -0.554 0.0985   1061    61.7
+19  lane  region cut to 65 %             placed  +0.017   +0.461   +0.461   0      -0.184 0.0982   406     63.3
+=== ===== ============================== ======= ======== ======== ======== ====== ====== ======== ======= =====
+
+Runs 14 and 16 are the current ones (``build/lane``, ``build/rfc``, pictures
+``lane_placed.png`` and ``rfc_placed.png``); both were built again from an empty build
+folder, as CI builds them, and came out the same, figure for figure. Runs 17 to 19 tried
+the placement regions and are not kept (record below). Over the whole core less macros
+the top's utilisation is 46.2 %.
+
+=========== ====================== ================ ============= ========== ========
+level       die (um)               area (mm2)       aspect        util (%)   cells
+=========== ====================== ================ ============= ========== ========
+lane        976.32 x 1070.00       1.045            1 : 1.10      63.0       23,354
+top         6061.44 x 1145.34      6.942            5.29 : 1      61.7       45,507
+=========== ====================== ================ ============= ========== ========
+
+Cell counts
+-----------
+
+========= ================= ========== ============ ===============
+level     first synthesis   registers  placed cells planned cells
+========= ================= ========== ============ ===============
+lane      20,606            3,418      23,399       about 28,000
+top       37,116            12,376     47,055       about 18,000
+========= ================= ========== ============ ===============
+
+The lane's RTL later synthesised to 19,710 cells (3,472 registers), which runs 6 and 11
+use, so the block holds 4 x 19,710 + 37,116 = 115,956 cells at synthesis against about
+130,000 planned. The counts include the SRAMs and clock gates. The top's very first
+synthesis, with the test pins left free in its SDC, gave 37,293; synthesis now runs in
+the functional mode. ``RESAMPLER_COLUMNS`` is 4, the top of its range, so raising it
+cannot bring the block nearer 130,000. The top's own logic is twice its plan, mostly the lane dispatcher (3,629 registers), the register file (1,535),
+the output assembler (1,508), the dispatch queue (1,472) and the read master (1,326).
+With four command records in the lane dispatcher (runs 13 on) the top synthesises to
+36,034 cells, 11,853 of them registers (36,048 with the 990 um lane's abstract, which
+synthesis reads for its wire estimate), and places as 45,507 cells (run 16).
+
+Records
+-------
+
+Run 2, lane size. At the planned 1150 x 1070 um the lane held 407,756 um2 of cells,
+49.4 %. For 63 % the width became 980 um, then 990 um after run 4 (floorplan
+description). Its worst path ran from an SRAM's read data, 5.525 ns after the clock,
+over a long wire (0.13 pF) to its capture flop::
+
+    u_line_buffer.g_bank[1].g_half[0].u_sram.u_macro/B_DOUT[15]   5.525
+    max_cap6669/X (sg13g2_buf_2)                                   5.889
+    u_resampler.u_window.read_data_q[1][15]$_DFF_P_/D              6.257   slack -0.124
+
+From run 3 on, every flop that an SRAM output drives alone is fixed in the pin channel in
+front of its pin before global placement; these paths then met.
+
+Run 3, scan_en. With ``scan_en`` stitched straight to 3,551 flops, repair built a chain
+of about 30 buffers to the fixed capture flops, and ``scan_en`` reached their SCE pins
+3.5 ns late. The stitching script now builds a tree by location, at most eight loads a
+net (run 4: -0.023 ns). At 990 um the worst path (-0.185 ns) still ran through
+synthesis's own buffer from ``scan_en`` to 31 clock gates; the tree now takes those gates
+as its own loads and removes that buffer (run 5: -0.018 ns).
+
+Run 7, top. Detailed placement failed (DPL-0033): capture flops of the data SRAMs had
+been fixed in rows over the lanes, which existed before the rows were cut. They now keep
+off every macro and its keep-out.
+
+Run 8, top supply. The floorplan check's ``check_power_grid`` found ``u_lane1`` and
+``u_lane3`` unconnected (PSM-0069): the risers of a lane were skipped when another lane
+of the same orientation had drawn the same shape. Fixed before run 9; the check passes.
+
+Run 9, top timing. The top had read no timing view of the lanes until this run, so the
+lane pins were unconstrained in runs 7 and 8. The functional worst path is a scan path::
+
+    scan_in[3] (in, clk)                                          23.220
+    u_register_port.cfg_wdata_q[30]$_DFF_P_/SCD (cfg_clk)         23.507   slack -4.146
+
+``scan_in[3]`` feeds the ``cfg_clk`` chain but is constrained on ``clk``, and the scan
+input is timed even with ``scan_en`` held at 0. The flow's worst paths (-5.99 ns) are
+likewise ``test_mode`` and ``scan_en`` reaching ``cfg_clk`` registers' reset and scan
+enable pins with a ``clk`` budget. Without paths from ``scan_in``, the functional worst
+slack is +0.210 ns. Both are for the constraints, not the RTL. The SDC of 17:23 bounds
+``scan_en`` and ``test_mode`` into ``cfg_clk`` by a delay limit instead, which took the
+flow's worst slack to -4.15 ns (runs 10 and 11); the ``scan_in[3]`` path remains. In
+run 10 the next one was lane 3's ``scan_out[0]`` to the top's ``scan_out[13]``, about 2 mm of
+wire behind two buffers, at -0.115 ns; in run 11 it met, and the functional worst slack
+without ``scan_in`` is +0.294 ns, with nothing else failing.
+
+Run 10, top check. With a new SDC from the constraints, the check failed twice: 68
+repair buffers stood in the channels within 5 um of a lane, since only the SRAMs had
+keep-outs, and pdngen had left supply pins where the top centre's straps met the die's
+edge, which dangled once the straps were cut back (``check_power_grid``, PSM-0038 and
+PSM-0069). The lanes now have keep-outs, and the taps are the only supply pins (run 11).
+
+Determinism. The lane was placed twice from the same inputs at 4 threads; every
+database and the DEF had the same SHA-256. Runs 14 and 16 were built once in the
+working build folder and once from an empty one; both DEFs and the lane's typical view
+compared equal byte for byte.
+
+Run 12, lane at 63 %. The lane was sized from run 6's 404,455 um2 to 976.32 um (floorplan
+description) and held 404,297 um2, 63.0 %. Its flow slack fell to -0.194 ns, on
+``scan_en`` reaching the resampler's window flops (SCE); the functional slack was
++0.336 ns.
+
+Run 13, top under 7 mm2. With the lanes at 976.32 um, the top centre at 2036 um, the north
+corridor at 49.34 um and the south corridor at 26 um, the block measured 6061.44 x
+1145.34 um, 6,942,410 um2, with the top centre at 61.7 %. The functional worst slack was
++0.103 ns. The flow's was -2.660 ns, on the lanes' ``scan_en`` pins::
+
+    u_lane3/scan_en (rfc_lane)              3.60    6.26   -2.66 (VIOLATED)
+    u_lane0/scan_en (rfc_lane)              3.58    5.97   -2.38 (VIOLATED)
+
+The floorplan's timing repair had put inverter pairs on ``scan_en``, which the stitching
+script did not follow, so the lanes' pins and hundreds of flops stayed behind them while
+the script built its own tree for the rest. It now takes inverter pairs off with the
+buffers (run 14: the lane's flow slack went to +0.073 ns), and at the top it hangs the
+lanes' pins on a buffer of their own at the port (run 15: -1.746 ns). ``scan_out[13]``,
+lane 3's chain, then missed by 0.013 ns in the functional mode, since its top pin stood
+in the west half of the north gap; the lanes' scan ports now sit at the end of the gap
+nearer their lane (run 16: functional +0.297 ns).
+
+Run 16, what is left. The flow's worst paths all start at ``scan_en`` or ``test_mode``,
+which its SDC gives a 3.0 ns input delay on ``clk``: the lanes' ``scan_en`` (-1.89 to
+-0.65 ns, 2 to 2.5 mm of wire against the lanes' 3.6 ns budget), ``test_mode`` through
+the reset bypass to the lanes' ``rst_n`` and their reset stages (-0.39 ns) and to the tag
+pipeline's resets (-0.2 ns). Sign-off's modes hold both pins by case analysis, so none of
+these is timed there; placement has not run timing repair yet, which comes after the
+clock tree. Hold (-0.509 ns) is into the tag SRAM's data pins, with ideal clocks.
+
+Runs 17 to 19, placement regions. The floorplan plan keeps the unpacker and the row
+reconstruction by the inner edge and the resampler in the mid band, where the placer had
+put them the other way round (run 14: unpacker registers centred at x = 164 um,
+resampler at x = 707 um). Only registers keep their module's name, so a region holds
+registers alone, and the placer closes every region to all other cells.
+Regions for both groups over the whole mid band and inner column left the rest no room
+(GPL-0303). A region for the unpacker's and reconstruction's 1,134 registers over the
+free column at mid-band height (run 17) put them at x = 836 and 769 um and the resampler
+at x = 466 um, as planned, and timing held. Cut to hold them at 65 % (run 19, 242 um high)
+it held better still. The clock tree and global route of each told against it (stock
+tree, ``CTS_CLUSTER_SIZE`` 8, ``HOLD_SLACK_MARGIN`` 0.1, about a minute each):
+
+=================== ============ ================ ============ ============== ==========
+lane                wire (um)    overflow tracks  over 100 %   worst spot     flow slack
+                                                               (um)           after tree
+=================== ============ ================ ============ ============== ==========
+no region (run 14)  1,858,293    699              0.4 % of die (0, 749)       +0.486
+region, whole band  2,159,078    4887             3.2 %        (0, 259)       +0.067
+region at 65 %      2,043,151    2631             1.0 %        (0, 187)       +0.126
+=================== ============ ================ ============ ============== ==========
+
+The regions stay off (``LANE_REGIONS`` = 0 in the lane's settings). Even without them the
+lane's global route overflows on Metal2 and Metal3, worst at the west edge, and the
+detailed route has not been tried.
+
+Floorplan check
+---------------
+
+``make check-lane`` and ``make check-rfc`` run ``scripts/check_floorplan.tcl`` on the
+placed DEF. Both pass on runs 14 and 16. It now also holds each scan chain to the clock
+that ``SCAN_CLOCK_CHAINS`` gives it; with that setting reversed for the top it exits 1::
+
+    FAIL scan chains on the wrong clocks: {chain 0 on clk, not cfg_clk} {chain 3 on cfg_clk, not clk}
+    check_floorplan: 1 failures
+
+On a copy of the lane's DEF with the lower north SRAM turned from MX to R0 and
+``outer_disp_data[5]`` moved 26 um, it exits 1::
+
+    FAIL north pair orientations R0 over R0, not R0 over MX
+    FAIL 1 feedthrough pins off their edge, band or twin height: {outer_disp_data[5]}
+    check_floorplan: 2 failures
+
+Flow check
+----------
+
+``make check-flow-LEVEL`` runs ``scripts/check_flow.tcl`` on the placed database in the
+modes func, shift and flow. Its first run found 1,168 supply pins of the lane open
+(``flow-lane-place-supply``), on the ``scan_en`` tree's buffers, which the stitching script
+made after the last ``global_connect``; the script now connects them. On run 14 the lane
+passes. On run 16 the top fails two items that the open items list does not name::
+
+    FAIL flow-rfc-place-unconstrained-shift: 4 unconstrained endpoints   (u_lane0..3/rst_n)
+    FAIL flow-rfc-place-setup-flow: worst slack -1.888 ns, total -6.447 ns
+
+With ``flow-rfc-place-setup-flow`` in a trial list (``CHECK_PENDING``) that item reads
+``pending`` and the flow mode passes. On a copy of the lane's database with one SRAM moved
+onto its neighbour and unfixed, one buffer's VDD pin disconnected, and an extra SDC line
+naming a port that does not exist, it exits 1::
+
+    FAIL flow-lane-place-unmatched: 1 constraints matched nothing
+    FAIL flow-lane-place-macros: 2 macro faults
+    FAIL flow-lane-place-supply: 1 supply pins unconnected
+    check_flow lane func: 3 failures
+
+Equivalence
+-----------
+
+``make equivalence-lane`` and ``make equivalence-rfc`` prove the placed netlists of runs 14 and
+16 equal to the RTL (exit 0, 11 and 16 s), with ``scan_en`` and ``test_mode`` held at 0 and
+the SRAMs and lanes compared at their pins; the log lines are in ``tools/README.rst``.
+
+The lane's has 4 boxes (its SRAMs), the top's 13 (nine SRAMs and four lanes). With one
+``and2`` of the lane's copy turned into an ``or2`` it ends NOT-EQUIVALENT (exit 1).
+
+Early sign-off
+--------------
+
+``make early-lane`` gives SIGNOFF PARTIAL with lock, exceptions, constrained and sdc
+passed. ``make early-rfc`` gives SIGNOFF FAIL::
+
+    FAIL  exceptions   fail pending/run: nothing fails under the pending row early/rfc:exceptions:run: remove the row
+    FAIL  constrained  fail pending/run: nothing fails under the pending row early/rfc:constrained:run: remove the row
+    FAIL  sdc          fail input_delay/func: scan_en, test_mode: no [[timing.port]] gives input_ns
+                       (the SDC has [0, 3] ns as written at slow_1p08V_125C)
+
+The first two follow from the lane's typical view, which now exists. Both early runs were
+made in a copy of the committed tree: in the working tree signoff stops at once because
+there are two lists of open items (``SIGNOFF ERROR``).
+
+CI time
+-------
+
+From an empty build folder, at 4 threads, one step after the other (``total`` is the sum):
+
+================ ====== ========
+target           exit   time (s)
+================ ====== ========
+synth-lane       0      6.2
+place-lane       0      38.8
+abstract-lane    0      6.4
+synth-rfc        0      10.4
+place-rfc        0      134.8
+equivalence-lane 0      11.4
+equivalence-rfc  0      15.9
+early-lane       0      38.0
+early-rfc        1      131.6
+check-flow-lane  0      2.2
+check-flow-rfc   1      5.0
+total                   401
+================ ====== ========
+
+``place-LEVEL`` includes the floorplan. ``ci-flow`` is the first five rows, 197 s. Each
+synthesis and layout step used 4 threads; the CI total stays well inside 30 minutes.
+
+Not run or not checked
+----------------------
+
+- Timing repair, the clock trees (but for the lane trials above), detailed routing and the
+  fast corner are not run for the kept layouts; hold is read only with ideal clocks.
+- Sign-off beyond ``--early`` was not run on either level.
+- The drop figures of the floorplan description are estimates; no drop analysis ran. The
+  tap positions moved with the outline, so the sign-off configuration's power sources
+  no longer match ``build/rfc/power_taps.txt``.
+- The north corridor's wire count and track plan are not yet checked by a global route
+  of the top.
+- The scan chains were traced by the check but not shifted in simulation.
+- Runs 12 to 19 used the RTL and constraints as committed at 17:50.
