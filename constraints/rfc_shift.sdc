@@ -77,14 +77,8 @@ set_output_delay {*}$register_port -max 8.0 $west_outputs
 set_output_delay {*}$register_port -min 0.0 $west_outputs
 
 # Asynchronous resets
-# With the synchronisers bypassed, rst_n reaches every core register and the crossing synchronisers. One shift period bounds it.
-set_max_delay 40.0 -ignore_clock_latency -from [get_ports rst_n]
-# The tester holds rst_n high while shifting, so no hold check applies.
-set_false_path -hold -from [get_ports rst_n]
-# With the synchroniser bypassed, cfg_rst_n reaches every register-port register. One shift period bounds it.
-set_max_delay 40.0 -ignore_clock_latency -from [get_ports cfg_rst_n]
-# The tester holds cfg_rst_n high while shifting, so no hold check applies.
-set_false_path -hold -from [get_ports cfg_rst_n]
+# The tester holds both resets high while shifting, so no reset path is timed in this mode.
+set_case_analysis 1 [get_ports {rst_n cfg_rst_n}]
 
 # Register port crossings, cfg_clk to clk
 # The request level enters the request synchroniser. One shift period bounds it.

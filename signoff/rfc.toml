@@ -40,6 +40,10 @@ modes = ["func"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 [[timing.port]]
+name = ["scan_en", "test_mode"]
+modes = ["func"]
+input_ns = [0.0, 3.0]
+[[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["shift"]
 input_ns = [0.0, 10.0]
@@ -111,20 +115,20 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 # Power from the workload run's all-miss window, fed at the chip's taps
 # Each rail's six TopMetal2 taps land at x = (k + 1/2) W / 6 on its TopMetal1 spines in both
 # corridors. The points are the tap centres that the floorplan reports (power_taps.txt in its
-# build folder, W = 6170.4 um); they move with the outline and must be copied again when it changes.
+# build folder, W = 6061.44 um); scripts/check_taps.py holds them to that file.
 [power]
 workload = "test=workload"
 from_ns = "power_start_ns"
 to_ns = "power_end_ns"
 sources.VDD = [
-  ["TopMetal1", 514.20, 1152.46], ["TopMetal1", 1542.60, 1152.46], ["TopMetal1", 2571.00, 1152.46],
-  ["TopMetal1", 3593.50, 1152.46], ["TopMetal1", 4627.80, 1152.46], ["TopMetal1", 5656.20, 1152.46],
-  ["TopMetal1", 508.30, 22.00], ["TopMetal1", 1546.30, 22.00], ["TopMetal1", 2571.00, 22.00],
-  ["TopMetal1", 3593.50, 22.00], ["TopMetal1", 4623.70, 22.00], ["TopMetal1", 5661.70, 22.00],
+  ["TopMetal1", 505.12, 1137.34], ["TopMetal1", 1515.36, 1137.34], ["TopMetal1", 2525.60, 1137.34],
+  ["TopMetal1", 3535.84, 1137.34], ["TopMetal1", 4546.08, 1137.34], ["TopMetal1", 5556.32, 1137.34],
+  ["TopMetal1", 505.12, 19.00], ["TopMetal1", 1514.98, 19.00], ["TopMetal1", 2533.78, 19.00],
+  ["TopMetal1", 3535.84, 19.00], ["TopMetal1", 4546.30, 19.00], ["TopMetal1", 5556.32, 19.00],
 ]
 sources.VSS = [
-  ["TopMetal1", 514.20, 1108.00], ["TopMetal1", 1542.60, 1108.00], ["TopMetal1", 2568.50, 1108.00],
-  ["TopMetal1", 3599.40, 1108.00], ["TopMetal1", 4627.80, 1108.00], ["TopMetal1", 5656.20, 1108.00],
-  ["TopMetal1", 514.20, 8.00], ["TopMetal1", 1542.60, 8.00], ["TopMetal1", 2568.50, 8.00],
-  ["TopMetal1", 3599.40, 8.00], ["TopMetal1", 4627.80, 8.00], ["TopMetal1", 5656.20, 8.00],
+  ["TopMetal1", 505.12, 1104.00], ["TopMetal1", 1515.36, 1104.00], ["TopMetal1", 2525.60, 1104.00],
+  ["TopMetal1", 3535.84, 1104.00], ["TopMetal1", 4546.08, 1104.00], ["TopMetal1", 5556.32, 1104.00],
+  ["TopMetal1", 505.12, 7.00], ["TopMetal1", 1515.36, 7.00], ["TopMetal1", 2525.60, 7.00],
+  ["TopMetal1", 3535.84, 7.00], ["TopMetal1", 4546.08, 7.00], ["TopMetal1", 5556.32, 7.00],
 ]
