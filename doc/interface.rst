@@ -8,8 +8,11 @@ outcomes are given in the specification (doc/spec.rst).
 Ports
 -----
 
-All ports but the register port are synchronous to ``clk``. Every input
-is registered at the pin and every output comes from a flop.
+All ports but the register port are synchronous to ``clk``. Every output
+comes from a flop, and every input is registered at the pin except
+``pred_ready`` and ``axi_arready``: a held valid must fall in the cycle
+after its transfer, so each of these two drives the load enable of its
+output register through one gate level.
 
 ============== ===== ====== ========== ===================================
 port           width dir    clock      meaning

@@ -1,0 +1,49 @@
+#!/usr/bin/env bash
+# Integration checks, from the repository's root: function checks of both
+# levels in the background while the flow runs at full size, then the
+# equivalence, early sign-off and floorplan checks on what the flow placed.
+set -u
+out=build/ci
+mkdir -p "$out"
+threads=${THREADS:-4}
+summary="$out/summary.txt"
+: > "$summary"
+
+run_step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "$out/$name.log" 2>&1; then
+    echo "pass $name $((SECONDS - start))s" | tee -a "$summary"
+  else
+    echo "FAIL $name $((SECONDS - start))s" | tee -a "$summary"
+    tail -25 "$out/$name.log" | sed 's/^/  /'
+  fi
+}
+
+# Function checks: lock, design, bench and mutants of each level
+function_checks() {
+  run_step function-rfc signoff run signoff/rfc.toml --only lock,design,bench,coverage,mutants,goals --out "$out/function-rfc"
+  run_step function-lane signoff run signoff/lane.toml --only lock,design,bench,coverage,mutants --out "$out/function-lane"
+}
+function_checks &
+function_pid=$!
+
+# Flow at full size, then the checks on its results
+run_step flow make ci-flow THREADS="$threads"
+run_step check-floorplan-lane make check-lane THREADS="$threads"
+run_step check-floorplan-rfc make check-rfc THREADS="$threads"
+run_step check-flow-lane make check-flow-lane THREADS="$threads"
+run_step check-flow-rfc make check-flow-rfc THREADS="$threads"
+run_step check-taps python3 scripts/check_taps.py signoff/rfc.toml build/rfc/power_taps.txt
+run_step early-lane make early-lane THREADS="$threads"
+run_step early-rfc make early-rfc THREADS="$threads"
+run_step equivalence-lane make equivalence-lane THREADS="$threads"
+run_step equivalence-rfc make equivalence-rfc THREADS="$threads"
+
+wait "$function_pid"
+
+passed=$(grep -c '^pass' "$summary")
+failed=$(grep -c '^FAIL' "$summary")
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]

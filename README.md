@@ -1,0 +1,69 @@
+# Reference-frame decompressor and resampler
+
+This block of an HD broadcast decoder turns motion-compensation requests
+into predicted rows. It finds the 2:1-compressed 8x4 reference blocks under
+each request's footprint, reads those it does not cache over AXI4, decodes
+them and resamples them with a 4-tap, 16-phase separable filter at scales
+from 1 to 1/2. It is built in IHP SG13G2 at 150 MHz as one top level
+(`rfc_top`, with a 512-block two-way cache) and four identical hardened
+lanes (`rfc_lane`), with 25 SRAMs.
+
+![Placed block: lanes 0 and 1, the top centre with its cache SRAMs, lanes 2 and 3](runs/rfc_placed.png)
+
+**Status: not signed off.** The design is complete at full size and placed
+at both levels; clock trees, routing and the sign-off run have not been
+done. The figures below come from commit `FIGURES_COMMIT`.
+
+| target | specification | measured | state |
+|---|---|---|---|
+| lane intake, cycles per block (bench) | at most 4.0 | 4.000 | met (bench workload) |
+| scale-1 output, cycles per row (bench) | at most 1.0 | 1.000 | met (bench workload) |
+| lane latency, cycles (bench) | at most 8 | 7 | met (bench workload) |
+| clock | 150 MHz at 1.08 V, 125 C | placed worst slack LANE_WNS (lane), RFC_WNS (top) | placed only |
+| outline | within 7 mm2, about 5:1 | OUTLINE | OUTLINE_STATE |
+| cells | about 130,000 (28,000 a lane, 18,000 top) | CELLS | see below |
+| utilization at placement | 63% lane, 62% top centre | LANE_UTIL, RFC_UTIL | met |
+| static IR drop per rail | 2% at 1.25 times peak | not measured | open |
+| supply current density | 70% of the derated limit | not measured | open |
+| clock skew | at most 0.7 ns | no clock tree yet | open |
+| setup and hold, all modes and corners | no negative slack | no routed layout yet | open |
+| DRC and LVS | clean | no GDS yet | open |
+
+The sizing parameter `RESAMPLER_COLUMNS` is 4, the top of its range: the
+block comes to fewer cells than planned, and the top's own logic to about
+twice its plan (mostly the queues and records that hold blocks and
+commands in flight), so no setting reaches the 130,000 of the plan.
+
+## Running
+
+The test command, which CI runs on a clean checkout, is
+
+    make ci
+
+It runs the sign-off command's lock, design, bench and mutant checks at
+both levels, synthesizes and places both levels at full size, and holds
+the results to the floorplan, the constraints and the equivalence check.
+Other targets: `make sim` (the testbench in Verilator), `make lint`,
+`make model` (the Murphi models of the cache ordering, outside CI),
+`make place-lane place-rfc` (the flow; see `tools/README.rst`).
+
+The project needs the installed sign-off command `signoff` (configured in
+`signoff/`), OpenROAD-flow-scripts, OpenROAD, Yosys, Verilator, KLayout,
+the IHP SG13G2 kit in `$PDK_ROOT`, and the team's synthesis, layout,
+simulation and equivalence tools listed with their versions in
+`tools/README.rst`. Open items stand in `signoff/pending`.
+
+## Contents
+
+| folder | contents |
+|---|---|
+| `doc/` | specification (`spec.rst`), interface, floorplan, constraints, design review, integration notes |
+| `rtl/` | SystemVerilog, one module per file; `rtl/files.f` lists them |
+| `tb/` | reference model and self-checking testbench |
+| `model/` | Murphi models of the cache ordering |
+| `constraints/` | SDC by level and mode |
+| `flow/` | floorplan, pins, power grid, scan and placement scripts |
+| `tools/` | synthesis script, the tools' make include and notes |
+| `signoff/` | sign-off configuration, locked limits and open items |
+| `runs/` | run records and layout pictures |
+| `scripts/` | CI driver and project checks |
