@@ -46,6 +46,7 @@ doc-example:
 	python3 model/block_example.py doc/block_example.rst
 
 include tools/tools.mk
+include tools/sim.mk
 -include model/model.mk
 
 clean:
