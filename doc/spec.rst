@@ -549,6 +549,33 @@ scale 1 looks up 20 to 36 blocks over its two sides (a block in both
 side rectangles is looked up once for each side, and the second lookup
 hits), so misses then set the rate at one request every 40 to 72 cycles.
 
+Supply estimate
+---------------
+
+The supply limits apply at 1.25 times the peak power. The requirements'
+peak is the dual-stream bi-predicted workload, with all lanes busy and
+read data every cycle. The cache cannot sustain that (a miss takes two
+tag SRAM cycles, so fills come at most every second cycle), so the bench's
+workload run keeps all lanes busy with every block a miss, which is the
+highest load the design allows, and marks that window for sign-off's
+power figure. The fills that the requirements' peak has on top are added
+by calculation:
+
+- A fill writes one way, four 256x32 single-port SRAMs. The kit's
+  typical view gives 33.4 pJ per write (``A_CLK`` internal energy with
+  ``A_MEN`` and ``A_WEN`` high, reads off), so 134 pJ per fill.
+- The fill path moves one beat through the pin register, the read FIFO
+  and the dispatcher: about 400 flops and their clock, taken as 10 pJ,
+  to be replaced by the per-instance figure of sign-off's power report.
+- Read data every cycle instead of every second cycle adds 0.5 fills a
+  cycle, 75 million a second at 150 MHz, so 75 M/s x 144 pJ = 10.8 mW.
+
+The plan's first estimate of the peak is about 0.33 W (0.35 A at 1.25
+times, about 70 mA a lane). The supply script reports drop and current
+density at 1.25 times the workload's power plus these 10.8 mW, scaling
+sign-off's current files. These figures are estimates until sign-off's
+power runs on the routed block.
+
 Top-level units and their signals
 ---------------------------------
 

@@ -12,27 +12,31 @@ lanes (`rfc_lane`), with 25 SRAMs.
 
 **Status: not signed off.** The design is complete at full size and placed
 at both levels; clock trees, routing and the sign-off run have not been
-done. The figures below come from commit `FIGURES_COMMIT`.
+done. The figures below come from commit `08bf379` (bench, function checks and placement, as CI ran them on a clean checkout).
 
 | target | specification | measured | state |
 |---|---|---|---|
 | lane intake, cycles per block (bench) | at most 4.0 | 4.000 | met (bench workload) |
 | scale-1 output, cycles per row (bench) | at most 1.0 | 1.000 | met (bench workload) |
 | lane latency, cycles (bench) | at most 8 | 7 | met (bench workload) |
-| clock | 150 MHz at 1.08 V, 125 C | placed worst slack LANE_WNS (lane), RFC_WNS (top) | placed only |
-| outline | within 7 mm2, about 5:1 | OUTLINE | OUTLINE_STATE |
-| cells | about 130,000 (28,000 a lane, 18,000 top) | CELLS | see below |
-| utilization at placement | 63% lane, 62% top centre | LANE_UTIL, RFC_UTIL | met |
+| clock | 150 MHz at 1.08 V, 125 C | placed worst slack +0.321 ns (lane), +0.297 ns (top), functional mode | placed only |
+| outline | within 7 mm2, about 5:1 | 6061.44 x 1145.34 um, 6.94 mm2, 5.3:1 | met |
+| cells as placed | about 130,000 (28,000 a lane, 18,000 top) | 138,923 (23,354 a lane, 45,507 top) | see below |
+| utilization at placement | 63% lane, 62% top centre | 63.0%, 61.7% | met |
 | static IR drop per rail | 2% at 1.25 times peak | not measured | open |
 | supply current density | 70% of the derated limit | not measured | open |
 | clock skew | at most 0.7 ns | no clock tree yet | open |
 | setup and hold, all modes and corners | no negative slack | no routed layout yet | open |
 | DRC and LVS | clean | no GDS yet | open |
 
-The sizing parameter `RESAMPLER_COLUMNS` is 4, the top of its range: the
-block comes to fewer cells than planned, and the top's own logic to about
-twice its plan (mostly the queues and records that hold blocks and
-commands in flight), so no setting reaches the 130,000 of the plan.
+At synthesis the block has 114,874 cells (19,710 a lane, 36,034 at the
+top); placement adds scan, buffers and repair. The sizing parameter
+`RESAMPLER_COLUMNS` is 4, the top of its range and the setting nearest the
+plan. A lane is about 30% under its planned 28,000 cells and the top's own
+logic about twice its 18,000 (mostly flops of the queues and records that
+hold blocks and commands in flight). The eleven bench runs and the
+backlog run pass, coverage and the mutant draws pass at both levels, and
+the placed netlists are proved equal to the RTL.
 
 ## Running
 
