@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Integration checks, from the repository's root: function checks of both
 # levels in the background while the flow runs at full size, then the
-# equivalence, early sign-off and floorplan checks on what the flow placed.
+# equivalence, early sign-off, floorplan and scan checks on what the flow
+# placed, and a four-state run of the bench.
 set -u
 out=build/ci
 mkdir -p "$out"
@@ -40,6 +41,9 @@ run_step early-lane make early-lane THREADS="$threads"
 run_step early-rfc make early-rfc THREADS="$threads"
 run_step equivalence-lane make equivalence-lane THREADS="$threads"
 run_step equivalence-rfc make equivalence-rfc THREADS="$threads"
+run_step scan-shift-lane make scan-shift-lane
+run_step scan-shift-rfc make scan-shift-rfc
+run_step four-state-rtl make four-state-rtl
 
 wait "$function_pid"
 
