@@ -104,14 +104,16 @@ open are not yet covered by a run that has passed.
      - The pipeline stages belong to the reset synchroniser, have no scan
        and assert asynchronously; the ``test_mode`` bypass follows the
        last stage.
-     - scan shift simulation through all 16 chains (open); crossings check
+     - scan shift simulation through all 16 chains of the placed netlists
+       with ``rst_n`` high (passes); crossings check (open)
    * - R5
      - Tag valid bits live in the SRAM, which reset does not clear; the
        first request after reset hits a stale or random tag.
      - medium
      - A 256-cycle sweep after every core reset with ``mc_ready`` low.
-     - bench request in the first cycle after reset; gate-level runs from
-       random and all-ones starts (open)
+     - bench request in the first cycle after reset; four-state runs of
+       the synthesized and placed netlists from X (pass); sign-off's
+       gate-level runs from random and all-ones starts (open)
    * - R6
      - A request reads block X of a picture; the picture buffer is
        rewritten; a later request hits the stale X.
