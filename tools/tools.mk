@@ -14,12 +14,18 @@ EQCHECK ?= eqcheck
 SIGNOFF ?= signoff
 
 LEVEL_TARGETS = synth floorplan place abstract check picture equivalence early check-flow
+LANE_TARGETS = cts grt route final
 
 ifndef LEVEL
 
 # Entry points: each runs this file again for one level, with that level's config.mk.
 .PHONY: $(foreach stage,$(LEVEL_TARGETS),$(stage)-lane $(stage)-rfc)
 $(foreach stage,$(LEVEL_TARGETS),$(stage)-lane):
+	$(MAKE) --no-print-directory -f $(TOOLS_MK) LEVEL=lane $(@:-lane=)
+
+# Clock tree, routing and the final layout, so far for the lane alone
+.PHONY: $(foreach stage,$(LANE_TARGETS),$(stage)-lane)
+$(foreach stage,$(LANE_TARGETS),$(stage)-lane):
 	$(MAKE) --no-print-directory -f $(TOOLS_MK) LEVEL=lane $(@:-lane=)
 
 # The top's floorplan reads the placed lane's abstract.
@@ -117,7 +123,7 @@ $(OUT)/floorplan.odb: $(STAMPS)/floorplan.stamp
 	cp $(SDC_FILE) $(ORFS_RESULTS)/2_floorplan.sdc
 	cp $(SDC_FILE) $(OUT)/floorplan.sdc
 	if [ -f $(ORFS_RESULTS)/power_taps.txt ]; then cp $(ORFS_RESULTS)/power_taps.txt $(OUT)/power_taps.txt; fi
-	env $(LAYOUT_ENV) $(LAYPNR_SCRIPT) -log $(OUT)/floorplan_def.log $(PROJECT_DIR)/flow/common/write_def.tcl \
+	env $(LAYOUT_ENV) STAGE=floorplan $(LAYPNR_SCRIPT) -log $(OUT)/floorplan_def.log $(PROJECT_DIR)/flow/common/write_def.tcl \
 	  > /dev/null 2>&1 || { tail -20 $(OUT)/floorplan_def.log; exit 1; }
 
 .PHONY: floorplan
@@ -142,17 +148,136 @@ $(OUT)/place.odb: $(STAMPS)/place.stamp
 .PHONY: place
 place: $(OUT)/place.odb
 
-# Abstract of the placed level: LEF, and a timing view for each corner, each in a session
-# of its own so that no corner's delays leak into another's view. The views read the
-# project's SDC (SDC_FILE), not the flow's copy, with RFC_NO_PORT_DRIVERS set by abstract.tcl.
+# Stages after placement. Each copies the flow's result to STAGE.odb and .sdc, writes
+# STAGE.def, and reports both corners in the functional mode, a session a corner as sign-off
+# times them, into STAGE_summary.txt with the stage's wall time.
+ROUTE_SCRIPTS = $(addprefix $(PROJECT_DIR)/flow/common/,pre_cts.tcl post_cts.tcl tracks.tcl fastroute.tcl \
+  pre_global_route.tcl post_global_route.tcl report_stage.tcl write_def.tcl check_route.tcl) $(wildcard $(PROJECT_DIR)/flow/$(LEVEL)/*.tcl)
+STAGE_REPORT = $(PROJECT_DIR)/flow/common/report_stage.tcl
+
+# $(1) stage, $(2) parasitics (placement or extraction)
+define stage_report
+	env $(LAYOUT_ENV) STAGE=$(1) $(LAYPNR_SCRIPT) -log $(OUT)/$(1)_def.log $(PROJECT_DIR)/flow/common/write_def.tcl \
+	  > /dev/null 2>&1 || { tail -20 $(OUT)/$(1)_def.log; exit 1; }
+	rm -f $(OUT)/$(1).spef
+	$(foreach corner,slow fast,env -u RFC_TEST_PINS_FREE $(LAYOUT_ENV) STAGE=$(1) CORNER=$(corner) PARASITICS=$(2) \
+	  LIB_FILES="$($(call upper,$(corner))_LIBS)" $(LAYPNR_SCRIPT) -log $(OUT)/$(1)_report_$(corner).log $(STAGE_REPORT) \
+	  > /dev/null 2>&1 || { tail -20 $(OUT)/$(1)_report_$(corner).log; exit 1; };)
+	{ cat $(OUT)/$(1)_slow.txt; grep -v '^\(cells\|clock_cells\|cell_area\|utilization\|wire_length\)' $(OUT)/$(1)_fast.txt; \
+	  cat $(OUT)/$(1)_extra.txt 2>/dev/null; echo "run_time_s $$(( $$(date +%s) - $$(cat $(OUT)/$(1).start) ))"; } \
+	  > $(OUT)/$(1)_summary.txt
+	rm -f $(OUT)/$(1).start
+	cat $(OUT)/$(1)_summary.txt
+endef
+
+# A stage starts from the saved result of the one before, since a floorplan run that comes
+# out as before clears the flow's folder without the later stages being run again.
+# $(1) saved stage, $(2) and $(3) the flow's names of its database and SDC
+define stage_input
+	mkdir -p $(ORFS_RESULTS)
+	cp $(OUT)/$(1).odb $(ORFS_RESULTS)/$(2).odb
+	cp $(OUT)/$(1).sdc $(ORFS_RESULTS)/$(3).sdc
+endef
+
+# clock tree, with timing repair on the SDC read again after it (post_cts.tcl)
+$(STAMPS)/cts.stamp: $(OUT)/place.odb
+$(STAMPS)/cts.stamp: STAMP_INPUTS = $(OUT)/place.odb $(OUT)/place.sdc $(SDC_FILE) $(ROUTE_SCRIPTS) \
+  $(PROJECT_DIR)/flow/$(LEVEL)/config.mk $(SLOW_LIBS) $(FAST_LIBS)
+$(STAMPS)/cts.stamp: STAMP_TEXT = $(TOOL_VERSIONS) $(ORFS) $(LAYOUT_ENV)
+
+$(OUT)/cts.odb: $(STAMPS)/cts.stamp
+	date +%s > $(OUT)/cts.start
+	$(call stage_input,place,3_place,3_place)
+	$(ORFS) do-cts > $(OUT)/cts.log 2>&1 || { tail -40 $(OUT)/cts.log; exit 1; }
+	cp $(ORFS_RESULTS)/4_cts.odb $(OUT)/cts.odb
+	cp $(ORFS_RESULTS)/4_cts.sdc $(OUT)/cts.sdc
+	grep -h 'CTS-0901\|clock nets:' $(OUT)/cts.log | sed 's/^/# /' > $(OUT)/cts_extra.txt
+	$(call stage_report,cts,placement)
+
+.PHONY: cts
+cts: $(OUT)/cts.odb
+
+# Global route, with repair on its parasitics. Overflow fails the stage after its reports,
+# since the detailed route cannot mend it; ALLOW_OVERFLOW=1 keeps the result for a trial.
+$(STAMPS)/grt.stamp: $(OUT)/cts.odb
+$(STAMPS)/grt.stamp: STAMP_INPUTS = $(OUT)/cts.odb $(OUT)/cts.sdc $(ROUTE_SCRIPTS) $(PROJECT_DIR)/flow/$(LEVEL)/config.mk
+$(STAMPS)/grt.stamp: STAMP_TEXT = $(TOOL_VERSIONS) $(ORFS) $(LAYOUT_ENV)
+
+$(OUT)/grt.odb: $(STAMPS)/grt.stamp
+	date +%s > $(OUT)/grt.start
+	$(call stage_input,cts,4_cts,4_cts)
+	$(ORFS) do-5_1_grt > $(OUT)/grt.log 2>&1 || { tail -40 $(OUT)/grt.log; exit 1; }
+	cp $(ORFS_RESULTS)/5_1_grt.odb $(OUT)/grt.odb
+	cp $(ORFS_RESULTS)/5_1_grt.sdc $(OUT)/grt.sdc
+	cp $(ORFS_RESULTS)/../../../../reports/$(PLATFORM)/$(DESIGN_NICKNAME)/base/congestion.rpt $(OUT)/grt_congestion.rpt
+	{ grep -h 'GRT-9038\|GRT-9010\|GRT-9011\|GRT-0018' $(OUT)/grt.log | sed 's/^/# /'; \
+	  awk '/Final congestion report/ {found = 1} found && /^Total/ {print "first_overflow_tracks", $$NF; exit}' $(OUT)/grt.log; \
+	  awk '/GRT-9010/ {for (i = 1; i < NF; i++) if ($$i == "by") last = $$(i + 1)} END {print "overflow_tracks", last + 0}' \
+	    $(OUT)/grt.log; \
+	  grep -h 'GRT-0018' $(OUT)/grt.log | tail -1 | awk '{print "global_wire_length_um", $$(NF-1)}'; \
+	  cat $(ORFS_RESULTS)/grt_timing.txt; } > $(OUT)/grt_extra.txt
+	$(call stage_report,grt,placement)
+	@overflow=$$(awk '$$1 == "overflow_tracks" {print $$2}' $(OUT)/grt_summary.txt); \
+	if [ "$$overflow" != 0 ] && [ "$(ALLOW_OVERFLOW)" != 1 ]; then \
+	  echo "$(LEVEL): global route overflows by $$overflow tracks"; rm -f $(OUT)/grt.odb; exit 1; fi
+
+.PHONY: grt
+grt: $(OUT)/grt.odb
+
+# detailed route
+$(STAMPS)/route.stamp: $(OUT)/grt.odb
+$(STAMPS)/route.stamp: STAMP_INPUTS = $(OUT)/grt.odb $(OUT)/grt.sdc $(ROUTE_SCRIPTS) $(PROJECT_DIR)/flow/$(LEVEL)/config.mk
+$(STAMPS)/route.stamp: STAMP_TEXT = $(TOOL_VERSIONS) $(ORFS) $(LAYOUT_ENV)
+
+$(OUT)/route.odb: $(STAMPS)/route.stamp
+	date +%s > $(OUT)/route.start
+	$(call stage_input,grt,5_1_grt,5_1_grt)
+	$(ORFS) do-5_2_route > $(OUT)/route.log 2>&1 || { tail -40 $(OUT)/route.log; exit 1; }
+	cp $(ORFS_RESULTS)/5_2_route.odb $(OUT)/route.odb
+	cp $(ORFS_RESULTS)/5_1_grt.sdc $(OUT)/route.sdc
+	{ grep -h 'DRT-9[0-9]*\].*violation\|DRT-0199\|DRT-0198' $(OUT)/route.log | tail -3 | sed 's/^/# /'; \
+	  echo "router_violations $$(grep -c '^violation type' $(ORFS_RESULTS)/../../../../reports/$(PLATFORM)/$(DESIGN_NICKNAME)/base/5_route_drc.rpt)"; } \
+	  > $(OUT)/route_extra.txt
+	$(call stage_report,route,extraction)
+
+.PHONY: route
+route: $(OUT)/route.odb
+
+# Final layout: filler cells, final database and DEF, and the GDS with the SRAMs' layouts
+$(STAMPS)/final.stamp: $(OUT)/route.odb
+$(STAMPS)/final.stamp: STAMP_INPUTS = $(OUT)/route.odb $(OUT)/route.sdc $(ROUTE_SCRIPTS) $(ADDITIONAL_GDS) \
+  $(PROJECT_DIR)/flow/$(LEVEL)/config.mk
+$(STAMPS)/final.stamp: STAMP_TEXT = $(TOOL_VERSIONS) $(ORFS) $(LAYOUT_ENV)
+
+$(OUT)/final.odb: $(STAMPS)/final.stamp
+	date +%s > $(OUT)/final.start
+	$(call stage_input,route,5_2_route,5_1_grt)
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds > $(OUT)/final.log 2>&1 \
+	  || { tail -40 $(OUT)/final.log; exit 1; }
+	cp $(ORFS_RESULTS)/6_final.odb $(OUT)/final.odb
+	cp $(ORFS_RESULTS)/6_final.sdc $(OUT)/final.sdc
+	cp $(ORFS_RESULTS)/6_final.gds $(OUT)/final.gds
+	cp $(ORFS_RESULTS)/6_final.v $(OUT)/final.v
+	env $(LAYOUT_ENV) STAGE=final $(LAYPNR_SCRIPT) -log $(OUT)/final_check.log $(PROJECT_DIR)/flow/common/check_route.tcl \
+	  > /dev/null 2>&1 || { tail -20 $(OUT)/final_check.log; exit 1; }
+	$(call stage_report,final,extraction)
+
+.PHONY: final
+final: $(OUT)/final.odb
+
+# Abstract of the level at ABSTRACT_STAGE: LEF, and a timing view for each corner, each in a
+# session of its own so that no corner's delays leak into another's view. The views read the
+# project's SDC (SDC_FILE), not the flow's copy, with RFC_NO_PORT_DRIVERS set by abstract.tcl,
+# and a routed stage's extracted wires.
 ABSTRACT_CORNERS = slow typ fast
-$(STAMPS)/abstract.stamp: $(OUT)/place.odb
-$(STAMPS)/abstract.stamp: STAMP_INPUTS = $(OUT)/place.odb $(SDC_FILE) $(SLOW_LIBS) $(TYP_LIBS) $(FAST_LIBS) \
-  $(PROJECT_DIR)/flow/common/abstract.tcl
-$(STAMPS)/abstract.stamp: STAMP_TEXT = $(TOOL_VERSIONS) $(LAYOUT_ENV) $(ABSTRACT_CORNERS)
+ABSTRACT_STAGE ?= place
+$(STAMPS)/abstract.stamp: $(OUT)/$(ABSTRACT_STAGE).odb
+$(STAMPS)/abstract.stamp: STAMP_INPUTS = $(OUT)/$(ABSTRACT_STAGE).odb $(wildcard $(OUT)/$(ABSTRACT_STAGE).spef) \
+  $(SDC_FILE) $(SLOW_LIBS) $(TYP_LIBS) $(FAST_LIBS) $(PROJECT_DIR)/flow/common/abstract.tcl
+$(STAMPS)/abstract.stamp: STAMP_TEXT = $(TOOL_VERSIONS) $(LAYOUT_ENV) $(ABSTRACT_CORNERS) $(ABSTRACT_STAGE)
 
 $(OUT)/$(DESIGN_NAME).lef: $(STAMPS)/abstract.stamp
-	$(foreach corner,$(ABSTRACT_CORNERS),env $(LAYOUT_ENV) CORNER=$(corner) \
+	$(foreach corner,$(ABSTRACT_CORNERS),env $(LAYOUT_ENV) CORNER=$(corner) ABSTRACT_STAGE=$(ABSTRACT_STAGE) \
 	  LIB_FILES="$($(call upper,$(corner))_LIBS)" $(LAYPNR_SCRIPT) -log $(OUT)/abstract_$(corner).log \
 	  $(PROJECT_DIR)/flow/common/abstract.tcl > /dev/null 2>&1 || { tail -20 $(OUT)/abstract_$(corner).log; exit 1; };)
 	touch $@
@@ -169,15 +294,18 @@ check: $(OUT)/place.odb
 	  $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)" DEF=$(OUT)/place.def \
 	  $(OPENROAD) -exit -no_init -threads $(THREADS) $(PROJECT_DIR)/scripts/check_floorplan.tcl
 
-# Picture of the placed level, in um a pixel: cells are drawn only down to about 3.5. The
-# colours are then cut to 32 so that the file stays small enough to keep.
+# Picture of a stage of the level (PICTURE_STAGE, the placement by default), in um a pixel:
+# cells are drawn only down to about 3.5. The colours are then cut to 32 so that the file
+# stays small enough to keep.
 PICTURE_RESOLUTION ?= $(if $(filter lane,$(LEVEL)),2,3)
+PICTURE_STAGE ?= place
 .PHONY: picture
-picture: $(OUT)/place.odb
-	env QT_QPA_PLATFORM=offscreen DEF=$(OUT)/place.def IMAGE=$(OUT)/place.png RESOLUTION=$(PICTURE_RESOLUTION) \
+picture: $(OUT)/$(PICTURE_STAGE).odb
+	env QT_QPA_PLATFORM=offscreen DEF=$(OUT)/$(PICTURE_STAGE).def IMAGE=$(OUT)/$(PICTURE_STAGE).png \
+	  RESOLUTION=$(PICTURE_RESOLUTION) \
 	  LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)" \
 	  $(OPENROAD) -exit -no_init -threads $(THREADS) $(PROJECT_DIR)/flow/common/picture.tcl > $(OUT)/picture.log 2>&1
-	$(CONVERT) $(OUT)/place.png -colors 32 PNG8:$(OUT)/place.png
+	$(CONVERT) $(OUT)/$(PICTURE_STAGE).png -colors 32 PNG8:$(OUT)/$(PICTURE_STAGE).png
 
 # Equivalence of the flow's last netlist, the placed one with scan, to the RTL. The checker
 # refuses paths through a symbolic link and inputs in its working folder, so it runs in the
