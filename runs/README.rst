@@ -189,6 +189,93 @@ The regions stay off (``LANE_REGIONS`` = 0 in the lane's settings). Even without
 lane's global route overflows on Metal2 and Metal3, worst at the west edge, and the
 detailed route has not been tried.
 
+Clock tree and global route of the lane
+---------------------------------------
+
+These runs take the lane of run 14 through the clock tree (``make cts-lane``) and the global
+route (``make grt-lane``), at 4 threads in a build folder of their own. Slacks are the
+functional mode's worst, each corner in a session of its own, on wires estimated from the
+placement; the global route's line also gives the flow's slack on the global routes
+(routes). Overflow is in tracks, from the first full route and after the repairs.
+
+The tree takes leaves of at most 8 sinks and no rule of its own; after it the SDC is read
+again with the tree built, timing is repaired with a hold margin of 0.1 ns, and the 165
+trunk nets above the leaf buffers (of 665 clock nets) get a rule of double width and
+spacing. It built 625 buffers, 937.7 to 1308.2 ps of latency and 370.5 ps of skew, with
+the largest slew at a register 100.9 ps (slow corner). The SRAMs' clocks were left to the
+tree, since the read paths met with 0.69 ns to spare. Before the global route each of the
+lane's 185 inputs gets an antenna diode.
+
+=== =============================== ====== ======= ======= ======= ======= ======== ====== ====== ======
+run stage and change                setup  hold    setup   hold    cells   overflow wire   util   time
+                                    slow   slow    fast    fast            first /  (mm)   %      (s)
+                                    ns     ns      ns      ns              after
+=== =============================== ====== ======= ======= ======= ======= ======== ====== ====== ======
+20  tree                            +0.687 +0.261  +2.035  +0.108  23,843  --       --     64.0   23
+21  global route, 30 rounds         +0.698 +0.144  +2.035  +0.060  24,239  865/637  1.855  64.5   26
+22  global route, 150 rounds        +0.698 +0.088  +2.035  +0.061  24,245  714/594  1.858  64.6   40
+    (routes)                        +1.392 +0.282  +2.320  +0.100
+=== =============================== ====== ======= ======= ======= ======= ======== ====== ====== ======
+
+Cause of the overflow. The congestion report of run 21 puts it in two places. At the east
+mouths of the two SRAM pin channels (x = 600 to 700 um, y = 144 to 180 and 886 to 926 um)
+the wires run flat and overflow Metal3 and Metal5. All along the west edge, in the 4.8 um
+strip between the die's edge and the SRAM pairs (x = 0 to 7.2 um), they run upright over
+the pairs' height; the tightest gcell there is at 133 %. The nets in both places are the
+SRAMs' data: write data and masks from the row reconstruction, and the capture flops'
+outputs to the resampler window. Their logic stands in the west half of the mid band
+(x = 80 to 400 um), straight across an SRAM from the channel that it serves, for
+example::
+
+    net4778  rebuffer4779/Y (102, 336)  ->  rebuffer4780/A (105, 911), rebuffer4778/A (104, 166)
+    u_resampler.u_window.read_data_q[1][34]  flop Q (34, 147)  ->  _20838_/B1 (380, 378)
+
+The SRAMs block Metal1 to Metal4 and their pins span 700 um of the channel, so such a net
+can only leave the channel by its east mouth, 1 mm round, or by the 4.8 um strip at the
+die's edge, which has about 11 tracks. From the SRAMs' pins we estimate about 200 such nets
+a channel, against about 128 flat tracks in a 40 um mouth at the flow's layer adjustments.
+
+Fixes tried, each judged at the global route (the same stages from synthesis on, with the
+changes named; runs 23 to 26 with 30 rounds of the router):
+
+=== =================================== =========== ======== ======== ==========================
+run change                              overflow    setup    hold     where the overflow stays
+                                        first/after slow ns  fast ns
+=== =================================== =========== ======== ======== ==========================
+23  core 24.96 um from the west edge    786/732     +0.559   +0.114   west strip, upright
+    (strip of 20 um without rows)
+24  channels 60 um                      521/333     +0.662   +0.104   west strip, upright
+25  channels 60 um, core 15.36 um in    1209/958    +0.413   +0.110   west strip, upright
+26  channels 50 um, core 24.96 um in,   1501/1028   +0.578   +0.104   west strip, upright
+    strip without upright capacity
+27  channels 60 um, placement regions,  4816/4723   +0.298   +0.099   mid band by the free
+    150 rounds                                                        column, flat
+28  channels 80 um, 150 rounds          250/173     +0.364   +0.071   west strip and beside
+                                                                      the north mouth, upright
+=== =================================== =========== ======== ======== ==========================
+
+A wider strip at the west edge takes the flat overflow away from the mouths, but the router
+then sends more nets round the west end than the strip holds, the wider the more (runs 23
+and 25), and utilisation rises to 65.4 % at placement. Taking the strip's upright capacity
+away (run 26, ``set_global_routing_region_adjustment`` at 1.0 on Metal2 and Metal4) left the
+nets there, so the overflow rose. Wider channels help most: at 80 um, with 150 rounds of
+the router, 250 tracks overflow at first and 173 after repair, with the mid band still
+351 um high against the 273 um that the inner pins need. A global route of run 24's
+placement without timing, alone, gave 214 tracks after 150 rounds against 521 in the flow
+with 30. None reached zero, so the detailed route was not started. The lane's settings
+keep 40 um channels and the 4.8 um margin, and take the 150 rounds (run 22).
+
+What is left, in our reading: the channels' logic must stand by the mouths, or the
+channels must get a second mouth that the router can use. Each SRAM pair could also face its
+inner SRAM's pins to the mid band (the south pair's upper SRAM MX, the north pair's lower
+one R0), so that only the outer SRAM's pins lie in a channel; that changes the pair
+orientations that the floorplan description and its check fix, so it was not tried.
+
+Not run: the detailed route, the final stage and its GDS, the routed picture and the views
+from a routed lane. ``route-lane`` and ``final-lane`` exist but have never run, and
+``abstract-lane`` still writes the views from the placement (``ABSTRACT_STAGE`` = place),
+so ``ci-flow`` is unchanged.
+
 Floorplan check
 ---------------
 

@@ -1,14 +1,26 @@
-# Abstract of a placed level: a timing view of one corner, and the LEF
+# Abstract of a level: a timing view of one corner, and the LEF
 
 # The SDC is read without port drivers, since the clock port's driver would enter every arc.
 set ::env(RFC_NO_PORT_DRIVERS) 1
 foreach lib $::env(LIB_FILES) {
   read_liberty $lib
 }
-read_db $::env(OUT)/place.odb
-read_sdc $::env(SDC_FILE)
+read_db $::env(OUT)/$::env(ABSTRACT_STAGE).odb
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# A routed level is timed on its extracted wires and built tree. The SPEF is read again after
+# the SDC, whose loads it would otherwise miss.
+set spef $::env(OUT)/$::env(ABSTRACT_STAGE).spef
+if {[file exists $spef]} {
+  read_spef $spef
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+  read_spef $spef
+} else {
+  read_sdc $::env(SDC_FILE)
+  estimate_parasitics -placement
+}
 
 # The model's arcs then start at the clock port, without a source latency.
 set_clock_latency -source 0 [all_clocks]

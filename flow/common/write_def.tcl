@@ -1,3 +1,3 @@
 # DEF of a stage's database, for sign-off and pictures
-read_db $::env(OUT)/floorplan.odb
-write_def $::env(OUT)/floorplan.def
+read_db $::env(OUT)/$::env(STAGE).odb
+write_def $::env(OUT)/$::env(STAGE).def

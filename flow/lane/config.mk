@@ -23,7 +23,8 @@ export LOAD_ADDITIONAL_FILES = 0
 export LANE_WIDTH ?= 976.32
 export LANE_HEIGHT ?= 1070
 export DIE_AREA = 0 0 $(LANE_WIDTH) $(LANE_HEIGHT)
-export CORE_AREA = 4.8 3.78 $(shell echo '$(LANE_WIDTH) - 4.8' | bc) $(shell echo '$(LANE_HEIGHT) - 3.78' | bc)
+export LANE_WEST_MARGIN ?= 4.8
+export CORE_AREA = $(LANE_WEST_MARGIN) 3.78 $(shell echo '$(LANE_WIDTH) - 4.8' | bc) $(shell echo '$(LANE_HEIGHT) - 3.78' | bc)
 
 # floorplan scripts
 export MAKE_TRACKS = $(PROJECT_DIR)/flow/common/tracks.tcl
@@ -38,7 +39,7 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
 
 # macros: keep-out around each, and the pin channel inside an SRAM pair
 export MACRO_PLACE_HALO = 5 5
-export SRAM_CHANNEL = 40
+export SRAM_CHANNEL ?= 40
 
 # edge pins: pitch of the feedthrough pins on Metal3, in tracks
 export EDGE_PIN_TRACKS = 3
@@ -54,9 +55,27 @@ export SCAN_CHAINS = 3
 export SCAN_CLOCK_CHAINS = clk 3
 export SCAN_EXCLUDE = *reset_sync* *reset_pipeline* *first_stage*
 
+# clock tree: leaves of at most 8 sinks, IHP's fanout limit. The flow's own repair after the
+# tree is skipped; post_cts.tcl reads the SDC again on the built tree and repairs then.
+export CTS_CLUSTER_SIZE = 8
+export CTS_ARGS = -sink_clustering_size 8 -apply_ndr none
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/common/pre_cts.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/common/post_cts.tcl
+export RFC_SDC_FILE = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 0.1
+
 # routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/pre_global_route.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 150 -verbose
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/post_global_route.tcl
+export DETAILED_ROUTE_ARGS = -verbose 1 -droute_time_limit 2400
+
+# final layout: filler cells without decaps, and the SRAMs' layouts for the GDS
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds
 
 # Placement regions for the unpacker and the row reconstruction by the inner edge. They are
 # off by default: they held timing, but the global route overflowed 2631 tracks with them

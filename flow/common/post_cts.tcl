@@ -1,0 +1,51 @@
+# After the clock tree: constraints on the built tree, timing repair, trunk rule
+
+# Port budgets count from the mean clock arrival at the registers, which the SDC finds only
+# once the tree stands. The flow has dropped SDC_FILE by now, so the path comes as RFC_SDC_FILE.
+set ::clock_tree_built 1
+source $::env(RFC_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+
+# Trunk nets, those above the leaf buffers, get double width and spacing. A net is a trunk
+# when none of its loads is a register's or a macro's clock pin; clock gates pass the walk on.
+create_ndr -name clock_trunk -width *2 -spacing *2
+set block [ord::get_db_block]
+set trunks {}
+set leaves 0
+set pending [list [[$block findBTerm clk] getNet]]
+set seen {}
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  if {[dict exists $seen [$net getName]]} continue
+  dict set seen [$net getName] 1
+  set leaf 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || ([$master isSequential] && [$master findMTerm GCLK] eq "NULL")} {
+      set leaf 1
+      continue
+    }
+    if {![regexp {^sg13g2_(buf|inv|slgcp|lgcp|dlygate)} [$master getName]]} continue
+    foreach output [[$iterm getInst] getITerms] {
+      if {[[$output getMTerm] getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+        lappend pending [$output getNet]
+      }
+    }
+  }
+  if {$leaf} {
+    incr leaves
+  } else {
+    lappend trunks [$net getName]
+  }
+}
+foreach name $trunks {
+  assign_ndr -ndr clock_trunk -net $name
+}
+puts "clock nets: [llength $trunks] trunks on clock_trunk, $leaves leaf nets on the default rule"
