@@ -41,6 +41,14 @@ sim: $(BUILD)/sim/Vrfc_tb
 ci:
 	bash scripts/ci.sh
 
+# Whole sign-off of both levels from a clean checkout, lane first; outside CI.
+# It stops at the first stage that fails, which is the next work.
+signoff:
+	$(MAKE) ci-flow final-lane THREADS=$(THREADS)
+	signoff run signoff/lane.toml
+	signoff run signoff/rfc.toml
+	$(MAKE) scan-shift-lane scan-shift-rfc four-state-rtl four-state-netlist
+
 # Generated documentation
 doc-example:
 	python3 model/block_example.py doc/block_example.rst

@@ -42,6 +42,8 @@ run level input                          reached flow     func     func, no flow
 19  lane  region cut to 65 %             placed  +0.017   +0.461   +0.461   0      -0.184 0.0982   406     63.3
 === ===== ============================== ======= ======== ======== ======== ====== ====== ======== ======= =====
 
+No run has reached detailed routing, so there is no router violation count yet; the
+clock-tree and global-route runs of the lane are recorded further down (runs 20 to 28).
 Runs 14 and 16 are the current ones (``build/lane``, ``build/rfc``, pictures
 ``lane_placed.png`` and ``rfc_placed.png``); both were built again from an empty build
 folder, as CI builds them, and came out the same, figure for figure. Runs 17 to 19 tried

@@ -11,8 +11,10 @@ lanes (`rfc_lane`), with 25 SRAMs.
 ![Placed block: lanes 0 and 1, the top centre with its cache SRAMs, lanes 2 and 3](runs/rfc_placed.png)
 
 **Status: not signed off.** The design is complete at full size and placed
-at both levels; clock trees, routing and the sign-off run have not been
-done. The figures below come from commit `08bf379` (bench, function checks and placement, as CI ran them on a clean checkout).
+at both levels. The lane has a clock tree (its trunk on the double-width,
+double-spacing rule) but its global route still overflows by 594 tracks
+(`runs/README.rst`, runs 20 to 28), so neither level is routed, no GDS
+exists and the whole sign-off run has not been made. The figures below come from commit `08bf379` (bench, function checks and placement, as CI ran them on a clean checkout).
 
 | target | specification | measured | state |
 |---|---|---|---|
@@ -49,7 +51,9 @@ both levels, synthesizes and places both levels at full size, and holds
 the results to the floorplan, the constraints and the equivalence check.
 Other targets: `make sim` (the testbench in Verilator), `make lint`,
 `make model` (the Murphi models of the cache ordering, outside CI),
-`make place-lane place-rfc` (the flow; see `tools/README.rst`).
+`make place-lane place-rfc` (the flow; see `tools/README.rst`), and
+`make signoff`, the whole sign-off from a clean checkout, which today
+stops at the lane's global route.
 
 The project needs the installed sign-off command `signoff` (configured in
 `signoff/`), OpenROAD-flow-scripts, OpenROAD, Yosys, Verilator, KLayout,
