@@ -23,7 +23,7 @@ all: sim
 
 # Lint
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -DFUNCTIONAL --top-module rfc_top \
+	verilator --lint-only -Wall -Wno-DECLFILENAME -DFUNCTIONAL --top-module rfc_top rtl/lint.vlt \
 	  $(KIT_MODELS) $(CELL_MODELS) $(RTL_FILES)
 
 # Testbench in Verilator, one run per plusargs entry of design.json

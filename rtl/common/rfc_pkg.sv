@@ -9,8 +9,6 @@ package rfc_pkg;
   localparam int LANE_COLUMNS = 4;
   localparam int BLOCK_WIDTH = 8;
   localparam int BLOCK_HEIGHT = 4;
-  localparam int BLOCK_BITS = 128;
-  localparam int SLOT_BITS = 6;
   localparam int SLOTS = 64;
 
   // Request word (mc_data)
@@ -41,10 +39,6 @@ package rfc_pkg;
   localparam int CMD_COLUMNS_LSB = 92;     // 3 bits, 1 to 4
   localparam int CMD_EVEN_SLOT_LSB = 95;   // 6 bits
   localparam int CMD_ODD_SLOT_LSB = 101;   // 6 bits
-
-  // Filter arithmetic
-  localparam int HORIZONTAL_SHIFT = 4;
-  localparam int VERTICAL_SHIFT = 8;
 
   // 4-tap, 16-phase coefficients, each row sums to 64
   function automatic logic signed [7:0] coefficient(input logic [3:0] phase, input logic [1:0] tap);
