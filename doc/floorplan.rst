@@ -102,25 +102,41 @@ sites. The height is 26 + 1070 + 49 = 1145 um, rounded up to 303 rows of 3.78 um
 Lane
 ----
 
-The SRAMs stand against the outer (west) edge and against the north and south sides,
-flush with the core. In each pair the upper SRAM is R0 and the lower one MX, so that all
-pins (on the SRAM's lower edge as drawn) face the channel, which opens onto the free
-column of about 260 um by the inner edge. No region binds the logic. In the current
-placement the unpacker's and the row reconstruction's named registers lie in the mid
-band's western half (centred at x = 164 and 300 um), between the two pairs' channels that
-they write, and the resampler's lie mostly towards the free column (centred at
-x = 707 um), near the results' pins; the plan had these the other way round (see Open
-points). ``flow/lane/regions.tcl`` holds the unpacker's and the reconstruction's registers
-in a region of the free column at the inner pins' height, sized to hold them at 65 %, when
-``LANE_REGIONS`` is 1.
+The SRAM pairs stand against the north and south sides of the core and are centred across
+the lane, so that a column 131.52 um wide stays free on each side of them (from the core's
+edge to the SRAMs). In each pair the upper SRAM is R0 and the lower one MX, so that all
+pins (on the SRAM's lower edge as drawn) face the channel, and each channel opens at both
+ends onto a column.
+
+Every SRAM blocks Metal1 to Metal4 over its whole area, and Metal5, the only routing layer
+left over it, runs flat, so no wire crosses an SRAM upright. The wires between a channel
+and the logic (write data, masks, addresses, and the capture flops' outputs) leave by the
+channel's ends, about 170 nets a channel, and a 40 um mouth offers 95 tracks on each of
+Metal3 and Metal5, part of which the router keeps for pin access. With the pairs flush
+against the outer edge only the east mouth was open, and the global route overflowed by
+about 600 tracks there and in the 4.8 um strip by the die's edge. Centred, both mouths
+carry the channel's wires, which turn into the mid band through the columns.
+
+The channels themselves are closed to global placement by soft blockages, from the
+keep-out at one end of the pair to the keep-out at the other. Otherwise the placer fills
+their free rows with logic of the mid band, whose nets must then also leave by the mouths.
+They hold the capture flops, the SRAMs' tie cells and the buffers that repair legalises
+there. The logic then fills about 68 % of the rows left, so the lane places at a target
+density of 0.75, and its global route keeps 40 % of the Metal2 tracks and 30 % of the
+Metal3 tracks for pin access (the top keeps 65 % and 50 %).
+
+No region binds the logic. ``flow/lane/regions.tcl`` holds the unpacker's and the
+reconstruction's registers in a region by the inner edge at the inner pins' height, sized
+to hold them at 65 %, when ``LANE_REGIONS`` is 1; it was tried only with the pairs flush
+against the outer edge, where it made the global route worse.
 
 ========================= =============================================
 SRAM (lane, by name)      place (lower-left, um), orientation
 ========================= =============================================
-``g_bank[0].g_half[0]``   (4.80, 926.10) R0, north pair
-``g_bank[0].g_half[1]``   (4.80, 749.13) MX, north pair
-``g_bank[1].g_half[0]``   (4.80, 180.75) R0, south pair
-``g_bank[1].g_half[1]``   (4.80, 3.78) MX, south pair
+``g_bank[0].g_half[0]``   (136.32, 926.10) R0, north pair
+``g_bank[0].g_half[1]``   (136.32, 749.13) MX, north pair
+``g_bank[1].g_half[0]``   (136.32, 180.75) R0, south pair
+``g_bank[1].g_half[1]``   (136.32, 3.78) MX, south pair
 ========================= =============================================
 
 Each SRAM keeps a 5 um keep-out (a hard placement blockage) on its open sides. The
@@ -137,7 +153,7 @@ pins                      edge         layer     place
 ``outer_disp_*``,         outer (west) Metal3    each at the height of its inner twin
 ``outer_res_*``                                  (``outer_disp_x`` at ``disp_x``,
                                                  ``outer_res_x`` at ``res_x``)
-``clk``, ``rst_n``,       north        Metal4    from x = 722.9 um, every 1.92 um, just east
+``clk``, ``rst_n``,       north        Metal4    from x = 854.4 um, every 1.92 um, just east
 ``scan_*``                                       of the north pair's inner end
 ``VDD``, ``VSS``          north, south TopMetal1 a stub at both ends of every strap
 ========================= ============ ========= ================================================
@@ -283,8 +299,16 @@ Open points
   straight out of that margin.
 - The lane's logic is not placed as planned (unpacker and reconstruction by the inner
   edge, resampler in the mid band). A placement region does place it so and timing holds,
-  but the lane's global route then overflows about four times as much, so the region is
-  off (``LANE_REGIONS``).
+  but with the pairs flush west the lane's global route then overflowed about four times
+  as much, so the region is off (``LANE_REGIONS``); it has not been tried with the pairs
+  centred.
+- The lane's detailed route is clean, but its global route still exceeds the router's
+  adjusted capacity by one track on one gcell edge, so the flow's global-route stage stops
+  on it unless overflow is allowed.
+- With the pairs centred the lane's north pins stand 131 um further east, and the placed
+  lane misses setup with ``scan_en`` free by 0.42 ns (the flow check at placement); the
+  repair after the clock tree closes it (+0.75 ns at the slow corner).
 - The north corridor's track plan has not met a global route of the top; the router's
   Metal3 adjustment of 0.5 leaves it fewer tracks than the 70 % planned here.
-- The clock trees, routing and sign-off's drop and current checks are not run yet.
+- The top's clock trees and routing, and sign-off's drop and current checks, are not run
+  yet.

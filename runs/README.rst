@@ -42,11 +42,12 @@ run level input                          reached flow     func     func, no flow
 19  lane  region cut to 65 %             placed  +0.017   +0.461   +0.461   0      -0.184 0.0982   406     63.3
 === ===== ============================== ======= ======== ======== ======== ====== ====== ======== ======= =====
 
-No run has reached detailed routing, so there is no router violation count yet; the
-clock-tree and global-route runs of the lane are recorded further down (runs 20 to 28).
-Runs 14 and 16 are the current ones (``build/lane``, ``build/rfc``, pictures
-``lane_placed.png`` and ``rfc_placed.png``); both were built again from an empty build
-folder, as CI builds them, and came out the same, figure for figure. Runs 17 to 19 tried
+Runs 14 and 16 were built again from an empty build folder, as CI builds them, and came
+out the same, figure for figure. The lane's current layout is run 33 (lane floorplan for
+routing, below; pictures ``lane_placed.png`` and ``lane_routed.png``). The top's picture
+``rfc_placed.png`` is still run 16's; placed with run 33's lane, the top gives a flow WNS of
+-2.326 ns, a func WNS of +0.186 ns (no scan_in paths alike), hold -0.562 ns, 45,404 cells and
+61.7 % in the top centre. Runs 17 to 19 tried
 the placement regions and are not kept (record below). Over the whole core less macros
 the top's utilisation is 46.2 %.
 
@@ -273,10 +274,109 @@ inner SRAM's pins to the mid band (the south pair's upper SRAM MX, the north pai
 one R0), so that only the outer SRAM's pins lie in a channel; that changes the pair
 orientations that the floorplan description and its check fix, so it was not tried.
 
-Not run: the detailed route, the final stage and its GDS, the routed picture and the views
-from a routed lane. ``route-lane`` and ``final-lane`` exist but have never run, and
+Not run in runs 20 to 28: the detailed route, the final stage and its GDS, the routed
+picture and the views from a routed lane (``route-lane`` and ``final-lane`` first ran on
+run 33, below), and
 ``abstract-lane`` still writes the views from the placement (``ABSTRACT_STAGE`` = place),
 so ``ci-flow`` is unchanged.
+
+Lane floorplan for routing
+--------------------------
+
+Runs 29 to 54 change the lane's floorplan so that its global route closes, each from
+synthesis in a build folder of its own at 4 threads, judged at the global route with the
+columns of the table above (slacks here from the global-route stage's own report, on wires
+estimated from the placement). The cause found in runs 21 and 22 holds: no wire crosses an
+SRAM upright, so every net between a channel and the logic leaves by a mouth. On the
+placement of run 33, 174 nets join the south channel's pins and cells to cells outside it
+(166 on run 14's). A 40 um mouth has 95 Metal3 and 95 Metal5 tracks, of which the router
+counts 47 and 81 at the shared adjustments (0.5 and 0.15), so one mouth cannot carry them
+and two can.
+
+Centring the pairs across the lane opens both mouths. On its own (run 29) it gave 1108
+tracks, worse than run 22, crowding both mouths of the south channel; that run also lacked
+the keep-out at the SRAMs' west ends, and, as run 54 shows, the placer puts logic of the
+mid band into the channels' free rows, whose nets must leave by the mouths too. Soft blockages over the
+channels keep that logic out. With the pairs flush west they change little (run 30, 616
+tracks, all in the west strip); with the pairs centred they leave 106 tracks (run 31), no
+longer at the channels but in crowded spots of the mid band and where the columns meet it.
+Taken out of run 33 (run 54), the two channels hold 367 cells besides the capture flops and
+tie cells, against 134 with them, 260 nets leave the south channel against 174,
+and 42 tracks overflow against 1. A target density of 0.75 and the global route's Metal2
+and Metal3 adjustments at 0.4 and 0.3, in placement and routing alike, bring run 31 down
+to 3 tracks at first and 1 after repair (run 33, kept):
+
+=== ===================================== =========== ======== ======== ============================
+run change                                overflow    setup    hold     tightest spot (um), fill
+                                          first/after slow ns  fast ns
+=== ===================================== =========== ======== ======== ============================
+22  before: pairs flush west, 150 rounds  714/594     +0.698   +0.061   west strip, east mouths
+29  pairs centred                         1156/1108   +0.587   +0.100   (778, 158), 126 %, both
+                                                                        mouths of the south channel
+30  pairs flush west, channels closed     794/616     +0.654   +0.045   (0, 187), 133 %, west strip
+31  pairs centred, channels closed        112/106     +0.607   +0.111   (202, 504), 104 %, mid band
+32  31 and target density 0.75            43/35       +0.691   +0.108   (245, 518), 101 %
+33  32 and adjustments 0.4 and 0.3        3/1         +0.750   +0.110   (187, 533), 102 %
+=== ===================================== =========== ======== ======== ============================
+
+The single track left after repair lies on one gcell edge; the router reports every such
+edge with free tracks (GRT-9010), and the detailed route of run 33 has no violation:
+
+    [INFO DRT-0199]   Number of violations = 366.   (first pass; then 24, 16, 9, 5)
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO GRT-0012] Found 0 antenna violations.
+
+It took 17 s, and the final stage (fill, GDS) and the router's check of the filled layout
+(0 violations) followed. The picture ``lane_routed.png`` shows it. After the detailed route,
+on extracted wires, setup is +0.776 ns (slow) and +2.022 ns (fast), hold +0.147 ns (slow)
+and +0.069 ns (fast); the lane holds 24,691 cells, 64.9 % after the tree and repairs. The
+tree built 679 clock cells, 1167.2 to 1546.0 ps of latency and 378.8 ps of skew.
+
+The rest of the sweep, on run 31 (density, Metal2 and Metal3 adjustments, Metal4 and Metal5
+at 0.15 unless named; ``router`` means the global route alone, with placement at 0.65 and
+0.5):
+
+=== =================================================== =========== ======== ======== ===============
+run change                                              overflow    setup    hold     tightest spot
+                                                        first/after slow ns  fast ns  (um)
+=== =================================================== =========== ======== ======== ===============
+34  0.68, 0.55 and 0.45                                 47/45       +0.449   +0.103   (202, 504)
+35  0.68, 0.5 and 0.4                                   42/26       +0.596   +0.110   (130, 590)
+36  0.75, 0.55 and 0.45                                 25/21       +0.621   +0.097   (230, 518)
+37  0.75, 0.5 and 0.4                                   13/11       +0.566   +0.107   (72, 302)
+38  0.75, 0.45 and 0.35                                 9/6         +0.632   +0.106   (72, 302)
+39  0.75, 0.35 and 0.25                                 9/8         +0.200   +0.107   (72, 302)
+40  0.75, 0.4 and 0.3, Metal4 and Metal5 0.1            6/4         +0.620   +0.092   (230, 533)
+41  0.80, 0.5 and 0.4                                   32/31       +0.435   +0.102   (86, 461)
+42  0.72, 0.4 and 0.3                                   9/7         +0.671   +0.110   (850, 302)
+43  as 33, channels closed to 30 um past the SRAMs      5/4         +0.575   +0.106   (850, 288)
+44  as 38, channels closed to 30 um past the SRAMs      4/4         +0.327   +0.102   (29, 504)
+45  0.75, router 0.4 and 0.3                            3/5         +0.634   +0.121   (230, 518)
+46  0.75, router 0.45 and 0.35                          7/5         +0.576   +0.108   (230, 518)
+47  0.75, router 0.4 and 0.3, Metal4 and Metal5 0.1     3/3         +0.565   +0.114   (230, 518)
+48  as 45 with 300 rounds                               3/5         +0.634   +0.121   (230, 518)
+49  placement of 33, router 0.35 and 0.25               1/1         +0.750   +0.110   (187, 533)
+50  placement of 33, router 0.35, 0.25 and 0.1          2/1         +0.749   +0.110   (187, 533)
+51  placement of 33, router 0.4, 0.3 and 0.1            3/3         +0.750   +0.110   (202, 533)
+52  as 45, SRAMs 3.36 um further east (east ends on a   10/12       +0.567   +0.098   (878, 288)
+    gcell edge)
+53  as 37, partial blockages (50 %) in the columns      failed      --       --       north channel
+54  as 33, channels open to the placer                  42/42       +0.201   +0.088   (850, 288)
+=== =================================================== =========== ======== ======== ===============
+
+Run 53 stopped at the first global route (GRT-0116), 650 nets across the north channel's
+edge against 273 tracks: with the partial blockages the placer filled the channels again.
+What is left after run 33 is a few tracks at a time, in spots that move from run to run:
+the resampler window's read multiplexer in the mid band west (291 a22oi and nand4 cells
+within 100 by 70 um) and the gcells where the columns meet the mid band beside the inner
+SRAMs' ends. None of the settings reached zero, and those near it differ by a track or two
+in either direction, so we keep the simplest (run 33). Run 33 was built again from an empty
+folder and came out the same, figure for figure.
+
+Not run or not checked: ``make grt-lane`` still stops on run 33's one track (exit 2, as the
+stage is written), so the detailed route and final stage ran with ``ALLOW_OVERFLOW=1``; the
+views are still written from the placement; the final GDS has not been through the kit's
+DRC or sign-off.
 
 Floorplan check
 ---------------
@@ -294,6 +394,17 @@ On a copy of the lane's DEF with the lower north SRAM turned from MX to R0 and
     FAIL north pair orientations R0 over R0, not R0 over MX
     FAIL 1 feedthrough pins off their edge, band or twin height: {outer_disp_data[5]}
     check_floorplan: 2 failures
+
+Since run 33 it holds the pairs at ``SRAM_OFFSET`` from the core's west edge (centred by
+default) and each channel under a soft blockage. Given ``SRAM_OFFSET`` = 0 on run 33's
+placement, and run 54's placement (channels open), it exits 1::
+
+    FAIL south pair at x 136.32 and 136.32, not 4.80
+    FAIL north pair at x 136.32 and 136.32, not 4.80
+    check_floorplan: 2 failures
+
+    FAIL pin channels without a soft blockage: south north
+    check_floorplan: 1 failures
 
 Flow check
 ----------

@@ -188,14 +188,23 @@ proc by_place {insts} {
 }
 
 if {$level eq "lane"} {
-  # SRAM pairs: flush west, one pair on the north side and one on the south side, each an
-  # R0 SRAM above an MX one around the pin channel
+  # SRAM pairs: one on the north side and one on the south side, each an R0 SRAM above an
+  # MX one around the pin channel
   set srams [lsort -real -index 2 [by_place $macros]]
   if {[llength $srams] != 4} {
     fail "lane has [llength $srams] SRAMs, not 4"
   } else {
     lassign $srams south_low south_high north_low north_high
     set ok 1
+
+    # west end of every SRAM: SRAM_OFFSET from the core's west edge, or centred to a site
+    set sram_width [um [[[lindex $south_low 0] getMaster] getWidth]]
+    if {$::env(SRAM_OFFSET) eq "centre"} {
+      set offset [expr {($core_x1 - $core_x0 - $sram_width) / 2}]
+    } else {
+      set offset $::env(SRAM_OFFSET)
+    }
+    set sram_x0 [expr {$core_x0 + floor($offset / 0.48) * 0.48}]
     foreach {pair channel_side} [list [list $south_low $south_high] south [list $north_low $north_high] north] {
       lassign $pair low high
       lassign [box_um [[lindex $low 0] getBBox]] lx0 ly0 lx1 ly1
@@ -209,8 +218,8 @@ if {$level eq "lane"} {
         fail [format "%s pair channel %.2f um, not %s" $channel_side $channel $::env(SRAM_CHANNEL)]
         set ok 0
       }
-      if {abs($lx0 - $core_x0) > 0.01 || abs($hx0 - $core_x0) > 0.01} {
-        fail "$channel_side pair not flush with the west (outer) core edge"
+      if {abs($lx0 - $sram_x0) > 0.01 || abs($hx0 - $sram_x0) > 0.01} {
+        fail [format "%s pair at x %.2f and %.2f, not %.2f" $channel_side $lx0 $hx0 $sram_x0]
         set ok 0
       }
     }
@@ -221,7 +230,34 @@ if {$level eq "lane"} {
       set ok 0
     }
     if {$ok} {
-      pass "SRAM pairs R0 over MX around [format %.1f $::env(SRAM_CHANNEL)] um channels, west, north and south"
+      pass [format "SRAM pairs R0 over MX around %.1f um channels, north and south, from x %.2f to %.2f" \
+        $::env(SRAM_CHANNEL) $sram_x0 [expr {$sram_x0 + $sram_width}]]
+    }
+
+    # pin channels closed to the placer: a soft blockage over each, keep-out to keep-out
+    set open {}
+    foreach {low high channel_side} [list $south_low $south_high south $north_low $north_high north] {
+      lassign [box_um [[lindex $low 0] getBBox]] x0 - x1 y0
+      lassign [box_um [[lindex $high 0] getBBox]] - y1
+      set want [list [expr {max($core_x0, $x0 - $keepout_x)}] [expr {$y0 + $keepout_y}] \
+        [expr {min($core_x1, $x1 + $keepout_x)}] [expr {$y1 - $keepout_y}]]
+      set found 0
+      foreach blockage [$block getBlockages] {
+        if {![$blockage isSoft]} continue
+        lassign [box_um [$blockage getBBox]] bx0 by0 bx1 by1
+        lassign $want wx0 wy0 wx1 wy1
+        if {$bx0 <= $wx0 + 0.01 && $by0 <= $wy0 + 0.01 && $bx1 >= $wx1 - 0.01 && $by1 >= $wy1 - 0.01} {
+          set found 1
+        }
+      }
+      if {!$found} {
+        lappend open $channel_side
+      }
+    }
+    if {[llength $open]} {
+      fail "pin channels without a soft blockage: $open"
+    } else {
+      pass "both pin channels under soft blockages, keep-out to keep-out"
     }
 
     # feedthrough pins in the mid-height band, outer ones at their inner twin's height

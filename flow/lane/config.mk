@@ -28,7 +28,7 @@ export CORE_AREA = $(LANE_WEST_MARGIN) 3.78 $(shell echo '$(LANE_WIDTH) - 4.8' |
 
 # floorplan scripts
 export MAKE_TRACKS = $(PROJECT_DIR)/flow/common/tracks.tcl
-export FASTROUTE_TCL = $(PROJECT_DIR)/flow/common/fastroute.tcl
+export FASTROUTE_TCL = $(PROJECT_DIR)/flow/lane/fastroute.tcl
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/lane/pins.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/lane/macros.tcl
 export POST_MACRO_PLACE_TCL = $(PROJECT_DIR)/flow/common/capture_flops.tcl
@@ -37,9 +37,11 @@ export POST_PDN_TCL = $(PROJECT_DIR)/flow/lane/supply_pins.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/common/scan_swap.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
 
-# macros: keep-out around each, and the pin channel inside an SRAM pair
+# macros: keep-out around each, the pin channel inside an SRAM pair, and the pairs' distance
+# from the core's west edge (centre: the same room on both sides)
 export MACRO_PLACE_HALO = 5 5
 export SRAM_CHANNEL ?= 40
+export SRAM_OFFSET ?= centre
 
 # edge pins: pitch of the feedthrough pins on Metal3, in tracks
 export EDGE_PIN_TRACKS = 3
@@ -88,9 +90,11 @@ export REGION_KEEPOUT = 5
 export REGION_DENSITY = 0.65
 endif
 
-# placement; the floorplan check holds utilisation to the first value, within the second
+# Placement; the floorplan check holds utilisation to the first value, within the second.
+# With the pin channels closed to the placer the logic fills about 68 % of the rows left, so
+# the target density stands above that: the placer can then spread the crowded spots.
 export CHECK_UTILIZATION = 63 3
-export PLACE_DENSITY ?= 0.68
+export PLACE_DENSITY ?= 0.75
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 

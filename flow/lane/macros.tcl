@@ -27,9 +27,16 @@ proc snap {value origin step} {
   expr {$origin + round(($value - $origin) / $step) * $step}
 }
 
-# Two back-to-back pairs, flush with the core's west, north and south edges. The upper
-# SRAM of a pair is R0 and the lower one MX, so that both rows of pins face the channel.
-set x $core_llx
+# Two back-to-back pairs against the core's north and south edges, SRAM_OFFSET from its
+# west edge (centre: the same room on both sides, so that each channel opens at both ends).
+# The upper SRAM of a pair is R0 and the lower one MX, so that both rows of pins face the
+# channel.
+if {$::env(SRAM_OFFSET) eq "centre"} {
+  set offset [expr {($core_urx - $core_llx - $sram_width) / 2}]
+} else {
+  set offset $::env(SRAM_OFFSET)
+}
+set x [expr {$core_llx + floor($offset / $site_width) * $site_width}]
 set north_top [expr {$core_ury - $sram_height}]
 set north_upper [snap $north_top $core_lly $row_height]
 if {$north_upper > $north_top} {
@@ -54,8 +61,17 @@ foreach place $places {
 foreach place $places {
   lassign $place name y
   create_blockage -region [list \
-    $x [expr {max($core_lly, $y - $keepout_y)}] \
+    [expr {max($core_llx, $x - $keepout_x)}] [expr {max($core_lly, $y - $keepout_y)}] \
     [expr {$x + $sram_width + $keepout_x}] [expr {min($core_ury, $y + $sram_height + $keepout_y)}]]
+}
+
+# The placer would fill the pin channels with logic whose nets must all leave by the
+# channels' mouths. Soft blockages keep global placement out of them, so that they hold
+# the capture flops, the SRAMs' tie cells and the buffers that repair legalises there.
+foreach {lower upper} [list $south_lower $south_upper $north_lower $north_upper] {
+  create_blockage -soft -region [list \
+    [expr {max($core_llx, $x - $keepout_x)}] [expr {$lower + $sram_height + $keepout_y}] \
+    [expr {min($core_urx, $x + $sram_width + $keepout_x)}] [expr {$upper - $keepout_y}]]
 }
 
 puts "lane SRAMs at x $x, y $south_lower $south_upper $north_lower $north_upper"

@@ -38,17 +38,25 @@ foreach name [concat [ports outer_disp_*] [ports outer_res_*]] {
   place_pin -pin_name $name -layer Metal3 -location [list 0 [dict get $heights $twin]] -force_to_die_boundary
 }
 
-# North edge, just east of the north SRAM pair, which macros.tcl puts flush with the core's
-# west edge
-set core_llx [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+# North edge, just east of the north SRAM pair, which macros.tcl places SRAM_OFFSET from
+# the core's west edge
+set core [$block getCoreArea]
+set core_llx [expr {[$core xMin] / double($dbu)}]
+set core_urx [expr {[$core xMax] / double($dbu)}]
 set sram_width 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set sram_width [expr {max($sram_width, [[$inst getMaster] getWidth] / double($dbu))}]
   }
 }
+if {$::env(SRAM_OFFSET) eq "centre"} {
+  set offset [expr {($core_urx - $core_llx - $sram_width) / 2}]
+} else {
+  set offset $::env(SRAM_OFFSET)
+}
+set sram_x [expr {$core_llx + floor($offset / 0.48) * 0.48}]
 set keepout [lindex $::env(MACRO_PLACE_HALO) 0]
-set x [expr {ceil(($core_llx + $keepout + $sram_width + 10.0) / $track_x) * $track_x}]
+set x [expr {ceil(($sram_x + $keepout + $sram_width + 10.0) / $track_x) * $track_x}]
 foreach name [concat clk rst_n scan_en [ports scan_in*] [ports scan_out*]] {
   place_pin -pin_name $name -layer Metal4 -location [list $x $die_ury] -force_to_die_boundary
   set x [expr {$x + 4 * $track_x}]
