@@ -428,6 +428,17 @@ naming a port that does not exist, it exits 1::
     FAIL flow-lane-place-supply: 1 supply pins unconnected
     check_flow lane func: 3 failures
 
+On run 33 the lane fails one item, in the flow mode (``scan_en`` free), which nothing in
+the open items list names::
+
+    FAIL flow-lane-place-setup-flow: worst slack -0.422 ns, total -1.073 ns
+
+The path runs from ``scan_en`` (3.6 ns of input delay) through its buffer tree to
+``u_reconstruct.enable_q[1]``: the north pins now stand at x = 854.4 um, 131 um further
+east than in run 14, away from the west half of the mid band. The placement has no timing
+repair yet; after the tree and its repair the same mode reads +0.750 ns at the slow corner
+(and +0.776 ns after the detailed route), so we leave the check as it is.
+
 Equivalence
 -----------
 
