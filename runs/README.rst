@@ -283,7 +283,7 @@ so ``ci-flow`` is unchanged.
 Lane floorplan for routing
 --------------------------
 
-Runs 29 to 54 change the lane's floorplan so that its global route closes, each from
+Runs 29 to 55 change the lane's floorplan so that its global route closes, each from
 synthesis in a build folder of its own at 4 threads, judged at the global route with the
 columns of the table above (slacks here from the global-route stage's own report, on wires
 estimated from the placement). The cause found in runs 21 and 22 holds: no wire crosses an
@@ -362,15 +362,18 @@ run change                                              overflow    setup    hol
     gcell edge)
 53  as 37, partial blockages (50 %) in the columns      failed      --       --       north channel
 54  as 33, channels open to the placer                  42/42       +0.201   +0.088   (850, 288)
+55  as 33, signals on TopMetal1 too                     3/3         +0.540   +0.059   (230, 518)
 === =================================================== =========== ======== ======== ===============
 
 Run 53 stopped at the first global route (GRT-0116), 650 nets across the north channel's
-edge against 273 tracks: with the partial blockages the placer filled the channels again.
+edge against 273 tracks: with the partial blockages the placer filled the channels again
+(678 cells besides the capture flops and tie cells, against 134 in run 33).
 What is left after run 33 is a few tracks at a time, in spots that move from run to run:
 the resampler window's read multiplexer in the mid band west (291 a22oi and nand4 cells
 within 100 by 70 um) and the gcells where the columns meet the mid band beside the inner
-SRAMs' ends. None of the settings reached zero, and those near it differ by a track or two
-in either direction, so we keep the simplest (run 33). Run 33 was built again from an empty
+SRAMs' ends. Routing signals on TopMetal1 as well, which crosses the SRAMs upright (run
+55), does not clear them either. None of the settings reached zero, and those near it
+differ by a track or two in either direction, so we keep the simplest (run 33). Run 33 was built again from an empty
 folder and came out the same, figure for figure.
 
 Not run or not checked: ``make grt-lane`` still stops on run 33's one track (exit 2, as the
