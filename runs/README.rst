@@ -283,7 +283,7 @@ so ``ci-flow`` is unchanged.
 Lane floorplan for routing
 --------------------------
 
-Runs 29 to 55 change the lane's floorplan so that its global route closes, each from
+Runs 29 to 57 change the lane's floorplan so that its global route closes, each from
 synthesis in a build folder of its own at 4 threads, judged at the global route with the
 columns of the table above (slacks here from the global-route stage's own report, on wires
 estimated from the placement). The cause found in runs 21 and 22 holds: no wire crosses an
@@ -363,6 +363,8 @@ run change                                              overflow    setup    hol
 53  as 37, partial blockages (50 %) in the columns      failed      --       --       north channel
 54  as 33, channels open to the placer                  42/42       +0.201   +0.088   (850, 288)
 55  as 33, signals on TopMetal1 too                     3/3         +0.540   +0.059   (230, 518)
+56  as 33, placer's routability target 1.05            9/6         +0.781   +0.103   (202, 533)
+57  as 33, placer's inflation coefficient 5             5/1         +0.353   +0.102   (86, 547)
 === =================================================== =========== ======== ======== ===============
 
 Run 53 stopped at the first global route (GRT-0116), 650 nets across the north channel's
