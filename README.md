@@ -11,10 +11,13 @@ lanes (`rfc_lane`), with 25 SRAMs.
 ![Placed block: lanes 0 and 1, the top centre with its cache SRAMs, lanes 2 and 3](runs/rfc_placed.png)
 
 **Status: not signed off.** The design is complete at full size and placed
-at both levels. The lane has a clock tree (its trunk on the double-width,
-double-spacing rule) but its global route still overflows by 594 tracks
-(`runs/README.rst`, runs 20 to 28), so neither level is routed, no GDS
-exists and the whole sign-off run has not been made. The figures below come from commit `08bf379` (bench, function checks and placement, as CI ran them on a clean checkout).
+at both levels. With its SRAM pairs centred so that each pin channel opens
+at both ends, the lane has a clock tree (trunk on the double-width,
+double-spacing rule), a global route that leaves one track of overflow,
+and a detailed route with no violation, +0.776 ns setup and +0.069 ns hold
+(`runs/README.rst`, run 33). The top is not routed, the lane's GDS has not
+been through the kit's decks, and the whole sign-off run has not been
+made. The figures below come from commit `08bf379` (bench, function checks and placement, as CI ran them on a clean checkout).
 
 | target | specification | measured | state |
 |---|---|---|---|
@@ -53,7 +56,8 @@ Other targets: `make sim` (the testbench in Verilator), `make lint`,
 `make model` (the Murphi models of the cache ordering, outside CI),
 `make place-lane place-rfc` (the flow; see `tools/README.rst`), and
 `make signoff`, the whole sign-off from a clean checkout, which today
-stops at the lane's global route.
+stops at the lane's global route, whose gate refuses the last track of
+overflow.
 
 The project needs the installed sign-off command `signoff` (configured in
 `signoff/`), OpenROAD-flow-scripts, OpenROAD, Yosys, Verilator, KLayout,
