@@ -2,7 +2,7 @@
 # Integration checks, from the repository's root: function checks of both
 # levels in the background while the flow runs at full size, then the
 # equivalence, early sign-off, floorplan and scan checks on what the flow
-# placed, and a four-state run of the bench.
+# placed, a four-state run of the bench, and the lane routed.
 set -u
 out=build/ci
 mkdir -p "$out"
@@ -44,6 +44,13 @@ run_step equivalence-rfc make equivalence-rfc THREADS="$threads"
 run_step scan-shift-lane make scan-shift-lane
 run_step scan-shift-rfc make scan-shift-rfc
 run_step four-state-rtl make four-state-rtl
+
+# The lane through clock tree, global and detailed route, fill and GDS. Its
+# global route leaves one track of overflow, which signoff/pending lists, so
+# the gate is opened here and the stage checks judge the figures.
+run_step route-lane make final-lane THREADS="$threads" ALLOW_OVERFLOW=1
+run_step check-grt-lane python3 scripts/check_stage.py build/lane/grt_summary.txt flow-lane-grt signoff/pending
+run_step check-route-lane python3 scripts/check_stage.py build/lane/final_summary.txt flow-lane-final signoff/pending
 
 wait "$function_pid"
 
