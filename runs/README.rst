@@ -45,7 +45,8 @@ run level input                          reached flow     func     func, no flow
 Runs 14 and 16 were built again from an empty build folder, as CI builds them, and came
 out the same, figure for figure. The lane's current layout is run 33 (lane floorplan for
 routing, below; pictures ``lane_placed.png`` and ``lane_routed.png``). The top's picture
-``rfc_placed.png`` is still run 16's; placed with run 33's lane, the top gives a flow WNS of
+``rfc_placed.png`` is the top placed with run 33's lane, as CI built it at commit
+``8f7e40e``; it gives a flow WNS of
 -2.326 ns, a func WNS of +0.186 ns (no scan_in paths alike), hold -0.562 ns, 45,404 cells and
 61.7 % in the top centre. Runs 17 to 19 tried
 the placement regions and are not kept (record below). Over the whole core less macros

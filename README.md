@@ -17,22 +17,22 @@ double-spacing rule), a global route that leaves one track of overflow,
 and a detailed route with no violation, +0.776 ns setup and +0.069 ns hold
 (`runs/README.rst`, run 33). The top is not routed, the lane's GDS has not
 been through the kit's decks, and the whole sign-off run has not been
-made. The figures below come from commit `08bf379` (bench, function checks and placement, as CI ran them on a clean checkout).
+made. The figures below come from commit `8f7e40e`, as CI ran it on a clean checkout.
 
 | target | specification | measured | state |
 |---|---|---|---|
 | lane intake, cycles per block (bench) | at most 4.0 | 4.000 | met (bench workload) |
 | scale-1 output, cycles per row (bench) | at most 1.0 | 1.000 | met (bench workload) |
 | lane latency, cycles (bench) | at most 8 | 7 | met (bench workload) |
-| clock | 150 MHz at 1.08 V, 125 C | placed worst slack +0.321 ns (lane), +0.297 ns (top), functional mode | placed only |
+| clock | 150 MHz at 1.08 V, 125 C | lane routed: setup +0.776 ns (slow), hold +0.069 ns (fast); top placed: setup +0.186 ns | lane routed, top placed |
 | outline | within 7 mm2, about 5:1 | 6061.44 x 1145.34 um, 6.94 mm2, 5.3:1 | met |
-| cells as placed | about 130,000 (28,000 a lane, 18,000 top) | 138,923 (23,354 a lane, 45,507 top) | see below |
-| utilization at placement | 63% lane, 62% top centre | 63.0%, 61.7% | met |
+| cells as placed | about 130,000 (28,000 a lane, 18,000 top) | 139,096 (23,423 a lane, 45,404 top) | see below |
+| utilization at placement | 63% lane, 62% top centre | 63.1%, 61.7% | met |
 | static IR drop per rail | 2% at 1.25 times peak | not measured | open |
 | supply current density | 70% of the derated limit | not measured | open |
-| clock skew | at most 0.7 ns | no clock tree yet | open |
-| setup and hold, all modes and corners | no negative slack | no routed layout yet | open |
-| DRC and LVS | clean | no GDS yet | open |
+| clock skew | at most 0.7 ns | lane tree 0.379 ns; top tree not built | open |
+| setup and hold, all modes and corners | no negative slack | lane's own stage figures positive; sign-off's timing not run | open |
+| DRC and LVS | clean | lane: router check clean, kit decks not run; top not routed | open |
 
 At synthesis the block has 114,874 cells (19,710 a lane, 36,034 at the
 top); placement adds scan, buffers and repair. The sizing parameter
