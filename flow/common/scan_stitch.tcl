@@ -117,7 +117,7 @@ proc buffer_tree {net loads prefix} {
     set index 0
     foreach group [clusters $loads] {
       set buffer [odb::dbInst_create $block $master "${prefix}_${level}_${index}"]
-      set output [odb::dbNet_create $block "${prefix}_${level}_${index}"]
+      set output [odb::dbNet_create $block "${prefix}_${level}_${index}_out"]
       [$buffer findITerm X] connect $output
       set sum_x 0
       set sum_y 0
@@ -301,7 +301,7 @@ if {[llength $blocks]} {
   set port_y [expr {[$port_box yMin] - round(10 * $dbu)}]
   foreach {name loads} [list scan_en_blocks $blocks scan_en_core {}] {
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_out]
     [$buffer findITerm A] connect $scan_en
     [$buffer findITerm X] connect $output
     $buffer setLocation $port_x $port_y
@@ -310,7 +310,7 @@ if {[llength $blocks]} {
       [lindex $load 0] connect $output
     }
   }
-  set root [$block findNet scan_en_core]
+  set root [$block findNet scan_en_core_out]
 }
 set levels [buffer_tree $root $flops scan_en_tree]
 puts "scan: scan_en tree of $levels levels to [llength $enables] flops"
