@@ -55,3 +55,45 @@ the dispatcher's limit of four prevents.
 Before that, the mutant draw could not read the RTL: the RTL's checks
 stood in ``always_ff`` blocks with an asynchronous reset but no reset
 branch. They are now concurrent assertions.
+
+First whole run of the routed lane
+----------------------------------
+
+The lane was taken through its clock tree, global route (one track of
+overflow left, listed as open), detailed route and GDS by CI's flow at
+commit ``8f7e40e``, and ``signoff run signoff/lane.toml`` ran whole on
+it. Every check that the layout decides passed, the kit's DRC (1158 s)
+and LVS among them; the rows that listed them as open failed only as
+rows under which nothing failed, and are removed::
+
+    FAIL  placement    3 of 4 items passed   (only the stale open row failed)
+    FAIL  routing      6 of 7 items passed   (likewise)
+    FAIL  slack        36 of 37 items passed (likewise)
+    FAIL  lvs          10 of 11 items passed (likewise)
+    FAIL  drc          3 of 4 items passed, 1158 s (likewise)
+    OPEN  rtl          error run: ... final.v:88617: ERROR: Cannot add cell
+          `\scan_en_tree_0_136' because a signal with the same name was already created
+
+The scan stitching had named each ``scan_en`` buffer and its output net
+alike, which a Verilog netlist cannot hold, so every check that reads the
+final netlist stopped. With the nets renamed (commit ``0451090``, CI
+passed on it), those checks ran again on the rebuilt lane (``--only``
+run)::
+
+    PASS  structure, crossings, equiv, parasitics, gatesim, power, ir
+    power: 25.09 mW on the run test=workload, mode func, corner typ_1p20V_25C,
+           100 % of 87995 pins annotated
+    drop/VDD: 0.10683 % (at most 0.8), 1.28 mV
+    drop/VSS: 0.10525 % (at most 0.8), 1.26 mV
+    OPEN  rtl  registers: 913 of 3180 registers' next states differ from the RTL
+    OPEN  electrical  port_buffers: scan_in[1], scan_out[0], scan_out[1], scan_out[2]
+
+The drop figures are at the lane's own supply pins with ideal sources,
+at the workload's power; the 1.25 times margin and the missing fills of
+the specification's supply estimate are not yet applied, and the top's
+share of the drop is not yet measured. The ``rtl`` check pairs registers
+by name and finds 289 on each side with no partner, since synthesis
+renumbers some bus registers; the project's equivalence check proves the
+placed netlist equal to the RTL. The four scan ports need a buffer at the
+port. Neither the rename nor the DRC and LVS of the rebuilt lane has been
+repeated in a whole run.
