@@ -15,9 +15,9 @@ at both levels. With its SRAM pairs centred so that each pin channel opens
 at both ends, the lane has a clock tree (trunk on the double-width,
 double-spacing rule), a global route that leaves one track of overflow,
 and a detailed route with no violation, +0.776 ns setup and +0.069 ns hold
-(`runs/README.rst`, run 33). The top is not routed, the lane's GDS has not
-been through the kit's decks, and the whole sign-off run has not been
-made. The figures below come from commit `8f7e40e`, as CI ran it on a clean checkout.
+(`runs/README.rst`, run 33). The lane's first whole sign-off run passes
+every layout, timing and deck check; its rtl check and the buffers on
+four scan ports are open (`runs/signoff.rst`). The top is not routed. The figures below come from commit `8f7e40e`, as CI ran it on a clean checkout.
 
 | target | specification | measured | state |
 |---|---|---|---|
@@ -28,11 +28,11 @@ made. The figures below come from commit `8f7e40e`, as CI ran it on a clean chec
 | outline | within 7 mm2, about 5:1 | 6061.44 x 1145.34 um, 6.94 mm2, 5.3:1 | met |
 | cells as placed | about 130,000 (28,000 a lane, 18,000 top) | 139,096 (23,423 a lane, 45,404 top) | see below |
 | utilization at placement | 63% lane, 62% top centre | 63.1%, 61.7% | met |
-| static IR drop per rail | 2% at 1.25 times peak | not measured | open |
+| static IR drop per rail | 2% at 1.25 times peak (0.80% a level at peak) | lane 0.107% VDD, 0.105% VSS at the workload's 25.1 mW, without the 1.25 factor or missing fills; top not measured | open |
 | supply current density | 70% of the derated limit | not measured | open |
 | clock skew | at most 0.7 ns | lane tree 0.379 ns; top tree not built | open |
-| setup and hold, all modes and corners | no negative slack | lane's own stage figures positive; sign-off's timing not run | open |
-| DRC and LVS | clean | lane: router check clean, kit decks not run; top not routed | open |
+| setup and hold, all modes and corners | no negative slack | lane: sign-off's slack check passes; top not routed | open |
+| DRC and LVS | clean | lane: kit DRC and LVS pass (`runs/signoff.rst`); top not routed | open |
 
 At synthesis the block has 114,874 cells (19,710 a lane, 36,034 at the
 top); placement adds scan, buffers and repair. The sizing parameter
