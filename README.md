@@ -16,8 +16,9 @@ at both ends, the lane has a clock tree (trunk on the double-width,
 double-spacing rule), a global route that leaves one track of overflow,
 and a detailed route with no violation, +0.776 ns setup and +0.069 ns hold
 (`runs/README.rst`, run 33). The lane's first whole sign-off run passes
-every layout, timing and deck check; its rtl check and the buffers on
-four scan ports are open (`runs/signoff.rst`). The top is not routed. The figures below come from commit `8f7e40e`, as CI ran it on a clean checkout.
+its placement, routing, grid, antenna, slack, clock, constraint, power,
+drop, DRC and LVS checks; its rtl check and the buffers on four scan
+ports are open (`runs/signoff.rst`). The top is not routed. The figures below come from commit `8f7e40e`, as CI ran it on a clean checkout.
 
 | target | specification | measured | state |
 |---|---|---|---|
