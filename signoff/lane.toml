@@ -60,6 +60,15 @@ scheme = "other"
 from = ["rst_n"]
 reason = "already synchronised at the top and released there on clk, or passed straight from the port in test mode; here it only drives asynchronous clears"
 
+# Synthesis numbers the resampler's unpacked arrays by their declared index (the pipeline
+# flags emit_p[2:9], the filters' history and the output rows), where the RTL reader numbers
+# them from 0, so these registers find no partner by name. The project's equivalence check
+# proves the placed netlist equal to the RTL with them included.
+[[retimed]]
+registers = ["u_resampler.emit_p*", "u_resampler.final_p*", "u_resampler.valid_p*", "u_resampler.pass_p*",
+             "u_resampler.last_p*", "u_resampler.g_unit*", "u_resampler.u_output.*", "u_resampler.u_window.*"]
+reason = "unpacked arrays are numbered from their declared index in the netlist and from 0 by the RTL reader; equivalence of the placed netlist to the RTL is proved by the project's own check"
+
 # Scan is stitched in the layout flow
 [[inserted]]
 hold = { scan_en = 0 }

@@ -88,6 +88,34 @@ proc remove_unloaded {net} {
   }
 }
 
+# Every port has a buffer of its own, and the flow buffers its ports before these chains
+# exist. The buffer stands just inside the core, in front of the port.
+proc port_buffer {bterm net name} {
+  set block [ord::get_db_block]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set master [[ord::get_db] findMaster sg13g2_buf_2]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  set buffer [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block ${name}_out]
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [$net getITerms] {
+      $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+  } else {
+    $bterm disconnect
+    $bterm connect $output
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set_dont_touch $name
+}
+
 proc location {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -251,6 +279,8 @@ dict for {root count} $shares {
       remove_unloaded $old
     }
     $out connect $previous
+    port_buffer [$block findBTerm "scan_in\[$chain\]"] [port_net "scan_in\[$chain\]"] scan_in_buffer_$chain
+    port_buffer $out $previous scan_out_buffer_$chain
     lappend report [list $chain $root [llength $order] [lmap inst $order {$inst getName}]]
     incr chain
   }
