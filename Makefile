@@ -55,6 +55,9 @@ doc-example:
 
 include tools/tools.mk
 include tools/sim.mk
+include tools/flat.mk
+include tools/handoff.mk
+include scripts/supply.mk
 -include model/model.mk
 
 clean:
