@@ -23,14 +23,16 @@ ifndef LEVEL
 $(foreach stage,$(LEVEL_TARGETS),$(stage)-lane):
 	$(MAKE) --no-print-directory -f $(TOOLS_MK) LEVEL=lane $(@:-lane=)
 
-# Clock tree, routing and the final layout, so far for the lane alone
-.PHONY: $(foreach stage,$(LANE_TARGETS),$(stage)-lane)
+# Clock tree, routing and the final layout
+.PHONY: $(foreach stage,$(LANE_TARGETS),$(stage)-lane $(stage)-rfc)
 $(foreach stage,$(LANE_TARGETS),$(stage)-lane):
 	$(MAKE) --no-print-directory -f $(TOOLS_MK) LEVEL=lane $(@:-lane=)
 
-# The top's floorplan reads the placed lane's abstract.
+# The top's floorplan reads the routed lane's abstract, and its GDS takes in the lane's.
 floorplan-rfc place-rfc check-rfc picture-rfc equivalence-rfc early-rfc check-flow-rfc: abstract-lane
-$(foreach stage,$(LEVEL_TARGETS),$(stage)-rfc):
+$(foreach stage,$(LANE_TARGETS),$(stage)-rfc): abstract-lane
+final-rfc: final-lane
+$(foreach stage,$(LEVEL_TARGETS) $(LANE_TARGETS),$(stage)-rfc):
 	$(MAKE) --no-print-directory -f $(TOOLS_MK) LEVEL=rfc $(@:-rfc=)
 
 # CI: both levels synthesised and placed at full size, with the lane's views for the top
@@ -59,7 +61,7 @@ SYNTH_LIBS = $(filter-out $(SYNTH_BLACKBOX_LIBS),$(SLOW_LIBS))
 SYNTH_DONT_USE = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dl* \
                  sg13g2_antennanp sg13g2_fill_* sg13g2_decap_* sg13g2_ebufn_* sg13g2_einvn_*
 
-FLOORPLAN_SCRIPTS = $(wildcard $(PROJECT_DIR)/flow/$(LEVEL)/*.tcl) $(addprefix $(PROJECT_DIR)/flow/common/, \
+FLOORPLAN_SCRIPTS = $(filter-out %/pre_cts.tcl %/post_cts.tcl,$(wildcard $(PROJECT_DIR)/flow/$(LEVEL)/*.tcl)) $(addprefix $(PROJECT_DIR)/flow/common/, \
   tracks.tcl fastroute.tcl capture_flops.tcl scan_swap.tcl write_def.tcl)
 PLACE_SCRIPTS = $(addprefix $(PROJECT_DIR)/flow/common/,scan_stitch.tcl report_place.tcl)
 
@@ -209,7 +211,8 @@ $(OUT)/grt.odb: $(STAMPS)/grt.stamp
 	$(ORFS) do-5_1_grt > $(OUT)/grt.log 2>&1 || { tail -40 $(OUT)/grt.log; exit 1; }
 	cp $(ORFS_RESULTS)/5_1_grt.odb $(OUT)/grt.odb
 	cp $(ORFS_RESULTS)/5_1_grt.sdc $(OUT)/grt.sdc
-	cp $(ORFS_RESULTS)/../../../../reports/$(PLATFORM)/$(DESIGN_NICKNAME)/base/congestion.rpt $(OUT)/grt_congestion.rpt
+	congestion=$(ORFS_RESULTS)/../../../../reports/$(PLATFORM)/$(DESIGN_NICKNAME)/base/congestion.rpt; \
+	  if [ -f $$congestion ]; then cp $$congestion $(OUT)/grt_congestion.rpt; else : > $(OUT)/grt_congestion.rpt; fi
 	{ grep -h 'GRT-9038\|GRT-9010\|GRT-9011\|GRT-0018' $(OUT)/grt.log | sed 's/^/# /'; \
 	  awk '/Final congestion report/ {found = 1} found && /^Total/ {print "first_overflow_tracks", $$NF; exit}' $(OUT)/grt.log; \
 	  awk '/GRT-9010/ {for (i = 1; i < NF; i++) if ($$i == "by") last = $$(i + 1)} END {print "overflow_tracks", last + 0}' \
@@ -270,7 +273,7 @@ final: $(OUT)/final.odb
 # project's SDC (SDC_FILE), not the flow's copy, with RFC_NO_PORT_DRIVERS set by abstract.tcl,
 # and a routed stage's extracted wires.
 ABSTRACT_CORNERS = slow typ fast
-ABSTRACT_STAGE ?= place
+ABSTRACT_STAGE ?= final
 $(STAMPS)/abstract.stamp: $(OUT)/$(ABSTRACT_STAGE).odb
 $(STAMPS)/abstract.stamp: STAMP_INPUTS = $(OUT)/$(ABSTRACT_STAGE).odb $(wildcard $(OUT)/$(ABSTRACT_STAGE).spef) \
   $(SDC_FILE) $(SLOW_LIBS) $(TYP_LIBS) $(FAST_LIBS) $(PROJECT_DIR)/flow/common/abstract.tcl
