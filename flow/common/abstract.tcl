@@ -28,3 +28,21 @@ write_timing_model $::env(OUT)/$::env(DESIGN_NAME)_$::env(CORNER).lib
 if {$::env(CORNER) eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(OUT)/$::env(DESIGN_NAME).lef
 }
+
+# Clock latency from each clock port to the registers and SRAMs, for the top's tree to match.
+# Each pin's arrival is taken midway between its early and late value, which undoes the
+# SDC's symmetric derates.
+set latency [open $::env(OUT)/$::env(DESIGN_NAME)_$::env(CORNER)_latency.txt w]
+foreach clock [all_clocks] {
+  set times {}
+  foreach pin [all_registers -clock_pins -clock $clock] {
+    lappend times [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+  }
+  if {![llength $times]} continue
+  set times [lsort -real $times]
+  set name [get_name $clock]
+  puts $latency [format "%s_latency_min_ns %.4f" $name [lindex $times 0]]
+  puts $latency [format "%s_latency_median_ns %.4f" $name [lindex $times [expr {[llength $times] / 2}]]]
+  puts $latency [format "%s_latency_max_ns %.4f" $name [lindex $times end]]
+}
+close $latency

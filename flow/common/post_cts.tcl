@@ -11,13 +11,26 @@ repair_timing_helper
 detailed_placement
 check_placement -verbose
 
+# A level may adjust its tree here, on the repaired and legal placement
+if {[info exists ::env(CLOCK_MATCH_TCL)]} {
+  source $::env(CLOCK_MATCH_TCL)
+}
+
 # Trunk nets, those above the leaf buffers, get double width and spacing. A net is a trunk
 # when none of its loads is a register's or a macro's clock pin; clock gates pass the walk on.
 create_ndr -name clock_trunk -width *2 -spacing *2
 set block [ord::get_db_block]
 set trunks {}
 set leaves 0
-set pending [list [[$block findBTerm clk] getNet]]
+# A hardened block's clock pin leads to its own tree, so the net into it is a trunk.
+set hard_blocks [expr {[info exists ::env(HARD_BLOCKS)] ? $::env(HARD_BLOCKS) : ""}]
+set pending {}
+foreach port {clk cfg_clk} {
+  set bterm [$block findBTerm $port]
+  if {$bterm ne "NULL"} {
+    lappend pending [$bterm getNet]
+  }
+}
 set seen {}
 while {[llength $pending]} {
   set net [lindex $pending 0]
@@ -28,6 +41,7 @@ while {[llength $pending]} {
   foreach iterm [$net getITerms] {
     if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
     set master [[$iterm getInst] getMaster]
+    if {[$master getName] in $hard_blocks} continue
     if {[$master isBlock] || ([$master isSequential] && [$master findMTerm GCLK] eq "NULL")} {
       set leaf 1
       continue

@@ -1,5 +1,6 @@
 # Functional timing on the global routes at each corner, for the stage's report
-set_case_analysis 0 [get_ports scan_en]
+set test_pins [get_ports {scan_en test_mode}]
+set_case_analysis 0 $test_pins
 set report [open $::env(RESULTS_DIR)/grt_timing.txt w]
 foreach corner {slow fast} {
   foreach {check delay} {setup max hold min} {
@@ -8,4 +9,4 @@ foreach corner {slow fast} {
   }
 }
 close $report
-unset_case_analysis [get_ports scan_en]
+unset_case_analysis $test_pins

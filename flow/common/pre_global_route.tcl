@@ -23,3 +23,37 @@ foreach bterm [$block getBTerms] {
 puts "antenna diodes: $diodes at the block's inputs"
 global_connect
 detailed_placement
+
+# Hardened blocks' abstracts give their pins no antenna area either. Each of a block's inputs
+# gets a diode beside it, and each gate that a block's output drives gets one beside its pin.
+if {[info exists ::env(HARD_BLOCKS)]} {
+  set placed 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $::env(HARD_BLOCKS)} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
+        set targets [list $iterm]
+      } else {
+        set targets [lmap load [$net getITerms] {
+          if {[[$load getMTerm] getIoType] ne "INPUT" || [[[$load getInst] getMaster] isBlock]} continue
+          set load
+        }]
+      }
+      foreach target $targets {
+        set box [$target getBBox]
+        set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+        set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+        set diode [odb::dbInst_create $block $master "antenna_block_$placed"]
+        [$diode findITerm A] connect $net
+        $diode setLocation $x $y
+        $diode setPlacementStatus PLACED
+        incr placed
+      }
+    }
+  }
+  puts "antenna diodes: $placed at hardened blocks' pins and the gates they drive"
+  global_connect
+  detailed_placement
+}

@@ -84,6 +84,29 @@ export PLACE_DENSITY ?= 0.66
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# clock tree: the clk trunk of pre_cts.tcl, then trees under its centre buffer and cfg_clk
+# with leaves of at most 8 sinks, IHP's fanout limit. post_cts.tcl reads the SDC again on
+# the built tree and repairs then.
+export CTS_CLUSTER_SIZE = 8
+export CTS_ARGS = -sink_clustering_size 8 -apply_ndr none -max_skew 0.1
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/rfc/pre_cts.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/common/post_cts.tcl
+export CLOCK_MATCH_TCL = $(PROJECT_DIR)/flow/rfc/post_cts.tcl
+export RFC_SDC_FILE = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 0.1
+export HARD_BLOCKS = rfc_lane
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/pre_global_route.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 150 -verbose
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/post_global_route.tcl
+export DETAILED_ROUTE_ARGS = -verbose 1 -droute_time_limit 2400
+
+# final layout: filler cells without decaps, and the SRAMs' and the lane's layouts
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds) $(LANE_ABSTRACT_DIR)/final.gds
+
 # equivalence of the placed netlist, scan and test held off, lanes as black boxes
 export EQ_CLOCKS = clk cfg_clk
 export EQ_CONSTANTS = scan_en: 0, test_mode: 0
