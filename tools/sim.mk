@@ -11,21 +11,23 @@ export PDK_ROOT ?= /opt/pdk
 POPPY_SIM = $(POPPY) sim --timescale 1ns/1ps --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
 POPPY_NETLIST = $(POPPY_SIM) -nospecify
 
-# scan shift of the placed netlists, the lane's linked in at the top
+# scan shift of each level's netlist at SCAN_STAGE, the final one by default, the lane's
+# linked in at the top
+SCAN_STAGE ?= final
 .PHONY: scan-shift-lane scan-shift-rfc scan-shift-damaged
 scan-shift-lane:
-	python3 $(SIM_PROJECT)/scripts/scan_shift.py --level lane --build $(SIM_BUILD) \
+	python3 $(SIM_PROJECT)/scripts/scan_shift.py --level lane --build $(SIM_BUILD) --stage $(SCAN_STAGE) \
 	  --out $(SIM_BUILD)/scan/lane -- $(POPPY_NETLIST) --top scan_shift_tb
 
 scan-shift-rfc:
-	python3 $(SIM_PROJECT)/scripts/scan_shift.py --level rfc --build $(SIM_BUILD) \
+	python3 $(SIM_PROJECT)/scripts/scan_shift.py --level rfc --build $(SIM_BUILD) --stage $(SCAN_STAGE) \
 	  --out $(SIM_BUILD)/scan/rfc -- $(POPPY_NETLIST) --top scan_shift_tb
 
 # Copies with two adjacent flops swapped (a chain one short) and with a chain cut must fail.
 scan-shift-damaged:
-	python3 $(SIM_PROJECT)/scripts/scan_shift.py --level lane --build $(SIM_BUILD) --swap 1:500:501 \
+	python3 $(SIM_PROJECT)/scripts/scan_shift.py --level lane --build $(SIM_BUILD) --stage $(SCAN_STAGE) --swap 1:500:501 \
 	  --out $(SIM_BUILD)/scan/lane_swapped -- $(POPPY_NETLIST) --top scan_shift_tb
-	python3 $(SIM_PROJECT)/scripts/scan_shift.py --level rfc --build $(SIM_BUILD) --cut 3:60 \
+	python3 $(SIM_PROJECT)/scripts/scan_shift.py --level rfc --build $(SIM_BUILD) --stage $(SCAN_STAGE) --cut 3:60 \
 	  --out $(SIM_BUILD)/scan/rfc_cut -- $(POPPY_NETLIST) --top scan_shift_tb
 
 # The testbench in four states, where its check that no control output is X after
