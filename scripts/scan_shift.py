@@ -163,6 +163,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--level", choices=["lane", "rfc"], required=True)
     parser.add_argument("--build", default=os.path.join(PROJECT, "build"))
+    parser.add_argument("--stage", default="final", help="saved stage whose netlist is shifted")
     parser.add_argument("--out", required=True)
     parser.add_argument("--window", type=int, default=64, help="bits checked at each scan_out")
     parser.add_argument("--seed", type=int, default=1)
@@ -182,7 +183,7 @@ def main():
     os.makedirs(args.out, exist_ok=True)
 
     # chains and netlists of the level, the lane's linked in at the top
-    lane_path = os.path.join(args.build, "lane", "place.v")
+    lane_path = os.path.join(args.build, "lane", f"{args.stage}.v")
     lane_chains = read_chains(os.path.join(args.build, "lane", "scan_chains.txt"))
     lane_netlist = read_netlist(lane_path)
     check_flops(lane_netlist, lane_chains, lane_path)
@@ -191,7 +192,7 @@ def main():
         own_path, own_netlist, own_chains = lane_path, lane_netlist, lane_chains
         lengths = [len(lane_chains[index]) for index in sorted(lane_chains)]
     else:
-        own_path = os.path.join(args.build, "rfc", "place.v")
+        own_path = os.path.join(args.build, "rfc", f"{args.stage}.v")
         own_chains = read_chains(os.path.join(args.build, "rfc", "scan_chains.txt"))
         own_netlist = read_netlist(own_path)
         check_flops(own_netlist, own_chains, own_path)

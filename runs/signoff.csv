@@ -1,0 +1,29 @@
+name,figure,value
+lane,bench_cycles,1994
+lane,bench_half_16x16_busiest_lane_blocks,30
+lane,bench_half_16x16_request_cycles,120
+lane,bench_half_8x16_busiest_lane_blocks,27
+lane,bench_half_8x16_request_cycles,108
+lane,bench_lane_block_cycles,4
+lane,bench_lane_latency_cycles,7
+lane,bench_power_end_ns,11302.2
+lane,bench_power_start_ns,1829.8
+lane,bench_request_cycles,44.4
+lane,bench_scale1_16x16_busiest_lane_blocks,12
+lane,bench_scale1_16x16_request_cycles,48
+lane,bench_scale1_4x4_busiest_lane_blocks,4
+lane,bench_scale1_4x4_request_cycles,16
+lane,bench_scale1_row_cycles,1
+lane,cell_area_um2,417709
+lane,core_area_um2,1.02683e+06
+lane,die_area_um2,1.04466e+06
+lane,excepted_endpoints,1864
+lane,exceptions,6
+lane,hold_slack_ns,0.072379
+lane,max_delays_ns,3
+lane,period_ns,6.666
+lane,power_mw,25.3302
+lane,setup_slack_ns,0.724044
+lane,synth_cells,19706
+lane,timed_endpoints,15750
+lane,wire_length_um,1.33741e+06
