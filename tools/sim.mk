@@ -32,10 +32,10 @@ scan-shift-damaged:
 
 # The testbench in four states, where its check that no control output is X after
 # reset bites: on the RTL, on the top's synthesized netlist with the lanes' RTL, and on
-# the placed netlists of both levels (scan held off by the bench).
+# the placed and the final netlists of both levels (scan held off by the bench).
 FOUR_STATE_RUNS = --run '+test=workload' --run '+test=core_reset +seed=6' --run '+test=cfg_reset +seed=7'
 
-.PHONY: four-state-rtl four-state-netlist four-state-placed
+.PHONY: four-state-rtl four-state-netlist four-state-placed four-state-final
 four-state-rtl:
 	python3 $(SIM_PROJECT)/scripts/four_state.py --out $(SIM_BUILD)/four_state/rtl $(FOUR_STATE_RUNS) \
 	  -- $(POPPY_SIM) --top rfc_tb
@@ -47,4 +47,9 @@ four-state-netlist:
 four-state-placed:
 	python3 $(SIM_PROJECT)/scripts/four_state.py --out $(SIM_BUILD)/four_state/placed \
 	  --netlist $(SIM_BUILD)/lane/place.v --netlist $(SIM_BUILD)/rfc/place.v $(FOUR_STATE_RUNS) \
+	  -- $(POPPY_NETLIST) --top rfc_tb
+
+four-state-final:
+	python3 $(SIM_PROJECT)/scripts/four_state.py --out $(SIM_BUILD)/four_state/final \
+	  --netlist $(SIM_BUILD)/lane/final.v --netlist $(SIM_BUILD)/rfc/final.v $(FOUR_STATE_RUNS) \
 	  -- $(POPPY_NETLIST) --top rfc_tb
