@@ -20,8 +20,9 @@ Main sizes
 item                            size (um)         from
 =============================== ================= =============================================
 lane                            976.32 x 1070     SRAM pairs, mid band, measured cell area at 63 %
-top centre                      2036 x 1070       measured cell area at 62 %
+top centre                      2015.84 x 1070    measured cell area at 62 %
 channels                        30                between all neighbours
+end margins                     10.08             outside lanes 0 and 3
 north corridor                  49.34             wires along it, two 12 um spines, three rows
 south corridor                  26                two 10 um spines
 block                           6061.44 x 1145.34 sum of the above, whole sites and rows
@@ -51,7 +52,9 @@ dispatcher, synthesis gives about 811,000 um2 of logic besides the SRAMs, agains
 centre (scan, repair and the capture flops), a factor of 1.307, so we expect
 1,060,000 um2. At 62 % that needs 1,709,700 um2 besides the nine SRAMs' 466,764 um2,
 2,176,500 um2 in all, which over the lanes' height of 1070 um is 2034 um. The top centre
-is 2036 um wide and measured 1,056,661 um2 of cells, 61.7 %.
+was 2036 um wide and measured 1,056,661 um2 of cells, 61.7 %. It gave 20.16 um to the end
+margins (below) and is now 2015.84 um wide; placed so, it holds 1,063,855 um2 of cells,
+62.9 %.
 
 Corridors. The north corridor carries every wire that runs along the block, since the
 lanes block Metal1 to Metal5 and TopMetal1 runs upright. Its busiest section is just west
@@ -92,11 +95,18 @@ die's edge: 3 x 2 + 2 x 10 = 26 um. The spines' widths come from the drop budget
 
 Channels. Each channel holds one TopMetal1 strap of each rail and the 5 um keep-outs of the
 lanes on both sides, and lets repeaters of the lane-to-lane and lane-to-centre wires be
-legalised in its middle. At 30 um each strap is (30 - 3 x 2) / 2 = 12 um wide; the
-channels stay at 30 um.
+legalised in its middle. The straps stand 2 um from the keep-outs' outer edges and 4 um
+apart, since the vias that join them to the SRAMs' Metal5 straps widen them by about
+1 um, so at 30 um each strap is (30 - 2 x 2 - 4) / 2 = 11 um wide; the channels stay at
+30 um.
 
-Block width. 4 x 976.32 + 2036 + 4 x 30 = 6061.28 um, rounded up to 6061.44 um of whole
-sites. The height is 26 + 1070 + 49 = 1145 um, rounded up to 303 rows of 3.78 um,
+End margins. Lanes 0 and 3 stand 10.08 um in from the die's ends. Their outer edges face
+the ends, and the top ties their outer inputs idle: with the lanes flush against the ends,
+the global route found no track to reach those 17 pins a lane. The margins hold no rows
+and carry only those wires.
+
+Block width. 4 x 976.32 + 2015.84 + 4 x 30 + 2 x 10.08 = 6061.28 um, rounded up to
+6061.44 um of whole sites. The height is 26 + 1070 + 49 = 1145 um, rounded up to 303 rows of 3.78 um,
 1145.34 um, which leaves the north corridor 49.34 um.
 
 Lane
@@ -214,13 +224,16 @@ a third of its budget. A strap end carries 1.8 mA, 0.46 mA/um against 5.25 mA/um
 Top grid. Each corridor carries a TopMetal1 spine of each rail along the whole block: in
 the north corridor VSS next to the lanes (12 um) and VDD at the die's edge (12 um), in
 the south corridor VDD next to the lanes (10 um) and VSS at the edge (10 um). Each
-spine stands 2 um from the lanes or the die's edge, and the south ones 2 um apart. Under
-each spine runs a Metal5 bar of its rail. Every upright TopMetal1 wire reaches its own
+spine stands 2 um from the lanes or the die's edge, and the south ones 2 um apart. Every upright TopMetal1 wire reaches its own
 rail's spine in both corridors: the lanes' strap ends, carried on as risers; the top centre's straps (4 um,
 one of each rail every 50 um); and one strap of each rail in every channel. A wire of the
 outer rail crosses the inner rail's spine through a gap in it, 1.64 um clear on each
-side, where the spine's current passes in its Metal5 bar and a Metal4 piece under the
-gap. Rows lie only in the north corridor's band between its spines (three rows), since a
+side, where the spine's current passes in a Metal5 bar and a Metal4 piece under the
+gap; the bar reaches 10 um past each end of the gap. The first global route of the top,
+with a Metal5 bar under the whole of each spine, left the north corridor short of flat
+tracks west of the top centre, so the bars were cut back to the gaps. A channel's rails
+join its straps through via stacks four cuts wide, which leave the channel's Metal2 to
+Metal5 to the wires between the top centre and the lanes. Rows lie only in the north corridor's band between its spines (three rows), since a
 rail under a spine could reach only its own rail. The chip's TopMetal2 grid lands six
 taps of each rail on each of that rail's spines, at x = (k + 1/2) W / 6 (k = 0 to 5,
 W = 6061.44 um), moved to the nearest place where a whole 10 um tap fits between gaps;
@@ -229,10 +242,10 @@ pins.
 
 Each spine feeds half its rail's 275 mA, 22.7 uA/um along the block. Between taps
 s = W / 6 = 1010 um apart, and on the end pieces of s / 2, which drop alike, the largest
-drop is lambda s^2 rho / (8 w). TopMetal1 (0.021 ohm/sq) in parallel with its Metal5
-bar (0.103 ohm/sq) gives 0.0174 ohm/sq; in the gaps, 14 % of an inner spine's length,
-Metal5 and Metal4 in parallel give 0.052 ohm/sq, so an inner spine averages
-0.0223 ohm/sq.
+drop is lambda s^2 rho / (8 w). TopMetal1 alone gives 0.021 ohm/sq (the estimate below
+was made with a Metal5 bar along the whole spine, 0.0174 ohm/sq, and is a little low for
+the outer spines); in the gaps, 14 % of an inner spine's length, Metal5 and Metal4 in
+parallel give 0.052 ohm/sq, so an inner spine averages 0.0223 ohm/sq.
 
 ============ ========= ========== ===========
 spine        width um  rho ohm/sq drop mV
@@ -259,20 +272,31 @@ replaces them once the power of the workload is known.
 Clock
 -----
 
-``clk`` enters in the north gap of the top centre. The top's tree serves the top
-centre's registers and SRAMs from there and runs a trunk west and east through the north
-corridor's band to each lane's ``clk`` pin, which sits on the lane's north edge beside
-the inner end of its north SRAM pair; the trunk's buffers stand in the band's rows.
-Each lane has its own tree from that pin, built in the lane, and its insertion delay
-reaches the top through the lane's timing view, so that the top's tree can arrive at
-each lane pin early by that much. The lane's feedthrough registers are timed lane to lane
-over the channel, so the two lanes of a side should see their clock within the skew
-that the port budgets allow.
+``clk`` enters in the north gap of the top centre. A script of the flow builds the top's
+trunk before the tree builder runs: a root buffer on the die's centre line in the north
+corridor's band, one arm to each side with a repeater halfway, a branch buffer midway
+between the side's two lane pins, and a driver above each lane's ``clk`` pin, which sits
+on the lane's north edge beside the inner end of its north SRAM pair. Lanes 2 and 3 are
+mirrored, so the east arm is the west arm's mirror image and equal lane pins see equal
+delays (within 8 ps in the flat analysis of the clock tree stage). A centre buffer under
+the root takes every other ``clk`` load of the top. The tree builder then builds the trees
+under the centre buffer and ``cfg_clk`` with a skew bound of 0.1 ns and leaves the trunk's
+nets alone. Trunk nets, at both levels, are the clock nets above the leaf buffers, and a
+lane's ``clk`` pin continues the trunk; they take the double-width, double-spacing rule
+``clock_trunk``, which ``make trunks-LEVEL`` lists net by net.
+
+Each lane builds its own tree from its pin. Its SRAMs are clocked early (the lane's
+latency runs from 0.85 ns at the SRAMs to 1.42 ns at the latest register at the slow
+corner), and the lane's abstract step writes that spread for the top. After the top's
+repair, delay cells ahead of the centre buffer (or ahead of every lane driver alike,
+should the top be late) bring the middle of the top's own spread to the middle of the
+lanes' spread, which keeps the spread over the whole block least. ``make flat-skew``
+then reads every register and SRAM clock pin of the top and the four lanes at each
+corner against 0.7 ns.
 
 ``cfg_clk`` enters on the west edge with the register port and runs along the north
 corridor's band to the register port in the top centre, whose 121 scan flops and
-synchroniser stages are its only loads. Neither tree of the top is built yet; the lane's
-own tree has only been tried, with the flow's defaults and at most eight sinks a cluster.
+synchroniser stages are its only loads.
 
 Scan
 ----

@@ -1,8 +1,7 @@
 #!/usr/bin/env bash
 # Integration checks, from the repository's root: function checks of both
-# levels in the background while the flow runs at full size, then the
-# equivalence, early sign-off, floorplan and scan checks on what the flow
-# placed, a four-state run of the bench, and the lane routed.
+# levels in the background while the flow runs at full size, the checks on the
+# placed levels, then the top routed too and the checks on both final layouts.
 set -u
 out=build/ci
 mkdir -p "$out"
@@ -41,16 +40,30 @@ run_step early-lane make early-lane THREADS="$threads"
 run_step early-rfc make early-rfc THREADS="$threads"
 run_step equivalence-lane make equivalence-lane THREADS="$threads"
 run_step equivalence-rfc make equivalence-rfc THREADS="$threads"
-run_step scan-shift-lane make scan-shift-lane
-run_step scan-shift-rfc make scan-shift-rfc
 run_step four-state-rtl make four-state-rtl
 
-# The lane through clock tree, global and detailed route, fill and GDS. Its
-# global route leaves one track of overflow, which signoff/pending lists, so
-# the gate is opened here and the stage checks judge the figures.
-run_step route-lane make final-lane THREADS="$threads" ALLOW_OVERFLOW=1
-run_step check-grt-lane python3 scripts/check_stage.py build/lane/grt_summary.txt flow-lane-grt signoff/pending
-run_step check-route-lane python3 scripts/check_stage.py build/lane/final_summary.txt flow-lane-final signoff/pending
+# Both levels through clock tree, global and detailed route, fill and GDS (the
+# lane is routed by ci-flow already, since the top reads its final views). Their
+# global routes leave tracks of overflow, which signoff/pending lists, so the gate
+# is opened here and the stage checks judge the figures.
+run_step route-rfc make final-rfc THREADS="$threads" ALLOW_OVERFLOW=1
+for level in lane rfc; do
+  run_step check-grt-$level python3 scripts/check_stage.py build/$level/grt_summary.txt flow-$level-grt signoff/pending
+  run_step check-route-$level python3 scripts/check_stage.py build/$level/final_summary.txt flow-$level-final signoff/pending
+  run_step trunks-$level make trunks-$level THREADS="$threads"
+  run_step handoff-$level make handoff-$level THREADS="$threads"
+done
+run_step trunks-cases make trunks-test-lane THREADS="$threads"
+
+# Checks on the final netlists and parasitics
+run_step scan-shift-lane make scan-shift-lane
+run_step scan-shift-rfc make scan-shift-rfc
+run_step scan-shift-damaged make scan-shift-damaged
+run_step four-state-final make four-state-final
+run_step flat-timing make flat-timing THREADS="$threads"
+run_step flat-skew make flat-skew THREADS="$threads"
+run_step flat-cases make flat-bad-input THREADS="$threads"
+run_step supply-cases make supply-cases
 
 wait "$function_pid"
 

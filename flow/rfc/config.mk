@@ -33,19 +33,22 @@ export LOAD_ADDITIONAL_FILES = 0
 export CHANNEL = 30
 export NORTH_CORRIDOR = 49
 export SOUTH_CORRIDOR = 26
-export CENTRE_WIDTH ?= 2036
+export CENTRE_WIDTH ?= 2015.84
+# Lanes 0 and 3 stand this far in from the die's ends, so that the top can wire the ties of
+# their outer inputs, whose pins face the ends.
+export END_MARGIN = 10.08
 LANE_SIZE := $(shell awk '/^ *SIZE/ {print $$2, $$4; exit}' $(LANE_ABSTRACT_DIR)/rfc_lane.lef 2>/dev/null)
 export LANE_WIDTH = $(or $(word 1,$(LANE_SIZE)),976.32)
 export LANE_HEIGHT = $(or $(word 2,$(LANE_SIZE)),1070)
 # The die is a whole number of sites wide and of rows high, so that the core fills it.
-TOP_WIDTH = $(shell awk 'BEGIN {w = 4 * $(LANE_WIDTH) + $(CENTRE_WIDTH) + 4 * $(CHANNEL); n = int(w / 0.48); if (n * 0.48 < w) n++; printf "%.2f", n * 0.48}')
+TOP_WIDTH = $(shell awk 'BEGIN {w = 4 * $(LANE_WIDTH) + $(CENTRE_WIDTH) + 4 * $(CHANNEL) + 2 * $(END_MARGIN); n = int(w / 0.48); if (n * 0.48 < w) n++; printf "%.2f", n * 0.48}')
 TOP_HEIGHT = $(shell awk 'BEGIN {h = $(SOUTH_CORRIDOR) + $(LANE_HEIGHT) + $(NORTH_CORRIDOR); n = int(h / 3.78); if (n * 3.78 < h) n++; printf "%.2f", n * 3.78}')
 export DIE_AREA = 0 0 $(TOP_WIDTH) $(TOP_HEIGHT)
 export CORE_AREA = 0 0 $(TOP_WIDTH) $(TOP_HEIGHT)
 
 # floorplan scripts
 export MAKE_TRACKS = $(PROJECT_DIR)/flow/common/tracks.tcl
-export FASTROUTE_TCL = $(PROJECT_DIR)/flow/common/fastroute.tcl
+export FASTROUTE_TCL = $(PROJECT_DIR)/flow/rfc/fastroute.tcl
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/rfc/pins.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/rfc/macros.tcl
 export POST_MACRO_PLACE_TCL = $(PROJECT_DIR)/flow/common/capture_flops.tcl

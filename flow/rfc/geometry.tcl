@@ -18,10 +18,11 @@ foreach {name master} {
 set channel $::env(CHANNEL)
 set lane_y0 $::env(SOUTH_CORRIDOR)
 set lane_y1 [expr {$lane_y0 + $lane_h}]
-set lane_x [list 0 [expr {$lane_w + $channel}] \
+set end_margin $::env(END_MARGIN)
+set lane_x [lmap x [list 0 [expr {$lane_w + $channel}] \
   [expr {2 * $lane_w + 3 * $channel + $::env(CENTRE_WIDTH)}] \
-  [expr {3 * $lane_w + 4 * $channel + $::env(CENTRE_WIDTH)}]]
-set centre_x0 [expr {2 * $lane_w + 2 * $channel}]
+  [expr {3 * $lane_w + 4 * $channel + $::env(CENTRE_WIDTH)}]] {expr {$x + $end_margin}}]
+set centre_x0 [expr {2 * $lane_w + 2 * $channel + $end_margin}]
 set centre_x1 [expr {$centre_x0 + $::env(CENTRE_WIDTH)}]
 
 # SRAM columns at the top centre's west and east edges, the gap between them

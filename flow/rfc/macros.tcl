@@ -67,7 +67,7 @@ keepout [lindex $tag 0]
 # lanes' reset stages may still be legalised there.
 create_blockage -soft -region [list 0 $lane_y1 $die_w $die_h]
 create_blockage -soft -region [list 0 0 $die_w $lane_y0]
-foreach x [list [expr {$lane_w}] [expr {2 * $lane_w + $channel}] $centre_x1 \
+foreach x [list [expr {[lindex $lane_x 0] + $lane_w}] [expr {[lindex $lane_x 1] + $lane_w}] $centre_x1 \
              [expr {[lindex $lane_x 2] + $lane_w}]] {
   create_blockage -soft -region [list $x $lane_y0 [expr {$x + $::channel}] $lane_y1]
 }

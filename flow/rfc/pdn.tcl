@@ -15,6 +15,31 @@ foreach row [$block getRows] {
 }
 puts "top: $removed rows under the spines removed"
 
+# Nor in the margins at the die's ends, which only wires use and no strap could reach.
+set trimmed 0
+set left [expr {round($end_margin * $dbu)}]
+set right [expr {[[$block getDieArea] xMax] - $left}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] >= $left && [$box xMax] <= $right} continue
+  set site [$row getSite]
+  set width [$site getWidth]
+  set start [expr {max([$box xMin], (($left + $width - 1) / $width) * $width)}]
+  set count [expr {(min([$box xMax], $right) - $start) / $width}]
+  if {$count <= 0} {
+    odb::dbRow_destroy $row
+    incr trimmed
+    continue
+  }
+  set name [$row getName]
+  set y [$box yMin]
+  set orient [$row getOrient]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $site $start $y $orient HORIZONTAL $count $width
+  incr trimmed
+}
+puts "top: $trimmed rows kept out of the end margins"
+
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VDD -pin_pattern {^VDD!$}
 add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}

@@ -55,11 +55,15 @@ foreach name {u_lane0 u_lane1 u_lane2 u_lane3} {
   }
 }
 
-# Channel straps, one of each rail, tying the north and south spines
-set strap [expr {($channel - 3 * $margin) / 2}]
-foreach x [list $lane_w [expr {2 * $lane_w + $channel}] $centre_x1 [expr {[lindex $lane_x 2] + $lane_w}]] {
+# Channel straps, one of each rail, tying the north and south spines. They stand 4 um apart:
+# the vias that join them to the SRAMs' Metal5 straps widen them by about 1 um, which at
+# 2 um apart broke the TopMetal1 spacing.
+set apart 4.0
+set strap [expr {($channel - 2 * $margin - $apart) / 2}]
+foreach x [list [expr {[lindex $lane_x 0] + $lane_w}] [expr {[lindex $lane_x 1] + $lane_w}] $centre_x1 \
+             [expr {[lindex $lane_x 2] + $lane_w}]] {
   draw VDD $top_metal [expr {$x + $margin}] [south_end VDD] [expr {$x + $margin + $strap}] [north_end VDD]
-  draw VSS $top_metal [expr {$x + 2 * $margin + $strap}] [south_end VSS] [expr {$x + 2 * $margin + 2 * $strap}] [north_end VSS]
+  draw VSS $top_metal [expr {$x + $margin + $apart + $strap}] [south_end VSS] [expr {$x + $margin + $apart + 2 * $strap}] [north_end VSS]
 }
 
 # The top centre's straps from pdngen run to the die's edges: the inner rail's are cut back.
@@ -97,7 +101,9 @@ proc crossings {net y0 y1} {
 }
 
 # Spines. Where a wire of the outer rail crosses the inner rail's spine, the spine leaves a
-# gap, and its Metal5 bar and a Metal4 piece under the gap carry its current across.
+# gap, and a Metal5 bar and a Metal4 piece under the gap carry its current across. The bars
+# reach 10 um past the gap's ends only, so that the corridor's signals keep Metal5 under the
+# rest of the spine.
 set segments {}
 set gaps 0
 foreach spine $spines {
@@ -114,6 +120,7 @@ foreach spine $spines {
     }
     if {$b > $x} {
       draw $net $metal4 [expr {max($x, $a)}] $y0 $b $y1
+      draw $net $metal5 [expr {max(0.0, max($x, $a) - 10.0)}] $y0 [expr {min($die_w, $b + 10.0)}] $y1
       incr gaps
     }
     set x [expr {max($x, $b)}]
@@ -122,14 +129,15 @@ foreach spine $spines {
     draw $net $top_metal $x $y0 $die_w $y1
     dict lappend segments $spine [list $x $die_w]
   }
-  draw $net $metal5 0 $y0 $die_w $y1
 }
 
 # Vias between the grid and the new wires
 pdngen -reset
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -existing -name spines
-add_pdn_connect -grid spines -layers {Metal1 TopMetal1}
+# The channels' rails join their straps through narrow via stacks, since stacks the full
+# width of the straps closed the channels to the wires between the top centre and the lanes.
+add_pdn_connect -grid spines -layers {Metal1 TopMetal1} -max_columns 4
 add_pdn_connect -grid spines -layers {Metal4 Metal5}
 add_pdn_connect -grid spines -layers {Metal5 TopMetal1}
 pdngen
