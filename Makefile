@@ -41,13 +41,15 @@ sim: $(BUILD)/sim/Vrfc_tb
 ci:
 	bash scripts/ci.sh
 
-# Whole sign-off of both levels from a clean checkout, lane first; outside CI.
-# It stops at the first stage that fails, which is the next work.
+# Whole sign-off of both levels from a clean checkout, lane first, then the project's own
+# checks on the sign-off runs; outside CI. The global routes' overflow, which the open
+# items list, is let through to the detailed route.
 signoff:
-	$(MAKE) ci-flow final-lane THREADS=$(THREADS)
+	$(MAKE) final-rfc THREADS=$(THREADS) ALLOW_OVERFLOW=1
 	signoff run signoff/lane.toml
 	signoff run signoff/rfc.toml
-	$(MAKE) scan-shift-lane scan-shift-rfc four-state-rtl four-state-netlist
+	$(MAKE) supply-lane supply-rfc flat-timing flat-skew trunks-lane trunks-rfc handoff-lane handoff-rfc
+	$(MAKE) scan-shift-lane scan-shift-rfc four-state-rtl four-state-final
 
 # Generated documentation
 doc-example:

@@ -29,8 +29,10 @@ function_checks() {
 function_checks &
 function_pid=$!
 
-# Flow at full size, then the checks on its results
-run_step flow make ci-flow THREADS="$threads"
+# Flow at full size, then the checks on its results. The top reads the lane's final
+# views, so the lane is routed here; its one track of global-route overflow is open
+# (signoff/pending) and judged by check-grt-lane below.
+run_step flow make ci-flow THREADS="$threads" ALLOW_OVERFLOW=1
 run_step check-floorplan-lane make check-lane THREADS="$threads"
 run_step check-floorplan-rfc make check-rfc THREADS="$threads"
 run_step check-flow-lane make check-flow-lane THREADS="$threads"

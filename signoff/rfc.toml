@@ -78,12 +78,6 @@ from = ["rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "each reset enters its own two-stage synchroniser, which asserts asynchronously and releases on its clock"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "cfg_rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronisers, so the tester's resets reach the registers directly; they are held inactive while shifting"
-
 # Register port handshake levels
 [[crossing]]
 scheme = "synchroniser"
