@@ -154,7 +154,8 @@ place: $(OUT)/place.odb
 # STAGE.def, and reports both corners in the functional mode, a session a corner as sign-off
 # times them, into STAGE_summary.txt with the stage's wall time.
 ROUTE_SCRIPTS = $(addprefix $(PROJECT_DIR)/flow/common/,pre_cts.tcl post_cts.tcl tracks.tcl fastroute.tcl \
-  pre_global_route.tcl post_global_route.tcl report_stage.tcl write_def.tcl check_route.tcl) $(wildcard $(PROJECT_DIR)/flow/$(LEVEL)/*.tcl)
+  pre_global_route.tcl post_global_route.tcl post_route.tcl extract.tcl cut_resistance.tcl scale_spef.py gds_rewrite.py \
+  report_stage.tcl write_def.tcl check_route.tcl) $(wildcard $(PROJECT_DIR)/flow/$(LEVEL)/*.tcl)
 STAGE_REPORT = $(PROJECT_DIR)/flow/common/report_stage.tcl
 
 # $(1) stage, $(2) parasitics (placement or extraction)
@@ -259,7 +260,7 @@ $(OUT)/final.odb: $(STAMPS)/final.stamp
 	  || { tail -40 $(OUT)/final.log; exit 1; }
 	cp $(ORFS_RESULTS)/6_final.odb $(OUT)/final.odb
 	cp $(ORFS_RESULTS)/6_final.sdc $(OUT)/final.sdc
-	cp $(ORFS_RESULTS)/6_final.gds $(OUT)/final.gds
+	python3 $(PROJECT_DIR)/flow/common/gds_rewrite.py $(ORFS_RESULTS)/6_final.gds $(OUT)/final.gds
 	cp $(ORFS_RESULTS)/6_final.v $(OUT)/final.v
 	env $(LAYOUT_ENV) STAGE=final $(LAYPNR_SCRIPT) -log $(OUT)/final_check.log $(PROJECT_DIR)/flow/common/check_route.tcl \
 	  > /dev/null 2>&1 || { tail -20 $(OUT)/final_check.log; exit 1; }
