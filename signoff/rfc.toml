@@ -5,11 +5,12 @@ patience = 4
 
 [vars]
 lane = "build/lane"
+top = "build/rfc"
 
 [files]
-synth = "build/rfc/synth/synth.v"
-def = "build/rfc/final.def"
-gds = "build/rfc/final.gds"
+synth = "$top/synth/synth.v"
+def = "$top/final.def"
+gds = "$top/final.gds"
 
 # Modes
 [[mode]]

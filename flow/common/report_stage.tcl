@@ -14,6 +14,7 @@ proc parasitics {} {
     }
     extraction {
       if {![file exists $::env(OUT)/$::env(STAGE).spef]} {
+        source [file join $::env(PROJECT_DIR) flow common cut_resistance.tcl]
         define_process_corner -ext_model_index 0 X
         extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
         write_spef $::env(OUT)/$::env(STAGE).spef

@@ -105,6 +105,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/pre_global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 150 -verbose
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/post_global_route.tcl
 export DETAILED_ROUTE_ARGS = -verbose 1 -droute_time_limit 2400
+# repair on the extracted wires at sign-off's corners, then the changed nets routed again
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/post_route.tcl
 
 # final layout: filler cells without decaps, and the SRAMs' and the lane's layouts
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
