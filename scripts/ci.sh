@@ -23,7 +23,7 @@ run_step() {
 
 # Function checks: lock, design, bench and mutants of each level
 function_checks() {
-  run_step function-rfc signoff run signoff/rfc.toml --only lock,design,bench,coverage,mutants,goals --out "$out/function-rfc"
+  run_step function-rfc signoff run signoff/rfc.toml --only lock,design,bench,coverage,mutants --out "$out/function-rfc"
   run_step function-lane signoff run signoff/lane.toml --only lock,design,bench,coverage,mutants --out "$out/function-lane"
 }
 function_checks &
@@ -56,6 +56,9 @@ for level in lane rfc; do
   run_step handoff-$level make handoff-$level THREADS="$threads"
 done
 run_step trunks-cases make trunks-test-lane THREADS="$threads"
+
+# The goals: the bench's figures, and the outline that the placement check measures
+run_step goals-rfc signoff run signoff/rfc.toml --only bench,placement,goals --out "$out/goals-rfc"
 
 # Checks on the final netlists and parasitics
 run_step scan-shift-lane make scan-shift-lane
