@@ -22,6 +22,7 @@ FLAT_SKEW_CORNERS ?= slow typ fast
 FLAT_SKEW_MODE ?= func
 FLAT_SKEW_LIMIT_NS ?= 0.7
 FLAT_GATE ?= 1
+FLAT_PENDING ?= $(FLAT_PROJECT)/signoff/pending
 
 # Liberty by corner: standard cells from the platform, the top's and the lane's SRAMs from the kit
 FLAT_SRAMS = RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
@@ -36,7 +37,7 @@ flat_libs = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$(FLAT_CELL_COR
 
 FLAT_ENV = DESIGN_NAME=rfc_top LANES="$(FLAT_LANES)" TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) \
   LANE_NETLIST=$(FLAT_LANE_NETLIST) LANE_SPEF=$(FLAT_LANE_SPEF) OUT=$(FLAT_OUT) GATE=$(FLAT_GATE) \
-  SKEW_LIMIT_NS=$(FLAT_SKEW_LIMIT_NS)
+  SKEW_LIMIT_NS=$(FLAT_SKEW_LIMIT_NS) PENDING=$(FLAT_PENDING)
 
 # One laypnr session: $(1) check (timing or skew), $(2) mode, $(3) corner. It prints the end of its log when it
 # fails, and the caller goes on with the next session.
