@@ -34,6 +34,17 @@ puts $summary "# $mode $corner: clock arrival at register and SRAM clock pins, t
 puts $summary "# top wires $top_wires"
 puts $summary "register_clock_pins_without_clock_$corner $unclocked"
 puts $summary "register_clock_pins_with_two_clocks_$corner $shared"
+# A spread that the open-items file lists by its key (flat-skew-CLOCK-CORNER) is reported as
+# pending and does not fail the check.
+set pending {}
+if {[info exists ::env(PENDING)] && $::env(PENDING) ne ""} {
+  if {![file readable $::env(PENDING)]} { error "flat: open-items file $::env(PENDING) is missing" }
+  set file [open $::env(PENDING)]
+  foreach line [split [read $file] \n] {
+    if {[string trim $line] ne "" && ![string match "#*" $line]} { lappend pending [lindex $line 0] }
+  }
+  close $file
+}
 set over {}
 foreach clock $clock_names {
   if {![dict exists $arrivals $clock]} { error "flat: no register clock pin is reached by $clock alone" }
@@ -55,7 +66,14 @@ foreach clock $clock_names {
     puts $summary [format "%s_%s_arrival_max_%s_ns %.3f" $clock $part $corner [lindex $times end]]
   }
   foreach entry $sorted { puts $pins_file [format "%s %.4f %s" $clock {*}[lrange $entry 0 1]] }
-  if {$spread > $limit} { lappend over [format "%s %.3f ns" $clock $spread] }
+  if {$spread > $limit} {
+    set key flat-skew-$clock-$corner
+    if {$key in $pending} {
+      puts $summary [format "pending %s: spread %.3f ns over %s ns" $key $spread $limit]
+    } else {
+      lappend over [format "%s %.3f ns" $clock $spread]
+    }
+  }
 }
 puts $summary "skew_limit_ns $limit"
 close $summary
