@@ -4,8 +4,7 @@ Design review
 The plan was reviewed before design work by readers who had only the
 requirements and the plan, and who worked concrete cases through it. Each
 row gives the failing case, its severity, the fix that the plan or the
-specification now carries, and the test or run that covers it. Rows marked
-open are not yet covered by a run that has passed.
+specification now carries, and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -44,7 +43,8 @@ open are not yet covered by a run that has passed.
      - The specification states the rate. The power figure adds the
        missing fills by calculation from sign-off's per-instance power,
        marked as an estimate.
-     - workload run's power window; supply script (open)
+     - workload run's power window; supply script on both levels' sign-off
+       runs (``runs/signoff.rst``)
    * - O4
      - Request P puts five blocks in lane 0's even bank and none in lane
        1's; request Q then sends a block to both lanes with one slot
@@ -105,7 +105,8 @@ open are not yet covered by a run that has passed.
        and assert asynchronously; the ``test_mode`` bypass follows the
        last stage.
      - scan shift simulation through all 16 chains of the placed netlists
-       with ``rst_n`` high (passes); crossings check (open)
+       with ``rst_n`` high, and of the final netlists (pass); crossings check
+       at both levels (pass)
    * - R5
      - Tag valid bits live in the SRAM, which reset does not clear; the
        first request after reset hits a stale or random tag.
@@ -113,7 +114,7 @@ open are not yet covered by a run that has passed.
      - A 256-cycle sweep after every core reset with ``mc_ready`` low.
      - bench request in the first cycle after reset; four-state runs of
        the synthesized and placed netlists from X (pass); sign-off's
-       gate-level runs from random and all-ones starts (open)
+       gate-level runs from random and all-ones starts at both levels (pass)
    * - R6
      - A request reads block X of a picture; the picture buffer is
        rewritten; a later request hits the stale X.
@@ -145,19 +146,20 @@ open are not yet covered by a run that has passed.
      - high
      - Straps are sized for drop first; lanes route no signals on
        TopMetal1; lanes are fed at both ends.
-     - sign-off ir at both levels; supply script (open)
+     - sign-off ir at both levels (pass); supply script at 1.25 times peak
+       (``runs/signoff.rst``)
    * - B2
      - With VSS fed only from a 30 um south spine, the spine alone drops
        0.40% between taps.
      - medium-high
      - Both corridors carry both rails; the 2% is split 1.0% lane, 1.0%
        top at 1.25 times peak, locked as 0.80% each at peak.
-     - sign-off ir at both levels (open)
+     - sign-off ir at both levels (pass)
    * - B3
      - Clock buffers in the north corridor had no VSS within 1.8 mm.
      - medium
      - Both rails in both corridors.
-     - sign-off grid check at the top (open)
+     - sign-off grid check at the top (pass)
    * - B4
      - SRAM groups without pin channels, lane clock pins landing on an SRAM
        pair, and SRAM read data arriving 5.1 to 5.4 ns after the clock.

@@ -277,8 +277,9 @@ trunk before the tree builder runs: a root buffer on the die's centre line in th
 corridor's band, one arm to each side with a repeater halfway, a branch buffer midway
 between the side's two lane pins, and a driver above each lane's ``clk`` pin, which sits
 on the lane's north edge beside the inner end of its north SRAM pair. Lanes 2 and 3 are
-mirrored, so the east arm is the west arm's mirror image and equal lane pins see equal
-delays (within 8 ps in the flat analysis of the clock tree stage). A centre buffer under
+mirrored, so the east arm is the west arm's mirror image; on the routed block the west
+lanes see ``clk`` 80 ps after the east ones at the slow corner (the routes of the two arms
+differ). A centre buffer under
 the root takes every other ``clk`` load of the top. The tree builder then builds the trees
 under the centre buffer and ``cfg_clk`` with a skew bound of 0.1 ns and leaves the trunk's
 nets alone. Trunk nets, at both levels, are the clock nets above the leaf buffers, and a
@@ -319,20 +320,18 @@ Open points
 
 - The block fits its 7 mm2 by 0.8 %. The top centre's logic is still about twice its plan
   (36,034 cells at synthesis against about 18,000), and its flops take 71 % of its placed
-  cell area (757,000 of 1,061,500 um2), so any growth of the top's registers comes
-  straight out of that margin.
+  cell area, so any growth of the top's registers comes straight out of that margin.
 - The lane's logic is not placed as planned (unpacker and reconstruction by the inner
   edge, resampler in the mid band). A placement region does place it so and timing holds,
   but with the pairs flush west the lane's global route then overflowed about four times
   as much, so the region is off (``LANE_REGIONS``); it has not been tried with the pairs
   centred.
-- The lane's detailed route is clean, but its global route still exceeds the router's
-  adjusted capacity by one track on one gcell edge, so the flow's global-route stage stops
-  on it unless overflow is allowed.
-- With the pairs centred the lane's north pins stand 131 um further east, and the placed
-  lane misses setup with ``scan_en`` free by 0.42 ns (the flow check at placement); the
-  repair after the clock tree closes it (+0.75 ns at the slow corner).
-- The north corridor's track plan has not met a global route of the top; the router's
-  Metal3 adjustment of 0.5 leaves it fewer tracks than the 70 % planned here.
-- The top's clock trees and routing, and sign-off's drop and current checks, are not run
-  yet.
+- Both detailed routes are clean, but the global routes exceed the router's adjusted
+  capacity: one track in the lane, and 189 tracks at the top, upright in the channels
+  beside the top centre's north SRAM columns and flat at the south gap.
+- With ``scan_en`` and ``test_mode`` free, the placed levels miss setup (lane -0.49 ns, top
+  -0.36 ns); sign-off's modes hold both pins, and the repairs after the tree close them.
+- The block's clock arrival spread at the slow corner is 0.95 ns, over the 0.7 ns of the
+  clock plan: the top's tree leaves the lane dispatcher's gated records up to 0.6 ns
+  behind the rest of the top.
+

@@ -473,38 +473,209 @@ there are two lists of open items (``SIGNOFF ERROR``).
 CI time
 -------
 
-From an empty build folder, at 4 threads, one step after the other (``total`` is the sum):
+CI (``make ci``) on a clean checkout at 4 threads runs the function checks in the
+background while the flow takes both levels from RTL to GDS; its steps add up to about
+35 minutes, of which the flow to the placed top is about 9 and the top's clock tree,
+routes and GDS about 6 (a clean run at commit ``9643e5e``).
 
-================ ====== ========
-target           exit   time (s)
-================ ====== ========
-synth-lane       0      6.2
-place-lane       0      38.8
-abstract-lane    0      6.4
-synth-rfc        0      10.4
-place-rfc        0      134.8
-equivalence-lane 0      11.4
-equivalence-rfc  0      15.9
-early-lane       0      38.0
-early-rfc        1      131.6
-check-flow-lane  0      2.2
-check-flow-rfc   1      5.0
-total                   401
-================ ====== ========
+Lane, second pass
+-----------------
 
-``place-LEVEL`` includes the floorplan. ``ci-flow`` is the first five rows, 197 s. Each
-synthesis and layout step used 4 threads; the CI total stays well inside 30 minutes.
+Run 58 takes run 33's lane through three changes, from synthesis at 8 threads. The scan
+chains are stitched after the flow has buffered its ports, so ``scan_in`` and ``scan_out``
+met logic with no buffer (sign-off's electrical check failed on four of them); the
+stitching script now puts a buffer in front of each. The global route's Metal2 and Metal3
+reserve, which leaves room for the cells' pin access, is lowered to 0.10 in the SRAMs'
+5 um halos, where no cell stands, and Metal4 and Metal5 go from 0.15 to 0.10. The first
+global route then ends with no overflow (3 to 5 tracks before); the repairs after it
+leave one track on one gcell edge beside the upper south SRAM's north-east corner, with
+free tracks. The detailed route is clean.
 
-Not run or not checked
-----------------------
+=== ===================================== =========== ======== ======== ====== =========
+run stage                                 overflow    setup    hold     router  cells
+                                          first/after slow ns  fast ns  viol.
+=== ===================================== =========== ======== ======== ====== =========
+58  global route                          0/1         +1.094   +0.100   --     --
+    final, extracted                      --          +0.760   +0.092   0      24,626
+=== ===================================== =========== ======== ======== ====== =========
 
-- Timing repair, the clock trees (but for the lane trials above), detailed routing and the
-  fast corner are not run for the kept layouts; hold is read only with ideal clocks.
-- Sign-off beyond ``--early`` was not run on either level.
-- The drop figures of the floorplan description are estimates; no drop analysis ran. The
-  tap positions moved with the outline, so the sign-off configuration's power sources
-  no longer match ``build/rfc/power_taps.txt``.
-- The north corridor's wire count and track plan are not yet checked by a global route
-  of the top.
-- The scan chains were traced by the check but not shifted in simulation.
-- Runs 12 to 19 used the RTL and constraints as committed at 17:50.
+The lane's views for the top are now written from this final stage, one corner a session,
+with the clock latency from ``clk`` to its registers and SRAMs at each corner (slow:
+0.852 ns at the earliest SRAM, 1.317 ns median, 1.416 ns at the latest register).
+
+Top, clock tree and routing
+---------------------------
+
+Runs 59 to 66 take the top from its placement to GDS at 8 threads. The clock columns give
+the spread of ``clk`` arrival over every register and SRAM clock pin of the block
+(``make flat-skew``: the top's netlist of the stage with the lanes' final netlists and
+parasitics; before run 66 the top's wires are estimated from the placement, or left out
+where marked).
+
+=== ============================================ =============== ================= =========
+run change                                       flat spread ns  global route      router
+                                                 slow/typ/fast   overflow          viol.
+                                                                 first/after
+=== ============================================ =============== ================= =========
+59  trunk, trees on the centre net and each      0.918 (no top   --                --
+    gated net by name, no skew bound             wires, slow)
+60  the tree builder makes the centre's trees    0.728 (no top   --                --
+    whole (gated branches balanced), trunk kept  wires, slow)
+    by dont_touch, skew bound 0.1 ns
+61  match after the repair, on late arrivals     0.574/0.359/    --                --
+    of the slow corner                           0.233
+62  first global route                           --              stopped (GRT-0116) --
+63  lanes 0 and 3 10.08 um in from the die's     --              1818/1785         --
+    ends, corridors' Metal2/3 reserve 0.15
+64  Metal5 bars only at the spines' gaps, the    --              609/509           286
+    lane's adjustments (0.4, 0.3, 0.10)
+65  rows kept under their macros, channel via    --              192/126           7
+    stacks four cuts wide
+66  channel straps 4 um apart                    0.629/0.389/    207/189           0
+                                                 0.275
+=== ============================================ =============== ================= =========
+
+Runs 59 and 60, the top's tree. The trunk script builds the architecture's trunk in the
+north corridor (root on the die's centre line, an arm each way with a repeater halfway,
+a branch buffer midway between each side's lane pins, a driver above each pin). With the
+trees built only on nets named to the tree builder, the centre net's tree and each gated
+net's tree came out apart, and the registers behind clock gates arrived about 0.5 ns after
+the rest (top alone: 1.53 to 2.26 ns). Left to build everything under the centre buffer
+(the trunk's nets kept from it) and bounded to 0.1 ns of skew, it balanced the gated
+branches: the top's own spread fell to 0.19 ns.
+
+Run 61, the match. The first match ran before the stage's repair and mixed the corners:
+the flow's session holds both, so a pin's early arrival is the fast corner's. Its top
+came out 0.36 ns later than the lanes in the flat analysis. The match now runs after the
+repair and takes each pin's late arrival divided by the SDC's late derate, at the slow
+corner; in run 66 it added one delay cell ahead of the centre buffer.
+
+Run 62, the first global route of the top, stopped with congestion: 17 nets a side had to
+reach the outer pins of lanes 0 and 3 along the die's ends, where the lanes stood flush
+and the router counted no track (GRT-1285, 324 % at (0, 403)). The rest of its overflow
+lay in the north corridor west of the top centre, where the spines' Metal5 bars took
+Metal5 under 24 of the corridor's 49 um, and in the channels beside the top centre's
+SRAM columns.
+
+Runs 63 to 66. End margins cleared the ends (run 63); Metal5 bars only at the spines' gaps
+and the lane's adjustments cleared the corridor (run 64). Run 64's 286 router violations
+were shorts of Metal1 rails across the top centre's SRAMs: the row trimming for the
+margins had rebuilt rows that the floorplan had cut round the macros. In the channels
+beside the SRAM columns the full-width via stacks from the rails to the 12 um straps left
+Metal2 to Metal5 three to five tracks a gcell; stacks four cuts wide (run 65) took the
+overflow to 126 tracks. Its seven router violations were TopMetal1 spacing between a
+channel's two straps, 2 um apart, where the vias to the SRAMs' Metal5 straps widen them;
+at 4 um (run 66) the detailed route is clean. What stays is 189 tracks over 138 gcell edges,
+all with free tracks, upright in the channels beside the north SRAM columns (the register
+file's read data and the capture flops' wires to the north corridor) and flat at the south
+gap's AXI pins; ``signoff/pending`` lists it.
+
+=== ====================== ======== ======== ======== ======== ====== ======== =========
+run stage                  setup    hold     setup    hold     cells  wire     time
+                           slow ns  slow ns  fast ns  fast ns         (mm)     (s)
+=== ====================== ======== ======== ======== ======== ====== ======== =========
+66  placement (func)       +0.538   --       --       --       45,750 --       --
+    clock tree             +0.309   +0.213   +1.799   +0.092   --     --       --
+    global route (routes)  +2.992   +0.628   +5.063   +0.223   --     --       --
+    final, extracted       +0.296   +0.180   +1.892   +0.049   50,330 3,933    123
+=== ====================== ======== ======== ======== ======== ====== ======== =========
+
+The placement of run 66 holds 62.9 % in the top centre; in the flow's own mode (test
+pins free) it misses by 0.359 ns, on ``scan_en`` and ``test_mode`` to the lanes (listed
+open). The final GDS merges the lane's GDS (255,943 instances in ``rfc_lane``) and the
+kit's SRAMs.
+
+Flat timing of run 66, with the same parasitics (``make flat-timing``: the top's final netlist and SPEF with the
+four lanes', each mode and corner in a session of its own; the top SDC's derates and
+case analysis on ``u_lane*`` are left out, since the lanes' cells are timed from their own
+netlists)::
+
+    setup_wns_func_slow_ns 0.296     hold_wns_func_slow_ns 0.180
+    setup_wns_func_fast_ns 1.864     hold_wns_func_fast_ns 0.049
+    setup_wns_shift_slow_ns 27.188   hold_wns_shift_slow_ns 0.180
+    setup_wns_shift_fast_ns 28.730   hold_wns_shift_fast_ns 0.049
+
+Flat skew of run 66 (``make flat-skew``, arrival midway between early and late), on
+parasitics that the flow then extracted with the platform's via resistance (runs 67 to 70
+correct that)::
+
+    clk_spread_slow_ns 0.629   top 1.895-2.276   lane 0 1.678-2.242   lane 3 1.647-2.211
+    clk_spread_typ_ns 0.389    clk_spread_fast_ns 0.275
+    cfg_clk_spread_slow_ns 0.075
+
+Trunk rule (``make trunks-rfc``, ``trunks-lane``)::
+
+    rfc  # clk: 940 trunk nets, 940 on clock_trunk, 0 without, 1591 leaf nets
+    rfc  # cfg_clk: 10 trunk nets, 10 on clock_trunk, 0 without, 21 leaf nets
+    lane # clk: 215 trunk nets, 215 on clock_trunk, 0 without, 525 leaf nets
+
+Scan shift of both final netlists (``make scan-shift-rfc``): all 16 chains, 64 bits each,
+no mismatch; the damaged copies fail on their chain alone. The bench in four states on
+both final netlists (``make four-state-final``): workload, core reset and register-port
+reset pass.
+
+Top, sign-off's corners
+-----------------------
+
+The first whole sign-off run of the top (run 66) failed only its slack and electrical
+checks: setup -0.031 ns at the slow corner (one endpoint, a NAND4 of the picture table's
+read driving 78 fF at 1.42 ns of slew), hold -0.039 ns at the fast corner (20 scan-shift
+endpoints in the lane dispatcher, whose gated clocks arrive 0.28 ns apart), the slew
+limit of two SRAM address pins by 1 % and one net's load limit by 1 %. The flow's own
+report read +0.296 and +0.049 ns. Two causes. The flow's extraction took the via
+resistance that the platform's RC script sets for estimates, 2 ohm a cut for Via1 to Via4,
+where the kit's technology LEF gives 20 ohm; and sign-off times the slow corner on 1.12 times
+the extracted capacitance and the fast one on 0.88 times.
+
+=== ============================================== ============ ============ =========== =========
+run change                                         flow setup / sign-off     flat spread cells
+                                                   hold ns      slack,       slow/typ/   (top)
+                                                   (final)      electrical   fast ns
+=== ============================================== ============ ============ =========== =========
+66  as above                                       +0.296/      fail 3, 4    --          50,330
+                                                   +0.049
+67  repair margins 0.2 ns setup and hold, 10 %     +0.048/      not run      --          58,807
+    slew and load                                  +0.131
+68  post-route repair on extracted wires scaled    +0.349/      pass 42, 19  0.952/0.672/ 51,206
+    to sign-off's corners; the kit's via           +0.079                    0.498
+    resistance in every extraction
+69  68 and the kit's via resistance in the flow's  --           not run      1.000/0.667/ --
+    estimates too                                                            0.475
+70  68 and clock gate cloning                      --           not run      0.952/0.672/ --
+                                                                             0.498
+=== ============================================== ============ ============ =========== =========
+
+Run 67 put 8,500 hold buffers in and lost setup; it was dropped. Run 68 is kept: after the
+detailed route the top is extracted in a session of its own (extraction drops the router's
+patches from the database it runs in), the capacitance is scaled for each corner, slew,
+load, setup and hold are repaired with 0.05 ns of margin, and the 1,737 nets whose pins
+changed are routed again, with no router violation after it::
+
+    post-route before: setup slow -0.104 ns
+    post-route before: hold fast 0.179 ns
+    [INFO RSZ-0040] Inserted 64 buffers.
+    [INFO RSZ-0032] Inserted 753 hold buffers.
+    post-route: 1737 nets routed again
+    [INFO DRT-0199]   Number of violations = 0.
+
+With the kit's via resistance the block's clock arrival spread at the slow corner is
+0.952 ns (limit 0.7). The lanes span 1.743 to 2.372 ns, the top's own registers 2.089 to
+2.695 ns; 10,900 of the top's 11,735 pins lie within 2.0 to 2.25 ns, and the tail is the
+lane dispatcher's gated records (in run 69, one record's branch 1.12 ns behind its clock gate,
+through six levels of inverters on 0.12 to 0.22 pF). The tree builder's report gives the
+top's tree 0.79 to 2.14 ns despite its 0.1 ns bound. Neither the kit's via resistance in the
+estimates (run 69) nor clock gate cloning (run 70, which made no copy) shortened the tail,
+so the spread stays open at 0.952 ns (``signoff/pending``, ``flat-skew-clk-slow``). The lane
+layout and its signed-off GDS are the same in runs 58 to 70: the GDS is now written
+without timestamps, and two builds of the lane give the same bytes.
+
+Flat timing of run 68 (``make flat-timing``)::
+
+    setup_wns_func_slow_ns 0.409     hold_wns_func_slow_ns 0.232
+    setup_wns_func_fast_ns 1.856     hold_wns_func_fast_ns 0.091
+    setup_wns_shift_slow_ns 27.436   hold_wns_shift_slow_ns 0.232
+    setup_wns_shift_fast_ns 28.721   hold_wns_shift_fast_ns 0.091
+
+Trunk rule of run 68: the top's 830 ``clk`` and 13 ``cfg_clk`` trunk nets and the lane's 215
+are all on ``clock_trunk``. The scan shift of both final netlists (16 chains) and the
+four-state runs on them pass.
