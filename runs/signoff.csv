@@ -27,3 +27,32 @@ lane,setup_slack_ns,0.724044
 lane,synth_cells,19706
 lane,timed_endpoints,15750
 lane,wire_length_um,1.33741e+06
+rfc,aspect_ratio,5.29226
+rfc,bench_cycles,1994
+rfc,bench_half_16x16_busiest_lane_blocks,30
+rfc,bench_half_16x16_request_cycles,120
+rfc,bench_half_8x16_busiest_lane_blocks,27
+rfc,bench_half_8x16_request_cycles,108
+rfc,bench_lane_block_cycles,4
+rfc,bench_lane_latency_cycles,7
+rfc,bench_power_end_ns,11302.2
+rfc,bench_power_start_ns,1829.8
+rfc,bench_request_cycles,44.4
+rfc,bench_scale1_16x16_busiest_lane_blocks,12
+rfc,bench_scale1_16x16_request_cycles,48
+rfc,bench_scale1_4x4_busiest_lane_blocks,4
+rfc,bench_scale1_4x4_request_cycles,16
+rfc,bench_scale1_row_cycles,1
+rfc,cell_area_um2,1.12284e+06
+rfc,core_area_um2,6.64529e+06
+rfc,die_area_um2,6.94241e+06
+rfc,excepted_endpoints,5664
+rfc,exceptions,27
+rfc,hold_slack_ns,0.083533
+rfc,max_delays_ns,46.666
+rfc,period_ns,6.666
+rfc,power_mw,172.998
+rfc,setup_slack_ns,0.290694
+rfc,synth_cells,36021
+rfc,timed_endpoints,52927
+rfc,wire_length_um,3.89431e+06

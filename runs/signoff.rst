@@ -1,41 +1,149 @@
 Sign-off runs
 =============
 
-Sign-off has been run in part only: the function checks (lock, design,
-bench, coverage, mutants, goals) at both levels, and the early run on each
-placed level. No routed layout exists yet, so every layout, timing and
-deck check is open and listed in ``signoff/pending``. The excerpts below
-come from CI's run on a clean checkout of commit ``08bf379``.
+Both levels pass their whole runs. The function checks (lock, design, bench, coverage,
+mutants) also run in CI at both levels, and the goals after CI has routed the top.
 
-Function checks of the top (``--only lock,design,bench,coverage,mutants,goals``)::
+Lane
+----
+
+``signoff run signoff/lane.toml --record`` on the lane of layout run 58, first at commit
+``1375790`` and again at commit ``e58fd01`` on the same layout with its GDS written
+without timestamps (the figures came out the same; the second run took 25 minutes at 6
+worker threads). The first run's check times, at 4 worker threads shared with other runs::
 
     PASS  lock         2 of 2 items passed, 0 s
-    PASS  design       14 of 14 items passed, 3 s
-    PASS  bench        16 of 16 items passed, 54 s
-    PASS  coverage     3 of 3 items passed, 64 s
-    PASS  mutants      2 of 2 items passed, 328 s
-    PASS  goals        3 of 3 items passed, 0 s
-    figures: bench_lane_block_cycles=4 bench_scale1_row_cycles=1 bench_lane_latency_cycles=7 ...
-    SIGNOFF PARTIAL rfc (not signed off): 6 passed; not run: gatesim, size, ...
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 9 s
+    PASS  structure    7 of 7 items passed, 30 s
+    PASS  crossings    3 of 3 items passed, 128 s
+    PASS  placement    3 of 3 items passed, 166 s
+    PASS  antenna      1 of 1 items passed, 244 s
+    PASS  grid         7 of 7 items passed, 245 s
+    PASS  equiv        6 of 6 items passed, 332 s
+    PASS  parasitics   3 of 3 items passed, 383 s
+    PASS  electrical   19 of 19 items passed, 383 s
+    PASS  corners      12 of 12 items passed, 384 s
+    PASS  slack        36 of 36 items passed, 384 s
+    PASS  routing      6 of 6 items passed, 531 s
+    PASS  lvs          10 of 10 items passed, 779 s
+    PASS  macros       7 of 7 items passed, 1085 s
+    PASS  exceptions   3 of 3 items passed, 1206 s
+    PASS  constrained  19 of 19 items passed, 1206 s
+    PASS  clocks       10 of 10 items passed, 1206 s
+    PASS  sdc          20 of 20 items passed, 1207 s
+    PASS  bench        15 of 15 items passed, 1321 s
+    PASS  coverage     3 of 3 items passed, 1327 s
+    PASS  power        3 of 3 items passed, 1490 s
+    PASS  gatesim      24 of 24 items passed, 1668 s
+    PASS  ir           2 of 2 items passed, 1738 s
+    PASS  rtl          7 of 7 items passed, 1776 s
+    PASS  drc          3 of 3 items passed, 1834 s
+    PASS  mutants      2 of 2 items passed, 1925 s
+    SIGNOFF PASS lane: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
 
-Function checks of the lane, tested where it stands through the top's
-bench (``--only lock,design,bench,coverage,mutants``)::
+Main items::
 
-    PASS  bench        15 of 15 items passed, 47 s
-    PASS  coverage     3 of 3 items passed, 56 s
-    PASS  mutants      2 of 2 items passed, 124 s
-    SIGNOFF PARTIAL lane (not signed off): 5 passed; not run: gatesim, size, ...
+    setup/func/slow_1p08V_125C   0.72404 ns, SRAM B_DOUT[28] to u_resampler.u_window.read_data_q[0][28]
+    hold/func/fast_1p32V_m40C    0.072379 ns        hold/shift/fast_1p32V_m40C  0.072406 ns
+    setup/shift/slow_1p08V_125C  1.090749 ns        setup/func/typ_1p20V_25C     1.675566 ns
+    power   25.33 mW on the run test=workload, mode func, corner typ_1p20V_25C
+    drop/VDD 0.10525 % (at most 0.8), 1.26 mV      drop/VSS 0.098917 %, 1.19 mV
+    rtl     3135 of 3467 registers' next states proved; the resampler's arrays
+            ([[retimed]]) rest on random cycles
+    clocks  port skew 0.076 ns (slow), clock slew 61 ps (typical)
+    deck    862 KLayout rules, 0 markers; LVS 0 opens, 0 shorts
 
-Early runs on the placed DEFs (constraints at every mode and corner, ideal
-clocks)::
+``record`` was written by this run (``runs/signoff.csv``), so it reads not applicable here.
 
-    rfc:  PASS exceptions 3 of 3, constrained 19 of 19, sdc 21 of 21
-          timed_endpoints=64899 exceptions=27 excepted_endpoints=11502
-    lane: PASS exceptions 3 of 3, constrained 19 of 19, sdc 20 of 20
-          timed_endpoints=19259 exceptions=5 excepted_endpoints=1860
+The project's supply check on this run (``make supply-lane SUPPLY_LANE_RUN=...``), which
+scales sign-off's drop and segment currents by 1.25 (the lane takes none of the fills'
+power, which is spent in the top)::
 
-Mutants
+    drop_VDD_pct 0.13156   drop_VSS_pct 0.12365   (limit 1.0 a level)
+    density_Metal1_worst 0.183 mA/um of 0.35     density_Via1_worst 0.0054 mA a cut of 0.14
+    density_Metal5_worst 0.042 mA/um of 0.70     density_TopMetal1_worst 0.209 mA/um of 5.25
+    over the limits: 0
+
+The kit's LEF gives the cut layers' DCCURRENTDENSITY without a unit; the check reads it
+as mA a cut. Read as mA/um2 of cut area, as the LEF standard has it for cut layers, the
+lane's Via1 to Via4 stand at 99 % of the 35 % limit.
+
+Top
+---
+
+``signoff run signoff/rfc.toml --record`` on the block of layout run 68 (commit
+``e58fd01``, the same layout as CI builds at ``9643e5e``), 8 worker threads, 101 minutes,
+most of them one KLayout rule set of the DRC on a single core::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 4 s
+    PASS  size         2 of 2 items passed, 18 s
+    PASS  structure    7 of 7 items passed, 86 s
+    PASS  placement    3 of 3 items passed, 170 s
+    PASS  bench        16 of 16 items passed, 183 s
+    PASS  antenna      1 of 1 items passed, 267 s
+    PASS  crossings    7 of 7 items passed, 335 s
+    PASS  grid         7 of 7 items passed, 368 s
+    PASS  equiv        6 of 6 items passed, 371 s
+    PASS  parasitics   3 of 3 items passed, 545 s
+    PASS  electrical   19 of 19 items passed, 549 s
+    PASS  slack        42 of 42 items passed, 571 s
+    PASS  corners      12 of 12 items passed, 579 s
+    PASS  coverage     3 of 3 items passed, 612 s
+    PASS  macros       15 of 15 items passed, 928 s
+    PASS  gatesim      24 of 24 items passed, 1125 s
+    PASS  exceptions   3 of 3 items passed, 1142 s
+    PASS  clocks       16 of 16 items passed, 1146 s
+    PASS  constrained  19 of 19 items passed, 1147 s
+    PASS  power        4 of 4 items passed, 1160 s
+    PASS  sdc          21 of 21 items passed, 1167 s
+    PASS  routing      6 of 6 items passed, 1256 s
+    PASS  rtl          6 of 6 items passed, 1356 s
+    PASS  ir           2 of 2 items passed, 1616 s
+    PASS  mutants      2 of 2 items passed, 1741 s
+    PASS  lvs          12 of 12 items passed, 2028 s
+    PASS  drc          3 of 3 items passed, 6041 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    SIGNOFF PASS rfc: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Main items::
+
+    setup/func  slow +0.2907 ns   typical +1.3044   fast +1.8508
+    hold/func   slow +0.2424 ns   typical +0.1530   fast +0.0835
+    setup/shift slow +27.291 ns   hold/shift fast +0.0835 ns
+    power   173 mW on the run test=workload (each lane counts with its own 25.33 mW),
+            clock 13.8 mW, macros 114.0 mW
+    drop/VDD 0.32575 % (at most 0.8), 3.91 mV    drop/VSS 0.319 %, 3.83 mV
+    clocks  top's own skew 0.665 ns, latency 2.371 ns, clock slew 87 ps
+    deck    862 KLayout rules, 0 markers; LVS compared 124243 instances, 52651 nets and
+            478 ports, 0 opens, 0 shorts
+    levels  rfc_lane build/signoff/lane/report.json says PASS
+    goals   die_area_um2 6.9424e+06 (at most 7e+06), aspect 5.29
+
+The project's supply check on this run (``make supply-rfc``), at 1.25 times the workload's
+173.0 mW plus the 10.8 mW of missing fills (factor 1.328)::
+
+    drop_VDD_pct 0.43261   drop_VSS_pct 0.42364   (limit 1.0 a level)
+    Metal1      511847   0.59671  0.3500 170.49 %  over 287  mA/um
+    Via1..Via4           0.01501  0.1400  10.72 %  over 0    mA/cut
+    Metal4                0.14882  0.7000  21.26 %  over 0    mA/um
+    Metal5                0.46548  0.7000  66.50 %  over 0    mA/um
+    TopVia1               0.07603  0.4900  15.52 %  over 0    mA/cut
+    TopMetal1             2.69458  5.2500  51.33 %  over 0    mA/um
+    ERROR 20 segments matched to no wire or via
+    over the limits: 287, run time 61.2 s, verdict error
+
+The drop is within its share, the Metal1 rails of the top centre are not (open), and the 20
+TopMetal1 segments that the script cannot match join the channel straps where a via pad
+stands 0.04 um past the strap (open, in the script).
+
+History
 -------
+
+Mutants at the top
+~~~~~~~~~~~~~~~~~~
 
 The top's first mutant run caught 23 of the 30 mutants drawn over all
 modules (76.7%, against 85%) and 18 of 20 in control logic. The
@@ -57,7 +165,7 @@ stood in ``always_ff`` blocks with an asynchronous reset but no reset
 branch. They are now concurrent assertions.
 
 First whole run of the routed lane
-----------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The lane was taken through its clock tree, global route (one track of
 overflow left, listed as open), detailed route and GDS by CI's flow at

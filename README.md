@@ -8,41 +8,84 @@ from 1 to 1/2. It is built in IHP SG13G2 at 150 MHz as one top level
 (`rfc_top`, with a 512-block two-way cache) and four identical hardened
 lanes (`rfc_lane`), with 25 SRAMs.
 
-![Placed block: lanes 0 and 1, the top centre with its cache SRAMs, lanes 2 and 3](runs/rfc_placed.png)
+![Routed block: lanes 0 and 1, the top centre with its cache SRAMs, lanes 2 and 3](runs/rfc_routed.png)
 
-**Status: not signed off.** The design is complete at full size and placed
-at both levels. With its SRAM pairs centred so that each pin channel opens
-at both ends, the lane has a clock tree (trunk on the double-width,
-double-spacing rule), a global route that leaves one track of overflow,
-and a detailed route with no violation, +0.776 ns setup and +0.069 ns hold
-(`runs/README.rst`, run 33). The lane's first whole sign-off run passes
-its placement, routing, grid, antenna, slack, clock, constraint, power,
-drop, DRC and LVS checks; its rtl check and the buffers on four scan
-ports are open (`runs/signoff.rst`). The top is not routed. The figures below come from commit `8f7e40e`, as CI ran it on a clean checkout.
+**Status: both levels pass their whole sign-off runs (SIGNOFF PASS); the
+block's clock spread at the slow corner and the top's Metal1 rail current
+density are open in the project's own checks.** Both levels go from RTL to GDS in
+the flow. `signoff run signoff/lane.toml` ends SIGNOFF PASS (28 checks,
+DRC and LVS among them). The top carries the architecture's clock trunk in
+its north corridor, routes with no router violation after a repair on
+extracted wires at sign-off's corners, and merges the lane's GDS; its whole
+sign-off run ends SIGNOFF PASS (30 checks, DRC and LVS of the merged GDS
+among them, `runs/signoff.rst`). The figures below come from commit
+`9643e5e`, built with `THREADS=8` (a layout repeats exactly at a fixed
+thread count; CI builds at 4).
 
 | target | specification | measured | state |
 |---|---|---|---|
 | lane intake, cycles per block (bench) | at most 4.0 | 4.000 | met (bench workload) |
 | scale-1 output, cycles per row (bench) | at most 1.0 | 1.000 | met (bench workload) |
 | lane latency, cycles (bench) | at most 8 | 7 | met (bench workload) |
-| clock | 150 MHz at 1.08 V, 125 C | lane routed: setup +0.776 ns (slow), hold +0.069 ns (fast); top placed: setup +0.186 ns | lane routed, top placed |
-| outline | within 7 mm2, about 5:1 | 6061.44 x 1145.34 um, 6.94 mm2, 5.3:1 | met |
-| cells as placed | about 130,000 (28,000 a lane, 18,000 top) | 139,096 (23,423 a lane, 45,404 top) | see below |
-| utilization at placement | 63% lane, 62% top centre | 63.1%, 61.7% | met |
-| static IR drop per rail | 2% at 1.25 times peak (0.80% a level at peak) | lane 0.107% VDD, 0.105% VSS at the workload's 25.1 mW, without the 1.25 factor or missing fills; top not measured | open |
-| supply current density | 70% of the derated limit | not measured | open |
-| clock skew | at most 0.7 ns | lane tree 0.379 ns; top tree not built | open |
-| setup and hold, all modes and corners | no negative slack | lane: sign-off's slack check passes; top not routed | open |
-| DRC and LVS | clean | lane: kit DRC and LVS pass (`runs/signoff.rst`); top not routed | open |
+| clock | 150 MHz at 1.08 V, 125 C, every mode and corner | lane: setup +0.724 ns (slow), hold +0.072 ns (fast); top: setup +0.291 ns (slow), hold +0.084 ns (fast); flat across both levels: setup +0.409 ns, hold +0.091 ns in both modes | met |
+| outline | within 7 mm2, about 5:1 | 6061.44 x 1145.34 um, 6,942,410 um2, 5.29:1 (goal `die_area_um2`) | met |
+| cells | about 130,000 (28,000 a lane, 18,000 top) | 114,874 at synthesis; routed 24,626 a lane and 51,206 top | see below |
+| utilization at placement | 63% lane, 62% top centre | 63.2%, 62.9% | met |
+| static drop per rail | 2% at 1.25 times peak, 1.0% a level | lane 0.132% VDD, 0.124% VSS; top 0.433% VDD, 0.424% VSS at 1.25 x (173.0 + 10.8) mW (supply script) | met |
+| supply current density | 70% of the derated limit (35% of the LEF's) | lane worst Metal1 0.183 of 0.35 mA/um, vias 4% of theirs; top Metal1 rails up to 0.597 of 0.35 mA/um on 287 segments, other layers within | open (top Metal1) |
+| clock skew across the block | at most 0.7 ns | flat arrival spread 0.952, 0.672 and 0.498 ns (slow, typical, fast) | open at the slow corner |
+| trunk nets on the double rule | every trunk net | lane 215 of 215, top 830 of 830 (`clk`) and 13 of 13 (`cfg_clk`) | met |
+| DRC and LVS | clean | lane: pass; top: pass (862 KLayout rules, 0 markers; LVS of 124,243 instances) | met |
 
 At synthesis the block has 114,874 cells (19,710 a lane, 36,034 at the
 top); placement adds scan, buffers and repair. The sizing parameter
 `RESAMPLER_COLUMNS` is 4, the top of its range and the setting nearest the
 plan. A lane is about 30% under its planned 28,000 cells and the top's own
 logic about twice its 18,000 (mostly flops of the queues and records that
-hold blocks and commands in flight). The eleven bench runs and the
-backlog run pass, coverage and the mutant draws pass at both levels, and
-the placed netlists are proved equal to the RTL.
+hold blocks and commands in flight); nothing was padded or cut. The bench,
+coverage and mutant draws pass at both levels, and both levels' netlists are
+proved equal to the RTL.
+
+### RTL freeze
+
+The RTL is frozen at commit `49d88ce`, the last to change `rtl/`: scan,
+clock trees, routing and whole sign-off runs at both levels have run on it.
+From here an RTL change needs a reason from a report, a review or a failing
+test. The outline that the utilization rule gives, 6061.44 x 1145.34 um
+(6,942,410 um2, 5.29:1), joins the limits as the goal `die_area_um2` (at
+most 7,000,000 um2) in `signoff/rfc.toml`.
+
+### Open
+
+- Clock arrival spread over the whole block: 0.952 ns at the slow corner
+  against 0.7 (0.672 typical and 0.498 fast are within it). The lanes span
+  1.743 to 2.372 ns; the top's own registers 2.089 to 2.695 ns, its tail
+  the lane dispatcher's gated records. Two further attempts (the kit's via
+  resistance in the flow's estimates, clock gate cloning) did not shorten
+  it (`runs/README.rst`, runs 68 to 70).
+- Current density on the top centre's Metal1 rails: up to 0.597 mA/um at
+  1.25 times the peak, 170% of the 0.35 mA/um limit, on 287 segments in the
+  south part of the top centre, between TopMetal1 straps 50 um apart. The
+  supply script also matches 20 TopMetal1 segments at the channel straps'
+  SRAM vias to no wire (a via pad stands 0.04 um past the strap) and exits
+  2 on the top for it.
+- Global-route overflow against the router's adjusted capacity: 1 track in
+  the lane and 189 tracks at the top (all gcell edges with free tracks;
+  both detailed routes end with no violation). The flow lets them through
+  with `ALLOW_OVERFLOW=1`, and `signoff/pending` lists them.
+- The flow's own mode, with `scan_en` and `test_mode` free, misses setup at
+  placement (lane -0.492 ns, top -0.359 ns); sign-off's modes hold both pins
+  and meet timing.
+- The kit's LEF gives via current limits without a unit. The supply script
+  reads them as mA a cut; read as mA/um2 of cut area, the lane's Via1 to
+  Via4 stand at 99% of the 35% limit.
+- Four mutants of the top's draw survive (26 of 30 caught, above the 85%
+  bar): a done counter bit believed unreachable (not proved), a fill flag
+  whose next value in reset is already 0, the latency monitor's saturation
+  at 15 (latency 7), and a fifth command-queue entry that the dispatcher's
+  limit of four never fills.
+- The lane's unpacker and reconstruction are not placed by its inner edge
+  as planned; placement regions raised routing congestion and are off.
 
 ## Running
 
@@ -50,15 +93,19 @@ The test command, which CI runs on a clean checkout, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench and mutant checks at
-both levels, synthesizes and places both levels at full size, and holds
-the results to the floorplan, the constraints and the equivalence check.
+It runs the sign-off command's lock, design, bench, coverage and mutant
+checks at both levels, takes both levels from RTL to GDS at full size, and
+holds the results to the floorplan, constraints, equivalence, stage
+figures, trunk rule, goals, scan shift, four-state runs, flat timing and
+flat skew, and the hand-off views (about 25 minutes at 4 threads).
 Other targets: `make sim` (the testbench in Verilator), `make lint`,
 `make model` (the Murphi models of the cache ordering, outside CI),
-`make place-lane place-rfc` (the flow; see `tools/README.rst`), and
-`make signoff`, the whole sign-off from a clean checkout, which today
-stops at the lane's global route, whose gate refuses the last track of
-overflow.
+`make final-lane final-rfc` (the flow; see `tools/README.rst`),
+`make handoff-lane handoff-rfc` (GDS, LEF, Liberty at three corners, the
+power-connected netlist, SPEF, SDC by mode and the tap positions, into
+`build/handoff/`), and `make signoff THREADS=8`, which builds both levels,
+runs the whole sign-off of the lane and then of the top, and the project's
+supply, flat timing and skew, trunk and simulation checks on them.
 
 The project needs the installed sign-off command `signoff` (configured in
 `signoff/`), OpenROAD-flow-scripts, OpenROAD, Yosys, Verilator, KLayout,
@@ -75,8 +122,9 @@ simulation and equivalence tools listed with their versions in
 | `tb/` | reference model and self-checking testbench |
 | `model/` | Murphi models of the cache ordering |
 | `constraints/` | SDC by level and mode |
-| `flow/` | floorplan, pins, power grid, scan and placement scripts |
-| `tools/` | synthesis script, the tools' make include and notes |
+| `flow/` | floorplan, pins, power grid, scan, clock trunk, routing and repair scripts |
+| `tools/` | synthesis script, the tools' make includes and notes |
 | `signoff/` | sign-off configuration, locked limits and open items |
-| `runs/` | run records and layout pictures |
-| `scripts/` | CI driver and project checks |
+| `runs/` | run records, sign-off excerpts and layout pictures |
+| `scripts/` | CI driver and project checks (floorplan, flow, stages, taps, scan, flat timing and skew, supply, trunks) |
+| `tests/` | scan shift bench and the checks' bad-input cases |
