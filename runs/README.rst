@@ -474,9 +474,12 @@ CI time
 -------
 
 CI (``make ci``) on a clean checkout at 4 threads runs the function checks in the
-background while the flow takes both levels from RTL to GDS; its steps add up to about
-35 minutes, of which the flow to the placed top is about 9 and the top's clock tree,
-routes and GDS about 6 (a clean run at commit ``9643e5e``).
+background while the flow takes both levels from RTL to GDS. A clean run at commit
+``9643e5e`` took 27 minutes and passed 32 steps; the flow to the placed top took 565 s, the
+top's clock tree, routes and GDS 411 s, and the function checks of the top 427 s beside
+them. At 4 threads it built the same top as the 8-thread build (setup +0.349 ns, hold
++0.079 ns, 51,206 cells, flat spread 0.952 ns), with 172 tracks of global-route overflow
+against 189.
 
 Lane, second pass
 -----------------

@@ -97,7 +97,7 @@ It runs the sign-off command's lock, design, bench, coverage and mutant
 checks at both levels, takes both levels from RTL to GDS at full size, and
 holds the results to the floorplan, constraints, equivalence, stage
 figures, trunk rule, goals, scan shift, four-state runs, flat timing and
-flat skew, and the hand-off views (about 25 minutes at 4 threads).
+flat skew, and the hand-off views (about 27 minutes at 4 threads).
 Other targets: `make sim` (the testbench in Verilator), `make lint`,
 `make model` (the Murphi models of the cache ordering, outside CI),
 `make final-lane final-rfc` (the flow; see `tools/README.rst`),
