@@ -320,6 +320,11 @@ for each lane that needs it, with a one-hot mask. Block beats to a lane
 are at least 4 cycles apart; a command beat may go in any of the lane's
 own cycles.
 
+A lane holds at most four commands (``COMMANDS_PER_LANE``). The
+dispatcher counts a command from its beat until the lane's ``res_done``
+reaches the top, and keeps the lane's next command beat in its queue
+while four are counted.
+
 A beat on the bus:
 
 ============ ===== ==========================================================
@@ -384,7 +389,16 @@ the limit of 8; each lane keeps the longest latency it has seen in
 
 Command beats pass a delay line as long as the block path, so that a
 command reaches the resampler after the last row of every block before it
-is written. The resampler keeps up to four commands.
+is written. They wait in a three-entry queue. The resampler takes the
+command at the head out of the queue when it starts walking it, which in
+an idle lane is 10 cycles after the beat is registered, while the
+dispatcher counts the command until its ``res_done``. Of the four
+commands that the dispatcher lets a lane hold, one is therefore in the
+resampler whenever four have arrived. Four commands could all wait only
+if they reached an idle lane within 10 cycles, but each follows at least
+one block beat of its own request, so with command and block beats
+alternating in the lane's own cycles the fourth comes 12 cycles after
+the first.
 
 Resampling schedule. For a command the resampler walks the reference
 rows ``v`` from ``iy(0) - 1`` to ``iy(H-1) + 2``, one after the other.
@@ -575,6 +589,36 @@ times, about 70 mA a lane). The supply script reports drop and current
 density at 1.25 times the workload's power plus these 10.8 mW, scaling
 sign-off's current files. These figures are estimates until sign-off's
 power runs on the routed block.
+
+The current limits are those of the SG13G2 Process Specification,
+section 2.15 "Maximum Current Densities", given there for 11 years at
+105 C. A grid wire and a via may carry 35% of them (70% of a limit
+derated to half):
+
+========================= ================== ==================
+layer                     table value        allowed
+========================= ================== ==================
+Metal1, wider than 0.36   1 mA/um            0.35 mA/um
+Metal1, 0.16 to 0.36 um   0.36 mA a line     0.126 mA
+Metal2 to Metal5          2 mA/um            0.7 mA/um
+TopMetal1                 15 mA/um           5.25 mA/um
+Via1 to Via4              0.4 mA a via       0.14 mA a cut
+TopVia1                   1.4 mA a via       0.49 mA a cut
+TopVia2                   10 mA a via        3.5 mA a cut
+========================= ================== ==================
+
+A via array carries its current over all of its cuts, so a via is
+judged per cut. The kit's LEF repeats these values without a unit for
+the cut layers, and the script stops if the two disagree. Where a via's
+pad stands past the wire under it, the solver's link to the pad is
+judged on the narrower of the pad and the wire.
+
+For each level the script writes the worst wire of each grid layer and
+the worst via of each cut layer (``worst.csv`` and ``worst.txt``, with
+the drop per rail), and the current of each supply tap (``taps.csv``).
+The top's taps are the ``[power]`` sources of ``signoff/rfc.toml``. The
+lane lists none, so its taps are its supply pins, as sign-off feeds the
+lane over them.
 
 Top-level units and their signals
 ---------------------------------

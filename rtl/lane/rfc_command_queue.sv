@@ -1,11 +1,16 @@
-// Command queue: command words enter a four-entry queue as soon as they are
+// Command queue: command words enter the queue as soon as they are
 // registered, but an entry becomes visible to the resampler only after a
 // delay line as long as the block path, so every block sent before the
 // command has its last row written by then. The queue shifts on a pop, so
-// the head is always entry 0.
+// the head is always entry 0. The resampler pops a command when it starts
+// it, and the top counts that command until its res_done, so of the four
+// commands the top lets a lane hold, at most three wait here. All four could
+// wait only in an idle lane, which starts a command 10 cycles after it is
+// registered, whereas four commands with a block beat between each take at
+// least 12 cycles to arrive.
 module rfc_command_queue #(
   parameter int WIDTH = 107,
-  parameter int DEPTH = 4,
+  parameter int DEPTH = 3,
   parameter int DELAY = 6
 ) (
   input  logic             clk,
@@ -42,7 +47,7 @@ module rfc_command_queue #(
     end
   end
 
-  // The top never has more than DEPTH commands outstanding in a lane
+  // Never more than DEPTH commands waiting
   overflow : assert property (@(posedge clk) disable iff (!rst_n) !(command_valid && !pop && (stored_q == COUNT_BITS'(DEPTH))));
 
   // Entries

@@ -194,7 +194,8 @@ module rfc_lane
   };
 
   rfc_command_queue #(
-    .WIDTH (COMMAND_BITS)
+    .WIDTH (COMMAND_BITS),
+    .DEPTH (3)
   ) u_command_queue (
     .clk           (clk),
     .rst_n         (rst_n),
