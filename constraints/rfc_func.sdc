@@ -18,10 +18,13 @@ set_timing_derate -late 1.10 -cell_delay [get_cells {u_lane0 u_lane1 u_lane2 u_l
 # Test pins
 # The flow sets RFC_TEST_PINS_FREE so that it also repairs the shift paths.
 if {[info exists ::env(RFC_TEST_PINS_FREE)] && $::env(RFC_TEST_PINS_FREE)} {
-  # The test pins change only between test phases, so their paths into cfg_clk get the crossing bound, not a clk budget.
-  set_max_delay 6.666 -ignore_clock_latency -from [get_ports {scan_en test_mode}] -to [get_clocks cfg_clk]
-  # No hold check applies to a pin that is static while cfg_clk runs.
-  set_false_path -hold -from [get_ports {scan_en test_mode}] -to [get_clocks cfg_clk]
+  # Both pins are held in functional operation and change only between test phases, on the tester's 40 ns cycle,
+  # so their paths get the shift period (6 clk periods) with the hold check at the launch edge. No bench moves them.
+  set_multicycle_path -setup 6 -from [get_ports {scan_en test_mode}] -to [get_clocks clk]
+  set_multicycle_path -hold 5 -from [get_ports {scan_en test_mode}] -to [get_clocks clk]
+  # cfg_clk's edges do not line up with clk's, so paths into it get the same 40 ns as a bound.
+  set_max_delay 39.996 -ignore_clock_latency -from [get_ports {scan_en test_mode}] -to [get_clocks cfg_clk]
+  set_min_delay 0.0 -ignore_clock_latency -from [get_ports {scan_en test_mode}] -to [get_clocks cfg_clk]
 } else {
   # Scan shift is off in functional operation
   set_case_analysis 0 [get_ports scan_en]
