@@ -15,12 +15,14 @@ SUPPLY_OUT ?= $(BUILD)/supply
 SUPPLY_LANE_RUN ?= $(BUILD)/signoff/lane
 SUPPLY_LANE_DEF ?= $(BUILD)/lane/final.def
 SUPPLY_LANE_FILL_MW ?= 0
+SUPPLY_LANE_SOURCES ?= signoff/lane.toml
 SUPPLY_LANE_LEFS ?= $(SUPPLY_CELL_LEF) $(SUPPLY_SRAM_LEF)/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 
 # Top: the workload's power plus 0.5 fills a cycle at 150 MHz and 144 pJ a fill
 SUPPLY_RFC_RUN ?= $(BUILD)/signoff/rfc
 SUPPLY_RFC_DEF ?= $(BUILD)/rfc/final.def
 SUPPLY_RFC_FILL_MW ?= 10.8
+SUPPLY_RFC_SOURCES ?= signoff/rfc.toml
 SUPPLY_RFC_LEFS ?= $(SUPPLY_CELL_LEF) \
   $(SUPPLY_SRAM_LEF)/RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
   $(SUPPLY_SRAM_LEF)/RM_IHPSG13_1P_256x48_c2_bm_bist.lef \
@@ -31,12 +33,14 @@ SUPPLY_RFC_LEFS ?= $(SUPPLY_CELL_LEF) \
 supply-lane:
 	$(PYTHON) scripts/supply.py --run $(SUPPLY_LANE_RUN) --def $(SUPPLY_LANE_DEF) \
 	  --tech-lef $(SUPPLY_TECH_LEF) $(addprefix --lef ,$(SUPPLY_LANE_LEFS)) \
-	  --fill-mw $(SUPPLY_LANE_FILL_MW) --level lane --out $(SUPPLY_OUT)/lane
+	  --fill-mw $(SUPPLY_LANE_FILL_MW) --sources $(SUPPLY_LANE_SOURCES) --level lane \
+	  --out $(SUPPLY_OUT)/lane
 
 supply-rfc:
 	$(PYTHON) scripts/supply.py --run $(SUPPLY_RFC_RUN) --def $(SUPPLY_RFC_DEF) \
 	  --tech-lef $(SUPPLY_TECH_LEF) $(addprefix --lef ,$(SUPPLY_RFC_LEFS)) \
-	  --fill-mw $(SUPPLY_RFC_FILL_MW) --level rfc --out $(SUPPLY_OUT)/rfc
+	  --fill-mw $(SUPPLY_RFC_FILL_MW) --sources $(SUPPLY_RFC_SOURCES) --level rfc \
+	  --out $(SUPPLY_OUT)/rfc
 
 # Small cases with known figures and broken inputs, each with the exit status it must give
 supply-cases:

@@ -10,6 +10,7 @@ import os
 import re
 import sys
 import time
+import tomllib
 
 CURRENT_HEADER = ["Node0 Layer", "Node0 X location", "Node0 Y location",
                   "Node1 Layer", "Node1 X location", "Node1 Y location", "Current"]
@@ -19,6 +20,26 @@ VOLTAGE_HEADER = ["Instance", "Terminal", "Layer", "X location", "Y location", "
 # up to 0.5 nm off its shape after rounding.
 TOLERANCE = 0.002
 BUCKET = 20.0
+
+# A pin may stop short of the strap end that carries the solver's node, so a tap with no
+# node on its shape takes the nearest node of its layer within this reach, in um.
+TAP_REACH = 5.0
+
+# Electromigration limits from the SG13G2 Process Specification, section 2.15 "Maximum
+# Current Densities" (11 years at 105 C). A line takes mA/um of width, and up to the width
+# given an absolute mA instead (IMAXM1 0.36 mA for Metal1 of 0.16 to 0.36 um). A via takes
+# mA per via, which for an array is per cut. The kit's LEF repeats these numbers as
+# DCCURRENTDENSITY, for cut layers without a unit, so the two must agree.
+LINE_LIMITS = {
+    "Metal1": (1.0, 0.36, 0.36),
+    "Metal2": (2.0, 0.3, 0.6),
+    "Metal3": (2.0, 0.3, 0.6),
+    "Metal4": (2.0, 0.3, 0.6),
+    "Metal5": (2.0, 0.3, 0.6),
+    "TopMetal1": (15.0, None, None),
+    "TopMetal2": (16.0, None, None),
+}
+VIA_LIMITS = {"Via1": 0.4, "Via2": 0.4, "Via3": 0.4, "Via4": 0.4, "TopVia1": 1.4, "TopVia2": 10.0}
 
 
 class InputError(Exception):
@@ -30,10 +51,12 @@ def parse_args():
         description="Scales sign-off's static drop and grid currents of one level from the "
                     "workload's power to the supply limits' power, margin x (workload + fill), "
                     "and holds them to the limits: drop per rail, current density on every "
-                    "grid wire segment (mA/um of wire width) and every via (mA per cut).",
+                    "grid wire segment (mA/um of wire width) and every via (mA per cut), "
+                    "against the process specification's maximum current densities.",
         epilog="Exit status: 0 within every limit, 1 a limit exceeded, 2 an input missing or "
-               "unreadable, a segment matched to no wire or via, or a layer without "
-               "DCCURRENTDENSITY.")
+               "unreadable, a segment matched to no wire, via pad or via, a layer whose "
+               "DCCURRENTDENSITY is missing or differs from the process specification's, or a "
+               "supply tap on no pin or node.")
     parser.add_argument("--run", required=True,
                         help="sign-off run folder of the level (report.json, ir/NET.current.csv, "
                              "ir/NET.voltage.csv)")
@@ -53,10 +76,11 @@ def parse_args():
     parser.add_argument("--drop-limit-pct", type=float, default=1.0,
                         help="largest static drop per rail, percent of the supply (default 1.0)")
     parser.add_argument("--density-share", type=float, default=0.35,
-                        help="share of the LEF's DCCURRENTDENSITY allowed (default 0.35)")
-    parser.add_argument("--cut-limit", choices=["per-cut", "per-area"], default="per-cut",
-                        help="reading of a cut layer's DCCURRENTDENSITY: mA per cut (default) or "
-                             "mA/um2 of cut area")
+                        help="share of the process specification's maximum current densities "
+                             "allowed (default 0.35)")
+    parser.add_argument("--sources",
+                        help="sign-off settings of the level (TOML); the supply taps are its "
+                             "[power] sources, or the DEF's supply pins if it lists none")
     parser.add_argument("--supply-volts", type=float,
                         help="supply of sign-off's drop run (default: from its ir figures)")
     parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"],
@@ -65,7 +89,8 @@ def parse_args():
                         help="worst items listed per layer (default 5)")
     parser.add_argument("--level", help="name in the report (default: report.json's name)")
     parser.add_argument("--out", required=True,
-                        help="folder for report.txt and summary.txt")
+                        help="folder for report.txt, summary.txt, worst.csv, worst.txt and "
+                             "taps.csv")
     return parser.parse_args()
 
 
@@ -141,7 +166,7 @@ def read_tech_lef(path):
 
 def lef_via(name, lines, layers):
     """A LEF via: its cut layer, cut count and the metal rectangles per layer, in um."""
-    via = {"layers": {}, "cut": None, "cuts": 0, "cut_area": None}
+    via = {"layers": {}, "cut": None, "cuts": 0}
     current = None
     rule = {}
     for number, words in lines:
@@ -152,7 +177,6 @@ def lef_via(name, lines, layers):
             if layers.get(current, {}).get("type") == "CUT":
                 via["cut"] = current
                 via["cuts"] += 1
-                via["cut_area"] = (values[2] - values[0]) * (values[3] - values[1])
             via["layers"].setdefault(current, []).append(tuple(values))
         elif words[0] in ("VIARULE", "CUTSIZE", "LAYERS", "CUTSPACING", "ENCLOSURE",
                           "ROWCOL", "ORIGIN", "OFFSET", "PATTERN"):
@@ -183,7 +207,6 @@ def rule_via(name, rule, scale):
                 x + width / 2 + enclose_x, y + height / 2 + enclose_y)
 
     return {"cut": cut, "cuts": rows * cols,
-            "cut_area": cut_w * cut_h,
             "layers": {bottom: [box(offset[0], offset[1], enclosure[0], enclosure[1])],
                        top: [box(offset[2], offset[3], enclosure[2], enclosure[3])],
                        cut: [box(0, 0, 0, 0)]}}
@@ -348,12 +371,11 @@ def def_via(name, tokens, scale, layers):
             rule[key] = values
     if "VIARULE" in rule:
         return rule_via(name, rule, scale)
-    via = {"layers": {}, "cut": None, "cuts": 0, "cut_area": None}
+    via = {"layers": {}, "cut": None, "cuts": 0}
     for layer, box in rects:
         if layers.get(layer, {}).get("type") == "CUT":
             via["cut"] = layer
             via["cuts"] += 1
-            via["cut_area"] = (box[2] - box[0]) * (box[3] - box[1])
         via["layers"].setdefault(layer, []).append(box)
     return via
 
@@ -403,9 +425,12 @@ class Grid:
 
 
 def build_net(name, tokens, design, layers, tech_vias, macros, scale):
-    """Wire rectangles and via instances of one special net, pins and macro pins included."""
+    """Wire rectangles, via instances and via pads of one special net, pins and macro pins
+    included, and the net's own pin shapes."""
     wires = Grid()
     vias = Grid()
+    pads = Grid()
+    pin_shapes = []
     via_defs = {}
 
     def via_of(via_name):
@@ -423,12 +448,14 @@ def build_net(name, tokens, design, layers, tech_vias, macros, scale):
         if not via["cut"] or not via["cuts"]:
             raise InputError(f"via {via_name} has no cut")
         instance = {"name": via_name, "x": x, "y": y, "cut": via["cut"], "cuts": via["cuts"],
-                    "cut_area": via.get("cut_area"), "current": 0.0, "segments": 0}
+                    "current": 0.0, "segments": 0}
         for layer, boxes in via["layers"].items():
             if layer == via["cut"]:
                 continue
             for box in boxes:
-                vias.add((via["cut"], layer), (box[0] + x, box[1] + y, box[2] + x, box[3] + y), instance)
+                moved = (box[0] + x, box[1] + y, box[2] + x, box[3] + y)
+                vias.add((via["cut"], layer), moved, instance)
+                pads.add(layer, moved, instance)
 
     def add_path(layer, width, points, shape):
         if len(points) == 1:
@@ -550,6 +577,7 @@ def build_net(name, tokens, design, layers, tech_vias, macros, scale):
                 box = (min(c[0] for c in corners), min(c[1] for c in corners),
                        max(c[0] for c in corners), max(c[1] for c in corners))
                 wires.add(layer, box, {"width": None, "shape": "PIN"})
+                pin_shapes.append((layer, box))
 
     # supply pins of the cells and macros on the net
     pin_names = {pin for component, pin in connections if component == "*"}
@@ -580,7 +608,7 @@ def build_net(name, tokens, design, layers, tech_vias, macros, scale):
                                    orient, macro["size"], (px, py))
                 kind = "cell" if macro["class"] == "CORE" else "macro"
                 wires.add(layer, moved, {"width": None, "shape": kind})
-    return wires, vias
+    return wires, vias, pads, pin_shapes
 
 
 # Sign-off's outputs
@@ -629,8 +657,28 @@ def narrow_side(box):
     return min(box[2] - box[0], box[3] - box[1])
 
 
-def check_currents(path, net, wires, vias, order, layers):
-    """Matches every segment to its grid wire, cell pin or via.
+def overlaps(box, other):
+    return box[0] - TOLERANCE <= other[2] and other[0] <= box[2] + TOLERANCE and \
+        box[1] - TOLERANCE <= other[3] and other[1] <= box[3] + TOLERANCE
+
+
+def pad_widths(pads, layer, end0, end1, wires0, wires1):
+    """Widths for a segment with an end on a via pad and the other on that pad or on a wire
+    that the pad overlaps."""
+    pads0 = pads.at(layer, *end0)
+    pads1 = pads.at(layer, *end1)
+    widths = [narrow_side(box) for box, pad in pads0 if (box, pad) in pads1]
+    for pad_list, wire_list in ((pads0, wires1), (pads1, wires0)):
+        for pad_box, pad in pad_list:
+            for box, item in wire_list:
+                if item["shape"] != "cell" and overlaps(pad_box, box):
+                    widths.append(min(narrow_side(pad_box), item["width"] or narrow_side(box)))
+    return widths
+
+
+def check_currents(path, net, wires, vias, pads, taps, order, layers):
+    """Matches every segment to its grid wire, via pad, cell pin or via, and adds up the
+    current that leaves each supply tap.
 
     Returns the grid wire items, the cell pin items, the via instances with their current,
     and the segments matched to nothing."""
@@ -645,6 +693,11 @@ def check_currents(path, net, wires, vias, order, layers):
         x1, y1 = number_of(path, number, row[4]), number_of(path, number, row[5])
         amps = abs(number_of(path, number, row[6]))
         where = (x0, y0, x1, y1)
+
+        for node, other in (((layer0, x0, y0), (layer1, x1, y1)), ((layer1, x1, y1), (layer0, x0, y0))):
+            for box, tap in taps.at(node[0], node[1], node[2]):
+                tap["incident"].setdefault(node, []).append((other, amps))
+
         if layer0 == layer1:
             if x0 == x1 and y0 == y1:
                 misses.append((number, "segment of no length", row))
@@ -656,7 +709,14 @@ def check_currents(path, net, wires, vias, order, layers):
             widths = [item["width"] or narrow_side(box) for key, (box, item) in ends0.items()
                       if key in ends1 and item["shape"] != "cell"]
             if widths:
-                items.append((amps / max(widths), layer0, where, amps, max(widths)))
+                items.append((amps / max(widths), layer0, where, amps, max(widths), "wire"))
+                continue
+            # A via pad may stand past the wire it sits on, and the solver then puts the
+            # via's node on the pad alone. Such a link is judged on the narrower shape.
+            widths = pad_widths(pads, layer0, (x0, y0), (x1, y1), list(ends0.values()),
+                                list(ends1.values()))
+            if widths:
+                items.append((amps / max(widths), layer0, where, amps, max(widths), "via pad"))
                 continue
             # The solver also links the rails to each cell's own supply pin shapes, often
             # on a slant. Those links are the library's metal, so they are counted, not judged.
@@ -694,7 +754,47 @@ def check_currents(path, net, wires, vias, order, layers):
     return items, cell_items, list(used_vias.values()), misses
 
 
+def merge_shapes(shapes):
+    """Joins overlapping shapes of a layer into their bounding boxes."""
+    merged = []
+    for layer, box in shapes:
+        while True:
+            joined = [entry for entry in merged if entry[0] == layer and overlaps(entry[1], box)]
+            if not joined:
+                break
+            for entry in joined:
+                merged.remove(entry)
+                box = (min(box[0], entry[1][0]), min(box[1], entry[1][1]),
+                       max(box[2], entry[1][2]), max(box[3], entry[1][3]))
+        merged.append((layer, box))
+    return merged
+
+
+def tap_current(tap):
+    """Current leaving a tap's nodes, their count and how far the nearest lies off its shape.
+
+    The nodes of a tap are all at the supply, so every segment from one of them to any
+    other node carries current away from the tap."""
+    box = tap["box"]
+
+    def offset(node):
+        return math.hypot(max(box[0] - node[1], 0, node[1] - box[2]),
+                          max(box[1] - node[2], 0, node[2] - box[3]))
+
+    if not tap["incident"]:
+        return None
+    nearest = min(tap["incident"], key=offset)
+    if offset(nearest) <= TOLERANCE:
+        nodes = {node for node in tap["incident"] if offset(node) <= TOLERANCE}
+    else:
+        nodes = {nearest}
+    amps = sum(current for node in nodes for other, current in tap["incident"][node]
+               if other not in nodes)
+    return amps, len(nodes), offset(nearest)
+
+
 def limit_of(layers, layer):
+    """The process specification's limit of a layer, once the LEF is seen to agree."""
     entry = layers.get(layer)
     if entry is None:
         raise InputError(f"layer {layer} is not in the technology LEF")
@@ -702,7 +802,25 @@ def limit_of(layers, layer):
         raise InputError(f"layer {layer}: a DCCURRENTDENSITY table is not read")
     if entry["density"] is None:
         raise InputError(f"layer {layer} has no DCCURRENTDENSITY")
-    return entry["density"]
+    if layer in LINE_LIMITS:
+        limit = LINE_LIMITS[layer]
+        base = limit[0]
+    elif layer in VIA_LIMITS:
+        limit = base = VIA_LIMITS[layer]
+    else:
+        raise InputError(f"layer {layer} has no maximum current density in the process specification")
+    if abs(entry["density"] - base) > 1e-9:
+        raise InputError(f"layer {layer}: the LEF's DCCURRENTDENSITY {entry['density']:g} is not the "
+                         f"process specification's {base:g}")
+    return limit
+
+
+def line_limit(limit, width, share):
+    """Allowed mA/um of a line of a width; a narrow line's absolute mA is spread over it."""
+    density, narrow_width, narrow_ma = limit
+    if narrow_width is not None and width < narrow_width - 1e-9:
+        return share * narrow_ma / width, "narrow"
+    return share * density, "wide"
 
 
 def main():
@@ -756,7 +874,6 @@ def main():
         figure("supply_v", f"{supply:g}")
         figure("drop_limit_pct", f"{args.drop_limit_pct:g}")
         figure("density_share", f"{args.density_share:g}")
-        figure("cut_limit", args.cut_limit)
 
         # technology and geometry
         layers, order, tech_vias, units = read_tech_lef(args.tech_lef)
@@ -805,81 +922,194 @@ def main():
             raise InputError(f"the pin voltages give {largest_mv:.3f} mV of drop, report.json's "
                              f"ir_drop_mv {recorded:.3f} mV: the files are not of one run")
 
+        # supply taps
+        sources = {}
+        if args.sources:
+            with open(need_file(args.sources), "rb") as handle:
+                settings = tomllib.load(handle)
+            sources = settings.get("power", {}).get("sources", {})
+            if not isinstance(sources, dict):
+                raise InputError(f"{args.sources}: [power] sources is not a table of rails")
+
         # current density
         say("")
-        cut_note = "mA per cut" if args.cut_limit == "per-cut" else "mA/um2 of cut area"
-        say(f"Current density at the scaled power, against {args.density_share:g} of the LEF's "
-            f"DCCURRENTDENSITY (routing mA/um, cuts {cut_note})")
+        say(f"Current density at the scaled power, against {args.density_share:g} of the maximum "
+            "current densities of the SG13G2 Process Specification, section 2.15 (lines mA/um, "
+            "narrow lines their absolute mA over the width, vias mA per cut)")
         over_by_layer = {}
         counted = {}
         listing = {}
         unmatched = 0
+        tap_rows = []
         for net in args.nets:
-            wires, vias = build_net(net, design["nets"][net], design, layers, tech_vias, macros, scale)
+            wires, vias, pads, pin_shapes = build_net(net, design["nets"][net], design, layers,
+                                                      tech_vias, macros, scale)
+            taps = Grid()
+            net_taps = []
+            # A pin's ports may repeat a strap end in shapes of their own, so one tap
+            # stands for each group of overlapping shapes.
+            pin_shapes = merge_shapes(pin_shapes)
+            if net in sources:
+                for source in sources[net]:
+                    if not (isinstance(source, list) and len(source) == 3):
+                        raise InputError(f"{args.sources}: source {source} of {net} is not "
+                                         "[layer, x, y]")
+                    layer, x, y = source[0], float(source[1]), float(source[2])
+                    boxes = [box for shape_layer, box in pin_shapes if shape_layer == layer and
+                             box[0] - TOLERANCE <= x <= box[2] + TOLERANCE and
+                             box[1] - TOLERANCE <= y <= box[3] + TOLERANCE]
+                    if not boxes:
+                        raise InputError(f"source of {net} at ({x}, {y}) on {layer} lies on no "
+                                         "supply pin of the DEF")
+                    net_taps.append({"layer": layer, "x": x, "y": y, "box": boxes[0]})
+                tap_origin = f"[power] sources of {args.sources}"
+            else:
+                for layer, box in pin_shapes:
+                    net_taps.append({"layer": layer, "x": (box[0] + box[2]) / 2,
+                                     "y": (box[1] + box[3]) / 2, "box": box})
+                tap_origin = "supply pins of the DEF, as the level lists no sources"
+            for tap in net_taps:
+                tap["incident"] = {}
+                box = tap["box"]
+                taps.add(tap["layer"], (box[0] - TAP_REACH, box[1] - TAP_REACH,
+                                        box[2] + TAP_REACH, box[3] + TAP_REACH), tap)
+
             items, cell_items, instances, misses = check_currents(
-                os.path.join(args.run, "ir", f"{net}.current.csv"), net, wires, vias, order, layers)
+                os.path.join(args.run, "ir", f"{net}.current.csv"), net, wires, vias, pads, taps,
+                order, layers)
             if cell_items:
                 amps, layer, (x0, y0, x1, y1) = max(cell_items)
                 say(f"{net}: {len(cell_items)} links into cells' own supply pins, not judged, largest "
                     f"{amps * 1000 * factor:.4f} mA on {layer} ({x0:.3f}, {y0:.3f})-({x1:.3f}, {y1:.3f})")
             figure(f"cell_links_{net}", len(cell_items))
+            pad_links = sum(1 for item in items if item[5] == "via pad")
+            if pad_links:
+                say(f"{net}: {pad_links} segments end on a via pad that stands past its wire")
+            figure(f"pad_links_{net}", pad_links)
             unmatched += len(misses)
             for number, reason, row in misses[:5]:
                 say(f"unmatched {net} line {number}: {reason}: {','.join(row)}")
             if len(misses) > 5:
                 say(f"unmatched {net}: {len(misses) - 5} more")
             figure(f"unmatched_{net}", len(misses))
-            for density, layer, (x0, y0, x1, y1), amps, width in items:
-                limit = args.density_share * limit_of(layers, layer)
+
+            for density, layer, (x0, y0, x1, y1), amps, width, kind in items:
+                # A pad link is no line, so it gets no narrow line's allowance.
+                limit, rule = line_limit(limit_of(layers, layer), width if kind == "wire" else math.inf,
+                                         args.density_share)
                 value = density * 1000 * factor
-                entry = (value / limit, value, limit, net,
-                         f"{net} {layer} ({x0:.3f}, {y0:.3f})-({x1:.3f}, {y1:.3f}) "
-                         f"{amps * 1000 * factor:.4f} mA over {width:.3f} um")
+                entry = {"share": value / limit, "value": value, "limit": limit, "net": net,
+                         "layer": layer, "kind": kind if rule == "wide" else f"narrow {kind}",
+                         "where": f"({x0:.3f}, {y0:.3f})-({x1:.3f}, {y1:.3f})",
+                         "current": amps * 1000 * factor, "width": width, "cuts": None,
+                         "unit": "mA/um"}
                 keep(listing, layer, entry, args.worst)
                 counted[layer] = counted.get(layer, 0) + 1
                 if value > limit:
                     over_by_layer[layer] = over_by_layer.get(layer, 0) + 1
             for instance in instances:
                 cut = instance["cut"]
-                density = limit_of(layers, cut)
-                if args.cut_limit == "per-cut":
-                    limit = args.density_share * density
-                else:
-                    if not instance["cut_area"]:
-                        raise InputError(f"via {instance['name']}: cut area unknown")
-                    limit = args.density_share * density * instance["cut_area"]
+                limit = args.density_share * limit_of(layers, cut)
                 value = instance["current"] * 1000 * factor / instance["cuts"]
-                entry = (value / limit, value, limit, net,
-                         f"{net} {instance['name']} at ({instance['x']:.3f}, {instance['y']:.3f}) "
-                         f"{instance['current'] * 1000 * factor:.4f} mA over {instance['cuts']} cuts"
-                         f" in {instance['segments']} segment(s)")
+                entry = {"share": value / limit, "value": value, "limit": limit, "net": net,
+                         "layer": cut, "kind": instance["name"],
+                         "where": f"({instance['x']:.3f}, {instance['y']:.3f})",
+                         "current": instance["current"] * 1000 * factor, "width": None,
+                         "cuts": instance["cuts"], "segments": instance["segments"],
+                         "unit": "mA/cut"}
                 keep(listing, cut, entry, args.worst)
                 counted[cut] = counted.get(cut, 0) + 1
                 if value > limit:
                     over_by_layer[cut] = over_by_layer.get(cut, 0) + 1
 
+            # taps against the rail's whole current
+            rail_ma = workload_mw / supply * factor
+            taps_ma = 0.0
+            for tap in net_taps:
+                found = tap_current(tap)
+                if found is None:
+                    raise InputError(f"tap of {net} at ({tap['x']:.3f}, {tap['y']:.3f}) on {tap['layer']} "
+                                     f"has no node of the current file within {TAP_REACH:g} um")
+                amps, nodes, offset = found
+                taps_ma += amps * 1000 * factor
+                tap_rows.append((net, tap, amps * 1000 * factor, rail_ma, nodes, offset))
+            off_pin = sum(1 for row in tap_rows if row[0] == net and row[5] > TOLERANCE)
+            if off_pin:
+                say(f"{net}: {off_pin} taps hold no node on their own shape and take the nearest, "
+                    f"up to {max(row[5] for row in tap_rows if row[0] == net):.3f} um off")
+            if net_taps:
+                say(f"{net}: {len(net_taps)} taps ({tap_origin}) carry {taps_ma:.3f} mA of the "
+                    f"rail's {rail_ma:.3f} mA ({100 * taps_ma / rail_ma:.1f} %), largest "
+                    f"{max(row[2] for row in tap_rows if row[0] == net):.3f} mA")
+            else:
+                say(f"{net}: no taps, as the level lists no sources and the DEF no supply pin")
+            figure(f"taps_{net}", len(net_taps))
+            figure(f"taps_{net}_ma", f"{taps_ma:.4f}")
+            figure(f"rail_{net}_ma", f"{rail_ma:.4f}")
+
         for entries in listing.values():
-            entries.sort(key=lambda item: -item[0])
+            entries.sort(key=lambda item: -item["share"])
             del entries[args.worst:]
-        say(f"{'layer':10} {'items':>7} {'worst':>9} {'limit':>7} {'use %':>6} {'over':>5}")
-        for layer in [name for name in order if name in listing]:
+        say(f"{'layer':10} {'items':>7} {'worst':>9} {'limit':>7} {'use %':>7} {'over':>5}")
+        layer_order = [name for name in order if name in listing]
+        for layer in layer_order:
             worst = listing[layer][0]
-            unit = "mA/um" if layers[layer]["type"] == "ROUTING" else "mA/cut"
             over = over_by_layer.get(layer, 0)
             over_total += over
-            say(f"{layer:10} {counted[layer]:7d} {worst[1]:9.5f} {worst[2]:7.4f} {100 * worst[0]:6.2f} "
-                f"{over:5d}  {unit}")
-            figure(f"density_{layer}_worst", f"{worst[1]:.6f}")
-            figure(f"density_{layer}_limit", f"{worst[2]:.6f}")
+            say(f"{layer:10} {counted[layer]:7d} {worst['value']:9.5f} {worst['limit']:7.4f} "
+                f"{100 * worst['share']:7.2f} {over:5d}  {worst['unit']}")
+            figure(f"density_{layer}_worst", f"{worst['value']:.6f}")
+            figure(f"density_{layer}_limit", f"{worst['limit']:.6f}")
+            figure(f"density_{layer}_pct", f"{100 * worst['share']:.2f}")
             figure(f"density_{layer}_over", over)
         say("")
         say("Worst items")
-        for layer in [name for name in order if name in listing]:
-            for share, value, limit, net, text in listing[layer]:
-                say(f"  {layer:10} {value:9.5f} ({100 * share:6.2f} % of limit)  {text}")
+        for layer in layer_order:
+            for entry in listing[layer]:
+                say(f"  {layer:10} {entry['value']:9.5f} ({100 * entry['share']:6.2f} % of limit)  "
+                    f"{describe(entry)}")
+
+        # hand-off tables
+        os.makedirs(args.out, exist_ok=True)
+        with open(os.path.join(args.out, "worst.csv"), "w", newline="") as handle:
+            writer = csv.writer(handle)
+            writer.writerow(["level", "layer", "kind", "net", "location", "current_ma", "width_um",
+                             "cuts", "density", "limit", "unit", "percent_of_limit"])
+            for layer in layer_order:
+                entry = listing[layer][0]
+                writer.writerow([level, layer, entry["kind"], entry["net"], entry["where"],
+                                 f"{entry['current']:.5f}",
+                                 "" if entry["width"] is None else f"{entry['width']:.3f}",
+                                 "" if entry["cuts"] is None else entry["cuts"],
+                                 f"{entry['value']:.5f}", f"{entry['limit']:.5f}", entry["unit"],
+                                 f"{100 * entry['share']:.2f}"])
+        lines = [f"Worst grid wire and via of each layer, {level}, at {factor:.4f} x sign-off's currents",
+                 f"{'layer':10} {'current mA':>10} {'width/cuts':>10} {'density':>9} {'limit':>8} "
+                 f"{'unit':6} {'%':>7}  where"]
+        for layer in layer_order:
+            entry = listing[layer][0]
+            size = f"{entry['width']:.3f} um" if entry["cuts"] is None else f"{entry['cuts']} cuts"
+            lines.append(f"{layer:10} {entry['current']:10.4f} {size:>10} {entry['value']:9.5f} "
+                         f"{entry['limit']:8.4f} {entry['unit']:6} {100 * entry['share']:7.2f}  "
+                         f"{entry['net']} {entry['kind']} {entry['where']}")
+        lines.append("")
+        for net in args.nets:
+            lines.append(f"drop {net} {figures_of(summary, f'drop_{net}_mv')} mV, "
+                         f"{figures_of(summary, f'drop_{net}_pct')} % of the supply "
+                         f"(limit {args.drop_limit_pct:g} %)")
+        with open(os.path.join(args.out, "worst.txt"), "w") as handle:
+            handle.write("\n".join(lines) + "\n")
+        with open(os.path.join(args.out, "taps.csv"), "w", newline="") as handle:
+            writer = csv.writer(handle)
+            writer.writerow(["level", "rail", "layer", "x", "y", "x0", "y0", "x1", "y1", "nodes",
+                             "node_offset_um", "current_ma", "percent_of_rail"])
+            for net, tap, current, rail_ma, nodes, offset in tap_rows:
+                writer.writerow([level, net, tap["layer"], f"{tap['x']:.3f}", f"{tap['y']:.3f}",
+                                 *(f"{value:.3f}" for value in tap["box"]), nodes, f"{offset:.3f}",
+                                 f"{current:.4f}", f"{100 * current / rail_ma:.2f}"])
         figure("unmatched", unmatched)
         if unmatched:
-            problems.append(f"{unmatched} segments matched to no wire or via")
+            problems.append(f"{unmatched} segments matched to no wire, via pad or via")
     except InputError as error:
         problems.append(str(error))
     except (OSError, ValueError, KeyError, IndexError, json.JSONDecodeError) as error:
@@ -907,8 +1137,20 @@ def keep(listing, layer, entry, count):
     entries = listing.setdefault(layer, [])
     entries.append(entry)
     if len(entries) > 100 * count:
-        entries.sort(key=lambda item: -item[0])
+        entries.sort(key=lambda item: -item["share"])
         del entries[count:]
+
+
+def describe(entry):
+    if entry["cuts"] is None:
+        return (f"{entry['net']} {entry['kind']} {entry['where']} {entry['current']:.4f} mA "
+                f"over {entry['width']:.3f} um")
+    return (f"{entry['net']} {entry['kind']} at {entry['where']} {entry['current']:.4f} mA "
+            f"over {entry['cuts']} cuts in {entry['segments']} segment(s)")
+
+
+def figures_of(summary, key):
+    return next(line.split(" ", 1)[1] for line in summary if line.startswith(key + " "))
 
 
 if __name__ == "__main__":

@@ -8,6 +8,9 @@ mkdir -p "$out"
 passed=0
 failed=0
 
+# Options in cases.txt name their files relative to this folder.
+cd "$here"
+
 while read -r name folder expected options; do
   case "$name" in ''|'#'*) continue ;; esac
   python3 "$root/scripts/supply.py" --run "$here/$folder" --def "$here/grid.def" \
