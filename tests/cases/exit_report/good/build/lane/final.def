@@ -1,0 +1,1 @@
+lane final.def of the exit report case

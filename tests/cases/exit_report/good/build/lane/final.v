@@ -1,0 +1,1 @@
+lane final.v of the exit report case

@@ -1,0 +1,1 @@
+rfc final.def of the exit report case

@@ -1,0 +1,1 @@
+rfc final.v of the exit report case
