@@ -32,3 +32,8 @@ ir_drop_pct = 0.80
 [routing]
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
+
+# Lane outline at RTL freeze: 976.32 x 1070 um, from 63% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 1045000

@@ -1,4 +1,4 @@
-# Sign-off limits of the block, from its specification. The outline joins them at RTL freeze.
+# Sign-off limits of the block, from its specification
 kind = "block"
 kit = "ihp-sg13g2"
 cells = 36000                  # the top's own cells, twice the planned 18,000
@@ -75,3 +75,9 @@ max = 1.0
 [[goal]]
 figure = "bench_lane_latency_cycles"    # longest, block accepted at a lane to its last row written
 max = 8
+
+# Outline at RTL freeze: 6061.44 x 1145.34 um, from 63% utilization in the lanes and 62% in the
+# top centre, within the 7 mm2 limit
+[[goal]]
+figure = "die_area_um2"
+max = 6943000
