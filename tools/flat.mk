@@ -72,6 +72,18 @@ flat-skew:
 	  || status=1; \
 	cat $(FLAT_OUT)/skew_summary.txt; echo "flat-skew: exit $$status"; exit $$status
 
+# Parts of the clk spread at each corner: trunk at each lane's pin, each lane's own sinks, and the
+# top's sinks by the clock gate above them. A report only: the spread itself is judged above.
+FLAT_PARTS = $(foreach corner,$(FLAT_SKEW_CORNERS),$(FLAT_OUT)/parts_$(corner).txt)
+.PHONY: flat-clock-parts
+flat-clock-parts:
+	@mkdir -p $(FLAT_OUT)
+	@rm -f $(FLAT_PARTS)
+	@status=0; \
+	$(foreach corner,$(FLAT_SKEW_CORNERS),$(call flat_session,parts,$(FLAT_SKEW_MODE),$(corner));) \
+	for part in $(FLAT_PARTS); do grep -E '^(# |lane |top none )' $$part || status=1; done; \
+	echo "flat-clock-parts: exit $$status"; exit $$status
+
 # Bad inputs, each of which must stop both checks with the script's own message: a SPEF that does not
 # exist, a lane SPEF cut off inside a net, and a SPEF of another design given for the top.
 FLAT_CASES = $(FLAT_PROJECT)/tests/cases/flat

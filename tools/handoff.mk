@@ -97,7 +97,7 @@ MODES = func shift
 HANDOFF_FILES = $(DESIGN_NAME).gds $(DESIGN_NAME).lef $(foreach corner,$(CORNERS_OUT),$(DESIGN_NAME)_$(corner).lib) \
   $(DESIGN_NAME).v $(foreach corner,$(CORNERS_OUT),$(DESIGN_NAME)_$(corner).spef) \
   $(foreach mode,$(MODES),$(foreach corner,$(CORNERS_OUT),$(DESIGN_NICKNAME)_$(mode)_$(corner).sdc)) \
-  $(if $(filter rfc,$(LEVEL)),taps.csv)
+  $(if $(filter rfc,$(LEVEL)),$(if $(filter 1,$(HANDOFF_WITH_TAPS)),taps.csv))
 
 $(HANDOFF)/$(DESIGN_NAME).gds: $(OUT)/$(HANDOFF_STAGE).gds
 	mkdir -p $(@D)
@@ -130,7 +130,10 @@ $(HANDOFF)/$(DESIGN_NICKNAME)_$(1)_$(2).sdc: $(PROJECT_DIR)/constraints/$(DESIGN
 endef
 $(foreach mode,$(MODES),$(foreach corner,$(CORNERS_OUT),$(eval $(call sdc_rule,$(mode),$(corner)))))
 
-# Supply taps with their currents, from the supply check of the routed top
+# Supply taps with their currents, from the supply check of the routed top. That check reads
+# a whole sign-off run's drop results; CI has none and leaves the table out (HANDOFF_WITH_TAPS=0),
+# which the manifest's first line then says.
+HANDOFF_WITH_TAPS ?= 1
 TAPS_CSV ?= $(BUILD_DIR)/supply/rfc/taps.csv
 $(HANDOFF)/taps.csv: FORCE
 	@test -s $(TAPS_CSV) || { echo "$(LEVEL): no taps file $(TAPS_CSV); the supply check writes it (make supply-rfc SUPPLY_OUT=$(BUILD_DIR)/supply)"; exit 1; }
@@ -215,6 +218,7 @@ MANIFEST_TITLE = $(DESIGN_NAME) at $(HANDOFF_STAGE)$(if $(filter-out $(HANDOFF_S
   abstract views from $(ABSTRACT_STAGE))
 $(HANDOFF)/MANIFEST: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
 	{ echo "# $(MANIFEST_TITLE), collected at $(HEAD_COMMIT): file, stage, commit, bytes, sha256"; \
+	  $(if $(filter rfc,$(LEVEL)),$(if $(filter 1,$(HANDOFF_WITH_TAPS)),,echo "# taps.csv left out: no sign-off run to take the tap currents from";)) \
 	  cd $(HANDOFF) && for file in $(HANDOFF_FILES); do \
 	    case $$file in \
 	      *.sdc) stage=$(HANDOFF_STAGE); commit=$(HEAD_COMMIT);; \

@@ -5,6 +5,7 @@ TOOLS_MK := $(lastword $(MAKEFILE_LIST))
 FLOW_HOME ?= /opt/orfs/flow
 BUILD_DIR ?= $(PROJECT_DIR)/build
 THREADS ?= 4
+include $(PROJECT_DIR)/flow/threads.mk
 
 GATESYN ?= gatesyn
 LAYPNR ?= /usr/local/bin/laypnr
@@ -67,13 +68,13 @@ PLACE_SCRIPTS = $(addprefix $(PROJECT_DIR)/flow/common/,scan_stitch.tcl report_p
 
 ORFS = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(PROJECT_DIR)/flow/$(LEVEL)/config.mk WORK_HOME=$(OUT)/orfs \
-       OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) SDC_FILE=$(SDC_FILE) \
+       OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(LAYOUT_THREADS) SDC_FILE=$(SDC_FILE) \
        SKIP_REPORT_METRICS=1
 
 # Layout scripts of our own (reports, DEF, abstracts) run in laypnr with these.
 LAYOUT_ENV = OUT=$(OUT) RESULTS_DIR=$(ORFS_RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(SDC_FILE) \
              DESIGN_NAME=$(DESIGN_NAME) CHANNEL=$(CHANNEL)
-LAYPNR_SCRIPT = $(LAYPNR) -exit -no_init -threads $(THREADS)
+LAYPNR_SCRIPT = $(LAYPNR) -exit -no_init -threads $(LAYOUT_THREADS)
 
 # A stage is redone only when the content of its inputs changes: it depends on a stamp that
 # holds the hash of its input files and its command line, and the stamp is rewritten only
@@ -90,7 +91,7 @@ TOOL_VERSIONS := $(shell $(GATESYN) --version 2>&1 | head -1; $(LAYPNR) -version
 # Synthesis, in the functional mode: the test pins are held by the SDC's case analysis.
 $(STAMPS)/synth.stamp: STAMP_INPUTS = $(FILE_LIST) $(RTL_FILES) $(SDC_FILE) $(SYNTH_LIBS) $(ADDITIONAL_LEFS) \
   $(PROJECT_DIR)/tools/synth.tcl $(PROJECT_DIR)/flow/$(LEVEL)/config.mk
-SYNTH = env -u RFC_TEST_PINS_FREE SYNTH_THREADS=$(THREADS) SLOW_LIB_FILES="$(SYNTH_LIBS)" \
+SYNTH = env -u RFC_TEST_PINS_FREE SYNTH_THREADS=$(LAYOUT_THREADS) SLOW_LIB_FILES="$(SYNTH_LIBS)" \
   DONT_USE_CELLS="$(SYNTH_DONT_USE)" TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
   SC_LEF=$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef ADDITIONAL_LEFS="$(ADDITIONAL_LEFS)" DESIGN_NAME=$(DESIGN_NAME) \
   SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES)" VERILOG_FILES="$(RTL_FILES)" VERILOG_INCLUDE_DIRS="$(RTL_INCLUDES)" \
