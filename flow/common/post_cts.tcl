@@ -6,6 +6,11 @@ set ::clock_tree_built 1
 source $::env(RFC_SDC_FILE)
 set_propagated_clock [all_clocks]
 
+# A level may finish its tree before repair
+if {[info exists ::env(CLOCK_FINISH_TCL)]} {
+  source $::env(CLOCK_FINISH_TCL)
+}
+
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

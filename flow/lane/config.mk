@@ -62,7 +62,8 @@ export SCAN_EXCLUDE = *reset_sync* *reset_pipeline* *first_stage*
 export CTS_CLUSTER_SIZE = 8
 export CTS_ARGS = -sink_clustering_size 8 -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL = $(PROJECT_DIR)/flow/common/pre_cts.tcl
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/lane/pre_cts.tcl
+export CLOCK_FINISH_TCL = $(PROJECT_DIR)/flow/lane/post_cts.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/common/post_cts.tcl
 export RFC_SDC_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.1
@@ -73,6 +74,9 @@ export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/pre_global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 150 -verbose
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/post_global_route.tcl
+# repair on the extracted wires at sign-off's corners, then the changed nets routed again. The SRAMs'
+# clock now comes at a register leaf's depth, which left their address hold at 26 ps in the flow's view.
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/post_route.tcl
 export DETAILED_ROUTE_ARGS = -verbose 1 -droute_time_limit 2400
 
 # final layout: filler cells without decaps, and the SRAMs' layouts for the GDS

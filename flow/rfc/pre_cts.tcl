@@ -9,6 +9,98 @@ set ::dbu [$::block getDbUnitsPerMicron]
 # lanes. The top's own registers hang on a centre buffer under the root, whose tree the
 # tree builder makes; it is matched to the lanes after the tree is built.
 set clock_net [[$::block findBTerm clk] getNet]
+
+# Clock gates split by placement. A gate whose registers the placer has spread over several
+# hundred um needs a deep tree of its own below it, and the dispatcher's records arrived
+# 0.7 ns after their gate, the block's latest sinks. Such a gate gets a copy for each group
+# of at most 32 nearby registers, placed at the group's centre, on the same clock and enables,
+# so each copy's tree is shallow.
+set split_size 32
+set split_span 250.0
+set copies 0
+proc sink_xy {iterm} {
+  set box [[$iterm getInst] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+}
+foreach gate [$::block getInsts] {
+  if {![string match *lgcp* [[$gate getMaster] getName]]} continue
+  set output [[$gate findITerm GCLK] getNet]
+  if {$output eq "NULL"} continue
+  set sinks {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} { lappend sinks [list $iterm {*}[sink_xy $iterm]] }
+  }
+  set xs [lsort -real [lmap sink $sinks { lindex $sink 1 }]]
+  set ys [lsort -real [lmap sink $sinks { lindex $sink 2 }]]
+  set span [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+  if {[llength $sinks] <= $split_size || $span <= $split_span} continue
+
+  # groups by k-means from seeds spread along the sinks sorted by x, then y
+  set groups [expr {([llength $sinks] + $split_size - 1) / $split_size}]
+  set ordered [lsort -real -index 1 $sinks]
+  set centres {}
+  for {set k 0} {$k < $groups} {incr k} {
+    set seed [lindex $ordered [expr {($k * [llength $ordered]) / $groups + [llength $ordered] / (2 * $groups)}]]
+    lappend centres [lrange $seed 1 2]
+  }
+  for {set round 0} {$round < 20} {incr round} {
+    set members [lrepeat $groups {}]
+    foreach sink $sinks {
+      lassign $sink iterm x y
+      set best 0
+      set best_distance ""
+      for {set k 0} {$k < $groups} {incr k} {
+        lassign [lindex $centres $k] cx cy
+        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+        if {$best_distance eq "" || $distance < $best_distance} {
+          set best $k
+          set best_distance $distance
+        }
+      }
+      lset members $best [concat [lindex $members $best] [list $sink]]
+    }
+    set centres [lmap group $members centre $centres {
+      if {![llength $group]} { set centre } else {
+        list [expr {[tcl::mathop::+ {*}[lmap sink $group { lindex $sink 1 }]] / [llength $group]}] \
+             [expr {[tcl::mathop::+ {*}[lmap sink $group { lindex $sink 2 }]] / [llength $group]}]
+      }
+    }]
+  }
+
+  # the first group stays on the gate, which moves to its centre; the others get copies
+  set name [$gate getName]
+  set clock [[$gate findITerm CLK] getNet]
+  set enable [[$gate findITerm GATE] getNet]
+  set test [[$gate findITerm SCE] getNet]
+  for {set k 0} {$k < $groups} {incr k} {
+    set group [lindex $members $k]
+    if {![llength $group]} continue
+    lassign [lindex $centres $k] cx cy
+    if {$k == 0} {
+      set copy $gate
+    } else {
+      set copy [odb::dbInst_create $::block [$gate getMaster] ${name}_split$k]
+      set net [odb::dbNet_create $::block ${name}_split${k}_gclk]
+      $net setSigType CLOCK
+      [$copy findITerm CLK] connect $clock
+      [$copy findITerm GATE] connect $enable
+      if {$test ne "NULL"} { [$copy findITerm SCE] connect $test }
+      [$copy findITerm GCLK] connect $net
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr copies
+    }
+    $copy setLocation [expr {round($cx * $::dbu)}] [expr {round($cy * $::dbu)}]
+    $copy setPlacementStatus PLACED
+  }
+  puts [format "clock gate %s: %d registers over %.0f um, split in %d" $name [llength $sinks] $span $groups]
+}
+global_connect
+puts "clock gates: $copies copies made"
+
 set lane_pins {}
 set own {}
 foreach iterm [$clock_net getITerms] {
