@@ -62,8 +62,8 @@ export MACRO_PLACE_HALO = 5 5
 export SRAM_CHANNEL = 40
 
 # supply, derived in the floorplan description
-export STRAP_WIDTH = 4.0
-export STRAP_PITCH = 50.0
+export STRAP_WIDTH = 3.2
+export STRAP_PITCH = 25.0
 export SRAM_STRAP_WIDTH = 2.0
 export SRAM_STRAP_PITCH = 20.0
 export SPINE_WIDTH_NORTH = 12.0
