@@ -53,6 +53,16 @@ foreach name $data slot $slots {
   keepout $name
 }
 
+# The placer filled the pin channels with logic whose nets all left by the south channels'
+# mouths, which overflowed there. Soft blockages keep global placement out, so that the
+# channels hold the capture flops and what repair legalises there.
+foreach column $column_x {
+  foreach {lower upper} [list $south_lower $south_upper $north_lower $north_upper] {
+    create_blockage -soft -region [list [expr {$column - $keepout_x}] [expr {$lower + $data_h + $keepout_y}] \
+      [expr {$column + $data_w + $keepout_x}] [expr {$upper - $keepout_y}]]
+  }
+}
+
 # Tag SRAM in the middle band, centred between the columns
 set tag [instances RM_IHPSG13_1P_256x48*]
 if {[llength $tag] != 1} {
@@ -96,3 +106,37 @@ foreach name $lanes index {0 1 2 3} {
   }
   puts "top: [llength $stages] reset stages of $name above its reset pin"
 }
+
+# No rows in the channels beside the north SRAM pairs. The SRAMs close Metal2 to Metal4 over
+# the columns, so every upright wire between the north corridor and the centre's west and east
+# parts runs in these channels, and rails there would take their tracks with via stacks.
+set north_y0 [expr {$north_lower - $keepout_y}]
+set cut 0
+foreach span [list [list [expr {[lindex $lane_x 1] + $lane_w}] [expr {$centre_x0 + $keepout_x}]] \
+                   [list [expr {$centre_x1 - $keepout_x}] [lindex $lane_x 2]]] {
+  lassign $span x0 x1
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= round($north_y0 * $dbu) || [$box yMin] >= round($lane_y1 * $dbu)} continue
+    if {[$box xMax] <= round($x0 * $dbu) || [$box xMin] >= round($x1 * $dbu)} continue
+    set site [$row getSite]
+    set width [$site getWidth]
+    set name [$row getName]
+    set y [$box yMin]
+    set orient [$row getOrient]
+    set start [$box xMin]
+    set end [$box xMax]
+    odb::dbRow_destroy $row
+    set left [expr {(round($x0 * $dbu) - $start) / $width}]
+    if {$left > 0} {
+      odb::dbRow_create $block ${name}_west $site $start $y $orient HORIZONTAL $left $width
+    }
+    set resume [expr {$start + ((round($x1 * $dbu) - $start + $width - 1) / $width) * $width}]
+    set right [expr {($end - $resume) / $width}]
+    if {$right > 0} {
+      odb::dbRow_create $block ${name}_east $site $resume $y $orient HORIZONTAL $right $width
+    }
+    incr cut
+  }
+}
+puts "top: $cut rows cut back from the channels beside the north SRAM pairs"
