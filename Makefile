@@ -17,7 +17,7 @@ CELL_MODELS := tb/cells/sg13g2_slgcp_1.sv
 RTL_FILES = $(shell cat rtl/files.f)
 TB_FILES = $(shell python3 scripts/design_field.py design.json bench.files)
 
-.PHONY: all lint sim model doc-example ci signoff clean
+.PHONY: all lint sim model doc-example ci signoff doc-pins exit-report exit-report-cases clean
 
 all: sim
 
@@ -42,14 +42,33 @@ ci:
 	bash scripts/ci.sh
 
 # Whole sign-off of both levels from a clean checkout, lane first, then the project's own
-# checks on the sign-off runs; outside CI. The global routes' overflow, which the open
-# items list, is let through to the detailed route.
+# checks on the sign-off runs and the documents generated from them; outside CI. Every check
+# runs, and the target fails if any did. The global routes' overflow, which the open items
+# list, is let through to the detailed route.
+SIGNOFF_CHECKS = supply-lane supply-rfc flat-timing flat-skew flat-clock-parts trunks-lane trunks-rfc handoff \
+  scan-shift-lane scan-shift-rfc four-state-rtl four-state-final sim doc-pins exit-report
 signoff:
-	$(MAKE) final-rfc THREADS=$(THREADS) ALLOW_OVERFLOW=1
-	signoff run signoff/lane.toml
-	signoff run signoff/rfc.toml
-	$(MAKE) supply-lane supply-rfc flat-timing flat-skew trunks-lane trunks-rfc handoff-lane handoff-rfc
-	$(MAKE) scan-shift-lane scan-shift-rfc four-state-rtl four-state-final
+	$(MAKE) final-rfc ALLOW_OVERFLOW=1
+	mkdir -p $(BUILD)/checks
+	status=0; \
+	signoff run signoff/lane.toml -j 8 --record || status=1; \
+	signoff run signoff/rfc.toml -j 8 --record || status=1; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) $$check > $(BUILD)/checks/$$check.log 2>&1; then result=pass; else result=FAIL; status=1; fi; \
+	  echo "$$result $$check $$(( $$(date +%s) - start ))s" | tee -a $(BUILD)/checks/summary.txt; \
+	done; \
+	exit $$status
+
+# Generated documents: the pin tables from the routed top, the exit criteria from the runs
+COMMIT ?= $(shell git rev-parse --short HEAD)
+doc-pins:
+	python3 scripts/pin_table.py --def $(BUILD)/rfc/final.def --commit $(COMMIT) \
+	  --pins doc/pins_rfc.rst --supply doc/pins_rfc_supply.rst --routing doc/pins_rfc_layers.rst
+exit-report:
+	python3 scripts/exit_report.py --build $(BUILD) --commit $(COMMIT) --out doc/signoff.rst
+exit-report-cases:
+	bash tests/cases/exit_report/run.sh
 
 # Generated documentation
 doc-example:

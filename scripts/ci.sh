@@ -29,9 +29,9 @@ function_checks() {
 function_checks &
 function_pid=$!
 
-# Flow at full size, then the checks on its results. The top reads the lane's final
-# views, so the lane is routed here; its one track of global-route overflow is open
-# (signoff/pending) and judged by check-grt-lane below.
+# Flow at full size, then the checks on its results. The layout stages run at the thread
+# count that flow/threads.mk pins, whatever THREADS says. The top reads the lane's final
+# views, so the lane is routed here.
 run_step flow make ci-flow THREADS="$threads" ALLOW_OVERFLOW=1
 run_step check-floorplan-lane make check-lane THREADS="$threads"
 run_step check-floorplan-rfc make check-rfc THREADS="$threads"
@@ -53,9 +53,13 @@ for level in lane rfc; do
   run_step check-grt-$level python3 scripts/check_stage.py build/$level/grt_summary.txt flow-$level-grt signoff/pending
   run_step check-route-$level python3 scripts/check_stage.py build/$level/final_summary.txt flow-$level-final signoff/pending
   run_step trunks-$level make trunks-$level THREADS="$threads"
-  run_step handoff-$level make handoff-$level THREADS="$threads"
 done
 run_step trunks-cases make trunks-test-lane THREADS="$threads"
+
+# Hand-off views of both levels and their read-back. The tap table needs a whole sign-off
+# run's drop results, which CI has none of, so it is left out here and the manifest says so.
+run_step handoff make handoff HANDOFF_WITH_TAPS=0 THREADS="$threads"
+run_step handoff-cases make handoff-test THREADS="$threads"
 
 # The goals: the bench's figures, and the outline that the placement check measures
 run_step goals-rfc signoff run signoff/rfc.toml --only bench,placement,goals --out "$out/goals-rfc"
@@ -67,8 +71,10 @@ run_step scan-shift-damaged make scan-shift-damaged
 run_step four-state-final make four-state-final
 run_step flat-timing make flat-timing THREADS="$threads"
 run_step flat-skew make flat-skew THREADS="$threads"
+run_step flat-clock-parts make flat-clock-parts THREADS="$threads"
 run_step flat-cases make flat-bad-input THREADS="$threads"
 run_step supply-cases make supply-cases
+run_step exit-report-cases make exit-report-cases
 
 wait "$function_pid"
 
