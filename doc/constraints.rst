@@ -185,10 +185,12 @@ variable                   effect when set to 1
 ``RFC_TEST_PINS_FREE``     no case analysis on ``scan_en`` and
                            ``test_mode``, so that the flow also times and
                            repairs the shift paths and the reset bypass.
-                           Their paths into ``cfg_clk`` registers then
-                           get the crossing bound, because a ``clk``
-                           budget would time them against the 2 ps that
-                           separate the nearest edges of the two clocks
+                           Paths from both pins get the tester's 40 ns
+                           cycle, six ``clk`` periods (setup 6, hold 5),
+                           and into ``cfg_clk`` registers a 39.996 ns
+                           bound, since the pins change only between
+                           test phases. No bench moves them, so nothing
+                           but this reasoning backs the multicycle
 ``RFC_NO_PORT_DRIVERS``    no ``set_driving_cell``, for writing the lane's
                            timing views, which would otherwise count the
                            clock port's driver into every arc

@@ -95,7 +95,12 @@ die's edge: 3 x 2 + 2 x 10 = 26 um. The spines' widths come from the drop budget
 
 Channels. Each channel holds one TopMetal1 strap of each rail and the 5 um keep-outs of the
 lanes on both sides, and lets repeaters of the lane-to-lane and lane-to-centre wires be
-legalised in its middle. The straps stand 2 um from the keep-outs' outer edges and 4 um
+legalised in its middle. Beside the north SRAM pairs the two channels next to the top
+centre hold no rows: the SRAMs close Metal2 to Metal4 over the columns, so every upright
+wire between the north corridor and the centre's west and east parts runs there, and the
+rails' via stacks had left those wires 8 tracks a gcell. The top's SRAM pin channels are
+kept from global placement by soft blockages, as the lane's are, so that they hold the
+capture flops and what repair legalises there. The straps stand 2 um from the keep-outs' outer edges and 4 um
 apart, since the vias that join them to the SRAMs' Metal5 straps widen them by about
 1 um, so at 30 um each strap is (30 - 2 x 2 - 4) / 2 = 11 um wide; the channels stay at
 30 um.
@@ -225,8 +230,8 @@ Top grid. Each corridor carries a TopMetal1 spine of each rail along the whole b
 the north corridor VSS next to the lanes (12 um) and VDD at the die's edge (12 um), in
 the south corridor VDD next to the lanes (10 um) and VSS at the edge (10 um). Each
 spine stands 2 um from the lanes or the die's edge, and the south ones 2 um apart. Every upright TopMetal1 wire reaches its own
-rail's spine in both corridors: the lanes' strap ends, carried on as risers; the top centre's straps (4 um,
-one of each rail every 50 um); and one strap of each rail in every channel. A wire of the
+rail's spine in both corridors: the lanes' strap ends, carried on as risers; the top centre's straps (3.2 um,
+one of each rail every 25 um); and one strap of each rail in every channel. A wire of the
 outer rail crosses the inner rail's spine through a gap in it, 1.64 um clear on each
 side, where the spine's current passes in a Metal5 bar and a Metal4 piece under the
 gap; the bar reaches 10 um past each end of the gap. The first global route of the top,
@@ -259,7 +264,14 @@ south VSS    10        0.0174     5.0
 Both spines of a rail feed it together, so the rail sees about 2 R1 R2 / (R1 + R2) of
 drop: 5.1 mV on VDD and 5.2 mV on VSS. The peak figures leave the top centre almost no
 current of its own (four lanes at 70 mA are already 280 mA), so we size its straps as if
-it drew 100 mA: 40 straps a rail carry 2.5 mA each and drop 1.8 mV. The top thus takes
+it drew 100 mA: 40 straps a rail carry 2.5 mA each and drop 1.8 mV. The drop is not what
+sets the straps' pitch. The workload showed the top centre burning about twice a lane's
+power per area, and a Metal1 rail segment carries the current of the cells between two
+straps, so at 50 um the rails reached 0.597 mA/um at 1.25 times the peak, against 0.35.
+At 25 um they carry half that. Each strap's via stacks block Metal2 to Metal5 at every
+rail of its own, so the straps were narrowed to 3.2 um, the narrowest at which every
+Metal5 strap over the cache SRAMs still takes a TopVia1 (at 2 um none fitted), which keeps
+the stacks' share of the tracks near the old 4 um every 50 um. The top thus takes
 about 7 mV (0.6 %), which leaves 2.6 mV of the 9.6 mV budget for vias and uneven draw;
 that margin is what sets the spines at 12 and 10 um, where the earlier 16 and 12 um took
 6 mV. Next to a tap a spine carries 11.5 mA each way, at most 1.15 mA/um on TopMetal1
@@ -286,9 +298,16 @@ nets alone. Trunk nets, at both levels, are the clock nets above the leaf buffer
 lane's ``clk`` pin continues the trunk; they take the double-width, double-spacing rule
 ``clock_trunk``, which ``make trunks-LEVEL`` lists net by net.
 
-Each lane builds its own tree from its pin. Its SRAMs are clocked early (the lane's
-latency runs from 0.85 ns at the SRAMs to 1.42 ns at the latest register at the slow
-corner), and the lane's abstract step writes that spread for the top. After the top's
+Each lane builds its own tree from its pin. The tree builder would clock the SRAMs on a
+short tree of their own, 0.37 ns ahead of the registers at the slow corner, so their clock
+pins leave the net before the tree is built. Afterwards each SRAM gets a leaf buffer of its
+own in front of its clock pins, driven from the net above the nearest register leaf, which
+clocks it at a leaf's depth with a sharp edge. The lane's abstract step writes its latency
+spread for the top. At the top, a clock gate whose registers the placer spread over more
+than 250 um is split before the tree is built: a copy of the gate, on the same clock and
+enables, for each group of at most 32 nearby registers, placed at the group's centre. The
+dispatcher's records, 130 registers over 600 um behind one gate, had arrived 0.7 ns after
+it, the latest sinks of the block. After the top's
 repair, delay cells ahead of the centre buffer (or ahead of every lane driver alike,
 should the top be late) bring the middle of the top's own spread to the middle of the
 lanes' spread, which keeps the spread over the whole block least. ``make flat-skew``
