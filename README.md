@@ -10,17 +10,15 @@ lanes (`rfc_lane`), with 25 SRAMs.
 
 ![Routed block: lanes 0 and 1, the top centre with its cache SRAMs, lanes 2 and 3](runs/rfc_routed.png)
 
-**Status: both levels pass their whole sign-off runs (SIGNOFF PASS); the
-block's clock spread at the slow corner and the top's Metal1 rail current
-density are open in the project's own checks.** Both levels go from RTL to GDS in
-the flow. `signoff run signoff/lane.toml` ends SIGNOFF PASS (28 checks,
-DRC and LVS among them). The top carries the architecture's clock trunk in
-its north corridor, routes with no router violation after a repair on
-extracted wires at sign-off's corners, and merges the lane's GDS; its whole
-sign-off run ends SIGNOFF PASS (30 checks, DRC and LVS of the merged GDS
-among them, `runs/signoff.rst`). The figures below come from commit
-`9643e5e`, built with `THREADS=8` (a layout repeats exactly at a fixed
-thread count; CI builds at 4).
+**Status: release 1.0 candidate.** This commit changes the layout to close
+the project's own open checks (clock spread, top Metal1 rail current
+density, the supply script's unmatched segments, the flow mode's test pins)
+and is taken through `make signoff` from a clean checkout; its figures are
+recorded in `runs/` by the commit that follows it. Until then the table
+below gives the figures of commit `9643e5e`, where both levels passed their
+whole sign-off runs (SIGNOFF PASS). Every layout stage now runs at 8 threads
+whatever the command line says (`flow/threads.mk`), so CI, `make signoff`
+and the records build the same layout.
 
 | target | specification | measured | state |
 |---|---|---|---|
@@ -48,12 +46,14 @@ proved equal to the RTL.
 
 ### RTL freeze
 
-The RTL is frozen at commit `49d88ce`, the last to change `rtl/`: scan,
-clock trees, routing and whole sign-off runs at both levels have run on it.
-From here an RTL change needs a reason from a report, a review or a failing
-test. The outline that the utilization rule gives, 6061.44 x 1145.34 um
-(6,942,410 um2, 5.29:1), joins the limits as the goal `die_area_um2` (at
-most 7,000,000 um2) in `signoff/rfc.toml`.
+The RTL was frozen at commit `49d88ce`. One change followed, with its
+reason from a review: commit `8d47aa5` sizes the lane's command queue to
+three entries, since the fourth never filled (the dispatcher counts a
+command until its `res_done`, and the resampler takes the head when it
+starts it). From here an RTL change needs a reason from a report, a review
+or a failing test. The outlines at the freeze are goals of the locked
+limits: `die_area_um2` at most 6,943,000 um2 for the block and 1,045,000
+um2 for the lane.
 
 ### Open
 
@@ -73,12 +73,6 @@ most 7,000,000 um2) in `signoff/rfc.toml`.
   the lane and 189 tracks at the top (all gcell edges with free tracks;
   both detailed routes end with no violation). The flow lets them through
   with `ALLOW_OVERFLOW=1`, and `signoff/pending` lists them.
-- The flow's own mode, with `scan_en` and `test_mode` free, misses setup at
-  placement (lane -0.492 ns, top -0.359 ns); sign-off's modes hold both pins
-  and meet timing.
-- The kit's LEF gives via current limits without a unit. The supply script
-  reads them as mA a cut; read as mA/um2 of cut area, the lane's Via1 to
-  Via4 stand at 99% of the 35% limit.
 - Four mutants of the top's draw survive (26 of 30 caught, above the 85%
   bar): a done counter bit believed unreachable (not proved), a fill flag
   whose next value in reset is already 0, the latency monitor's saturation
@@ -101,11 +95,13 @@ flat skew, and the hand-off views (about 27 minutes at 4 threads).
 Other targets: `make sim` (the testbench in Verilator), `make lint`,
 `make model` (the Murphi models of the cache ordering, outside CI),
 `make final-lane final-rfc` (the flow; see `tools/README.rst`),
-`make handoff-lane handoff-rfc` (GDS, LEF, Liberty at three corners, the
-power-connected netlist, SPEF, SDC by mode and the tap positions, into
-`build/handoff/`), and `make signoff THREADS=8`, which builds both levels,
-runs the whole sign-off of the lane and then of the top, and the project's
-supply, flat timing and skew, trunk and simulation checks on them.
+`make handoff` (GDS, LEF, Liberty at three corners, the power-connected
+netlist, SPEF and stand-alone SDC by mode and corner, and the taps with
+their currents, into `build/handoff/` with a manifest, each view read back),
+and `make signoff`, which builds both levels, runs the whole sign-off of the
+lane and then of the top with `--record`, the project's supply, flat
+timing, skew and clock-parts, trunk, hand-off, scan and simulation checks,
+and writes the pin tables and the exit criteria (`doc/signoff.rst`).
 
 The project needs the installed sign-off command `signoff` (configured in
 `signoff/`), OpenROAD-flow-scripts, OpenROAD, Yosys, Verilator, KLayout,
