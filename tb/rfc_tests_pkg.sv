@@ -905,6 +905,122 @@ package rfc_tests_pkg;
       check_counters();
     endtask
 
+    // Intake counters from an idle block. From the same idle state and bus phase the block behaves the same, so
+    // a repeated request must add the same amounts to LANE_WAIT_CYCLES and LANE_WAIT_BLOCKS, and a stall that
+    // ends two cycles later must lengthen each interval that spans it by exactly two cycles.
+    task offer_on_even_cycle(bit [63:0] word, int copies);
+      do @(negedge vif.clk); while (cycle % 2 != 0);
+      for (int n = 0; n < copies; n++) begin
+        pending_words.push_back(word);
+        offers_queued++;
+      end
+    endtask
+
+    task read_wait_counters(output int cycles_added, output int blocks_added);
+      bit [31:0] value;
+      read(LANE_WAIT_CYCLES, value);
+      cycles_added = int'(value);
+      read(LANE_WAIT_BLOCKS, value);
+      blocks_added = int'(value);
+      write(LANE_WAIT_CYCLES, 0);
+      write(LANE_WAIT_BLOCKS, 0);
+    endtask
+
+    task test_lane_wait();
+      bit [63:0] word;
+      bit [63:0] alone;
+      request_t request;
+      int lane2_blocks;
+      bit found;
+      int cycles_added [$];
+      int blocks_added [$];
+      int wait_cycles;
+      int wait_blocks;
+      int target;
+      int quiet;
+      watchdog_cycles = 40000;
+      fabric.latency_min = 4;
+      fabric.latency_max = 8;
+      ready_percent = 100;
+      configure_picture(0, 32'h0900_0000, 32'h0000_0400, 64, 32);
+      model.store_picture(0, 3, seed);
+      active_pictures = '{0};
+      enable();
+
+      // 16x16 at scale 1 for the stall, placed so that the stretched intervals come to about 50 cycles, well
+      // inside the counters' range, and 16x16 below scale 1 for the request alone. In the second, lane 2 has
+      // more blocks than any other lane, so that its queue fills, and an even number of them, so that each
+      // request moves the lane's queue pointers by an odd amount and eight requests see every alignment.
+      word = make_request(16 * 193 + 4, 16 * 31 + 3, 2, 2, 0, 16);
+      found = 0;
+      for (int tries = 0; tries < 1000 && !found; tries++) begin
+        alone = make_request(16 * random.range(8, 400) + random.range(0, 15),
+                             16 * random.range(4, 80) + random.range(0, 15), 2, 2, 0, random.range(26, 31));
+        request = unpack_request(alone);
+        lane2_blocks = model.lane_blocks(request, 2);
+        found = lane2_blocks % 2 == 0 && lane2_blocks > model.lane_blocks(request, 0)
+                && lane2_blocks > model.lane_blocks(request, 1) && lane2_blocks > model.lane_blocks(request, 3);
+      end
+      if (!found) fail("no request found with lane 2 busiest on an even number of blocks");
+      send(alone);
+      wait_rows(3000);
+      read_wait_counters(wait_cycles, wait_blocks);
+
+      // The same request from idle, eight times
+      for (int n = 0; n < 8; n++) begin
+        offer_on_even_cycle(alone, 1);
+        wait_offers(offers_queued, 3000);
+        wait_rows(3000);
+        read_wait_counters(wait_cycles, wait_blocks);
+        cycles_added.push_back(wait_cycles);
+        blocks_added.push_back(wait_blocks);
+      end
+      $display("request alone: LANE_WAIT_CYCLES %p, LANE_WAIT_BLOCKS %p", cycles_added, blocks_added);
+      if (blocks_added[0] == 0) fail("a request alone added nothing to LANE_WAIT_BLOCKS");
+      foreach (cycles_added[n]) begin
+        if (cycles_added[n] != cycles_added[0] || blocks_added[n] != blocks_added[0]) begin
+          fail($sformatf("request %0d alone added %0d to LANE_WAIT_CYCLES and %0d to LANE_WAIT_BLOCKS, not %0d and %0d",
+                         n, cycles_added[n], blocks_added[n], cycles_added[0], blocks_added[0]));
+        end
+      end
+
+      // Eight copies with pred_ready low reach the four commands a lane may hold, so that a command waits at the
+      // head of a lane queue with blocks of the next copy behind it. pred_ready rises 220 cycles after the last
+      // copy is taken, then 2 and 4 cycles later.
+      cycles_added.delete();
+      blocks_added.delete();
+      send(word);
+      wait_rows(3000);
+      read_wait_counters(wait_cycles, wait_blocks);
+      for (int delay = 0; delay <= 4; delay += 2) begin
+        ready_force_low = 1;
+        offer_on_even_cycle(word, 8);
+        target = offers_done;
+        quiet = 0;
+        while (quiet < 220 + delay) begin
+          @(negedge vif.clk);
+          quiet = offers_done == target ? quiet + 1 : 0;
+          target = offers_done;
+        end
+        ready_force_low = 0;
+        wait_rows(6000);
+        read_wait_counters(wait_cycles, wait_blocks);
+        cycles_added.push_back(wait_cycles);
+        blocks_added.push_back(wait_blocks);
+      end
+      $display("stall ended 0, 2, 4 cycles later: LANE_WAIT_CYCLES %p, LANE_WAIT_BLOCKS %p", cycles_added,
+               blocks_added);
+      if (blocks_added[1] != blocks_added[0] || blocks_added[2] != blocks_added[0]) begin
+        fail("LANE_WAIT_BLOCKS depends on when the stall ended");
+      end
+      if (cycles_added[1] <= cycles_added[0]
+          || cycles_added[2] - cycles_added[1] != cycles_added[1] - cycles_added[0]) begin
+        fail($sformatf("LANE_WAIT_CYCLES %0d, %0d, %0d with the stall ended 0, 2 and 4 cycles later, unequal steps",
+                       cycles_added[0], cycles_added[1], cycles_added[2]));
+      end
+      check_counters();
+    endtask
+
     task run();
       void'($value$plusargs("test=%s", test_name));
       void'($value$plusargs("seed=%d", seed));
@@ -931,6 +1047,7 @@ package rfc_tests_pkg;
         "ordering": test_ordering();
         "slot_sharing": test_slot_sharing();
         "backlog": test_backlog();
+        "lane_wait": test_lane_wait();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       finish_run();
