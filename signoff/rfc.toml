@@ -119,12 +119,12 @@ to_ns = "power_end_ns"
 sources.VDD = [
   ["TopMetal1", 505.12, 1137.34], ["TopMetal1", 1515.36, 1137.34], ["TopMetal1", 2525.60, 1137.34],
   ["TopMetal1", 3535.84, 1137.34], ["TopMetal1", 4546.08, 1137.34], ["TopMetal1", 5556.32, 1137.34],
-  ["TopMetal1", 505.12, 19.00], ["TopMetal1", 1515.36, 19.00], ["TopMetal1", 2525.60, 19.00],
-  ["TopMetal1", 3543.86, 19.00], ["TopMetal1", 4546.08, 19.00], ["TopMetal1", 5556.32, 19.00],
+  ["TopMetal1", 505.12, 19.00], ["TopMetal1", 1515.36, 19.00], ["TopMetal1", 2533.46, 19.00],
+  ["TopMetal1", 3535.84, 19.00], ["TopMetal1", 4546.08, 19.00], ["TopMetal1", 5556.32, 19.00],
 ]
 sources.VSS = [
   ["TopMetal1", 511.02, 1104.00], ["TopMetal1", 1517.34, 1104.00], ["TopMetal1", 2525.60, 1104.00],
-  ["TopMetal1", 3535.84, 1104.00], ["TopMetal1", 4543.94, 1104.00], ["TopMetal1", 5550.26, 1104.00],
+  ["TopMetal1", 3529.48, 1104.00], ["TopMetal1", 4543.94, 1104.00], ["TopMetal1", 5550.26, 1104.00],
   ["TopMetal1", 505.12, 7.00], ["TopMetal1", 1515.36, 7.00], ["TopMetal1", 2525.60, 7.00],
   ["TopMetal1", 3535.84, 7.00], ["TopMetal1", 4546.08, 7.00], ["TopMetal1", 5556.32, 7.00],
 ]

@@ -52,8 +52,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 set pitch $::env(STRAP_PITCH)
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+# The first strap stands 2.5 um in from the top centre's west edge, clear of the channel's
+# strap, so that none stands right beside the SRAM columns' inner ends: the wires from the
+# pin channels turn along those ends, and a strap's via stacks there had left them a third
+# of the tracks.
 add_pdn_stripe -grid core -layer TopMetal1 -width $::env(STRAP_WIDTH) -pitch $pitch \
-  -offset [expr {$centre_x0 + $pitch / 4}] -number_of_straps [expr {int(($::env(CENTRE_WIDTH) - $pitch / 4) / $pitch)}] \
+  -offset [expr {$centre_x0 + 2.5}] -number_of_straps [expr {int($::env(CENTRE_WIDTH) / $pitch)}] \
   -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
