@@ -271,7 +271,9 @@ straps, so at 50 um the rails reached 0.597 mA/um at 1.25 times the peak, agains
 At 25 um they carry half that. Each strap's via stacks block Metal2 to Metal5 at every
 rail of its own, so the straps were narrowed to 3.2 um, the narrowest at which every
 Metal5 strap over the cache SRAMs still takes a TopVia1 (at 2 um none fitted), which keeps
-the stacks' share of the tracks near the old 4 um every 50 um. The top thus takes
+the stacks' share of the tracks near the old 4 um every 50 um. The first strap stands 2.5 um
+in from the top centre's west edge, clear of the channel's strap, which puts no strap right
+beside an SRAM column's inner end, where the wires from the pin channels turn. The top thus takes
 about 7 mV (0.6 %), which leaves 2.6 mV of the 9.6 mV budget for vias and uneven draw;
 that margin is what sets the spines at 12 and 10 um, where the earlier 16 and 12 um took
 6 mV. Next to a tap a spine carries 11.5 mA each way, at most 1.15 mA/um on TopMetal1
