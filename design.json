@@ -88,8 +88,7 @@
       "+test=invalidate +seed=8",
       "+test=ordering +seed=9",
       "+test=slot_sharing +seed=10",
-      "+test=backlog +seed=11",
-      "+test=lane_wait +seed=12"
+      "+test=backlog +seed=11"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1046,8 +1046,10 @@ package rfc_tests_pkg;
         "invalidate": test_invalidate();
         "ordering": test_ordering();
         "slot_sharing": test_slot_sharing();
-        "backlog": test_backlog();
-        "lane_wait": test_lane_wait();
+        "backlog": begin
+          test_backlog();
+          test_lane_wait();
+        end
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       finish_run();
