@@ -14,19 +14,19 @@ lane,bench_scale1_16x16_request_cycles,48
 lane,bench_scale1_4x4_busiest_lane_blocks,4
 lane,bench_scale1_4x4_request_cycles,16
 lane,bench_scale1_row_cycles,1
-lane,cell_area_um2,417709
+lane,cell_area_um2,405936
 lane,core_area_um2,1.02683e+06
 lane,die_area_um2,1.04466e+06
-lane,excepted_endpoints,1864
+lane,excepted_endpoints,1856
 lane,exceptions,6
-lane,hold_slack_ns,0.072379
+lane,hold_slack_ns,0.1088
 lane,max_delays_ns,3
 lane,period_ns,6.666
-lane,power_mw,25.3302
-lane,setup_slack_ns,0.724044
-lane,synth_cells,19706
-lane,timed_endpoints,15750
-lane,wire_length_um,1.33741e+06
+lane,power_mw,25.0144
+lane,setup_slack_ns,0.390006
+lane,synth_cells,19236
+lane,timed_endpoints,15354
+lane,wire_length_um,1.31065e+06
 rfc,aspect_ratio,5.29226
 rfc,bench_cycles,1994
 rfc,bench_half_16x16_busiest_lane_blocks,30
@@ -43,16 +43,16 @@ rfc,bench_scale1_16x16_request_cycles,48
 rfc,bench_scale1_4x4_busiest_lane_blocks,4
 rfc,bench_scale1_4x4_request_cycles,16
 rfc,bench_scale1_row_cycles,1
-rfc,cell_area_um2,1.12284e+06
+rfc,cell_area_um2,1.11033e+06
 rfc,core_area_um2,6.64529e+06
 rfc,die_area_um2,6.94241e+06
 rfc,excepted_endpoints,5664
 rfc,exceptions,27
-rfc,hold_slack_ns,0.083533
+rfc,hold_slack_ns,0.098172
 rfc,max_delays_ns,46.666
 rfc,period_ns,6.666
-rfc,power_mw,172.998
-rfc,setup_slack_ns,0.290694
+rfc,power_mw,173.034
+rfc,setup_slack_ns,0.37565
 rfc,synth_cells,36021
-rfc,timed_endpoints,52927
-rfc,wire_length_um,3.89431e+06
+rfc,timed_endpoints,53211
+rfc,wire_length_um,3.83635e+06
