@@ -1,8 +1,78 @@
 Sign-off runs
 =============
 
-Both levels pass their whole runs. The function checks (lock, design, bench, coverage,
-mutants) also run in CI at both levels, and the goals after CI has routed the top.
+Release 1.0 is commit ``8b62756``. ``make signoff`` ran on it once (111 minutes). Its layout
+stages were up to date, built at the pinned 8 threads in the same folder from the same
+files, and it ran ``signoff run signoff/lane.toml --record`` and ``signoff run
+signoff/rfc.toml --record`` (``runs/signoff.csv``), then the project's own checks. Both
+levels end SIGNOFF PASS. A CI run of the same commit from a clean clone (34 passed, 0
+failed, 1651 s) built the layouts from scratch and got the same GDS bytes at both levels
+(top ``73c5cfb1``, lane ``233dbaa0``).
+
+Lane, 29 checks::
+
+    PASS  slack        36 of 36 items passed    setup +0.390 ns (slow), hold +0.109 ns (fast)
+    PASS  power        3 of 3 items passed      25.01 mW on the workload, typical corner
+    PASS  ir           2 of 2 items passed      0.111 % at the workload
+    PASS  mutants      2 of 2 items passed      all 90 %, control 80 %
+    PASS  drc          3 of 3 items passed, 1542 s
+    PASS  goals        1 of 1 items passed      die_area_um2 1,044,662 (at most 1,045,000)
+    SIGNOFF PASS lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The lane's draw leaves three survivors in all (the latency monitor's end pointer twice, a
+walker stall term) and four in control (a resampler pass flag and the walker's parity flag
+without reset, the latency monitor's start pointer twice); its bars are met, and none was
+looked at further.
+
+Top (the lanes as hardened blocks), 30 checks::
+
+    PASS  slack        42 of 42 items passed    setup +0.376 ns (slow), hold +0.098 ns (fast)
+    PASS  electrical   19 of 19 items passed
+    PASS  clocks       16 of 16 items passed    clock skew 0.273 ns, port skew 0.067 ns, clock slew 89 ps
+    PASS  power        4 of 4 items passed      173.03 mW on the workload
+    PASS  ir           2 of 2 items passed      VDD 0.295 %, VSS 0.312 % at the workload
+    PASS  mutants      2 of 2 items passed      all 27 of 30 (90 %), control 20 of 20
+    PASS  lvs          12 of 12 items passed, 1880 s
+    PASS  drc          3 of 3 items passed, 4794 s   862 KLayout rules, 0 markers
+    PASS  levels       1 of 1 items passed      build/signoff/lane/report.json says PASS
+    PASS  goals        4 of 4 items passed      die_area_um2 6,942,410 (at most 6,943,000)
+    SIGNOFF PASS rfc: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The top's survivors are the sequencer's done counter, bit 0 of lane 1's count read as 1
+(9), the read master's fill flag without reset (11) and the latency monitor's saturation
+in lane 2 (19). No bench run can tell the first apart: a lane reports done only after its
+last row has left it, so when lane 0 is done lane 1 is within about 8 output rows of its
+own end, and a request that reuses the released slots writes them at most one block every
+4 cycles and after every block of the requests between; a monitor on a copy of the RTL
+with the mutant found no write into a released slot range before lane 1's real done over
+the workload, backlog, stall, mixed and slot-sharing runs and five directed variants (the
+first came 55 cycles after the early release). The RTL's own assertion
+(``done_count != 15``) catches it in simulation; the netlist mutants carry no assertions.
+The fill flag's next value in reset is 0 and its only reader is gated by a reset signal
+that stays low for hundreds of cycles after reset; the latency path has a fixed length of
+7 cycles, so the monitor never reaches 14. The two dispatcher mutants that survived the
+earlier control draw (91 and 103) are caught by the backlog run's wait-counter checks.
+
+Project checks on the same build (``build/checks/summary.txt``)::
+
+    pass supply-lane 14s       pass flat-timing 27s       pass flat-skew 21s
+    pass flat-clock-parts 22s  pass trunks-lane 1s        pass trunks-rfc 2s
+    pass handoff 102s          pass scan-shift-lane 2s    pass scan-shift-rfc 6s
+    pass four-state-rtl 2s     pass four-state-final 10s  pass sim 33s
+    pass doc-pins 5s           FAIL supply-rfc 43s        FAIL exit-report 1s
+
+supply-rfc fails on the top centre's Metal1 rails (0.745 mA/um against 0.35, open as
+``supply-rfc-density-metal1``). exit-report stopped on its own staleness test (the lane's
+latency files were older than a content-identical rebuild of its database); after the
+lane's abstract stage ran again on that database, with byte-identical views, it wrote
+``doc/signoff.rst`` (``runs/README.rst``, run 80). Figures of the supply checks::
+
+    lane  drop VDD 0.139 %, VSS 0.128 %; worst Metal1 0.149 of 0.35 mA/um; worst via 3.5 % of its limit
+    top   drop VDD 0.392 %, VSS 0.414 %; Metal1 0.745 of 0.35 mA/um on 760 segments; vias within 19 %;
+          Metal5 65 %, TopMetal1 51 % of their limits; every segment matched to a wire or via pad
+
+Earlier runs
+============
 
 Lane
 ----

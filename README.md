@@ -10,39 +10,45 @@ lanes (`rfc_lane`), with 25 SRAMs.
 
 ![Routed block: lanes 0 and 1, the top centre with its cache SRAMs, lanes 2 and 3](runs/rfc_routed.png)
 
-**Status: release 1.0 candidate.** This commit changes the layout to close
-the project's own open checks (clock spread, top Metal1 rail current
-density, the supply script's unmatched segments, the flow mode's test pins)
-and is taken through `make signoff` from a clean checkout; its figures are
-recorded in `runs/` by the commit that follows it. Until then the table
-below gives the figures of commit `9643e5e`, where both levels passed their
-whole sign-off runs (SIGNOFF PASS). Every layout stage now runs at 8 threads
-whatever the command line says (`flow/threads.mk`), so CI, `make signoff`
-and the records build the same layout.
+**Status: release 1.0 (commit `8b62756`), not signed off on the project's
+own supply check.** `make signoff` on that commit ends SIGNOFF PASS at both
+levels: `signoff run signoff/lane.toml` (29 checks) and `signoff run
+signoff/rfc.toml` (30 checks, DRC and LVS of the merged GDS among them). Of
+the project's own checks, the flat timing, the block's clock spread, the
+trunk rule, the hand-off views with their read-back, scan shift, the
+four-state runs and the lane's supply check pass. The top's supply check
+fails: the top centre's Metal1 rails carry up to 0.745 mA/um at 1.25 times
+the peak, against 0.35. The figures below come from that run
+(`runs/signoff.rst`, `runs/README.rst` run 80, `doc/signoff.rst`). Every
+layout stage runs at 8 threads whatever the command line says
+(`flow/threads.mk`), and CI's build of the commit from a clean clone gave
+the same GDS bytes at both levels.
 
 | target | specification | measured | state |
 |---|---|---|---|
 | lane intake, cycles per block (bench) | at most 4.0 | 4.000 | met (bench workload) |
 | scale-1 output, cycles per row (bench) | at most 1.0 | 1.000 | met (bench workload) |
 | lane latency, cycles (bench) | at most 8 | 7 | met (bench workload) |
-| clock | 150 MHz at 1.08 V, 125 C, every mode and corner | lane: setup +0.724 ns (slow), hold +0.072 ns (fast); top: setup +0.291 ns (slow), hold +0.084 ns (fast); flat across both levels: setup +0.409 ns, hold +0.091 ns in both modes | met |
-| outline | within 7 mm2, about 5:1 | 6061.44 x 1145.34 um, 6,942,410 um2, 5.29:1 (goal `die_area_um2`) | met |
-| cells | about 130,000 (28,000 a lane, 18,000 top) | 114,874 at synthesis; routed 24,626 a lane and 51,206 top | see below |
-| utilization at placement | 63% lane, 62% top centre | 63.2%, 62.9% | met |
-| static drop per rail | 2% at 1.25 times peak, 1.0% a level | lane 0.132% VDD, 0.124% VSS; top 0.433% VDD, 0.424% VSS at 1.25 x (173.0 + 10.8) mW (supply script) | met |
-| supply current density | 70% of the derated limit (35% of the LEF's) | lane worst Metal1 0.183 of 0.35 mA/um, vias 4% of theirs; top Metal1 rails up to 0.597 of 0.35 mA/um on 287 segments, other layers within | open (top Metal1) |
-| clock skew across the block | at most 0.7 ns | flat arrival spread 0.952, 0.672 and 0.498 ns (slow, typical, fast) | open at the slow corner |
-| trunk nets on the double rule | every trunk net | lane 215 of 215, top 830 of 830 (`clk`) and 13 of 13 (`cfg_clk`) | met |
-| DRC and LVS | clean | lane: pass; top: pass (862 KLayout rules, 0 markers; LVS of 124,243 instances) | met |
+| clock | 150 MHz at 1.08 V, 125 C, every mode and corner | lane: setup +0.390 ns (slow), hold +0.109 ns (fast); top: setup +0.376 ns (slow), hold +0.098 ns (fast); flat across both levels: setup +0.383 ns, hold +0.095 ns in both modes | met |
+| outline | within 7 mm2, about 5:1 | 6061.44 x 1145.34 um, 6,942,410 um2 (goal at most 6,943,000), 5.29:1; lane 976.32 x 1070 um, 1,044,662 um2 (goal at most 1,045,000) | met |
+| cells | about 130,000 (28,000 a lane, 18,000 top) | 112,965 at synthesis (19,236 a lane, 36,021 top); routed 24,276 a lane and 51,078 top | see below |
+| utilization at placement | 63% lane, 62% top centre | 61.4% (the lane's queue lost an entry after its outline was fixed at 63%), 62.7% | met |
+| static drop per rail | 2% at 1.25 times peak, 1.0% a level | lane 0.139% VDD, 0.128% VSS; top 0.392% VDD, 0.414% VSS; sum 0.531% and 0.541% (supply script at 1.25 x (173.0 + 10.8) mW) | met |
+| supply current density | 70% of the derated limit (35% of the Process Specification's, section 2.15) | lane: worst Metal1 0.149 of 0.35 mA/um, vias 3.5% of their limit; top: Metal1 rails up to 0.745 of 0.35 mA/um on 760 segments, other layers and vias within 66% | open (top Metal1) |
+| clock skew across the block | at most 0.7 ns | flat arrival spread 0.377, 0.250 and 0.169 ns (slow, typical, fast) | met |
+| trunk nets on the double rule | every trunk net | lane 181 of 181, top 1046 of 1046 (`clk`) and 10 of 10 (`cfg_clk`) | met |
+| DRC and LVS | clean | lane: pass; top: pass (862 KLayout rules, 0 markers) | met |
+| global route | no overflow | lane 1 track, top 18 tracks after repair (every edge with free tracks); both detailed routes clean | open |
 
-At synthesis the block has 114,874 cells (19,710 a lane, 36,034 at the
+At synthesis the block has 112,965 cells (19,236 a lane, 36,021 at the
 top); placement adds scan, buffers and repair. The sizing parameter
 `RESAMPLER_COLUMNS` is 4, the top of its range and the setting nearest the
 plan. A lane is about 30% under its planned 28,000 cells and the top's own
 logic about twice its 18,000 (mostly flops of the queues and records that
 hold blocks and commands in flight); nothing was padded or cut. The bench,
-coverage and mutant draws pass at both levels, and both levels' netlists are
-proved equal to the RTL.
+coverage and mutant draws pass at both levels (the top's draw catches 27 of
+30 and its control draw 20 of 20), and both levels' netlists are proved
+equal to the RTL.
 
 ### RTL freeze
 
@@ -57,27 +63,29 @@ um2 for the lane.
 
 ### Open
 
-- Clock arrival spread over the whole block: 0.952 ns at the slow corner
-  against 0.7 (0.672 typical and 0.498 fast are within it). The lanes span
-  1.743 to 2.372 ns; the top's own registers 2.089 to 2.695 ns, its tail
-  the lane dispatcher's gated records. Two further attempts (the kit's via
-  resistance in the flow's estimates, clock gate cloning) did not shorten
-  it (`runs/README.rst`, runs 68 to 70).
-- Current density on the top centre's Metal1 rails: up to 0.597 mA/um at
-  1.25 times the peak, 170% of the 0.35 mA/um limit, on 287 segments in the
-  south part of the top centre, between TopMetal1 straps 50 um apart. The
-  supply script also matches 20 TopMetal1 segments at the channel straps'
-  SRAM vias to no wire (a via pad stands 0.04 um past the strap) and exits
-  2 on the top for it.
+- Current density on the top centre's Metal1 rails: up to 0.745 mA/um at
+  1.25 times the peak, 213% of the 0.35 mA/um limit, on 760 segments, the
+  worst next to the north spines. Halving the strap pitch from 50 to 25 um
+  did not help: the segments carry current from strap to strap, tens of
+  times what the cells between two straps draw, which points at unequal
+  feeds of the straps from the spines (not confirmed). The best figure,
+  0.597 mA/um, was the 50 um grid's. The drop is within its limit.
 - Global-route overflow against the router's adjusted capacity: 1 track in
-  the lane and 189 tracks at the top (all gcell edges with free tracks;
-  both detailed routes end with no violation). The flow lets them through
+  the lane and 18 at the top (189 before), where wires turn round SRAMs.
+  Both detailed routes end with no violation. The flow lets them through
   with `ALLOW_OVERFLOW=1`, and `signoff/pending` lists them.
-- Four mutants of the top's draw survive (26 of 30 caught, above the 85%
-  bar): a done counter bit believed unreachable (not proved), a fill flag
-  whose next value in reset is already 0, the latency monitor's saturation
-  at 15 (latency 7), and a fifth command-queue entry that the dispatcher's
-  limit of four never fills.
+- Three mutants of the top's draw survive (27 of 30 caught, above the 85%
+  bar): the sequencer's done counter, which no bench run can reach before
+  the real done (the RTL's own assertion catches it), the read master's fill
+  flag without reset, whose next value in reset is already 0, and the
+  latency monitor's saturation at 15 (the latency is always 7). The reasons
+  are in `runs/signoff.rst`.
+- The flow's own mode gives `scan_en` and `test_mode` the tester's 40 ns
+  cycle by a multicycle; no bench moves the pins, so only that reasoning
+  backs it.
+- The supply script's tap table sums 70% of the top's VDD rail current and
+  107% of its VSS current at the twelve taps, so the currents it gives a
+  tap are not exact; the reason is not known.
 - The lane's unpacker and reconstruction are not placed by its inner edge
   as planned; placement regions raised routing congestion and are off.
 
@@ -91,7 +99,8 @@ It runs the sign-off command's lock, design, bench, coverage and mutant
 checks at both levels, takes both levels from RTL to GDS at full size, and
 holds the results to the floorplan, constraints, equivalence, stage
 figures, trunk rule, goals, scan shift, four-state runs, flat timing and
-flat skew, and the hand-off views (about 27 minutes at 4 threads).
+flat skew and clock parts, the hand-off views and the checks' bad inputs
+(about 28 minutes).
 Other targets: `make sim` (the testbench in Verilator), `make lint`,
 `make model` (the Murphi models of the cache ordering, outside CI),
 `make final-lane final-rfc` (the flow; see `tools/README.rst`),
