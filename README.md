@@ -18,7 +18,9 @@ the project's own checks, the flat timing, the block's clock spread, the
 trunk rule, the hand-off views with their read-back, scan shift, the
 four-state runs and the lane's supply check pass. The top's supply check
 fails: the top centre's Metal1 rails carry up to 0.745 mA/um at 1.25 times
-the peak, against 0.35. The figures below come from that run
+the peak, against 0.35. The exit-criteria report stopped once on its own
+staleness test, wrongly, and wrote `doc/signoff.rst` after the lane's
+abstract views were written again, byte for byte the same. The figures below come from that run
 (`runs/signoff.rst`, `runs/README.rst` run 80, `doc/signoff.rst`). Every
 layout stage runs at 8 threads whatever the command line says
 (`flow/threads.mk`), and CI's build of the commit from a clean clone gave
