@@ -66,11 +66,11 @@ um2 for the lane.
 ### Open
 
 - Current density on the top centre's Metal1 rails: up to 0.745 mA/um at
-  1.25 times the peak, 213% of the 0.35 mA/um limit, on 760 segments, the
-  worst next to the north spines. Halving the strap pitch from 50 to 25 um
-  did not help: the segments carry current from strap to strap, tens of
-  times what the cells between two straps draw, which points at unequal
-  feeds of the straps from the spines (not confirmed). The best figure,
+  1.25 times the peak, 213% of the 0.35 mA/um limit, on 760 segments.
+  Halving the strap pitch from 50 to 25 um did not lower it. The worst
+  segments carry about 0.24 mA where the cells beside them draw under 1 uW,
+  starting at rail nodes whose other links carry a few uA, so the figure does
+  not follow the cells' power; the cause is not found. The best figure,
   0.597 mA/um, was the 50 um grid's. The drop is within its limit.
 - Global-route overflow against the router's adjusted capacity: 1 track in
   the lane and 18 at the top (189 before), where wires turn round SRAMs.
