@@ -70,7 +70,9 @@ um2 for the lane.
   Halving the strap pitch from 50 to 25 um did not lower it. The worst
   segments carry about 0.24 mA where the cells beside them draw under 1 uW,
   starting at rail nodes whose other links carry a few uA, so the figure does
-  not follow the cells' power; the cause is not found. The best figure,
+  not follow the cells' power, and sign-off's current file breaks Kirchhoff's
+  current law at the ends of those runs. Whether the file or the rails are at
+  fault is not settled. The best figure,
   0.597 mA/um, was the 50 um grid's. The drop is within its limit.
 - Global-route overflow against the router's adjusted capacity: 1 track in
   the lane and 18 at the top (189 before), where wires turn round SRAMs.
