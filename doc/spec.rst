@@ -587,8 +587,25 @@ by calculation:
 The plan's first estimate of the peak is about 0.33 W (0.35 A at 1.25
 times, about 70 mA a lane). The supply script reports drop and current
 density at 1.25 times the workload's power plus these 10.8 mW, scaling
-sign-off's current files. These figures are estimates until sign-off's
-power runs on the routed block.
+the currents of the grid solve described below. These figures are
+estimates until sign-off's power runs on the routed block.
+
+Sign-off's drop run (OpenROAD's grid solver) gives each cell's supply pin
+a node of its own and joins it to every rail node under the pin through
+1 mOhm. A cell's pin is the rail itself, so in that network each cell
+shorts the stretch of rail it spans, and the current between two straps
+crowds into the few rail segments that no pin spans. Its currents put up
+to 0.745 mA/um on the top centre's Metal1 rails where the cells beside
+them draw under 1 uW. So for each level and rail the project writes the
+solver's own netlist, loaded and fed as sign-off's run is
+(``scripts/rail_network.tcl``), solves it as written, which must give
+sign-off's currents, and solves it again with each standard cell's pin
+node taken out and its current drawn from the rail nodes that the pin
+touched, in equal shares (``scripts/rail_solve.py``). Hardened blocks and
+SRAMs keep their pin nodes, since their own grids join their pins. The
+script judges the second solve's currents and drop, reports sign-off's
+figures beside them, and takes each tap's current from the current that
+the second solve's source nodes feed.
 
 The current limits are those of the SG13G2 Process Specification,
 section 2.15 "Maximum Current Densities", given there for 11 years at
@@ -615,7 +632,8 @@ judged on the narrower of the pad and the wire.
 
 For each level the script writes the worst wire of each grid layer and
 the worst via of each cut layer (``worst.csv`` and ``worst.txt``, with
-the drop per rail), and the current of each supply tap (``taps.csv``).
+the drop per rail, the larger of sign-off's and the second solve's), and
+the current of each supply tap (``taps.csv``).
 The top's taps are the ``[power]`` sources of ``signoff/rfc.toml``. The
 lane lists none, so its taps are its supply pins, as sign-off feeds the
 lane over them.

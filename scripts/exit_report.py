@@ -170,9 +170,17 @@ def supply_run(build, level, run):
         raise InputError(f"{summary_path}: workload {workload} mW, sign-off run "
                          f"{run['path']} gives {figures.get('power_mw')} mW, so it is of another run")
     drops = {}
+    solved = {}
     for rail in RAILS:
         drops[rail] = number(summary, f"drop_{rail}_pct", summary_path, positive=True)
         number(summary, f"drop_{rail}_signoff_mv", summary_path, positive=True)
+        # With the rails-as-drawn solve, the larger of its drop and sign-off's counts.
+        if f"drop_{rail}_rails_pct" in summary:
+            drops[rail] = max(drops[rail], number(summary, f"drop_{rail}_rails_pct", summary_path,
+                                                  positive=True))
+        key = f"signoff_density_{rail}_Metal1_worst"
+        if key in summary:
+            solved[rail] = number(summary, key, summary_path, positive=True)
     largest = max(float(summary[f"drop_{rail}_signoff_mv"]) for rail in RAILS)
     if abs(largest - figures.get("ir_drop_mv", -1)) > 0.005:
         raise InputError(f"{summary_path}: sign-off drop {largest} mV, {run['path']} gives "
@@ -200,6 +208,7 @@ def supply_run(build, level, run):
         density.append({"layer": layer, "kind": "wire" if units[layer] == "mA/um" else "via",
                         "unit": units[layer], "worst": worst, "limit": limit, "over": over})
     return {"path": summary_path, "drops": drops, "density": density, "margin": margin,
+            "signoff_metal1": solved,
             "workload_mw": workload,
             "fill_mw": number(summary, "fill_power_mw", summary_path),
             "factor": number(summary, "scale_factor", summary_path, positive=True),
@@ -500,7 +509,9 @@ def main():
             f"Static drop per rail at {MARGIN:g} times the peak power (the workload's power and the "
             f"missing fills, {supplies['rfc']['fill_mw']:g} mW at the top), with ideal sources at each "
             f"level's supply pins, as a percentage of {supplies['rfc']['supply_v']:g} V. The lane's drop "
-            "adds to the top's, since the top feeds the lanes' pins.", ""]
+            "adds to the top's, since the top feeds the lanes' pins. Where the supply check solved the "
+            "grid with the cells' rails as drawn, each figure is the larger of that solve's and "
+            "sign-off's.", ""]
     rows = []
     for rail in RAILS:
         lane_pct = supplies["lane"]["drops"][rail]
@@ -517,6 +528,15 @@ def main():
             f"Worst grid wire of each routing layer (mA/um of width) and worst via of each cut layer "
             f"(mA a cut) at {MARGIN:g} times the peak, against {DENSITY_SHARE:g} of the derated limit "
             f"({DENSITY_SHARE * DERATE:g} of the technology LEF's DCCURRENTDENSITY).", ""]
+    notes = []
+    for level in LEVELS:
+        for rail, value in sorted(supplies[level]["signoff_metal1"].items()):
+            notes.append(f"{level} {rail} {value:.4f} mA/um")
+    if notes:
+        out += ["The figures are those of the grid solve with the cells' rails as drawn "
+                "(``scripts/rail_solve.py``). Sign-off's drop run lets each cell's supply pin bridge "
+                "the rail under it; its own currents give Metal1 worst figures of "
+                + ", ".join(notes) + ", which are reported and not judged.", ""]
     rows = []
     for level in LEVELS:
         for item in supplies[level]["density"]:

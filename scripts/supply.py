@@ -81,6 +81,11 @@ def parse_args():
     parser.add_argument("--sources",
                         help="sign-off settings of the level (TOML); the supply taps are its "
                              "[power] sources, or the DEF's supply pins if it lists none")
+    parser.add_argument("--rails",
+                        help="folder of scripts/rail_solve.py for this level: its NET.current.csv, "
+                             "solved with the cells' rails as drawn, is judged in place of "
+                             "sign-off's, and its NET.solve.json drop beside sign-off's; sign-off's "
+                             "own currents are still read and their worst per layer reported")
     parser.add_argument("--supply-volts", type=float,
                         help="supply of sign-off's drop run (default: from its ir figures)")
     parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"],
@@ -917,6 +922,19 @@ def main():
             figure(f"drop_{net}_signoff_mv", f"{drop * 1000:.4f}")
             figure(f"drop_{net}_mv", f"{scaled_mv:.4f}")
             figure(f"drop_{net}_pct", f"{percent:.5f}")
+            if args.rails:
+                solved = json.load(open(need_file(os.path.join(args.rails, f"{net}.solve.json"))))
+                drop = solved.get("drop_v")
+                if not isinstance(drop, (int, float)) or solved.get("net") != net:
+                    raise InputError(f"{args.rails}/{net}.solve.json: no drop_v of {net}")
+                scaled_mv = drop * 1000 * factor
+                percent = scaled_mv / (supply * 10)
+                over = percent > args.drop_limit_pct
+                over_total += over
+                say(f"{net:6} {drop * 1000:11.3f} {scaled_mv:9.3f} {percent:8.4f} {args.drop_limit_pct:7g}  "
+                    f"rails as drawn, worst node of the solve{'  OVER' if over else ''}")
+                figure(f"drop_{net}_rails_mv", f"{scaled_mv:.4f}")
+                figure(f"drop_{net}_rails_pct", f"{percent:.5f}")
         recorded = figures.get("ir_drop_mv")
         if isinstance(recorded, (int, float)) and abs(recorded - largest_mv) > 0.005 + 0.01 * recorded:
             raise InputError(f"the pin voltages give {largest_mv:.3f} mV of drop, report.json's "
@@ -974,9 +992,37 @@ def main():
                 taps.add(tap["layer"], (box[0] - TAP_REACH, box[1] - TAP_REACH,
                                         box[2] + TAP_REACH, box[3] + TAP_REACH), tap)
 
+            signoff_currents = os.path.join(args.run, "ir", f"{net}.current.csv")
+            if args.rails:
+                # Sign-off's own currents, reported per layer and not judged: its solver lets
+                # the cells' pins bridge the rails (scripts/rail_solve.py).
+                theirs, _, their_vias, their_misses = check_currents(
+                    signoff_currents, net, wires, vias, pads, Grid(), order, layers)
+                for entries in vias.buckets.values():
+                    for _, via in entries:
+                        via["current"], via["segments"] = 0.0, 0
+                worst_theirs = {}
+                for density, layer, where, amps, width, kind in theirs:
+                    limit, rule = line_limit(limit_of(layers, layer),
+                                             width if kind == "wire" else math.inf, args.density_share)
+                    value = density * 1000 * factor
+                    best = worst_theirs.get(layer)
+                    if best is None or value / limit > best[0]:
+                        worst_theirs[layer] = (value / limit, value, limit, where)
+                for layer in order:
+                    if layer in worst_theirs:
+                        share, value, limit, (x0, y0, x1, y1) = worst_theirs[layer]
+                        say(f"{net}: sign-off's currents, not judged: {layer} worst {value:.5f} of "
+                            f"{limit:.4f} mA/um ({100 * share:.1f} %) at ({x0:.3f}, {y0:.3f})-"
+                            f"({x1:.3f}, {y1:.3f})")
+                        figure(f"signoff_density_{net}_{layer}_worst", f"{value:.6f}")
+                        figure(f"signoff_density_{net}_{layer}_pct", f"{100 * share:.2f}")
+                if their_misses:
+                    raise InputError(f"{len(their_misses)} segments of sign-off's {net} currents "
+                                     "match no wire, via pad or via")
             items, cell_items, instances, misses = check_currents(
-                os.path.join(args.run, "ir", f"{net}.current.csv"), net, wires, vias, pads, taps,
-                order, layers)
+                os.path.join(args.rails, f"{net}.current.csv") if args.rails else signoff_currents,
+                net, wires, vias, pads, taps, order, layers)
             if cell_items:
                 amps, layer, (x0, y0, x1, y1) = max(cell_items)
                 say(f"{net}: {len(cell_items)} links into cells' own supply pins, not judged, largest "
@@ -1025,11 +1071,36 @@ def main():
             # taps against the rail's whole current
             rail_ma = workload_mw / supply * factor
             taps_ma = 0.0
+            if args.rails:
+                # The solve gives what each source node feeds; a tap feeds what its nodes do.
+                for tap in net_taps:
+                    tap["fed"] = []
+                sources_path = os.path.join(args.rails, f"{net}.sources.csv")
+                for number, row in read_csv(sources_path, ["Layer", "X location", "Y location", "Current"]):
+                    x, y = number_of(sources_path, number, row[1]), number_of(sources_path, number, row[2])
+                    # A pin may stop short of the strap end that holds the node (TAP_REACH).
+                    near = sorted((math.hypot(max(tap["box"][0] - x, 0, x - tap["box"][2]),
+                                              max(tap["box"][1] - y, 0, y - tap["box"][3])), index)
+                                  for index, tap in enumerate(net_taps) if tap["layer"] == row[0])
+                    if not near or near[0][0] > TAP_REACH:
+                        raise InputError(f"{sources_path}:{number}: source node ({x}, {y}) lies "
+                                         f"within {TAP_REACH:g} um of no tap")
+                    if len(near) > 1 and near[1][0] <= max(near[0][0], TOLERANCE):
+                        raise InputError(f"{sources_path}:{number}: source node ({x}, {y}) lies "
+                                         "in two taps")
+                    tap = net_taps[near[0][1]]
+                    tap["fed"].append(number_of(sources_path, number, row[3]))
+                    tap["fed_offset"] = max(tap.get("fed_offset", 0.0), near[0][0])
             for tap in net_taps:
-                found = tap_current(tap)
+                if args.rails:
+                    found = ((sum(tap["fed"]), len(tap["fed"]), tap.get("fed_offset", 0.0))
+                             if tap["fed"] else None)
+                else:
+                    found = tap_current(tap)
                 if found is None:
                     raise InputError(f"tap of {net} at ({tap['x']:.3f}, {tap['y']:.3f}) on {tap['layer']} "
-                                     f"has no node of the current file within {TAP_REACH:g} um")
+                                     + (f"holds no source node of {args.rails}" if args.rails else
+                                        f"has no node of the current file within {TAP_REACH:g} um"))
                 amps, nodes, offset = found
                 taps_ma += amps * 1000 * factor
                 tap_rows.append((net, tap, amps * 1000 * factor, rail_ma, nodes, offset))
@@ -1083,7 +1154,8 @@ def main():
                                  "" if entry["cuts"] is None else entry["cuts"],
                                  f"{entry['value']:.5f}", f"{entry['limit']:.5f}", entry["unit"],
                                  f"{100 * entry['share']:.2f}"])
-        lines = [f"Worst grid wire and via of each layer, {level}, at {factor:.4f} x sign-off's currents",
+        origin = "the rails-as-drawn solve's" if args.rails else "sign-off's"
+        lines = [f"Worst grid wire and via of each layer, {level}, at {factor:.4f} x {origin} currents",
                  f"{'layer':10} {'current mA':>10} {'width/cuts':>10} {'density':>9} {'limit':>8} "
                  f"{'unit':6} {'%':>7}  where"]
         for layer in layer_order:
@@ -1094,8 +1166,12 @@ def main():
                          f"{entry['net']} {entry['kind']} {entry['where']}")
         lines.append("")
         for net in args.nets:
-            lines.append(f"drop {net} {figures_of(summary, f'drop_{net}_mv')} mV, "
-                         f"{figures_of(summary, f'drop_{net}_pct')} % of the supply "
+            key = f"drop_{net}_rails" if args.rails else f"drop_{net}"
+            if args.rails and float(figures_of(summary, f"drop_{net}_pct")) > float(
+                    figures_of(summary, f"drop_{net}_rails_pct")):
+                key = f"drop_{net}"
+            lines.append(f"drop {net} {figures_of(summary, key + '_mv')} mV, "
+                         f"{figures_of(summary, key + '_pct')} % of the supply "
                          f"(limit {args.drop_limit_pct:g} %)")
         with open(os.path.join(args.out, "worst.txt"), "w") as handle:
             handle.write("\n".join(lines) + "\n")

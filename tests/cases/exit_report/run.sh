@@ -37,5 +37,6 @@ check zero-drop 2 "drop_VDD_pct is 0" "sed -i 's/^drop_VDD_pct .*/drop_VDD_pct 0
 check stale-flat 2 "is older than" "touch -d '2001-01-01' build/flat/*; touch build/rfc/final.spef"
 check other-def 2 "read another build/rfc/final.def" "echo changed >> build/rfc/final.def; touch -d '2000-01-01' build/rfc/final.def"
 check over-limit 1 "not met: supply-ir-vdd" "sed -i 's/^drop_VDD_pct .*/drop_VDD_pct 1.9/' build/supply/rfc/summary.txt"
+check rails-over 1 "not met: supply-ir-vdd" "echo 'drop_VDD_rails_pct 1.9' >> build/supply/rfc/summary.txt"
 check open-item 0 "open (supply-ir-vdd)" "sed -i 's/^drop_VDD_pct .*/drop_VDD_pct 1.9/' build/supply/rfc/summary.txt; echo 'supply-ir-vdd case' > pending"
 exit $status
