@@ -60,14 +60,23 @@ flat-timing:
 	  || status=1; \
 	cat $(FLAT_OUT)/timing_summary.txt; echo "flat-timing: exit $$status"; exit $$status
 
+# Digests of the netlists and SPEF that a session read, in $(1).inputs beside its output $(1), with
+# paths from the output's folder so that sha256sum -c checks them there. The exit report compares
+# them with the files in the build.
+FLAT_LAYOUT = $(abspath $(FLAT_TOP_NETLIST) $(filter-out none,$(FLAT_TOP_SPEF)) $(FLAT_LANE_NETLIST) $(FLAT_LANE_SPEF))
+define flat_inputs
+[ ! -f $(1) ] || (cd $(dir $(1)) && sha256sum $$(realpath -m --relative-to=. $(FLAT_LAYOUT))) > $(1).inputs || status=1
+endef
+
 # Clock arrival at every register and SRAM clock pin, a session a corner
 FLAT_SKEW_PARTS = $(foreach corner,$(FLAT_SKEW_CORNERS),$(FLAT_OUT)/skew_$(corner).txt)
 .PHONY: flat-skew
 flat-skew:
 	@mkdir -p $(FLAT_OUT)
-	@rm -f $(FLAT_SKEW_PARTS) $(FLAT_OUT)/skew_summary.txt
+	@rm -f $(FLAT_SKEW_PARTS) $(FLAT_SKEW_PARTS:=.inputs) $(FLAT_OUT)/skew_summary.txt
 	@start=$$(date +%s); status=0; \
-	$(foreach corner,$(FLAT_SKEW_CORNERS),$(call flat_session,skew,$(FLAT_SKEW_MODE),$(corner));) \
+	$(foreach corner,$(FLAT_SKEW_CORNERS),$(call flat_session,skew,$(FLAT_SKEW_MODE),$(corner)); \
+	  $(call flat_inputs,$(FLAT_OUT)/skew_$(corner).txt);) \
 	{ cat $(FLAT_SKEW_PARTS) && echo "run_time_s $$(( $$(date +%s) - start ))"; } > $(FLAT_OUT)/skew_summary.txt \
 	  || status=1; \
 	cat $(FLAT_OUT)/skew_summary.txt; echo "flat-skew: exit $$status"; exit $$status

@@ -61,14 +61,17 @@ HANDOFF = $(BUILD_DIR)/handoff/$(LEVEL)
 HANDOFF_WORK = $(BUILD_DIR)/handoff/work/$(LEVEL)
 SCRATCH = $(BUILD_DIR)/trunks
 
-# Clock trunks
+# Clock trunks. A report that was written, failing or not, gets the digest of the database it
+# read beside it (sha256sum's format, path from the report's folder) for the exit report.
 trunks_check = env DB=$(1) REPORT=$(2) $(LAYPNR_SCRIPT) -log $(2:.txt=.log) $(PROJECT_DIR)/scripts/clock_trunks.tcl \
   > /dev/null 2>&1
 TRUNKS_REPORT = $(OUT)/clock_trunks$(if $(filter final,$(HANDOFF_STAGE)),,_$(HANDOFF_STAGE)).txt
 .PHONY: trunks
 trunks: $(DB)
-	rm -f $(TRUNKS_REPORT)
+	rm -f $(TRUNKS_REPORT) $(TRUNKS_REPORT).inputs
 	$(call trunks_check,$(DB),$(TRUNKS_REPORT)); status=$$?; \
+	  [ ! -f $(TRUNKS_REPORT) ] || (cd $(dir $(TRUNKS_REPORT)) && sha256sum $$(realpath -m --relative-to=. $(abspath $(DB)))) \
+	  > $(TRUNKS_REPORT).inputs || status=1; \
 	  grep -E '^(# (clk|cfg_clk):|FAIL|clock_trunks)' $(TRUNKS_REPORT) || tail -20 $(TRUNKS_REPORT:.txt=.log); exit $$status
 
 # The check itself, on the clock tree stage: it passes there, fails once one trunk net is

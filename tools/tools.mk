@@ -281,10 +281,15 @@ $(STAMPS)/abstract.stamp: STAMP_INPUTS = $(OUT)/$(ABSTRACT_STAGE).odb $(wildcard
   $(SDC_FILE) $(SLOW_LIBS) $(TYP_LIBS) $(FAST_LIBS) $(PROJECT_DIR)/flow/common/abstract.tcl
 $(STAMPS)/abstract.stamp: STAMP_TEXT = $(TOOL_VERSIONS) $(LAYOUT_ENV) $(ABSTRACT_CORNERS) $(ABSTRACT_STAGE)
 
+# Beside each corner's clock latency file go the digests of the database and SPEF that its session
+# read (sha256sum's format, in the same folder), which the exit report compares with the build's.
 $(OUT)/$(DESIGN_NAME).lef: $(STAMPS)/abstract.stamp
+	rm -f $(foreach corner,$(ABSTRACT_CORNERS),$(OUT)/$(DESIGN_NAME)_$(corner)_latency.txt.inputs)
 	$(foreach corner,$(ABSTRACT_CORNERS),env $(LAYOUT_ENV) CORNER=$(corner) ABSTRACT_STAGE=$(ABSTRACT_STAGE) \
 	  LIB_FILES="$($(call upper,$(corner))_LIBS)" $(LAYPNR_SCRIPT) -log $(OUT)/abstract_$(corner).log \
-	  $(PROJECT_DIR)/flow/common/abstract.tcl > /dev/null 2>&1 || { tail -20 $(OUT)/abstract_$(corner).log; exit 1; };)
+	  $(PROJECT_DIR)/flow/common/abstract.tcl > /dev/null 2>&1 || { tail -20 $(OUT)/abstract_$(corner).log; exit 1; }; \
+	  (cd $(OUT) && sha256sum $(ABSTRACT_STAGE).odb $$(ls $(ABSTRACT_STAGE).spef 2>/dev/null)) \
+	  > $(OUT)/$(DESIGN_NAME)_$(corner)_latency.txt.inputs || exit 1;)
 	touch $@
 
 .PHONY: abstract
