@@ -2,6 +2,7 @@
 """Exit criteria of the block from the last build's outputs, as a reStructuredText page."""
 
 import argparse
+import functools
 import hashlib
 import json
 import math
@@ -86,6 +87,7 @@ def number(values, key, path, positive=False):
     return value
 
 
+@functools.cache
 def sha256(path):
     digest = hashlib.sha256()
     with open(need_file(path), "rb") as handle:
@@ -98,10 +100,34 @@ def written(path):
     return time.strftime("%Y-%m-%d %H:%M UTC", time.gmtime(os.path.getmtime(path)))
 
 
-def not_older(output, inputs):
-    for path in inputs:
-        if os.path.getmtime(need_file(output)) + 1 < os.path.getmtime(need_file(path)):
-            raise InputError(f"{output} is older than {path}, so it is not of the current layout")
+def same_layout(output, layout):
+    """The producer of OUTPUT records the digests of the layout files it read in OUTPUT.inputs, as
+    sha256sum writes them. Every file of LAYOUT must be among them, and every file named there
+    must still have its recorded digest."""
+    record = output + ".inputs"
+    if not os.path.isfile(record):
+        raise InputError(f"{output}: no record of the layout it read ({record} is missing)")
+    recorded = {}
+    with open(record) as handle:
+        for line_number, line in enumerate(handle, 1):
+            match = re.match(r"^([0-9a-f]{64}) [ *](.+)$", line.rstrip("\n"))
+            if not match:
+                raise InputError(f"{record}:{line_number}: not 'sha256  path'")
+            # Paths are taken from the record's own folder, as sha256sum -c would there.
+            name = os.path.normpath(os.path.join(os.path.dirname(record), match.group(2)))
+            recorded[os.path.realpath(name)] = (name, match.group(1))
+    if not recorded:
+        raise InputError(f"{record}: no digests")
+    for path in layout:
+        if os.path.realpath(path) not in recorded:
+            raise InputError(f"{record}: no digest of {path}, so {output} may be of another layout")
+    for name, digest in recorded.values():
+        if not os.path.isfile(name):
+            raise InputError(f"{output} was made from {name}, which is gone")
+        current = sha256(name)
+        if current != digest:
+            raise InputError(f"{output} was made from another {name} (recorded {digest[:12]}, "
+                             f"now {current[:12]}), so it is not of the current layout")
 
 
 def git(repo, *words):
@@ -227,7 +253,7 @@ def flat_skew(build, lanes):
     for corner in CORNERS:
         path = os.path.join(folder, f"skew_{corner}.txt")
         values = read_keys(path)
-        not_older(path, layout)
+        same_layout(path, layout)
         with open(path) as handle:
             first = handle.readline()
         match = re.match(r"^# (\S+) (\S+): .* top (\S+), lanes (\S+)\s*$", first)
@@ -278,7 +304,7 @@ def lane_latency(build):
     for corner in CORNERS:
         path = os.path.join(build, "lane", f"rfc_lane_{corner}_latency.txt")
         values = read_keys(path)
-        not_older(path, [os.path.join(build, "lane", "final.odb")])
+        same_layout(path, [os.path.join(build, "lane", name) for name in ("final.odb", "final.spef")])
         result[corner] = {name: number(values, f"clk_latency_{name}_ns", path, positive=True)
                           for name in ("min", "median", "max")}
         result[corner]["path"] = path
@@ -289,9 +315,9 @@ def lane_latency(build):
 
 def trunks(build, level, clocks):
     path = os.path.join(build, level, "clock_trunks.txt")
-    not_older(path, [os.path.join(build, level, "final.odb")])
     with open(need_file(path)) as handle:
         lines = handle.read().splitlines()
+    same_layout(path, [os.path.join(build, level, "final.odb")])
     if not lines or not re.match(rf"^# clock trunks of {LEVELS[level]} at final, rule {TRUNK_RULE}$",
                                  lines[0]):
         raise InputError(f"{path}: first line does not name {LEVELS[level]} at final and rule "
@@ -481,12 +507,12 @@ def main():
         sources.append([f"P-{level}", f"supply check of {LEVELS[level]}", f"``{args.build}/supply/{level}``",
                         f"{written(supplies[level]['path'])}, on S-{level}", commit])
     sources.append(["F", "flat clock arrival", f"``{args.build}/flat``",
-                    f"{written(skew['slow']['path'])}, after both final netlists", commit])
+                    f"{written(skew['slow']['path'])}, on both final netlists and SPEF", commit])
     sources.append(["L", "lane clock latency", f"``{args.build}/lane``",
-                    f"{written(latency['slow']['path'])}, after the lane's final layout", commit])
+                    f"{written(latency['slow']['path'])}, on the lane's final layout", commit])
     for level in LEVELS:
         sources.append([f"T-{level}", f"clock trunks of {LEVELS[level]}", f"``{trunk[level]['path']}``",
-                        f"{written(trunk[level]['path'])}, after the final layout", commit])
+                        f"{written(trunk[level]['path'])}, on the final layout", commit])
     for level in LEVELS:
         sources.append([f"C-{level}", f"scan chains of {LEVELS[level]}", f"``{chains[level]['path']}``",
                         f"{written(chains[level]['path'])}, not tied", commit])
@@ -499,7 +525,8 @@ def main():
            "sign-off runs read the DEF now in the build, and their tracked inputs (RTL, bench, "
            f"constraints, design) equal those of commit ``{commit}``. The supply checks give the "
            "sign-off runs' power and drop, the bench logs give the top's sign-off figures, and "
-           "the clock reports were written after the layout that they read. The scan chain "
+           "the clock reports were made from layout files of the same content as those now in the "
+           "build, by the digests that their producers recorded. The scan chain "
            "files are tied to no layout. An open item names its key in ``signoff/pending``.", ""]
     out += ["Sources", "-------", ""]
     out += table(["tag", "run", "folder", "written, tie", "commit (inputs)"], sources)
