@@ -18,6 +18,9 @@ package rfc_bench_pkg;
   localparam bit [31:0] ERROR_RLAST = 32'h4;
   localparam bit [31:0] ERROR_UNEXPECTED = 32'h8;
 
+  // Lane latency of every block, from its input register to the write of its last row
+  localparam int LANE_LATENCY_CYCLES = 7;
+
   function automatic bit [7:0] base_register(int picture);
     return 8'h10 + 8'(4 * picture);
   endfunction
@@ -136,6 +139,7 @@ package rfc_bench_pkg;
     expected_t expected [$];
     int requests_taken = 0;
     int invalid_taken = 0;
+    int lanes_used = 0;
     int lookups_expected = 0;
     int fabric_reads_base = 0;
     int rows_checked = 0;
@@ -161,6 +165,7 @@ package rfc_bench_pkg;
     longint row_cycle_sum = 0;
     longint row_interval_sum = 0;
     longint first_row_cycles [$];
+    longint last_row_cycles [$];
 
     // Reset observation
     int reset_edges = 0;
@@ -231,6 +236,7 @@ package rfc_bench_pkg;
         return;
       end
       model.predict(request, rows);
+      if (request.width / 4 > lanes_used) lanes_used = request.width / 4;
       lookups = model.request_blocks(request, blocks);
       lookups_expected += lookups;
       requests_taken++;
@@ -291,6 +297,7 @@ package rfc_bench_pkg;
             row_first_cycle = cycle;
             row_ready_held = 1;
           end
+          if (entry.row == entry.rows - 1) last_row_cycles.push_back(cycle);
           if (entry.row == entry.rows - 1 && entry.rows > 1 && entry.step == 16 && row_ready_held) begin
             row_cycle_sum += cycle - row_first_cycle;
             row_interval_sum += longint'(entry.rows) - 1;
@@ -687,6 +694,7 @@ package rfc_bench_pkg;
       enable_requested = 0;
       requests_taken = 0;
       invalid_taken = 0;
+      lanes_used = 0;
       lookups_expected = 0;
       fabric_reads_base = 0;
       error_expected = '0;
@@ -731,9 +739,17 @@ package rfc_bench_pkg;
         fail($sformatf("MISS_COUNT %0d, %0d reads on AR", misses, fabric.reads - fabric_reads_base));
       end
       expect_register(ERROR, error_expected, 32'hF, "ERROR");
+      // Every block takes the same time, so a lane that has taken blocks since the core reset keeps exactly
+      // that, and one that has not reads 0
       read(LANE_LATENCY, value);
       for (int k = 0; k < 4; k++) begin
-        if (value[4 * k +: 4] > 4'd8) fail($sformatf("lane %0d latency %0d over 8 cycles", k, value[4 * k +: 4]));
+        if (k < lanes_used && value[4 * k +: 4] != 4'(LANE_LATENCY_CYCLES)) begin
+          fail($sformatf("lane %0d latency %0d, every block takes %0d cycles", k, value[4 * k +: 4],
+                         LANE_LATENCY_CYCLES));
+        end
+        if (k >= lanes_used && value[4 * k +: 4] != 0) begin
+          fail($sformatf("lane %0d latency %0d with no block taken since reset", k, value[4 * k +: 4]));
+        end
       end
       if (fabric.outstanding != 0) fail($sformatf("%0d reads never returned", fabric.outstanding));
       $display("checked: %0d requests, %0d invalid, %0d rows, hits %0d misses %0d, lane latency %08h",

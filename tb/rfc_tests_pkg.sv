@@ -938,6 +938,9 @@ package rfc_tests_pkg;
       int wait_blocks;
       int target;
       int quiet;
+      int first;
+      int last;
+      longint gap;
       watchdog_cycles = 40000;
       fabric.latency_min = 4;
       fabric.latency_max = 8;
@@ -986,7 +989,9 @@ package rfc_tests_pkg;
 
       // Eight copies with pred_ready low reach the four commands a lane may hold, so that a command waits at the
       // head of a lane queue with blocks of the next copy behind it. pred_ready rises 220 cycles after the last
-      // copy is taken, then 2 and 4 cycles later.
+      // copy is taken, then 2 and 4 cycles later. By then the lanes hold the first four copies' commands and
+      // blocks, and a lane walks a command's three start-up rows without waiting for room, so each of the second
+      // to fourth copies must start at most 4 cycles after the last row of the copy before.
       cycles_added.delete();
       blocks_added.delete();
       send(word);
@@ -994,6 +999,8 @@ package rfc_tests_pkg;
       read_wait_counters(wait_cycles, wait_blocks);
       for (int delay = 0; delay <= 4; delay += 2) begin
         ready_force_low = 1;
+        first = first_row_cycles.size();
+        last = last_row_cycles.size();
         offer_on_even_cycle(word, 8);
         target = offers_done;
         quiet = 0;
@@ -1004,6 +1011,18 @@ package rfc_tests_pkg;
         end
         ready_force_low = 0;
         wait_rows(6000);
+        if (first_row_cycles.size() - first != 8 || last_row_cycles.size() - last != 8) begin
+          fail($sformatf("stall ended %0d cycles later: %0d first and %0d last rows seen, 8 expected", delay,
+                         first_row_cycles.size() - first, last_row_cycles.size() - last));
+        end else begin
+          for (int n = 1; n < 4; n++) begin
+            gap = first_row_cycles[first + n] - last_row_cycles[last + n - 1];
+            if (gap > 4) begin
+              fail($sformatf("stall ended %0d cycles later: copy %0d starts %0d cycles after the copy before ends",
+                             delay, n + 1, gap));
+            end
+          end
+        end
         read_wait_counters(wait_cycles, wait_blocks);
         cycles_added.push_back(wait_cycles);
         blocks_added.push_back(wait_blocks);
