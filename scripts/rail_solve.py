@@ -253,7 +253,7 @@ def main():
                 fed[n1] -= float(value)
         sign = -1.0 if sum(fed.values()) < 0 else 1.0
         total_fed = sign * sum(fed.values())
-        if abs(total_fed - total1) > 1e-6 * max(total1, 1e-12):
+        if abs(total_fed - total1) > 1e-6 * max(total1, float(numpy.abs(amps1).max()), 1e-15):
             raise InputError(f"the sources feed {total_fed:.6e} A of the {total1:.6e} A drawn")
         with open(os.path.join(args.out, f"{args.net}.sources.csv"), "w", newline="") as handle:
             writer = csv.writer(handle)
