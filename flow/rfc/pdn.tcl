@@ -59,7 +59,10 @@ add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $::env(STRAP_WIDTH) -pitch $pitch \
   -offset [expr {$centre_x0 + 2.5}] -number_of_straps [expr {int($::env(CENTRE_WIDTH) / $pitch)}] \
   -extend_to_boundary
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# The rails join the straps through via stacks four cuts wide, as in the channels. Stacks the
+# straps' full width closed Metal2 to Metal4 over 3.2 um at every row, and where a strap stands
+# beside an SRAM's corner the wires that turn there kept 10 of a gcell's 22 upright tracks.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 4
 
 define_pdn_grid -name sram -macro -cells {RM_IHPSG13_.*} -grid_over_boundary
 add_pdn_stripe -grid sram -layer Metal5 -width $::env(SRAM_STRAP_WIDTH) -pitch $::env(SRAM_STRAP_PITCH) \
