@@ -43,12 +43,11 @@ ci:
 
 # Whole sign-off of both levels from a clean checkout, lane first, then the project's own
 # checks on the sign-off runs and the documents generated from them; outside CI. Every check
-# runs, and the target fails if any did. The global routes' overflow, which the open items
-# list, is let through to the detailed route.
+# runs, and the target fails if any did.
 SIGNOFF_CHECKS = supply-lane supply-rfc flat-timing flat-skew flat-clock-parts trunks-lane trunks-rfc handoff \
   scan-shift-lane scan-shift-rfc four-state-rtl four-state-final sim doc-pins exit-report
 signoff:
-	$(MAKE) final-rfc ALLOW_OVERFLOW=1
+	$(MAKE) final-rfc
 	mkdir -p $(BUILD)/checks
 	status=0; \
 	signoff run signoff/lane.toml -j 8 --record || status=1; \

@@ -32,7 +32,7 @@ function_pid=$!
 # Flow at full size, then the checks on its results. The layout stages run at the thread
 # count that flow/threads.mk pins, whatever THREADS says. The top reads the lane's final
 # views, so the lane is routed here.
-run_step flow make ci-flow THREADS="$threads" ALLOW_OVERFLOW=1
+run_step flow make ci-flow THREADS="$threads"
 run_step check-floorplan-lane make check-lane THREADS="$threads"
 run_step check-floorplan-rfc make check-rfc THREADS="$threads"
 run_step check-flow-lane make check-flow-lane THREADS="$threads"
@@ -45,10 +45,10 @@ run_step equivalence-rfc make equivalence-rfc THREADS="$threads"
 run_step four-state-rtl make four-state-rtl
 
 # Both levels through clock tree, global and detailed route, fill and GDS (the
-# lane is routed by ci-flow already, since the top reads its final views). Their
-# global routes leave tracks of overflow, which signoff/pending lists, so the gate
-# is opened here and the stage checks judge the figures.
-run_step route-rfc make final-rfc THREADS="$threads" ALLOW_OVERFLOW=1
+# lane is routed by ci-flow already, since the top reads its final views). The top's
+# global route must end with no overflow; the lane's configuration lets its open
+# item through, and the stage checks judge the figures.
+run_step route-rfc make final-rfc THREADS="$threads"
 for level in lane rfc; do
   run_step check-grt-$level python3 scripts/check_stage.py build/$level/grt_summary.txt flow-$level-grt signoff/pending
   run_step check-route-$level python3 scripts/check_stage.py build/$level/final_summary.txt flow-$level-final signoff/pending

@@ -74,6 +74,10 @@ export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/pre_global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 150 -verbose
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/post_global_route.tcl
+# The global route leaves one track of overflow beside an SRAM corner, an open item
+# (flow-lane-grt-overflow in signoff/pending) that the detailed route clears. The overflow
+# gate lets it through at this level only; the top's must be 0.
+ALLOW_OVERFLOW ?= 1
 # repair on the extracted wires at sign-off's corners, then the changed nets routed again. The SRAMs'
 # clock now comes at a register leaf's depth, which left their address hold at 26 ps in the flow's view.
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/post_route.tcl

@@ -56,6 +56,10 @@ export PDN_TCL = $(PROJECT_DIR)/flow/rfc/pdn.tcl
 export POST_PDN_TCL = $(PROJECT_DIR)/flow/rfc/spines.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/common/scan_swap.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/rfc/regions.tcl
+export REGION_WIDTH = 60
+export REGION_KEEPOUT = 5
+export REGION_DENSITY = 0.5
 
 # macros: keep-out around each, the pin channel inside an SRAM pair
 export MACRO_PLACE_HALO = 5 5
