@@ -81,16 +81,18 @@ def scan_width(netlist, path):
 
 def lane_ports(netlist, first, chains_per_lane, path):
     """Each lane instance u_laneK takes port chains first + 3K + c on its scan_in[c] and
-    gives them back on scan_out, through buffers alone."""
+    gives them back on scan_out, through buffers alone (inverters in pairs, and the delay
+    cells that hold repair puts in)."""
     instance = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
     pin = re.compile(r"\.(\w+)\(\s*(\{.*?\}|[^()]*?)\s*\)", re.S)
     drivers = {}
     lanes = {}
     for cell, name, body in instance.findall(netlist):
         pins = dict(pin.findall(body))
-        kind = re.match(r"sg13g2_(buf|inv)_\d+$", cell)
+        kind = re.match(r"sg13g2_(buf|inv|dlygate4sd\d)_\d+$", cell)
         if kind:
-            drivers[pins["X" if kind.group(1) == "buf" else "Y"]] = (pins["A"], kind.group(1) == "inv")
+            inverting = kind.group(1) == "inv"
+            drivers[pins["Y" if inverting else "X"]] = (pins["A"], inverting)
         elif cell == "rfc_lane":
             lanes[name] = pins
 
