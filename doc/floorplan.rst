@@ -180,8 +180,8 @@ Top
 
 The top centre holds the eight 256x32 data SRAMs (416.64 x 118.78 um) as four
 back-to-back pairs, R0 over MX around 40 um pin channels: way 0 in a north group and
-way 1 in a south group, each group a pair in a west column (x = 2012.64 um) and one in
-an east column (x = 3632.00 um). Between the columns is a gap of 1202.72 um. The tag SRAM
+way 1 in a south group, each group a pair in a west column (x = 2022.72 um) and one in
+an east column (x = 3621.92 um). Between the columns is a gap of 1182.56 um. The tag SRAM
 (596.48 x 118.78 um) stands in the middle band, centred between the columns; the tag
 pipeline's registers gather south of it, centred about 280 um below its lower edge.
 The lanes' scan ports sit at the end of the north gap nearer their lane (chains 4 to 9
@@ -204,6 +204,14 @@ corridors and the channels, so global placement keeps logic in the top centre wh
 buffers and repeaters can still be legalised there. Each lane's two reset pipeline
 stages are fixed in the north corridor's band above that lane's ``rst_n`` pin. The top
 routes signals on Metal2 to TopMetal1 and leaves TopMetal2 to the chip.
+
+The register port's 125 registers, its reset synchroniser's among them, are held by a
+placement region (``flow/rfc/regions.tcl``) 60 um wide beside the north-west SRAM pair's
+east end, from under the corridor down 265 um, at half density. Placed by wire length
+alone, the port sat south of that pair at the top centre's west edge, and the 76 wires of
+its pins other than ``cfg_clk`` climbed the channel between the pair and lane 1, which then
+carried one track more than its capacity over 120 um of its height; from the region they
+rise straight into the corridor.
 
 Supply
 ------
@@ -270,8 +278,9 @@ power per area, and a Metal1 rail segment carries the current of the cells betwe
 straps, so at 50 um the rails reached 0.597 mA/um at 1.25 times the peak, against 0.35.
 At 25 um they carry half that. Each strap's via stacks block Metal2 to Metal5 at every
 rail of its own, so the straps were narrowed to 3.2 um, the narrowest at which every
-Metal5 strap over the cache SRAMs still takes a TopVia1 (at 2 um none fitted), which keeps
-the stacks' share of the tracks near the old 4 um every 50 um. The first strap stands 2.5 um
+Metal5 strap over the cache SRAMs still takes a TopVia1 (at 2 um none fitted), and the
+rails join them through stacks four cuts wide, as in the channels, so that a stack closes
+about 1.5 um of Metal2 to Metal4 instead of the strap's 3.2 um. The first strap stands 2.5 um
 in from the top centre's west edge, clear of the channel's strap, which puts no strap right
 beside an SRAM column's inner end, where the wires from the pin channels turn. The top thus takes
 about 7 mV (0.6 %), which leaves 2.6 mV of the 9.6 mV budget for vias and uneven draw;
