@@ -17,7 +17,7 @@ import tomllib
 # Exit criteria
 DROP_LIMIT_PCT = 2.0          # per rail, lane and top together
 MARGIN = 1.25                 # on the peak power
-DERATE = 0.5                  # derated current limit, share of the LEF's DCCURRENTDENSITY
+DERATE = 0.5                  # derated current limit, share of the Process Specification's maximum
 DENSITY_SHARE = 0.7           # of the derated limit
 SKEW_LIMIT_NS = 0.7           # clock arrival spread over every register of the block
 TRUNK_RULE = "clock_trunk"
@@ -554,7 +554,8 @@ def main():
     out += ["Supply current density", "----------------------", "",
             f"Worst grid wire of each routing layer (mA/um of width) and worst via of each cut layer "
             f"(mA a cut) at {MARGIN:g} times the peak, against {DENSITY_SHARE:g} of the derated limit "
-            f"({DENSITY_SHARE * DERATE:g} of the technology LEF's DCCURRENTDENSITY).", ""]
+            f"({DENSITY_SHARE * DERATE:g} of the maximum current densities of the SG13G2 Process Specification, "
+            f"section 2.15, which the technology LEF repeats as DCCURRENTDENSITY).", ""]
     notes = []
     for level in LEVELS:
         for rail, value in sorted(supplies[level]["signoff_metal1"].items()):
