@@ -43,16 +43,16 @@ rfc,bench_scale1_16x16_request_cycles,48
 rfc,bench_scale1_4x4_busiest_lane_blocks,4
 rfc,bench_scale1_4x4_request_cycles,16
 rfc,bench_scale1_row_cycles,1
-rfc,cell_area_um2,1.11033e+06
+rfc,cell_area_um2,1.10943e+06
 rfc,core_area_um2,6.64529e+06
 rfc,die_area_um2,6.94241e+06
 rfc,excepted_endpoints,5664
 rfc,exceptions,27
-rfc,hold_slack_ns,0.098172
+rfc,hold_slack_ns,0.056512
 rfc,max_delays_ns,46.666
 rfc,period_ns,6.666
-rfc,power_mw,173.034
-rfc,setup_slack_ns,0.37565
+rfc,power_mw,173.14
+rfc,setup_slack_ns,0.122932
 rfc,synth_cells,36021
 rfc,timed_endpoints,53211
-rfc,wire_length_um,3.83635e+06
+rfc,wire_length_um,3.76007e+06

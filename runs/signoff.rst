@@ -1,6 +1,79 @@
 Sign-off runs
 =============
 
+Release 1.1 is commit ``f40e759``. ``make signoff`` ran on it once, from an empty build
+folder (76 minutes): it built both levels at the pinned 8 threads, ran ``signoff run
+signoff/lane.toml --record`` and ``signoff run signoff/rfc.toml --record`` (sign-off 1.6d,
+``runs/signoff.csv``) and then the project's own checks. Both levels end SIGNOFF PASS and
+every project check passes. A CI run of the same commit from a clean clone (34 passed, 0
+failed) built the layouts from scratch and got the same GDS bytes at both levels (top
+``57322f71``, lane ``233dbaa0``; the lane's is release 1.0's).
+
+Lane, 29 checks::
+
+    PASS  slack        36 of 36 items passed    setup +0.390 ns (slow), hold +0.109 ns (fast)
+    PASS  clocks       10 of 10 items passed    clock skew 0.200 ns, port skew 0.064 ns, clock slew 62 ps
+    PASS  power        3 of 3 items passed      25.01 mW on the workload, typical corner
+    PASS  ir           2 of 2 items passed      VDD 0.111 %, VSS 0.102 % at the workload
+    PASS  mutants      2 of 2 items passed      all 28 of 30 (93 %), control 17 of 20 (85 %)
+    PASS  drc          3 of 3 items passed, 740 s   862 KLayout rules, 0 markers
+    PASS  goals        1 of 1 items passed      die_area_um2 1,044,662 (at most 1,045,000)
+    SIGNOFF PASS lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The lane's survivors are the latency monitor's end pointer (0 stuck at 0, 28 inverted) in
+all, and in control the resampler's pass flag and the walker's parity flag without reset
+(94, 108) and the monitor's start pointer (97). Every block takes 7 cycles, so the monitor's
+pointers cannot change its reading, and neither flag's start value reaches an output
+before it is written; the bars are met.
+
+Top (the lanes as hardened blocks), 30 checks::
+
+    PASS  slack        42 of 42 items passed    setup +0.123 ns (slow), hold +0.057 ns (fast)
+    PASS  electrical   19 of 19 items passed
+    PASS  clocks       16 of 16 items passed    clock skew 0.224 ns, port skew 0.065 ns, clock slew 54 ps
+    PASS  power        4 of 4 items passed      173.14 mW on the workload
+    PASS  ir           2 of 2 items passed      VDD 0.315 %, VSS 0.341 % at the workload
+    PASS  mutants      2 of 2 items passed      all 27 of 30 (90 %), control 20 of 20
+    PASS  lvs          12 of 12 items passed, 1104 s   122101 instances, 51261 nets, 478 ports
+    PASS  drc          3 of 3 items passed, 3112 s   862 KLayout rules, 0 markers
+    PASS  levels       1 of 1 items passed      build/signoff/lane/report.json says PASS
+    PASS  goals        4 of 4 items passed      die_area_um2 6,942,410 (at most 6,943,000)
+    SIGNOFF PASS rfc: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The top's worst setup path is now the register port's read crossing, ``cfg_clk`` to
+``clk`` under its 6.666 ns maximum delay, from ``u_register_port.hold_addr[2]`` to
+``u_register_file.read_data[11]`` (+0.123 ns). The read-data register stands near the
+register port's region, at (2479, 809) um; the read multiplexer's ``a221oi_1`` at
+(2131, 491) um drives 71 fF back to it with a 1.43 ns transition. In release 1.0 the top's
+worst path had +0.376 ns (on ``clk``), so this path has lost at least 0.25 ns with the
+layout changes of runs 84 and 87; which of them cost it was not measured, and the path
+was not repaired further. The flat ``clk`` timing is +0.383 ns, as in run 87. The
+worst hold is the data SRAMs' address at the fast corner (``u_block_cache.access_set[0]``
+to ``g_data[3].u_data_sram``, +0.057 ns). The survivors are release 1.0's (9, 11 and 19,
+below).
+
+Project checks on the same build (``build/checks/summary.txt``)::
+
+    pass supply-lane 44s       pass supply-rfc 105s       pass flat-timing 18s
+    pass flat-skew 13s         pass flat-clock-parts 15s  pass trunks-lane 0s
+    pass trunks-rfc 1s         pass handoff 85s           pass scan-shift-lane 1s
+    pass scan-shift-rfc 4s     pass four-state-rtl 2s     pass four-state-final 7s
+    pass sim 24s               pass doc-pins 5s           pass exit-report 1s
+
+Figures of the supply checks, at 1.25 times the peak, with the cells' rails as drawn::
+
+    lane  drop VDD 0.202 %, VSS 0.175 %; Metal1 0.179 of 0.35 mA/um (51 %); vias within 6.1 %
+    top   drop VDD 0.653 %, VSS 0.725 %; Metal1 0.196 of 0.35 mA/um (56 %); Metal5 73 %,
+          TopMetal1 51 %, vias within 18.7 % of their limits; every segment matched
+    sign-off's own currents, reported and not judged: Metal1 lane 0.149 (VDD) and 0.141 (VSS),
+          top 0.561 (VDD, 160 %) and 0.509 mA/um (VSS)
+
+Earlier runs
+============
+
+Release 1.0
+-----------
+
 Release 1.0 is commit ``8b62756``. ``make signoff`` ran on it once (111 minutes). Its layout
 stages were up to date, built at the pinned 8 threads in the same folder from the same
 files, and it ran ``signoff run signoff/lane.toml --record`` and ``signoff run
@@ -71,8 +144,6 @@ lane's abstract stage ran again on that database, with byte-identical views, it 
     top   drop VDD 0.392 %, VSS 0.414 %; Metal1 0.745 of 0.35 mA/um on 760 segments; vias within 19 %;
           Metal5 65 %, TopMetal1 51 % of their limits; every segment matched to a wire or via pad
 
-Earlier runs
-============
 
 Lane
 ----
