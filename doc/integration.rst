@@ -78,6 +78,11 @@ lanes are busy and every block misses the cache. The peak adds the cache fills t
 requirements' peak has on top of that run (estimated in the specification, Supply
 estimate), and the supply limits apply at 1.25 times that peak. The rail current is the
 power at 1.25 times the peak divided by the supply, shared by the twelve taps of the rail.
+The hand-off's ``taps.csv`` gives each tap's share, which the supply check takes from the
+current that its grid solve feeds at the tap, so the twelve shares of a rail add up to the
+rail's current. The shares are far from even: in release 1.1 a VDD tap carries from 0.25 to
+15.07 % of its rail and a VSS tap from 4.74 to 12.65 % (``build/supply/rfc/taps.csv`` of
+``make signoff``), so the chip's grid must size each tap's connection for the largest.
 
 .. include:: signoff.rst
    :start-after: .. power-start
