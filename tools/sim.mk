@@ -23,12 +23,15 @@ scan-shift-rfc:
 	python3 $(SIM_PROJECT)/scripts/scan_shift.py --level rfc --build $(SIM_BUILD) --stage $(SCAN_STAGE) \
 	  --out $(SIM_BUILD)/scan/rfc -- $(POPPY_NETLIST) --top scan_shift_tb
 
-# Copies with two adjacent flops swapped (a chain one short) and with a chain cut must fail.
+# Copies with two adjacent flops swapped (a chain one short) and with a chain cut must fail, and so
+# must a bench whose first shift edge comes 30 ns after the change into shift mode.
 scan-shift-damaged:
 	python3 $(SIM_PROJECT)/scripts/scan_shift.py --level lane --build $(SIM_BUILD) --stage $(SCAN_STAGE) --swap 1:500:501 \
 	  --out $(SIM_BUILD)/scan/lane_swapped -- $(POPPY_NETLIST) --top scan_shift_tb
 	python3 $(SIM_PROJECT)/scripts/scan_shift.py --level rfc --build $(SIM_BUILD) --stage $(SCAN_STAGE) --cut 3:60 \
 	  --out $(SIM_BUILD)/scan/rfc_cut -- $(POPPY_NETLIST) --top scan_shift_tb
+	python3 $(SIM_PROJECT)/scripts/scan_shift.py --level lane --build $(SIM_BUILD) --stage $(SCAN_STAGE) --test-pin-lead 30 \
+	  --out $(SIM_BUILD)/scan/lane_early -- $(POPPY_NETLIST) --top scan_shift_tb
 
 # The testbench in four states, where its check that no control output is X after
 # reset bites: on the RTL, on the top's synthesized netlist with the lanes' RTL, and on
