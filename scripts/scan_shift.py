@@ -3,8 +3,11 @@
 
 Runs the simulator command given after -- with the file list and chain lengths
 appended, and passes when every chain replays its bits at scan_out after exactly
-its length in shifts. With --swap or --cut it checks a damaged copy of the
-netlist instead and passes only when the bench fails on that chain alone."""
+its length in shifts, and the bench's test pins kept the tester's 40 ns cycle
+round each change. With --swap or --cut it checks a damaged copy of the
+netlist instead and passes only when the bench fails on that chain alone; with
+--test-pin-lead under 40 it passes only when the bench fails on the test pins'
+timing alone."""
 
 import argparse
 import os
@@ -23,6 +26,9 @@ SRAM_MODELS = [
 ]
 FLOP = re.compile(r"^\s*(sg13g2_sdf\w+)\s+(\\\S+|\S+)\s*\(", re.M)
 RESULT = re.compile(r"^scan: chain\s+(\d+)\s+length\s+(\d+)\s+checked\s+(\d+)\s+mismatches\s+(\d+)\s+(ok|FAIL)$", re.M)
+PINS = re.compile(r"^scan: test pins changed (\d+) times \((\d+) expected\), faults (\d+)$", re.M)
+# the tester's cycle, which the flow's mode gives the test pins' paths
+TEST_PIN_CYCLE_NS = 40
 
 
 def fail(message):
@@ -173,11 +179,13 @@ def main():
                         help="exchange the scan inputs of two flops of one of the level's own chains")
     parser.add_argument("--cut", type=lambda text: positions(text, 2), metavar="CHAIN:POSITION",
                         help="tie one flop's scan input low")
+    parser.add_argument("--test-pin-lead", type=int, default=TEST_PIN_CYCLE_NS, metavar="NS",
+                        help="ns from the change into shift mode to the first clk edge; under 40 must fail")
     parser.add_argument("--timeout", type=int, default=1800)
     parser.add_argument("command", nargs="+", help="simulator command, after --")
     args = parser.parse_args()
-    if args.swap and args.cut:
-        fail("give --swap or --cut, not both")
+    if bool(args.swap) + bool(args.cut) + (args.test_pin_lead != TEST_PIN_CYCLE_NS) > 1:
+        fail("give one of --swap, --cut and --test-pin-lead")
     args.out = os.path.abspath(args.out)
     args.build = os.path.abspath(args.build)
     pdk = os.environ.get("PDK_ROOT", "/opt/pdk")
@@ -232,6 +240,7 @@ def main():
     open(file_list, "w").write("\n".join(files) + "\n")
     plusargs = [f"+length{index}={length}" for index, length in enumerate(lengths)]
     plusargs += [f"+window={args.window}", f"+seed={args.seed}"]
+    plusargs += [f"+test_pin_lead={args.test_pin_lead}"]
 
     # simulation
     log = os.path.join(args.out, "sim.log")
@@ -257,6 +266,20 @@ def main():
     if any(results[index][0] != length for index, length in enumerate(lengths)):
         fail("the bench used other lengths than the chain lists")
     failed = sorted(index for index, result in results.items() if result[3] != "ok")
+    pins = PINS.findall(text)
+    if len(pins) != 1:
+        fail(f"the bench reported its test pins {len(pins)} times, not once (exit {code}); log in {log}")
+    changes, expected, faults = (int(value) for value in pins[0])
+    print(f"  test pins changed {changes} times ({expected} expected), faults {faults}")
+
+    if args.test_pin_lead < TEST_PIN_CYCLE_NS:
+        what = f"first clk edge {args.test_pin_lead} ns after the change into shift mode"
+        if faults > 0 and not failed and code != 0 and "SCAN FAIL" in text:
+            print(f"scan-shift-{args.level}: {what} fails as it must (exit {code})")
+            sys.exit(0)
+        fail(f"{what}: expected a test pin fault alone, got {faults} faults and chains {failed} failing (exit {code})")
+    if faults or changes != expected:
+        fail(f"test pins: {changes} changes of {expected}, {faults} faults; log in {log}")
 
     if damaged:
         what = f"chain {target} " + (f"with flops {args.swap[1]} and {args.swap[2]} swapped" if args.swap
