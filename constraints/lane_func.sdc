@@ -15,7 +15,8 @@ set_timing_derate -late 1.05 -net_delay
 # The flow sets RFC_TEST_PINS_FREE so that it also repairs the shift paths.
 if {[info exists ::env(RFC_TEST_PINS_FREE)] && $::env(RFC_TEST_PINS_FREE)} {
   # scan_en is held in functional operation and changes only between test phases, on the tester's 40 ns cycle,
-  # so its paths get the shift period (6 clk periods) with the hold check at the launch edge. No bench moves it.
+  # so its paths get the shift period (6 clk periods) with the hold check at the launch edge. The scan shift
+  # bench (tests/scan) moves it and asserts that timing at each change.
   set_multicycle_path -setup 6 -from [get_ports scan_en]
   set_multicycle_path -hold 5 -from [get_ports scan_en]
 } else {

@@ -19,7 +19,8 @@ set_timing_derate -late 1.10 -cell_delay [get_cells {u_lane0 u_lane1 u_lane2 u_l
 # The flow sets RFC_TEST_PINS_FREE so that it also repairs the shift paths.
 if {[info exists ::env(RFC_TEST_PINS_FREE)] && $::env(RFC_TEST_PINS_FREE)} {
   # Both pins are held in functional operation and change only between test phases, on the tester's 40 ns cycle,
-  # so their paths get the shift period (6 clk periods) with the hold check at the launch edge. No bench moves them.
+  # so their paths get the shift period (6 clk periods) with the hold check at the launch edge. The scan shift
+  # bench (tests/scan) moves both and asserts that timing at each change.
   set_multicycle_path -setup 6 -from [get_ports {scan_en test_mode}] -to [get_clocks clk]
   set_multicycle_path -hold 5 -from [get_ports {scan_en test_mode}] -to [get_clocks clk]
   # cfg_clk's edges do not line up with clk's, so paths into it get the same 40 ns as a bound.

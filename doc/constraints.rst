@@ -189,8 +189,10 @@ variable                   effect when set to 1
                            cycle, six ``clk`` periods (setup 6, hold 5),
                            and into ``cfg_clk`` registers a 39.996 ns
                            bound, since the pins change only between
-                           test phases. No bench moves them, so nothing
-                           but this reasoning backs the multicycle
+                           test phases. The scan shift bench
+                           (``tests/scan``) moves both pins and asserts
+                           at each change that the next ``clk`` edge
+                           comes 40 ns or more after the edge before it
 ``RFC_NO_PORT_DRIVERS``    no ``set_driving_cell``, for writing the lane's
                            timing views, which would otherwise count the
                            clock port's driver into every arc

@@ -51,7 +51,12 @@ logic about twice its 18,000 (mostly flops of the queues and records that
 hold blocks and commands in flight); nothing was padded or cut. The bench,
 coverage and mutant draws pass at both levels (the top's draw catches 27 of
 30 and its control draw 20 of 20, the lane's 28 of 30 and 17 of 20), and
-both levels' netlists are proved equal to the RTL.
+both levels' netlists are proved equal to the RTL. The flow's own mode
+gives the paths from `scan_en` and `test_mode` the tester's 40 ns cycle by
+a multicycle (six `clk` periods); the scan shift bench moves both pins into
+shift mode and round a capture edge and asserts that timing at each change
+(`tests/scan/README.rst`), and a bench that shifts 30 ns after the change
+fails it.
 
 ### RTL freeze
 
@@ -96,11 +101,6 @@ um2 for the lane.
   monitor's timers and pointers, which cannot change its reading while every
   block takes 7 cycles, and two flags without reset whose start value no
   output can show. The reasons are in `runs/signoff.rst`.
-- The flow's own mode gives `scan_en` and `test_mode` the tester's 40 ns
-  cycle by a multicycle (six `clk` periods), which is the shift mode's clock
-  period. Sign-off holds both pins constant in each of its modes, so their
-  transitions are timed only in the flow's mode, and no bench moves them:
-  the multicycle has this reasoning behind it, and no proof or assertion.
 - The lane's unpacker and reconstruction are not placed by its inner edge
   as planned; placement regions raised routing congestion and are off.
 - The top's setup slack at sign-off fell from +0.376 ns (release 1.0) to
