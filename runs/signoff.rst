@@ -1,13 +1,17 @@
 Sign-off runs
 =============
 
-Release 1.1 is commit ``f40e759``. ``make signoff`` ran on it once, from an empty build
-folder (76 minutes): it built both levels at the pinned 8 threads, ran ``signoff run
+Release 1.1 is commit ``d586ea8``. ``make signoff`` ran on it once, from an empty build
+folder (71 minutes): it built both levels at the pinned 8 threads, ran ``signoff run
 signoff/lane.toml --record`` and ``signoff run signoff/rfc.toml --record`` (sign-off 1.6d,
 ``runs/signoff.csv``) and then the project's own checks. Both levels end SIGNOFF PASS and
 every project check passes. A CI run of the same commit from a clean clone (34 passed, 0
-failed) built the layouts from scratch and got the same GDS bytes at both levels (top
-``57322f71``, lane ``233dbaa0``; the lane's is release 1.0's).
+failed, 12 minutes) built the layouts from scratch and got the same GDS bytes at both
+levels (top ``57322f71``, lane ``233dbaa0``; the lane's is release 1.0's). An earlier
+``make signoff`` at ``f40e759`` (run 89), before the scan shift bench's test pin check and
+the comments in the functional SDC that refer to it, gave the same GDS and netlists, the
+same recorded figures and the same verdicts; the check times below are those of
+``d586ea8`` (run 90).
 
 Lane, 29 checks::
 
@@ -16,7 +20,7 @@ Lane, 29 checks::
     PASS  power        3 of 3 items passed      25.01 mW on the workload, typical corner
     PASS  ir           2 of 2 items passed      VDD 0.111 %, VSS 0.102 % at the workload
     PASS  mutants      2 of 2 items passed      all 28 of 30 (93 %), control 17 of 20 (85 %)
-    PASS  drc          3 of 3 items passed, 740 s   862 KLayout rules, 0 markers
+    PASS  drc          3 of 3 items passed, 645 s   862 KLayout rules, 0 markers
     PASS  goals        1 of 1 items passed      die_area_um2 1,044,662 (at most 1,045,000)
     SIGNOFF PASS lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
@@ -34,8 +38,8 @@ Top (the lanes as hardened blocks), 30 checks::
     PASS  power        4 of 4 items passed      173.14 mW on the workload
     PASS  ir           2 of 2 items passed      VDD 0.315 %, VSS 0.341 % at the workload
     PASS  mutants      2 of 2 items passed      all 27 of 30 (90 %), control 20 of 20
-    PASS  lvs          12 of 12 items passed, 1104 s   122101 instances, 51261 nets, 478 ports
-    PASS  drc          3 of 3 items passed, 3112 s   862 KLayout rules, 0 markers
+    PASS  lvs          12 of 12 items passed, 1033 s   122101 instances, 51261 nets, 478 ports
+    PASS  drc          3 of 3 items passed, 2907 s   862 KLayout rules, 0 markers
     PASS  levels       1 of 1 items passed      build/signoff/lane/report.json says PASS
     PASS  goals        4 of 4 items passed      die_area_um2 6,942,410 (at most 6,943,000)
     SIGNOFF PASS rfc: 30 passed; not applicable: frozen, rebuilt, faults, record
@@ -54,11 +58,11 @@ below).
 
 Project checks on the same build (``build/checks/summary.txt``)::
 
-    pass supply-lane 44s       pass supply-rfc 105s       pass flat-timing 18s
-    pass flat-skew 13s         pass flat-clock-parts 15s  pass trunks-lane 0s
-    pass trunks-rfc 1s         pass handoff 85s           pass scan-shift-lane 1s
-    pass scan-shift-rfc 4s     pass four-state-rtl 2s     pass four-state-final 7s
-    pass sim 24s               pass doc-pins 5s           pass exit-report 1s
+    pass supply-lane 52s       pass supply-rfc 148s       pass flat-timing 19s
+    pass flat-skew 16s         pass flat-clock-parts 18s  pass trunks-lane 1s
+    pass trunks-rfc 1s         pass handoff 71s           pass scan-shift-lane 1s
+    pass scan-shift-rfc 3s     pass four-state-rtl 2s     pass four-state-final 5s
+    pass sim 20s               pass doc-pins 3s           pass exit-report 1s
 
 Figures of the supply checks, at 1.25 times the peak, with the cells' rails as drawn::
 

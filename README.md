@@ -10,7 +10,7 @@ lanes (`rfc_lane`), with 25 SRAMs.
 
 ![Routed block: lanes 0 and 1, the top centre with its cache SRAMs, lanes 2 and 3](runs/rfc_routed.png)
 
-**Status: release 1.1 (commit `f40e759`), signed off by the sign-off
+**Status: release 1.1 (commit `d586ea8`), signed off by the sign-off
 command at both levels, with open items below.** `make signoff` on that
 commit, from an empty build folder, ends SIGNOFF PASS at both levels:
 `signoff run signoff/lane.toml` (29 checks) and `signoff run
@@ -23,7 +23,7 @@ cells' rails as drawn, which stands in for sign-off's drop-run currents on
 Metal1 (a `tool:` row, below). The top's global route ends with no
 overflow; the lane's leaves 1 track, which its build still lets through.
 The figures below come from that run (`runs/signoff.rst`,
-`runs/README.rst` run 89, `doc/signoff.rst`). Every layout stage runs at 8
+`runs/README.rst` run 90, `doc/signoff.rst`). Every layout stage runs at 8
 threads whatever the command line says (`flow/threads.mk`), and CI's build
 of the commit from a clean clone gave the same GDS bytes at both levels.
 
@@ -121,7 +121,7 @@ checks at both levels, takes both levels from RTL to GDS at full size, and
 holds the results to the floorplan, constraints, equivalence, stage
 figures, trunk rule, goals, scan shift, four-state runs, flat timing and
 flat skew and clock parts, the hand-off views and the checks' bad inputs
-(13 minutes for commit `f40e759` on 15 cores, beside a `make signoff`).
+(12 minutes for commit `d586ea8` on 15 cores, beside a `make signoff`).
 Other targets: `make sim` (the testbench in Verilator), `make lint`,
 `make model` (the Murphi models of the cache ordering, outside CI),
 `make final-lane final-rfc` (the flow; see `tools/README.rst`),
