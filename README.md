@@ -10,9 +10,11 @@ lanes (`rfc_lane`), with 25 SRAMs.
 
 ![Routed block: lanes 0 and 1, the top centre with its cache SRAMs, lanes 2 and 3](runs/rfc_routed.png)
 
-**Status: release 1.1 (commit `d586ea8`), signed off by the sign-off
-command at both levels, with open items below.** `make signoff` on that
-commit, from an empty build folder, ends SIGNOFF PASS at both levels:
+**Status: release 1.1 (commit `d586ea8`). Both sign-off runs end SIGNOFF
+PASS, but the design is not signed off: two items stay open in
+`signoff/pending`, the lane's 1 track of global-route overflow and a
+`tool:` row on the top's Metal1 current density (below).** `make signoff`
+on that commit, from an empty build folder, ends SIGNOFF PASS at both levels:
 `signoff run signoff/lane.toml` (29 checks) and `signoff run
 signoff/rfc.toml` (30 checks, DRC and LVS of the merged GDS among them).
 Every project check passes: the supply checks at both levels, flat timing,
