@@ -36,6 +36,19 @@ final-rfc: final-lane
 $(foreach stage,$(LEVEL_TARGETS) $(LANE_TARGETS),$(stage)-rfc):
 	$(MAKE) --no-print-directory -f $(TOOLS_MK) LEVEL=rfc $(@:-rfc=)
 
+# Functional ECO of the top on release 1.1's routed database (tools/eco.mk), from the patched
+# copy of the sources that eco-src writes
+ECO_BUILD_DIR = $(BUILD_DIR)/eco
+ECO_LEVEL = $(MAKE) --no-print-directory -f $(TOOLS_MK) LEVEL=rfc ECO=1 BUILD_DIR=$(ECO_BUILD_DIR) \
+  LANE_ABSTRACT_DIR=$(BUILD_DIR)/lane FILE_LIST=$(ECO_BUILD_DIR)/src/rtl/files.f ECO_BASE=$(BUILD_DIR)/rfc
+.PHONY: eco-synth-rfc eco-route-rfc eco-rfc
+eco-synth-rfc: eco-src
+	$(ECO_LEVEL) synth
+eco-route-rfc: final-rfc eco-src
+	$(ECO_LEVEL) eco
+eco-rfc: final-rfc eco-src
+	$(ECO_LEVEL) final
+
 # CI: both levels synthesised and placed at full size, with the lane's views for the top
 .PHONY: ci-flow
 ci-flow: place-rfc
@@ -229,7 +242,8 @@ $(OUT)/grt.odb: $(STAMPS)/grt.stamp
 .PHONY: grt
 grt: $(OUT)/grt.odb
 
-# detailed route
+# detailed route; an ECO build takes its routed database from the ECO stage instead
+ifneq ($(ECO),1)
 $(STAMPS)/route.stamp: $(OUT)/grt.odb
 $(STAMPS)/route.stamp: STAMP_INPUTS = $(OUT)/grt.odb $(OUT)/grt.sdc $(ROUTE_SCRIPTS) $(PROJECT_DIR)/flow/$(LEVEL)/config.mk
 $(STAMPS)/route.stamp: STAMP_TEXT = $(TOOL_VERSIONS) $(ORFS) $(LAYOUT_ENV)
@@ -244,6 +258,8 @@ $(OUT)/route.odb: $(STAMPS)/route.stamp
 	  echo "router_violations $$(grep -c '^violation type' $(ORFS_RESULTS)/../../../../reports/$(PLATFORM)/$(DESIGN_NICKNAME)/base/5_route_drc.rpt)"; } \
 	  > $(OUT)/route_extra.txt
 	$(call stage_report,route,extraction)
+
+endif
 
 .PHONY: route
 route: $(OUT)/route.odb
@@ -382,5 +398,9 @@ check-flow: $(OUT)/place.odb
 	  $(LAYPNR_SCRIPT) -log $(OUT)/check_flow_$(mode).log $(PROJECT_DIR)/scripts/check_flow.tcl \
 	  > /dev/null 2>&1 || status=1; grep -E '^(ok|FAIL|pending|     )|^check_flow' $(OUT)/check_flow_$(mode).log;) \
 	exit $$status
+
+ifeq ($(ECO),1)
+include $(PROJECT_DIR)/tools/eco.mk
+endif
 
 endif
