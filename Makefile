@@ -79,6 +79,7 @@ include tools/flat.mk
 include tools/handoff.mk
 include scripts/supply.mk
 -include model/model.mk
+include eco/eco.mk
 
 clean:
 	rm -rf $(BUILD)/sim
