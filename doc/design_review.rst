@@ -4,7 +4,9 @@ Design review
 The plan was reviewed before design work by readers who had only the
 requirements and the plan, and who worked concrete cases through it. Each
 row gives the failing case, its severity, the fix that the plan or the
-specification now carries, and the test or run that covers it.
+specification now carries, and the test or run that covers it. The last
+row, E1, is the change of release 1.2 rather than a review finding, with
+its cases and the bench runs that cover them.
 
 .. list-table::
    :header-rows: 1
@@ -187,3 +189,25 @@ specification now carries, and the test or run that covers it.
        are dropped and flagged. Stated in the integration notes.
      - Murphi message model (planted ``late_stray_beat``); bench core-reset
        run with a late beat during the sweep
+   * - E1
+     - A read beat with a bad response or with ``axi_rlast`` low is used as
+       received and intake goes on; software learns of it only by polling
+       ``ERROR``, after more requests have been taken.
+     - release 1.2 change
+     - ``CONTROL.stop_on_error``: while it is set, such a beat clears
+       ``CONTROL.enable`` at the edge that sets its ``ERROR`` bit, and a
+       ``CONTROL`` write in that cycle loses to the beat only if the bit
+       was set before it. A core reset clears the bit and a register-port
+       reset alone leaves it. Made as an ECO of the top
+       (``eco/stop_on_error.patch`` over the frozen sources).
+     - bench ``axi_errors``: with the bit clear, error responses and beats
+       with ``axi_rlast`` low leave ``enable`` at 1; with it set, an error
+       response and then a beat with ``axi_rlast`` low in mid-traffic,
+       requests taken at edges 1 to 3 after the beat and none later, all
+       rows checked, intake resumed by a write; a beat with no read
+       outstanding leaves ``enable``; a ``CONTROL`` write in the pulse's
+       cycle with the bit 0 and with it 1 before. ``core_reset``: the bit
+       set before a reset in mid-traffic reads 0 in the first access after
+       it. ``cfg_reset``: the bit reads 1 after each register-port reset.
+       ``invalid``: ``CONTROL`` bits 31:3 read 0. ``make
+       eco-sim-unpatched``: the bench fails on release 1.1's RTL.

@@ -69,8 +69,10 @@ Registers
 ---------
 
 Registers are 32 bits wide, addressed by word on ``cfg_addr``. Reads of
-unlisted addresses return 0 and writes to them are ignored. All reset to
-0 with the core.
+unlisted addresses and bits return 0 and writes to them are ignored. All
+reset to 0 with the core, and a register-port reset alone leaves them as
+they are. ``CONTROL.stop_on_error`` exists from release 1.2, the top with
+its ECO; release 1.1 reads that bit as 0.
 
 ======== ================== ====== ======================================
 address  name               access meaning
@@ -78,7 +80,11 @@ address  name               access meaning
 0x00     CONTROL            rw     bit 0 ``enable``: requests are taken;
                                    bit 1 ``invalidate``: write 1 to
                                    invalidate the cache, reads 1 until
-                                   the sweep has ended
+                                   the sweep has ended; bit 2
+                                   ``stop_on_error``: a read beat that
+                                   sets ``ERROR.axi_response`` or
+                                   ``ERROR.rlast`` also clears
+                                   ``enable``
 0x01     STATUS             ro     bit 0 ``sweeping``; bit 1 ``busy``, a
                                    request or read is in flight
 0x02     ERROR              w1c    bit 0 ``request``, an invalid request;
@@ -131,3 +137,10 @@ Requests that meet
 - A read beat and a core reset: beats in flight are lost with the reset,
   and the fabric is reset with the block. A beat that still arrives is
   dropped and flagged ``ERROR.unexpected_beat``.
+- A bad read beat and requests, with ``CONTROL.stop_on_error`` set: the
+  beat clears ``enable``, ``mc_ready`` falls a fixed number of cycles
+  later, and no request is taken after that until software writes
+  ``enable`` again. Every request taken before is served in full, its
+  reads included. A ``CONTROL`` write in the cycle of the beat's pulse
+  loses to it only if ``stop_on_error`` was already set. The cycles and
+  the rule are given in the specification (Cache, Stop on a read error).

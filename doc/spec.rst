@@ -14,7 +14,8 @@ four identical hardened lanes (``rfc_lane``, instances ``u_lane0`` to
 ``u_lane3`` from west to east). The ports and registers are tabled in the
 interface description (doc/interface.rst); this page gives the function,
 the arithmetic, the ordering rules, and the floorplan, clock and supply
-plans.
+plans. It describes release 1.2, which is release 1.1 with one change made
+to the top as an ECO, ``CONTROL.stop_on_error`` (Read errors, below).
 
 Data flow
 ---------
@@ -293,6 +294,33 @@ new read has been sent, a stale beat cannot be told from its data, so
 the fabric's port must be reset with the block, as AXI4 requires, and
 return no beat for a read sent before the reset.
 
+Stop on a read error. Release 1.2 adds ``CONTROL.stop_on_error`` (bit 2)
+so that software can stop intake at the first bad beat instead of
+learning of it by polling ``ERROR``. Release 1.1 has no such bit and
+reads bit 2 as 0. While the bit is 1, a beat that sets
+``ERROR.axi_response`` or ``ERROR.rlast`` also clears ``CONTROL.enable``,
+at the clock edge that sets the ``ERROR`` bit. We count ``clk`` edges from
+the one at which the beat is transferred at the pins (``axi_rvalid`` and
+``axi_rready`` both high), edge 0. The read master registers the beat at
+edge 0 and pulses the error at edge 1, the register file clears
+``enable`` and sets the ``ERROR`` bit at edge 2, and ``mc_ready``, a flop
+behind ``enable``, falls at edge 3. A request can therefore still be
+taken at edge 3, and none is taken from edge 4 on until software writes
+``CONTROL.enable`` 1 again. Requests taken up to edge 3 are served in
+full, their reads included. A beat that sets only
+``ERROR.unexpected_beat`` leaves ``enable`` as it is, and with the bit
+at 0 a bad beat sets its ``ERROR`` bit and nothing else, as in release
+1.1. The bench's ``axi_errors`` run offers requests back to back from
+edge 1 after such a beat and sees them taken at edges 1, 2 and 3 only.
+
+A ``CONTROL`` write is performed by a strobe in the cycle after the
+register file serves it. When that cycle is the cycle of a bad beat's
+pulse (from edge 1 to edge 2), the beat wins if ``stop_on_error`` was 1
+before the write: ``enable`` ends 0, and ``stop_on_error`` and
+``invalidate`` take the written values. If the bit was 0 before the
+write, ``enable`` takes the written value, even when the same write sets
+the bit.
+
 Sweep. After every core reset, and after an invalidate, the tag
 pipeline writes all 256 sets invalid, one a cycle, with ``mc_ready`` low
 and ``STATUS.sweeping`` high. A bypass entry lives two cycles and no lookup
@@ -449,7 +477,8 @@ stage gives each lane and the top tree ``rst_n`` directly. ``cfg_rst_n``
 has its own synchroniser in ``cfg_clk``.
 
 A core reset alone clears requests, rows in flight, the lanes, the
-registers (so the picture table and ``CONTROL.enable`` read zero) and,
+registers (so the picture table, ``CONTROL.enable`` and
+``CONTROL.stop_on_error`` read zero) and,
 through the sweep, the cache. While it is asserted ``mc_ready``,
 ``pred_valid``, ``axi_arvalid`` and ``axi_rready`` are low, and the
 fabric's port is reset with it. After it, ``mc_ready`` stays low through
@@ -485,7 +514,9 @@ request low.
   is performed and lands. After the reset the front end starts a new
   access only once the core side's acknowledge is low, so a stale
   acknowledge never answers it; a ``cfg_req`` that is still high is then
-  served as a new access.
+  served as a new access. The registers keep their values, with
+  ``CONTROL.stop_on_error`` among them, since the register file runs in
+  ``clk`` on the core reset and ``cfg_rst_n`` reaches only the front end.
 
 No port accepts a transfer while the logic behind it is in reset.
 
@@ -682,8 +713,11 @@ picture_*[p]        registers    table entries: base (28 bits), stride
 request_taken       request q.   pulse per valid request taken
 request_error       request q.   pulse per invalid request taken
 hit, miss           cache        pulse per lookup result
-axi_response_error  cache        pulse per beat with a bad response
-rlast_error         cache        pulse per beat with ``axi_rlast`` low
+axi_response_error  cache        pulse per beat with a bad response;
+                                 clears ``enable`` while
+                                 ``CONTROL.stop_on_error`` is set
+rlast_error         cache        pulse per beat with ``axi_rlast`` low;
+                                 clears ``enable`` likewise
 unexpected_beat     cache        pulse per dropped beat
 wait_cycles         dispatcher   amount to add to ``LANE_WAIT_CYCLES`` this
                                  cycle (8 bits)

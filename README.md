@@ -125,6 +125,10 @@ figures, trunk rule, goals, scan shift, four-state runs, flat timing and
 flat skew and clock parts, the hand-off views and the checks' bad inputs
 (12 minutes for commit `d586ea8` on 15 cores, beside a `make signoff`).
 Other targets: `make sim` (the testbench in Verilator), `make lint`,
+`make eco-sim` and `make eco-lint` (release 1.2: the frozen RTL and bench
+with `eco/stop_on_error.patch` applied in a copy under `build/eco/`, which
+`make eco-src` writes with its own design JSON), `make eco-sim-unpatched`
+(the patched bench must fail on release 1.1's RTL),
 `make model` (the Murphi models of the cache ordering, outside CI),
 `make final-lane final-rfc` (the flow; see `tools/README.rst`),
 `make handoff` (GDS, LEF, Liberty at three corners, the power-connected
@@ -149,6 +153,7 @@ simulation and equivalence tools listed with their versions in
 | `doc/` | specification (`spec.rst`), interface, floorplan, constraints, design review, integration notes |
 | `rtl/` | SystemVerilog, one module per file; `rtl/files.f` lists them |
 | `tb/` | reference model and self-checking testbench |
+| `eco/` | release 1.2's change (`CONTROL.stop_on_error`) as a patch over `rtl/` and `tb/`, and its make targets |
 | `model/` | Murphi models of the cache ordering |
 | `constraints/` | SDC by level and mode |
 | `flow/` | floorplan, pins, power grid, scan, clock trunk, routing and repair scripts |
