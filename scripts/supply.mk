@@ -61,7 +61,7 @@ define rails_recipe
 	      --compare $(2)/ir/$$net.current.csv --out $(SUPPLY_OUT)/$(1)/rails ) & \
 	done; \
 	for job in $$(jobs -p); do wait $$job || status=1; done; \
-	if [ $$status -ne 0 ]; then tail -5 $(SUPPLY_OUT)/$(1)/network/*.log; exit 2; fi
+	if [ $$status -ne 0 ]; then tail -n 5 $(SUPPLY_OUT)/$(1)/network/*.log; exit 2; fi
 endef
 SUPPLY_VOLTS ?= 1.2
 
