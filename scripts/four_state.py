@@ -28,11 +28,13 @@ def project_path(path):
     return path if os.path.isabs(path) else os.path.join(PROJECT, path)
 
 
-def file_list(design, netlists, pdk):
+def file_list(design, sources, netlists, pdk):
     kit = os.path.join(pdk, "ihp-sg13g2", "libs.ref")
     files = ["-DFUNCTIONAL"] + [os.path.join(kit, "sg13g2_sram", "verilog", name) for name in SRAM_MODELS]
     rtl = []
-    for line in open(project_path("rtl/files.f")):
+    if not os.path.isfile(sources):
+        sys.exit(f"four-state: no file list {sources}")
+    for line in open(sources):
         line = re.sub(r"(//|#).*", "", line).strip()
         if line.startswith("+incdir+"):
             files.append("+incdir+" + project_path(line[len("+incdir+"):]))
@@ -57,6 +59,8 @@ def file_list(design, netlists, pdk):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--design", default=os.path.join(PROJECT, "design.json"))
+    parser.add_argument("--files", default=os.path.join(PROJECT, "rtl", "files.f"),
+                        help="RTL file list, paths from the project's root")
     parser.add_argument("--out", required=True)
     parser.add_argument("--netlist", action="append", default=[],
                         help="gate-level netlist in place of the RTL modules it defines (repeatable)")
@@ -64,6 +68,8 @@ def main():
     parser.add_argument("--timeout", type=int, default=900, help="seconds for each run")
     parser.add_argument("command", nargs="+", help="simulator command, after --")
     args = parser.parse_args()
+    if not os.path.isfile(args.design):
+        sys.exit(f"four-state: no design file {args.design}")
     design = json.load(open(args.design))
     args.out = os.path.abspath(args.out)
     args.netlist = [os.path.abspath(netlist) for netlist in args.netlist]
@@ -73,7 +79,7 @@ def main():
             sys.exit(f"four-state: no netlist {netlist}")
 
     files = os.path.join(args.out, "files.f")
-    open(files, "w").write("\n".join(file_list(design, args.netlist, os.environ.get("PDK_ROOT", "/opt/pdk"))) + "\n")
+    open(files, "w").write("\n".join(file_list(design, project_path(args.files), args.netlist, os.environ.get("PDK_ROOT", "/opt/pdk"))) + "\n")
     period = design["clocks"][0]["period_ns"]
 
     passed = failed = 0

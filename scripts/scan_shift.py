@@ -171,6 +171,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--level", choices=["lane", "rfc"], required=True)
     parser.add_argument("--build", default=os.path.join(PROJECT, "build"))
+    parser.add_argument("--top-build", help="the top's build folder (default BUILD/rfc)")
     parser.add_argument("--stage", default="final", help="saved stage whose netlist is shifted")
     parser.add_argument("--out", required=True)
     parser.add_argument("--window", type=int, default=64, help="bits checked at each scan_out")
@@ -188,6 +189,7 @@ def main():
         fail("give one of --swap, --cut and --test-pin-lead")
     args.out = os.path.abspath(args.out)
     args.build = os.path.abspath(args.build)
+    args.top_build = os.path.abspath(args.top_build or os.path.join(args.build, "rfc"))
     pdk = os.environ.get("PDK_ROOT", "/opt/pdk")
     kit = os.path.join(pdk, "ihp-sg13g2", "libs.ref")
     os.makedirs(args.out, exist_ok=True)
@@ -202,8 +204,8 @@ def main():
         own_path, own_netlist, own_chains = lane_path, lane_netlist, lane_chains
         lengths = [len(lane_chains[index]) for index in sorted(lane_chains)]
     else:
-        own_path = os.path.join(args.build, "rfc", f"{args.stage}.v")
-        own_chains = read_chains(os.path.join(args.build, "rfc", "scan_chains.txt"))
+        own_path = os.path.join(args.top_build, f"{args.stage}.v")
+        own_chains = read_chains(os.path.join(args.top_build, "scan_chains.txt"))
         own_netlist = read_netlist(own_path)
         check_flops(own_netlist, own_chains, own_path)
         lanes = lane_ports(own_netlist, len(own_chains), len(lane_chains), own_path)
