@@ -12,6 +12,7 @@ LAYPNR ?= /usr/local/bin/laypnr
 OPENROAD ?= openroad
 CONVERT ?= convert
 EQCHECK ?= eqcheck
+POPPY ?= poppy
 SIGNOFF ?= signoff
 
 LEVEL_TARGETS = synth floorplan place abstract check picture equivalence early check-flow
@@ -39,6 +40,15 @@ $(foreach stage,$(LEVEL_TARGETS) $(LANE_TARGETS),$(stage)-rfc):
 # CI: both levels synthesised and placed at full size, with the lane's views for the top
 .PHONY: ci-flow
 ci-flow: place-rfc
+
+# The team's tools, looked for before a long run starts. They are installed on the machine
+# and come from no package, so a missing one can only be named.
+TEAM_TOOLS = $(GATESYN) $(LAYPNR) $(EQCHECK) $(POPPY)
+.PHONY: tools-present
+tools-present:
+	@missing=""; \
+	for tool in $(TEAM_TOOLS); do command -v $$tool > /dev/null 2>&1 || missing="$$missing $$tool"; done; \
+	[ -z "$$missing" ] || { echo "missing team tools:$$missing (the machine's own, at the versions of tools/README.rst)"; exit 1; }
 
 else
 
