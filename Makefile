@@ -46,7 +46,7 @@ ci:
 # runs, and the target fails if any did.
 SIGNOFF_CHECKS = supply-lane supply-rfc flat-timing flat-skew flat-clock-parts trunks-lane trunks-rfc handoff \
   scan-shift-lane scan-shift-rfc four-state-rtl four-state-final sim doc-pins exit-report
-signoff:
+signoff: prerequisites
 	$(MAKE) final-rfc
 	mkdir -p $(BUILD)/checks
 	status=0; \
@@ -56,6 +56,26 @@ signoff:
 	  start=$$(date +%s); \
 	  if $(MAKE) $$check > $(BUILD)/checks/$$check.log 2>&1; then result=pass; else result=FAIL; status=1; fi; \
 	  echo "$$result $$check $$(( $$(date +%s) - start ))s" | tee -a $(BUILD)/checks/summary.txt; \
+	done; \
+	exit $$status
+
+# Programs and Python packages that sign-off calls, looked for before its long build. The
+# install commands are those of .ci/run; the other commands are the machine's own.
+PIP_INSTALL = python3 -m pip install --quiet numpy scipy
+APT_INSTALL = apt-get update -qq && apt-get install -y -qq make python3 tcl imagemagick
+MACHINE_COMMANDS = signoff openroad yosys klayout verilator
+.PHONY: prerequisites
+prerequisites:
+	@status=0; \
+	$(MAKE) --no-print-directory tools-present || status=1; \
+	for command in python3 convert; do \
+	  command -v $$command > /dev/null 2>&1 || { echo "missing $$command; install with: $(APT_INSTALL)"; status=1; }; \
+	done; \
+	for module in numpy scipy; do \
+	  python3 -c "import $$module" > /dev/null 2>&1 || { echo "python3 cannot import $$module; install with: $(PIP_INSTALL)"; status=1; }; \
+	done; \
+	for command in $(MACHINE_COMMANDS); do \
+	  command -v $$command > /dev/null 2>&1 || { echo "missing $$command, which is installed with the machine (no package provides it)"; status=1; }; \
 	done; \
 	exit $$status
 

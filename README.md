@@ -137,10 +137,19 @@ and writes the pin tables and the exit criteria (`doc/signoff.rst`).
 
 The project needs the installed sign-off command `signoff` (configured in
 `signoff/`), OpenROAD-flow-scripts, OpenROAD, Yosys, Verilator, KLayout,
-Python 3 with NumPy and SciPy (the supply check's grid solve; CI installs
-them), the IHP SG13G2 kit in `$PDK_ROOT`, and the team's synthesis, layout,
-simulation and equivalence tools listed with their versions in
-`tools/README.rst`. Open items stand in `signoff/pending`.
+ImageMagick's `convert`, Python 3 with NumPy and SciPy (the supply check's
+grid solve), the IHP SG13G2 kit in `$PDK_ROOT`, and the team's synthesis,
+layout, simulation and equivalence tools listed with their versions in
+`tools/README.rst`. `make signoff` first looks for the programs and the
+Python packages (`make prerequisites`) and stops at once, naming each one
+that is missing. The packages are installed as CI installs them:
+
+    apt-get update -qq
+    apt-get install -y -qq make python3 tcl imagemagick
+    python3 -m pip install --quiet numpy scipy
+
+The other programs come with the machine. Open items stand in
+`signoff/pending`.
 
 ## Contents
 
