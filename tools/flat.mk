@@ -8,9 +8,11 @@ PDK_ROOT ?= /opt/pdk
 LAYPNR ?= /usr/local/bin/laypnr
 THREADS ?= 4
 
-# Inputs. FLAT_TOP_SPEF=none times the top's nets without wires, for a top that is not routed yet.
-FLAT_TOP_NETLIST ?= $(FLAT_BUILD)/rfc/final.v
-FLAT_TOP_SPEF ?= $(FLAT_BUILD)/rfc/final.spef
+# Inputs, the top's from its build folder TOP_BUILD. FLAT_TOP_SPEF=none times the top's nets
+# without wires, for a top that is not routed yet.
+TOP_BUILD ?= $(FLAT_BUILD)/rfc
+FLAT_TOP_NETLIST ?= $(TOP_BUILD)/final.v
+FLAT_TOP_SPEF ?= $(TOP_BUILD)/final.spef
 FLAT_LANE_NETLIST ?= $(FLAT_BUILD)/lane/final.v
 FLAT_LANE_SPEF ?= $(FLAT_BUILD)/lane/final.spef
 FLAT_LANES = u_lane0 u_lane1 u_lane2 u_lane3

@@ -12,21 +12,28 @@ $(addsuffix -lane,$(HANDOFF_TARGETS)):
 $(addsuffix -rfc,$(HANDOFF_TARGETS)):
 	$(MAKE) --no-print-directory -f $(HANDOFF_MK) LEVEL=rfc $(@:-rfc=)
 
-# Both levels' views and their read-back, with one manifest over both folders
+# Both levels' views and their read-back, with one manifest over both folders. HANDOFF_TOP
+# picks the top beside the lane: eco, release 1.2's, with the settings ECO_TOP of the
+# project's Makefile, or base, release 1.1's. Each goes to build/handoff/HANDOFF_TOP.
 HANDOFF_BUILD_DIR = $(or $(BUILD_DIR),$(abspath $(dir $(HANDOFF_MK))/..)/build)
+HANDOFF_TOP ?= eco
+HANDOFF_ROOT = $(HANDOFF_BUILD_DIR)/handoff/$(HANDOFF_TOP)
+HANDOFF_SETTINGS = HANDOFF_ROOT=$(HANDOFF_ROOT) \
+  $(if $(filter eco base,$(HANDOFF_TOP)),,$(error HANDOFF_TOP is eco or base, not '$(HANDOFF_TOP)')) \
+  $(if $(filter eco,$(HANDOFF_TOP)),$(or $(ECO_TOP),$(error HANDOFF_TOP=eco takes the ECO's settings, ECO_TOP, from the project's Makefile)))
 .PHONY: handoff handoff-test
 handoff:
-	$(MAKE) --no-print-directory -f $(HANDOFF_MK) handoff-lane
-	$(MAKE) --no-print-directory -f $(HANDOFF_MK) handoff-rfc
-	$(MAKE) --no-print-directory -f $(HANDOFF_MK) handoff-check-lane
-	$(MAKE) --no-print-directory -f $(HANDOFF_MK) handoff-check-rfc
-	for level in lane rfc; do sed -e '/^#/!s@^@'$$level/@ $(HANDOFF_BUILD_DIR)/handoff/$$level/MANIFEST; done \
-	  > $(HANDOFF_BUILD_DIR)/handoff/MANIFEST
-	@echo "handoff: both levels in $(HANDOFF_BUILD_DIR)/handoff, read back"
+	$(MAKE) --no-print-directory -f $(HANDOFF_MK) handoff-lane $(HANDOFF_SETTINGS)
+	$(MAKE) --no-print-directory -f $(HANDOFF_MK) handoff-rfc $(HANDOFF_SETTINGS)
+	$(MAKE) --no-print-directory -f $(HANDOFF_MK) handoff-check-lane $(HANDOFF_SETTINGS)
+	$(MAKE) --no-print-directory -f $(HANDOFF_MK) handoff-check-rfc $(HANDOFF_SETTINGS)
+	for level in lane rfc; do sed -e '/^#/!s@^@'$$level/@ $(HANDOFF_ROOT)/$$level/MANIFEST; done \
+	  > $(HANDOFF_ROOT)/MANIFEST
+	@echo "handoff: both levels in $(HANDOFF_ROOT), read back"
 
 handoff-test:
-	$(MAKE) --no-print-directory -f $(HANDOFF_MK) handoff-test-lane
-	$(MAKE) --no-print-directory -f $(HANDOFF_MK) handoff-test-rfc
+	$(MAKE) --no-print-directory -f $(HANDOFF_MK) handoff-test-lane $(HANDOFF_SETTINGS)
+	$(MAKE) --no-print-directory -f $(HANDOFF_MK) handoff-test-rfc $(HANDOFF_SETTINGS)
 
 else
 
@@ -52,13 +59,18 @@ comma = ,
 
 # Nothing here builds a stage: a database, GDS or SPEF that is missing fails the target.
 # HANDOFF_STAGE names another saved stage for a trial, ABSTRACT_STAGE the stage that the
-# abstract views must come from.
-OUT = $(BUILD_DIR)/$(LEVEL)
+# abstract views must come from. The top's build folder, its sign-off run's name and its
+# release are settings, for the ECO'd top.
+TOP_BUILD ?= $(BUILD_DIR)/rfc
+SIGNOFF_TOP ?= rfc
+TOP_RELEASE ?= release 1.1
+OUT = $(abspath $(if $(filter rfc,$(LEVEL)),$(TOP_BUILD),$(BUILD_DIR)/$(LEVEL)))
 HANDOFF_STAGE ?= final
 ABSTRACT_STAGE ?= $(HANDOFF_STAGE)
 DB = $(OUT)/$(HANDOFF_STAGE).odb
-HANDOFF = $(BUILD_DIR)/handoff/$(LEVEL)
-HANDOFF_WORK = $(BUILD_DIR)/handoff/work/$(LEVEL)
+HANDOFF_ROOT ?= $(BUILD_DIR)/handoff/base
+HANDOFF = $(HANDOFF_ROOT)/$(LEVEL)
+HANDOFF_WORK = $(HANDOFF_ROOT)/work/$(LEVEL)
 SCRATCH = $(BUILD_DIR)/trunks
 
 # Clock trunks. A report that was written, failing or not, gets the digest of the database it
@@ -137,9 +149,9 @@ $(foreach mode,$(MODES),$(foreach corner,$(CORNERS_OUT),$(eval $(call sdc_rule,$
 # a whole sign-off run's drop results; CI has none and leaves the table out (HANDOFF_WITH_TAPS=0),
 # which the manifest's first line then says.
 HANDOFF_WITH_TAPS ?= 1
-TAPS_CSV ?= $(BUILD_DIR)/supply/rfc/taps.csv
+TAPS_CSV ?= $(BUILD_DIR)/supply/$(SIGNOFF_TOP)/taps.csv
 $(HANDOFF)/taps.csv: FORCE
-	@test -s $(TAPS_CSV) || { echo "$(LEVEL): no taps file $(TAPS_CSV); the supply check writes it (make supply-rfc SUPPLY_OUT=$(BUILD_DIR)/supply)"; exit 1; }
+	@test -s $(TAPS_CSV) || { echo "$(LEVEL): no taps file $(TAPS_CSV); the top's supply check writes it (make supply-rfc, or supply-rfc-eco)"; exit 1; }
 	@rows=$$(grep -c 'VDD\|VSS' $(TAPS_CSV)); [ $$rows -ge 24 ] || \
 	  { echo "$(LEVEL): $(TAPS_CSV) names $$rows taps, not the 24 of six a rail on each edge"; exit 1; }
 	mkdir -p $(@D)
@@ -217,7 +229,8 @@ endif
 GIT = git -C $(PROJECT_DIR)
 HEAD_COMMIT := $(shell $(GIT) rev-parse --short=12 HEAD)$(if $(shell $(GIT) status --porcelain --untracked-files=no),+modified)
 commit_before = $(shell $(GIT) log -1 --format=%h --abbrev=12 --before=@$$(stat -L -c %Y $(1)))
-MANIFEST_TITLE = $(DESIGN_NAME) at $(HANDOFF_STAGE)$(if $(filter-out $(HANDOFF_STAGE),$(ABSTRACT_STAGE)),$(comma) \
+MANIFEST_TITLE = $(DESIGN_NAME)$(if $(filter rfc,$(LEVEL)),: $(TOP_RELEASE)$(comma) from $(patsubst $(PROJECT_DIR)/%,%,$(OUT))$(comma)) \
+  at $(HANDOFF_STAGE)$(if $(filter-out $(HANDOFF_STAGE),$(ABSTRACT_STAGE)),$(comma) \
   abstract views from $(ABSTRACT_STAGE))
 $(HANDOFF)/MANIFEST: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
 	{ echo "# $(MANIFEST_TITLE), collected at $(HEAD_COMMIT): file, stage, commit, bytes, sha256"; \
@@ -240,10 +253,10 @@ handoff:
 	$(MAKE) --no-print-directory -f $(HANDOFF_MK) $(HANDOFF)/MANIFEST
 
 # Read-back of the views, as the chip will read them
-CHECK_DIR := $(shell readlink -m $(BUILD_DIR))/handoff/check/$(LEVEL)
+CHECK_DIR := $(shell readlink -m $(HANDOFF_ROOT))/check/$(LEVEL)
 HANDOFF_OBSTRUCTED = Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
 HANDOFF_FREE = TopMetal2
-HANDOFF_TAPS = $(if $(filter rfc,$(LEVEL)),--taps $(PROJECT_DIR)/signoff/rfc.toml)
+HANDOFF_TAPS = $(if $(filter rfc,$(LEVEL)),--taps $(PROJECT_DIR)/signoff/$(SIGNOFF_TOP).toml)
 HANDOFF_PERIOD = 6.666
 HANDOFF_CLOCK_PIN = clk
 HANDOFF_INPUT_PIN = $(if $(filter rfc,$(LEVEL)),mc_valid,disp_valid)
