@@ -18,11 +18,15 @@ SUPPLY_LANE_FILL_MW ?= 0
 SUPPLY_LANE_SOURCES ?= signoff/lane.toml
 SUPPLY_LANE_LEFS ?= $(SUPPLY_CELL_LEF) $(SUPPLY_SRAM_LEF)/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 
-# Top: the workload's power plus 0.5 fills a cycle at 150 MHz and 144 pJ a fill
-SUPPLY_RFC_RUN ?= $(BUILD)/signoff/rfc
-SUPPLY_RFC_DEF ?= $(BUILD)/rfc/final.def
+# Top: the workload's power plus 0.5 fills a cycle at 150 MHz and 144 pJ a fill. The top's
+# build folder and the name of its sign-off run are settings, so that the ECO'd top is checked
+# from its own run; the results go to a folder of that name.
+TOP_BUILD ?= $(BUILD)/rfc
+SIGNOFF_TOP ?= rfc
+SUPPLY_RFC_RUN ?= $(BUILD)/signoff/$(SIGNOFF_TOP)
+SUPPLY_RFC_DEF ?= $(TOP_BUILD)/final.def
 SUPPLY_RFC_FILL_MW ?= 10.8
-SUPPLY_RFC_SOURCES ?= signoff/rfc.toml
+SUPPLY_RFC_SOURCES ?= signoff/$(SIGNOFF_TOP).toml
 SUPPLY_RFC_LEFS ?= $(SUPPLY_CELL_LEF) \
   $(SUPPLY_SRAM_LEF)/RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
   $(SUPPLY_SRAM_LEF)/RM_IHPSG13_1P_256x48_c2_bm_bist.lef \
@@ -69,7 +73,7 @@ rails-lane:
 	$(call rails_recipe,lane,$(SUPPLY_LANE_RUN),)
 
 rails-rfc:
-	$(call rails_recipe,rfc,$(SUPPLY_RFC_RUN),rfc_lane $(SUPPLY_LANE_RUN)/report.json)
+	$(call rails_recipe,$(SIGNOFF_TOP),$(SUPPLY_RFC_RUN),rfc_lane $(SUPPLY_LANE_RUN)/report.json)
 
 supply-lane: rails-lane
 	$(PYTHON) scripts/supply.py --run $(SUPPLY_LANE_RUN) --def $(SUPPLY_LANE_DEF) \
@@ -80,8 +84,8 @@ supply-lane: rails-lane
 supply-rfc: rails-rfc
 	$(PYTHON) scripts/supply.py --run $(SUPPLY_RFC_RUN) --def $(SUPPLY_RFC_DEF) \
 	  --tech-lef $(SUPPLY_TECH_LEF) $(addprefix --lef ,$(SUPPLY_RFC_LEFS)) \
-	  --fill-mw $(SUPPLY_RFC_FILL_MW) --sources $(SUPPLY_RFC_SOURCES) --level rfc \
-	  --rails $(SUPPLY_OUT)/rfc/rails --out $(SUPPLY_OUT)/rfc
+	  --fill-mw $(SUPPLY_RFC_FILL_MW) --sources $(SUPPLY_RFC_SOURCES) --level $(SIGNOFF_TOP) \
+	  --rails $(SUPPLY_OUT)/$(SIGNOFF_TOP)/rails --out $(SUPPLY_OUT)/$(SIGNOFF_TOP)
 
 # Small cases with known figures and broken inputs, each with the exit status it must give
 supply-cases:
