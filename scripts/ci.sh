@@ -56,10 +56,11 @@ for level in lane rfc; do
 done
 run_step trunks-cases make trunks-test-lane THREADS="$threads"
 
-# Hand-off views of both levels and their read-back. The tap table needs a whole sign-off
-# run's drop results, which CI has none of, so it is left out here and the manifest says so.
-run_step handoff make handoff HANDOFF_WITH_TAPS=0 THREADS="$threads"
-run_step handoff-cases make handoff-test THREADS="$threads"
+# Hand-off views of both levels and their read-back, with release 1.1's top, the one built
+# here. The tap table needs a whole sign-off run's drop results, which CI has none of, so it
+# is left out here and the manifest says so.
+run_step handoff make handoff HANDOFF_TOP=base HANDOFF_WITH_TAPS=0 THREADS="$threads"
+run_step handoff-cases make handoff-test HANDOFF_TOP=base THREADS="$threads"
 
 # The goals: the bench's figures, and the outline that the placement check measures
 run_step goals-rfc signoff run signoff/rfc.toml --only bench,placement,goals --out "$out/goals-rfc"

@@ -129,11 +129,31 @@ Other targets: `make sim` (the testbench in Verilator), `make lint`,
 `make final-lane final-rfc` (the flow; see `tools/README.rst`),
 `make handoff` (GDS, LEF, Liberty at three corners, the power-connected
 netlist, SPEF and stand-alone SDC by mode and corner, and the taps with
-their currents, into `build/handoff/` with a manifest, each view read back),
-and `make signoff`, which builds both levels, runs the whole sign-off of the
-lane and then of the top with `--record`, the project's supply, flat
-timing, skew and clock-parts, trunk, hand-off, scan and simulation checks,
-and writes the pin tables and the exit criteria (`doc/signoff.rst`).
+their currents, beside the lane's views, each view read back, with a
+manifest), and `make signoff`, which builds both levels of release 1.1 and
+the ECO'd top of release 1.2, runs the whole sign-off of the lane, the top
+and the ECO'd top with `--record`, the project's supply, flat timing, skew
+and clock-parts, trunk, hand-off, scan and simulation checks on both tops
+with the ECO's bench and equivalence runs (`eco-sim`, `equivalence-eco`),
+and writes the pin tables and the exit criteria (`doc/signoff.rst`) from
+release 1.1's.
+
+`make handoff` hands off release 1.2's ECO'd top into `build/handoff/eco/`;
+`make handoff HANDOFF_TOP=base` hands off release 1.1's top into
+`build/handoff/base/` (CI hands off that one, the top it builds). The
+project's checks of the top run on the ECO'd top (`build/eco/rfc`, from
+`make eco-rfc`) through targets ending in `-eco`. These are release 1.1's
+recipes with the ECO's top, sign-off run and patched sources, and they
+write beside release 1.1's results:
+
+| check | release 1.1 | ECO'd top |
+|---|---|---|
+| supply | `supply-rfc`, `build/supply/rfc` | `supply-rfc-eco`, `build/supply/rfc_eco` (sign-off's run in `build/signoff/rfc_eco`) |
+| flat timing, skew and clock parts | `flat-timing`, `flat-skew`, `flat-clock-parts`, `build/flat` | the same with `-eco`, `build/flat_eco` |
+| trunk rule | `trunks-rfc`, `build/rfc/clock_trunks.txt` | `trunks-rfc-eco`, `build/eco/rfc/clock_trunks.txt` |
+| scan shift | `scan-shift-rfc`, `build/scan/rfc` | `scan-shift-rfc-eco`, `build/scan_eco/rfc` |
+| four-state runs | `four-state-rtl`, `four-state-final`, `build/four_state` | the same with `-eco`, `build/four_state_eco` (RTL and bench from `build/eco/src`) |
+| hand-off and read-back | `handoff-base`, `build/handoff/base` | `handoff-eco`, `build/handoff/eco` |
 
 The project needs the installed sign-off command `signoff` (configured in
 `signoff/`), OpenROAD-flow-scripts, OpenROAD, Yosys, Verilator, KLayout,
