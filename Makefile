@@ -48,7 +48,7 @@ ci:
 SIGNOFF_CHECKS = supply-lane supply-rfc supply-rfc-eco flat-timing flat-timing-eco flat-skew flat-skew-eco \
   flat-clock-parts flat-clock-parts-eco trunks-lane trunks-rfc trunks-rfc-eco handoff-base handoff-eco \
   scan-shift-lane scan-shift-rfc scan-shift-rfc-eco four-state-rtl four-state-rtl-eco \
-  four-state-final four-state-final-eco sim eco-sim equivalence-eco doc-pins exit-report
+  four-state-final four-state-final-eco sim eco-sim equivalence-eco slow-nets doc-pins exit-report
 signoff: prerequisites
 	$(MAKE) final-rfc
 	$(MAKE) eco-src eco-rfc

@@ -145,11 +145,13 @@ except = ["u_register_file.stop_on_error$_DFFE_PP0P_", "_35196_", "_35201_", "_3
 reason = "the patch adds the register stop_on_error, which the clock tree's leaf of the register file's control flops now drives; the six gates of the old cones of enable and read_data[2] are removed, since nothing reads them any more"
 
 # Targets of the ECO. The synthesised cones need 15 new cells (14 gates and the register) and
-# leave 6 old gates unread; the repair of the register port's read crossing added 31 buffers.
-# The bounds keep about 30 % in hand over that run (run 92), and no start cell may move.
+# leave 6 old gates unread. The repair of the register port's read crossing buffers each slow
+# net (over 0.5 ns) on its paths with under 0.8 ns in hand at the flow's corners: 62 buffers,
+# so 77 cells added and 197 nets routed again in the first full run. The bounds keep about
+# 30 % in hand over those figures, and no start cell may move or change size.
 [[goal]]
 figure = "cells_added"
-max = 60
+max = 100
 [[goal]]
 figure = "cells_removed"
 max = 8
@@ -161,4 +163,4 @@ figure = "cells_moved"
 max = 0
 [[goal]]
 figure = "nets_rerouted"
-max = 160
+max = 260

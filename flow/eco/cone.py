@@ -332,11 +332,12 @@ def main():
     parser.add_argument('--layout', required=True, help='the routed netlist to change')
     parser.add_argument('--def', dest='def_file', required=True, help='the routed layout, for places')
     parser.add_argument('--sibling', action='append', default=[],
-                        help='NEW=OLD: a new register takes clock, reset and scan enable from OLD, '
+                        help='NEW=OLD: a new register takes clock and scan enable from OLD, '
                              'and follows it on its scan chain')
     parser.add_argument('--scan-twin', action='append', default=[], help='CELL=SCANCELL')
     parser.add_argument('--chains', required=True, help="the base's scan chain list")
     parser.add_argument('--prefix', default='eco')
+    parser.add_argument('--max-fanout', type=int, default=8)
     parser.add_argument('--tcl', required=True)
     parser.add_argument('--record', required=True)
     parser.add_argument('--chains-out', required=True)
@@ -395,6 +396,13 @@ def main():
     for port, direction in layout.netlist['ports'].items():
         if direction == 'input':
             by_signature[layout.value(port)].append(port)
+
+    # A reused net takes one more load, so nets at the fanout limit are passed over.
+    def fanout(net):
+        return len([load for load in layout.loads.get(net, [])
+                    if not layout.netlist['insts'][load[0]]['cell'].startswith('sg13g2_antenna')])
+    for signature in list(by_signature):
+        by_signature[signature] = [net for net in by_signature[signature] if fanout(net) < args.max_fanout]
 
     def place_of(net):
         if net in layout.driver:
@@ -470,12 +478,9 @@ def main():
         sibling = siblings[name]
         anchor = locations.get(sibling)
         pins = patched.netlist['insts'][name]['pins']
-        for pin in ('RESET_B',):
-            if pins.get(pin) is not None:
-                sibling_pin = base.netlist['insts'][sibling]['pins'][pin]
-                if patched.value(pins[pin]) != base.value(sibling_pin):
-                    raise SystemExit(f'cone: {name}/{pin} differs from {sibling}/{pin}')
         targets.append((name, 'D', build(pins['D'], anchor)))
+        if pins.get('RESET_B') is not None:
+            targets.append((name, 'RESET_B', build(pins['RESET_B'], anchor)))
     for name, pin in changed:
         anchor = locations.get(name)
         net = patched.netlist['insts'][name]['pins'][pin]
@@ -550,7 +555,7 @@ def main():
         sibling_db = odb_name(sibling, escaped)
         commands.append(f'eco_register {tcl_word(db_name)} {master} {tcl_word(sibling_db)} '
                         f'{tcl_word(new_register_q[name])}')
-        record.append(f'register added {name} ({master}), clock, reset and scan enable of {sibling}')
+        record.append(f'register added {name} ({master}), clock leaf and scan enable of {sibling}')
         # next in the sibling's chain
         sibling_line = None
         for index, line in enumerate(chains_out):
@@ -580,8 +585,12 @@ def main():
             commands.append(f'eco_connect {name} {pin} {net_expr(handle)}')
         record.append(f'cell added {name} ({cell}), from {source}')
     for name, pin, handle in targets:
-        commands.append(f'eco_move {tcl_word(odb_name(name, escaped))} {pin} {net_expr(handle)}')
-        record.append(f'register {name} pin {pin} moved to the new cone')
+        if name in added:
+            commands.append(f'eco_connect {tcl_word(odb_name(name, escaped))} {pin} {net_expr(handle)}')
+            record.append(f'register {name} pin {pin} connected to the new cone')
+        else:
+            commands.append(f'eco_move {tcl_word(odb_name(name, escaped))} {pin} {net_expr(handle)}')
+            record.append(f'register {name} pin {pin} moved to the new cone')
     for inst_name in dead + antennas:
         commands.append(f'eco_remove {tcl_word(odb_name(inst_name, escaped))}')
         record.append(f'cell removed {inst_name} ({layout.netlist["insts"][inst_name]["cell"]})')

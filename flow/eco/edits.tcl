@@ -87,10 +87,10 @@ proc eco_cell {name master out net_name} {
   eco_connect $name $out [eco_new_net $net_name]
 }
 
-# A new register on the clock leaf, reset and scan enable of a sibling register
+# A new register on the clock leaf and scan enable of a sibling register
 proc eco_register {name master sibling q_net} {
   eco_new_inst $name $master
-  foreach pin {CLK RESET_B SCE} {
+  foreach pin {CLK SCE} {
     eco_connect $name $pin [eco_pin_net $sibling $pin]
   }
   eco_connect $name Q [eco_new_net $q_net]
