@@ -1,13 +1,13 @@
 # Functional ECO of the top on release 1.1's routed database, included by tools/tools.mk
-# inside a level's build when ECO=1. The patched RTL is synthesised by the level's own rule
+# inside a level's build when ECO_STAGE=1. The patched RTL is synthesised by the level's own rule
 # (FILE_LIST names the patched copy); the ECO stage then stands in for the route stage, and
 # the final stage fills, merges and reports as for any level.
 
 ECO_BASE ?= $(PROJECT_DIR)/build/rfc
 ECO_SIBLINGS ?= u_register_file.stop_on_error$$_DFFE_PP0P_=u_register_file.enable$$_DFFE_PP0P_
 # slack that the repair keeps in hand on the register port's read crossing, in ns
-ECO_CROSSING_TARGET ?= 0.6
-ECO_CROSSING_SLEW ?= 0.6
+ECO_CROSSING_TARGET ?= 0.8
+ECO_CROSSING_SLEW ?= 0.5
 ECO_CROSSING_BUFFER ?= sg13g2_buf_4
 ECO_SCRIPTS = $(addprefix $(PROJECT_DIR)/flow/eco/,cone.py edits.tcl eco.tcl)
 ECO_LEFS = $(filter-out %/sg13g2_stdcell.lef,$(ADDITIONAL_LEFS))

@@ -40,7 +40,7 @@ $(foreach stage,$(LEVEL_TARGETS) $(LANE_TARGETS),$(stage)-rfc):
 # Functional ECO of the top on release 1.1's routed database (tools/eco.mk), from the patched
 # copy of the sources that eco-src writes
 ECO_BUILD_DIR = $(BUILD_DIR)/eco
-ECO_LEVEL = $(MAKE) --no-print-directory -f $(TOOLS_MK) LEVEL=rfc ECO=1 BUILD_DIR=$(ECO_BUILD_DIR) \
+ECO_LEVEL = $(MAKE) --no-print-directory -f $(TOOLS_MK) LEVEL=rfc ECO_STAGE=1 BUILD_DIR=$(ECO_BUILD_DIR) \
   LANE_ABSTRACT_DIR=$(BUILD_DIR)/lane FILE_LIST=$(ECO_BUILD_DIR)/src/rtl/files.f ECO_BASE=$(BUILD_DIR)/rfc
 .PHONY: eco-synth-rfc eco-route-rfc eco-rfc
 eco-synth-rfc: eco-src
@@ -49,6 +49,24 @@ eco-route-rfc: final-rfc eco-src
 	$(ECO_LEVEL) eco
 eco-rfc: final-rfc eco-src
 	$(ECO_LEVEL) final
+
+# The ECO'd top's final netlist against the patched RTL
+.PHONY: equivalence-eco
+equivalence-eco: eco-rfc
+	$(ECO_LEVEL) equivalence EQ_STAGE=final EQ_IGNORED=sg13g2_antennanp
+
+# Nets over SLOW_NETS_LIMIT ns of transition at the slow corner, on release 1.1's top and on the ECO's
+SLOW_NETS_LIMIT ?= 1.0
+.PHONY: slow-nets
+slow-nets:
+	for top in rfc eco/rfc; do \
+	  env -u RFC_TEST_PINS_FREE PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 PDK_ROOT=$(PDK_ROOT) \
+	    LANE_DIR=$(BUILD_DIR)/lane TOP_DIR=$(BUILD_DIR)/$$top SDC_FILE=$(PROJECT_DIR)/constraints/rfc_func.sdc \
+	    SLEW_LIMIT_NS=$(SLOW_NETS_LIMIT) OUT_FILE=$(BUILD_DIR)/$$top/slow_nets.txt \
+	    $(LAYPNR) -exit -no_init -threads $(THREADS) -log $(BUILD_DIR)/$$top/slow_nets.log \
+	    $(PROJECT_DIR)/scripts/slow_nets.tcl > /dev/null 2>&1 || { tail -5 $(BUILD_DIR)/$$top/slow_nets.log; exit 1; }; \
+	  echo "$$top: $$(head -1 $(BUILD_DIR)/$$top/slow_nets.txt)"; \
+	done
 
 # CI: both levels synthesised and placed at full size, with the lane's views for the top
 .PHONY: ci-flow
@@ -253,7 +271,7 @@ $(OUT)/grt.odb: $(STAMPS)/grt.stamp
 grt: $(OUT)/grt.odb
 
 # detailed route; an ECO build takes its routed database from the ECO stage instead
-ifneq ($(ECO),1)
+ifneq ($(ECO_STAGE),1)
 $(STAMPS)/route.stamp: $(OUT)/grt.odb
 $(STAMPS)/route.stamp: STAMP_INPUTS = $(OUT)/grt.odb $(OUT)/grt.sdc $(ROUTE_SCRIPTS) $(PROJECT_DIR)/flow/$(LEVEL)/config.mk
 $(STAMPS)/route.stamp: STAMP_TEXT = $(TOOL_VERSIONS) $(ORFS) $(LAYOUT_ENV)
@@ -343,7 +361,7 @@ picture: $(OUT)/$(PICTURE_STAGE).odb
 	  $(OPENROAD) -exit -no_init -threads $(THREADS) $(PROJECT_DIR)/flow/common/picture.tcl > $(OUT)/picture.log 2>&1
 	$(CONVERT) $(OUT)/$(PICTURE_STAGE).png -colors 32 PNG8:$(OUT)/$(PICTURE_STAGE).png
 
-# Equivalence of the flow's last netlist, the placed one with scan, to the RTL. The checker
+# Equivalence of the flow's last netlist (EQ_STAGE: the placed one with scan, or the ECO's final one) to the RTL. The checker
 # refuses paths through a symbolic link and inputs in its working folder, so it runs in the
 # real build folder with its inputs in in/. Scan is held off: scan_en and the test pins are
 # constants, and scan_out, which the RTL ties low, leaves both the reference and a copy of
@@ -363,6 +381,7 @@ clock: [$(subst $(eval) ,$(comma) ,$(foreach clock,$(EQ_CLOCKS),'$(clock)'))]
 constants: {$(EQ_CONSTANTS)}
 $(if $(word 2,$(EQ_CLOCKS)),control_rule: off)
 hints: ['in/stages']
+$(if $(EQ_IGNORED),ignored_cells: [$(subst $(eval) ,$(comma) ,$(foreach cell,$(EQ_IGNORED),'$(cell)'))])
 budget_wall_s: $(EQ_BUDGET_S)
 threads: $(THREADS)
 report_json: report.json
@@ -370,16 +389,17 @@ log_file: eqcheck.log
 endef
 comma = ,
 EQ_BUDGET_S ?= 1800
+EQ_STAGE ?= place
 
 .PHONY: equivalence
-equivalence: $(OUT)/place.odb
+equivalence: $(OUT)/$(EQ_STAGE).odb
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	$(GATESYN) ref --top $(DESIGN_NAME) $(addprefix --lib ,$(SYNTH_LIBS)) $(addprefix --blackbox ,$(SYNTH_BLACKBOXES)) \
 	  --remove-port scan_out -o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/in/findings.txt $(RTL_FILES) \
 	  > $(EQ_DIR)/ref.log 2>&1 || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
 	perl -0pe 's/,\s*\bscan_out\b(?=\s*[,)])//; s/\boutput(\s+\[[^]]*\])?\s+scan_out;/wire$$1 scan_out;/' \
-	  $(OUT)/place.v > $(EQ_DIR)/in/net.v
+	  $(OUT)/$(EQ_STAGE).v > $(EQ_DIR)/in/net.v
 	! grep -q 'output.*scan_out' $(EQ_DIR)/in/net.v
 	cp -r $(OUT)/synth/stages $(EQ_DIR)/in/stages
 	$(file >$(OUT)/eqcheck.yaml,$(EQ_JOB))
@@ -409,7 +429,7 @@ check-flow: $(OUT)/place.odb
 	  > /dev/null 2>&1 || status=1; grep -E '^(ok|FAIL|pending|     )|^check_flow' $(OUT)/check_flow_$(mode).log;) \
 	exit $$status
 
-ifeq ($(ECO),1)
+ifeq ($(ECO_STAGE),1)
 include $(PROJECT_DIR)/tools/eco.mk
 endif
 
