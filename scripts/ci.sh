@@ -60,13 +60,15 @@ for level in lane rfc; do
 done
 run_step trunks-cases make trunks-test-lane THREADS="$threads"
 
-# Release 1.2: the functional ECO on the routed top, its stage figures, the proof of its
-# final netlist against the patched RTL, and the patched bench, which must also fail on
-# release 1.1's RTL
+# Release 1.2: the functional ECO on the routed top and its stage figures; the patched
+# synthesis proved equal to the patched RTL, and the ECO's routed netlist to that synthesis by
+# the sign-off command's check; the patched bench, which must also fail on release 1.1's RTL
 run_step eco-rfc make eco-rfc THREADS="$threads"
 run_step check-eco-route python3 scripts/check_stage.py build/eco/rfc/route_summary.txt flow-rfc-eco-route signoff/pending
 run_step check-eco-final python3 scripts/check_stage.py build/eco/rfc/final_summary.txt flow-rfc-eco-final signoff/pending
 run_step equivalence-eco make equivalence-eco THREADS="$threads"
+run_step equivalence-eco-cases make equivalence-eco-unpatched THREADS="$threads"
+run_step equiv-rfc-eco signoff run signoff/rfc_eco.toml --only equiv,rtl --out "$out/equiv-rfc-eco"
 run_step eco-sim make eco-sim THREADS="$threads"
 run_step eco-sim-unpatched make eco-sim-unpatched THREADS="$threads"
 
