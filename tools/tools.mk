@@ -50,10 +50,20 @@ eco-route-rfc: final-rfc eco-src
 eco-rfc: final-rfc eco-src
 	$(ECO_LEVEL) final
 
-# The ECO'd top's final netlist against the patched RTL
+# The patched RTL's synthesis against the patched RTL. The checker leaves a routed netlist of
+# either release undecided (no relation found for the registers behind the clock tree's copies
+# of the clock gates), so the ECO's routed netlist is proved against this synthesis by the
+# sign-off command's equivalence check (signoff/rfc_eco.toml, which CI runs too).
 .PHONY: equivalence-eco
-equivalence-eco: eco-rfc
-	$(ECO_LEVEL) equivalence EQ_STAGE=final EQ_IGNORED=sg13g2_antennanp
+equivalence-eco: eco-synth-rfc
+	$(ECO_LEVEL) equivalence EQ_STAGE=synth
+
+# Bad input: release 1.1's synthesis against the patched RTL must be found unequal.
+.PHONY: equivalence-eco-unpatched
+equivalence-eco-unpatched: eco-synth-rfc
+	-$(ECO_LEVEL) equivalence EQ_STAGE=synth EQ_NETLIST=$(BUILD_DIR)/rfc/synth/synth.v > /dev/null 2>&1
+	grep -q 'Verdict: NOT-EQUIVALENT' $(ECO_BUILD_DIR)/rfc/eqcheck/run.log
+	@echo "equivalence-eco-unpatched: release 1.1's synthesis differs from the patched RTL, as it should"
 
 # Nets over SLOW_NETS_LIMIT ns of transition at the slow corner, on release 1.1's top and on the ECO's
 SLOW_NETS_LIMIT ?= 1.0
@@ -361,7 +371,7 @@ picture: $(OUT)/$(PICTURE_STAGE).odb
 	  $(OPENROAD) -exit -no_init -threads $(THREADS) $(PROJECT_DIR)/flow/common/picture.tcl > $(OUT)/picture.log 2>&1
 	$(CONVERT) $(OUT)/$(PICTURE_STAGE).png -colors 32 PNG8:$(OUT)/$(PICTURE_STAGE).png
 
-# Equivalence of the flow's last netlist (EQ_STAGE: the placed one with scan, or the ECO's final one) to the RTL. The checker
+# Equivalence of the flow's last netlist (EQ_STAGE: the placed one with scan, or a synthesis) to the RTL. The checker
 # refuses paths through a symbolic link and inputs in its working folder, so it runs in the
 # real build folder with its inputs in in/. Scan is held off: scan_en and the test pins are
 # constants, and scan_out, which the RTL ties low, leaves both the reference and a copy of
@@ -381,7 +391,6 @@ clock: [$(subst $(eval) ,$(comma) ,$(foreach clock,$(EQ_CLOCKS),'$(clock)'))]
 constants: {$(EQ_CONSTANTS)}
 $(if $(word 2,$(EQ_CLOCKS)),control_rule: off)
 hints: ['in/stages']
-$(if $(EQ_IGNORED),ignored_cells: [$(subst $(eval) ,$(comma) ,$(foreach cell,$(EQ_IGNORED),'$(cell)'))])
 budget_wall_s: $(EQ_BUDGET_S)
 threads: $(THREADS)
 report_json: report.json
@@ -392,14 +401,15 @@ EQ_BUDGET_S ?= 1800
 EQ_STAGE ?= place
 
 .PHONY: equivalence
-equivalence: $(OUT)/$(EQ_STAGE).odb
+EQ_NETLIST = $(if $(filter synth,$(EQ_STAGE)),$(OUT)/synth/synth.v,$(OUT)/$(EQ_STAGE).v)
+equivalence: $(if $(filter synth,$(EQ_STAGE)),$(OUT)/synth/synth.v,$(OUT)/$(EQ_STAGE).odb)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	$(GATESYN) ref --top $(DESIGN_NAME) $(addprefix --lib ,$(SYNTH_LIBS)) $(addprefix --blackbox ,$(SYNTH_BLACKBOXES)) \
 	  --remove-port scan_out -o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/in/findings.txt $(RTL_FILES) \
 	  > $(EQ_DIR)/ref.log 2>&1 || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
 	perl -0pe 's/,\s*\bscan_out\b(?=\s*[,)])//; s/\boutput(\s+\[[^]]*\])?\s+scan_out;/wire$$1 scan_out;/' \
-	  $(OUT)/$(EQ_STAGE).v > $(EQ_DIR)/in/net.v
+	  $(EQ_NETLIST) > $(EQ_DIR)/in/net.v
 	! grep -q 'output.*scan_out' $(EQ_DIR)/in/net.v
 	cp -r $(OUT)/synth/stages $(EQ_DIR)/in/stages
 	$(file >$(OUT)/eqcheck.yaml,$(EQ_JOB))
