@@ -13,6 +13,33 @@ Every figure of the current layout below comes from a generated include, which n
 DEF or the runs and the commit that it was read from. The exit criteria of the same build
 are in doc/signoff.rst.
 
+Release 1.2
+-----------
+
+The hand-off is release 1.2: release 1.1's layout with one functional ECO on the top,
+``CONTROL.stop_on_error`` (doc/spec.rst, Control; doc/interface.rst). The lanes are release
+1.1's, byte for byte. The ECO keeps the ports, the pin shapes and their order on each edge,
+the outline, the clock tree and the place of every cell of release 1.1's routed top; the
+sign-off command's frozen check holds the ECO'd top to all of these (``signoff/rfc_eco.toml``,
+runs/eco.rst). So the pin, layer and supply tables below, which are read from release 1.1's
+routed top, hold for release 1.2 as well, and a chip floorplan made for release 1.1 takes
+release 1.2 unchanged.
+
+``make handoff`` delivers the ECO'd top's views beside the lane's into
+``build/handoff/eco``: the merged GDS, the LEF, Liberty at the slow, typical and fast
+corners, the power-connected netlist, SPEF at each corner, the SDC of each mode at each
+corner, and the taps with their currents from the ECO'd top's supply check. The
+``MANIFEST`` names the release and the ECO and gives the SHA-256 of every file.
+``HANDOFF_TOP=base`` gives release 1.1's top instead. What changes for the chip:
+
+- Software may set ``CONTROL.stop_on_error`` (bit 2). Release 1.1 reads it as 0 and ignores
+  a write.
+- Scan chain 0 is one flop longer (3,906 flops), with the new register after ``enable``.
+  Test patterns take the ECO's chain list (``build/eco/rfc/scan_chains.txt``).
+- The timing views, SPEF and netlist are the ECO'd top's. Its setup, hold, drop and
+  current figures are in runs/eco.rst; the tables of this page that are read from the
+  exit report (doc/signoff.rst) are release 1.1's.
+
 Outline and orientation
 -----------------------
 
@@ -199,6 +226,10 @@ Software
   low, change the entry, write 1 to ``CONTROL.invalidate`` and poll until it reads 0.
 - Check ``ERROR`` after a read error on the fabric. Blocks that arrive with an error
   response are cached as received, so invalidate after such an error.
+- To stop taking requests at the first bad read beat, set ``CONTROL.stop_on_error``
+  (release 1.2) with ``enable``. Such a beat then clears ``enable``; requests taken before
+  it are served in full. Clear ``ERROR``, invalidate if needed, and write ``enable`` again
+  to resume.
 
 Test
 ----
