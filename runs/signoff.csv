@@ -56,3 +56,32 @@ rfc,setup_slack_ns,0.122932
 rfc,synth_cells,36021
 rfc,timed_endpoints,53211
 rfc,wire_length_um,3.76007e+06
+rfc_eco,aspect_ratio,5.29226
+rfc_eco,bench_cycles,1994
+rfc_eco,bench_half_16x16_busiest_lane_blocks,30
+rfc_eco,bench_half_16x16_request_cycles,120
+rfc_eco,bench_half_8x16_busiest_lane_blocks,27
+rfc_eco,bench_half_8x16_request_cycles,108
+rfc_eco,bench_lane_block_cycles,4
+rfc_eco,bench_lane_latency_cycles,7
+rfc_eco,bench_power_end_ns,11302.2
+rfc_eco,bench_power_start_ns,1829.8
+rfc_eco,bench_request_cycles,44.4
+rfc_eco,bench_scale1_16x16_busiest_lane_blocks,12
+rfc_eco,bench_scale1_16x16_request_cycles,48
+rfc_eco,bench_scale1_4x4_busiest_lane_blocks,4
+rfc_eco,bench_scale1_4x4_request_cycles,16
+rfc_eco,bench_scale1_row_cycles,1
+rfc_eco,cell_area_um2,1.11045e+06
+rfc_eco,core_area_um2,6.64529e+06
+rfc_eco,die_area_um2,6.94241e+06
+rfc_eco,excepted_endpoints,5668
+rfc_eco,exceptions,27
+rfc_eco,hold_slack_ns,0.056512
+rfc_eco,max_delays_ns,46.666
+rfc_eco,period_ns,6.666
+rfc_eco,power_mw,173.156
+rfc_eco,setup_slack_ns,0.142576
+rfc_eco,synth_cells,36172
+rfc_eco,timed_endpoints,53216
+rfc_eco,wire_length_um,3.76487e+06

@@ -1,6 +1,66 @@
 Sign-off runs
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with the ECO ``CONTROL.stop_on_error`` on the routed top
+(``runs/eco.rst``). ``make signoff`` ran on commit ``0df1bcc`` from a clean clone and an empty
+build folder (run 96, 108 minutes at 8 threads): it built release 1.1's two levels, the
+patched sources and the ECO, ran ``signoff run --record`` on the lane, the top and the
+ECO'd top (sign-off 1.6d) and then the project's checks on both tops. Every level ends
+SIGNOFF PASS and all 27 project checks pass. Release 1.1's GDS came out as before (top
+``57322f71``, lane ``233dbaa0``); the ECO'd top's is ``9614c94d``. The lane and the top
+gave release 1.1's figures again (below, run 90), the lane's control draw with the same
+three survivors.
+
+ECO'd top, 31 checks::
+
+    PASS  frozen       7 of 7 items passed      ports, pins, pin order, outline, clock tree,
+                                                placement as release 1.1's routed top
+    PASS  equiv        6 of 6 items passed      against the patched synthesis
+    PASS  rtl          6 of 6 items passed      against the patched RTL
+    PASS  bench        16 of 16 items passed    the patched bench
+    PASS  slack        42 of 42 items passed    setup +0.143 ns (slow, clk), hold +0.057 ns (fast)
+    PASS  clocks       16 of 16 items passed    11,867 clock pins, port skew 0.065 ns, slew 75 ps
+    PASS  power        4 of 4 items passed      173.2 mW on the workload
+    PASS  ir           2 of 2 items passed      VDD 0.316 %, VSS 0.341 % at the workload
+    PASS  mutants      2 of 2 items passed      all 27 of 30 (90 %), control 20 of 20
+    PASS  lvs          12 of 12 items passed
+    PASS  drc          3 of 3 items passed, 2133 s
+    PASS  levels       1 of 1 items passed
+    PASS  goals        9 of 9 items passed      cells added 77, removed 6, resized 0, moved 0,
+                                                nets routed again 197
+    SIGNOFF PASS rfc_eco: 31 passed; not applicable: rebuilt, faults, record
+
+The register port's read crossing has +0.436 ns at its worst (``hold_addr[3]`` to
+``read_data[10]``), and ``hold_addr`` to ``read_data[11]`` +0.936 ns, against +0.123 ns in
+release 1.1. The top's worst setup path is now ``pin_data[36]`` to ``mc_ready`` in the
+request queue, on ``clk``, untouched by the ECO (+0.143 ns in release 1.1 too). The
+survivors of the top's draw are release 1.1's (9, 11 and 19).
+
+Project checks of run 96 (``build/checks/summary.txt``)::
+
+    pass supply-lane 30s            pass supply-rfc 84s             pass supply-rfc-eco 86s
+    pass flat-timing 14s            pass flat-timing-eco 14s        pass flat-skew 12s
+    pass flat-skew-eco 11s          pass flat-clock-parts 12s       pass flat-clock-parts-eco 11s
+    pass trunks-lane 1s             pass trunks-rfc 0s              pass trunks-rfc-eco 1s
+    pass handoff-base 52s           pass handoff-eco 51s            pass scan-shift-lane 1s
+    pass scan-shift-rfc 2s          pass scan-shift-rfc-eco 2s      pass four-state-rtl 2s
+    pass four-state-rtl-eco 1s      pass four-state-final 3s        pass four-state-final-eco 4s
+    pass sim 15s                    pass eco-sim 14s                pass equivalence-eco 5s
+    pass slow-nets 3s               pass doc-pins 2s                pass exit-report 1s
+
+Figures of the ECO'd top's supply check, at 1.25 times the peak, with the cells' rails as
+drawn, the same to the shown digits as release 1.1's::
+
+    drop VDD 0.653 %, VSS 0.725 %; Metal1 0.196 of 0.35 mA/um (56 %); Metal5 73 %,
+    TopMetal1 51 %, vias within 18.7 % of their limits; every segment matched
+    sign-off's own currents, reported and not judged: Metal1 0.561 (VDD, 160 %) and 0.509 mA/um (VSS)
+
+Release 1.1
+-----------
+
 Release 1.1 is commit ``d586ea8``. ``make signoff`` ran on it once, from an empty build
 folder (71 minutes): it built both levels at the pinned 8 threads, ran ``signoff run
 signoff/lane.toml --record`` and ``signoff run signoff/rfc.toml --record`` (sign-off 1.6d,
@@ -28,7 +88,9 @@ The lane's survivors are the latency monitor's end pointer (0 stuck at 0, 28 inv
 all, and in control the resampler's pass flag and the walker's parity flag without reset
 (94, 108) and the monitor's start pointer (97). Every block takes 7 cycles, so the monitor's
 pointers cannot change its reading, and neither flag's start value reaches an output
-before it is written; the bars are met.
+before it is written; the bars are met. Mutant 94 is caught or not according to the
+random start state of the gate-level run that judges it; runs 90 and 96 missed it. The lane's bench is locked with release 1.1, so a test that catches it
+from every start could only come with a patched bench.
 
 Top (the lanes as hardened blocks), 30 checks::
 
@@ -50,8 +112,8 @@ The top's worst setup path is now the register port's read crossing, ``cfg_clk``
 register port's region, at (2479, 809) um; the read multiplexer's ``a221oi_1`` at
 (2131, 491) um drives 71 fF back to it with a 1.43 ns transition. In release 1.0 the top's
 worst path had +0.376 ns (on ``clk``), so this path has lost at least 0.25 ns with the
-layout changes of runs 84 and 87; which of them cost it was not measured, and the path
-was not repaired further. The flat ``clk`` timing is +0.383 ns, as in run 87. The
+layout changes of runs 84 and 87; run 91 later found run 87's placement region for the
+register port to be the cause, and release 1.2's ECO repairs the path (``runs/eco.rst``). The flat ``clk`` timing is +0.383 ns, as in run 87. The
 worst hold is the data SRAMs' address at the fast corner (``u_block_cache.access_set[0]``
 to ``g_data[3].u_data_sram``, +0.057 ns). The survivors are release 1.0's (9, 11 and 19,
 below).

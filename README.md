@@ -8,41 +8,46 @@ from 1 to 1/2. It is built in IHP SG13G2 at 150 MHz as one top level
 (`rfc_top`, with a 512-block two-way cache) and four identical hardened
 lanes (`rfc_lane`), with 25 SRAMs.
 
-![Routed block: lanes 0 and 1, the top centre with its cache SRAMs, lanes 2 and 3](runs/rfc_routed.png)
+![Routed block, release 1.2: lanes 0 and 1, the top centre with its cache SRAMs, lanes 2 and 3](runs/rfc_eco_routed.png)
 
-**Status: release 1.1 (commit `d586ea8`). Both sign-off runs end SIGNOFF
-PASS, but the design is not signed off: two items stay open in
-`signoff/pending`, the lane's 1 track of global-route overflow and a
-`tool:` row on the top's Metal1 current density (below).** `make signoff`
-on that commit, from an empty build folder, ends SIGNOFF PASS at both levels:
-`signoff run signoff/lane.toml` (29 checks) and `signoff run
-signoff/rfc.toml` (30 checks, DRC and LVS of the merged GDS among them).
-Every project check passes: the supply checks at both levels, flat timing,
-the block's clock spread and its parts, the trunk rule, the hand-off views
-with their read-back, scan shift, the four-state runs, the bench and the
-exit-criteria report. The supply check judges the grid solved with the
-cells' rails as drawn, which stands in for sign-off's drop-run currents on
-Metal1 (a `tool:` row, below). The top's global route ends with no
-overflow; the lane's leaves 1 track, which its build still lets through.
-The figures below come from that run (`runs/signoff.rst`,
-`runs/README.rst` run 90, `doc/signoff.rst`). Every layout stage runs at 8
-threads whatever the command line says (`flow/threads.mk`), and CI's build
-of the commit from a clean clone gave the same GDS bytes at both levels.
+**Status: release 1.2, the hand-off. It is release 1.1 with one functional
+ECO on the routed top, `CONTROL.stop_on_error` (`runs/eco.rst`), and its
+figures come from run 96, `make signoff` of commit `0df1bcc` from a clean
+clone. Every sign-off run ends SIGNOFF PASS, but the design is not signed
+off: release 1.1's two items stay open in `signoff/pending`, the lane's 1
+track of global-route overflow and a `tool:` row on the top's Metal1
+current density (below).** Run 96 built release 1.1's lane and top, the
+patched sources and the ECO, and ended SIGNOFF PASS at every level:
+`signoff run signoff/lane.toml` (29 checks), `signoff/rfc.toml` (30, release
+1.1's top) and `signoff/rfc_eco.toml` (31, the ECO'd top, with DRC and LVS of
+the merged GDS and the frozen check against release 1.1's routed top).
+All 27 project checks pass on both tops: supply, flat timing, the clock
+spread and its parts, the trunk rule, the hand-off views with their
+read-back, scan shift, the four-state runs, both benches, the equivalence of
+the patched synthesis and the count of slow nets. Release 1.1's GDS came out
+unchanged (top `57322f71`, lane `233dbaa0`); the ECO'd top's is `9614c94d`.
+The ECO added 77 cells (the patch's cones need 15, and 62 buffers repair the
+register port's read crossing), removed 6, resized none, moved no start cell
+and routed 197 nets again. `signoff/rfc_eco.toml` is the hand-off
+configuration, and `make handoff` delivers the ECO'd top's views beside the
+lane's. Every layout stage runs at 8 threads whatever the command line says
+(`flow/threads.mk`).
 
 | target | specification | measured | state |
 |---|---|---|---|
 | lane intake, cycles per block (bench) | at most 4.0 | 4.000 | met (bench workload) |
 | scale-1 output, cycles per row (bench) | at most 1.0 | 1.000 | met (bench workload) |
 | lane latency, cycles (bench) | at most 8 | 7 | met (bench workload) |
-| clock | 150 MHz at 1.08 V, 125 C, every mode and corner | lane: setup +0.390 ns (slow), hold +0.109 ns (fast); top: setup +0.123 ns (slow, the register port's read crossing), hold +0.057 ns (fast); flat across both levels: setup +0.383 ns, hold +0.065 ns in both modes | met |
+| clock | 150 MHz at 1.08 V, 125 C, every mode and corner | ECO'd top: setup +0.143 ns (slow, a `clk` path in the request queue), hold +0.057 ns (fast); its register port read crossing +0.436 ns (release 1.1: +0.123); lane: setup +0.390 ns, hold +0.109 ns; flat across both levels: setup +0.383 ns, hold +0.065 ns in both modes | met |
 | outline | within 7 mm2, about 5:1 | 6061.44 x 1145.34 um, 6,942,410 um2 (goal at most 6,943,000), 5.29:1; lane 976.32 x 1070 um, 1,044,662 um2 (goal at most 1,045,000) | met |
-| cells | about 130,000 (28,000 a lane, 18,000 top) | 112,965 at synthesis (19,236 a lane, 36,021 top); routed 24,276 a lane and 51,161 top | see below |
+| cells | about 130,000 (28,000 a lane, 18,000 top) | 112,965 at synthesis (19,236 a lane, 36,021 top); routed 24,276 a lane and 51,161 top, 71 more in the ECO'd top | see below |
 | utilization at placement | 63% lane, 62% top centre | 61.4% (the lane's queue lost an entry after its outline was fixed at 63%), 62.7% | met |
-| static drop per rail | 2% at 1.25 times peak, 1.0% a level | lane 0.202% VDD, 0.175% VSS; top 0.653% VDD, 0.725% VSS; sum 0.854% and 0.900% (the larger of sign-off's drop and the rails-as-drawn solve's, at 1.25 x (173.1 + 10.8) mW) | met |
-| supply current density | 70% of the derated limit (35% of the Process Specification's, section 2.15) | rails as drawn: lane Metal1 0.179 of 0.35 mA/um (51%), other layers and vias within 7%; top Metal1 0.196 of 0.35 mA/um (56%), Metal5 73%, TopMetal1 51%, vias within 19%. Sign-off's own currents read 0.561 mA/um on the top's Metal1 | met on the stand-in; `tool:` row open |
+| static drop per rail | 2% at 1.25 times peak, 1.0% a level | lane 0.202% VDD, 0.175% VSS; ECO'd top 0.653% VDD, 0.725% VSS; sum 0.854% and 0.900% (the larger of sign-off's drop and the rails-as-drawn solve's, at 1.25 x (173.2 + 10.8) mW) | met |
+| supply current density | 70% of the derated limit (35% of the Process Specification's, section 2.15) | rails as drawn: lane Metal1 0.179 of 0.35 mA/um (51%), other layers and vias within 7%; ECO'd top Metal1 0.196 of 0.35 mA/um (56%), Metal5 73%, TopMetal1 51%, vias within 19%. Sign-off's own currents read 0.561 mA/um on the top's Metal1 | met on the stand-in; `tool:` row open |
 | clock skew across the block | at most 0.7 ns | flat arrival spread 0.373, 0.268 and 0.208 ns (slow, typical, fast) | met |
-| trunk nets on the double rule | every trunk net | lane 181 of 181, top 1174 of 1174 (`clk`) and 10 of 10 (`cfg_clk`) | met |
-| DRC and LVS | clean | lane: pass; top: pass (862 KLayout rules, 0 markers) | met |
+| trunk nets on the double rule | every trunk net | lane 181 of 181, top 1174 of 1174 (`clk`) and 10 of 10 (`cfg_clk`), the same in the ECO'd top | met |
+| DRC and LVS | clean | lane, top and ECO'd top: pass (862 KLayout rules, 0 markers) | met |
+| ECO (goals of `signoff/rfc_eco.toml`) | ports, pins, outline, clock tree and placement of release 1.1's routed top kept | frozen check passes; 77 cells added (at most 100), 6 removed (at most 8), 0 resized, 0 moved, 197 nets routed again (at most 260) | met |
 | global route | no overflow | top 0 tracks; lane 1 track after repair (3 at the first route), beside its south SRAM pair's north-east corner; both detailed routes clean | open (lane) |
 
 At synthesis the block has 112,965 cells (19,236 a lane, 36,021 at the
@@ -105,12 +110,21 @@ um2 for the lane.
   output can show. The reasons are in `runs/signoff.rst`.
 - The lane's unpacker and reconstruction are not placed by its inner edge
   as planned; placement regions raised routing congestion and are off.
-- The top's setup slack at sign-off fell from +0.376 ns (release 1.0) to
-  +0.123 ns with the layout changes of runs 84 and 87: its worst path is now
-  the register port's read crossing (`cfg_clk` to `clk` under a 6.666 ns
-  maximum delay), whose read multiplexer drives 71 fF over about 350 um
-  with a 1.43 ns transition. Which of the two changes cost the margin was
-  not measured; the path is met and was not repaired further.
+- The register port's read crossing, the top's worst path in release 1.1
+  (+0.123 ns), lost its margin to run 87's placement region for the
+  register port, which pulled `hold_addr` and `read_data` about 400 um from
+  the read multiplexer (run 91 rebuilt run 84's top to show it). The ECO
+  buffers the slow nets of the crossing's paths and takes it to +0.436 ns;
+  the region itself stays, since the ECO keeps release 1.1's placement.
+- The equivalence checker leaves routed tops undecided (release 1.1's too):
+  it relates no register behind the clock tree's copies of the clock gates.
+  The ECO's routed netlist is proved by the sign-off command's `equiv` and
+  `rtl` checks, in CI as well, and the checker proves the patched
+  synthesis (`tools/README.rst`).
+- 239 nets of the ECO'd top (243 in release 1.1) have over 1.0 ns of
+  transition at the slow corner (`make slow-nets`), weak drivers on long
+  nets that meet timing; the specification sets no transition limit, and
+  the ECO buffers only those of the read crossing.
 
 ## Running
 
@@ -122,8 +136,14 @@ It runs the sign-off command's lock, design, bench, coverage and mutant
 checks at both levels, takes both levels from RTL to GDS at full size, and
 holds the results to the floorplan, constraints, equivalence, stage
 figures, trunk rule, goals, scan shift, four-state runs, flat timing and
-flat skew and clock parts, the hand-off views and the checks' bad inputs
-(12 minutes for commit `d586ea8` on 15 cores, beside a `make signoff`).
+flat skew and clock parts, the hand-off views and the checks' bad inputs.
+It also builds release 1.2's ECO on the routed top, holds its stage
+figures, proves its routed netlist with the sign-off command's `equiv` and
+`rtl` checks and the patched synthesis with the equivalence checker, and
+runs the patched bench with its bad inputs (44 steps, 13 minutes for
+commit `ea215e5` on 15 cores, beside a `make signoff`).
+`make eco-rfc` builds the ECO alone (`tools/README.rst`), in 96 seconds in
+that CI run once release 1.1's top was built.
 Other targets: `make sim` (the testbench in Verilator), `make lint`,
 `make eco-sim` and `make eco-lint` (release 1.2: the frozen RTL and bench
 with `eco/stop_on_error.patch` applied in a copy under `build/eco/`, which
@@ -140,7 +160,7 @@ and the ECO'd top with `--record`, the project's supply, flat timing, skew
 and clock-parts, trunk, hand-off, scan and simulation checks on both tops
 with the ECO's bench and equivalence runs (`eco-sim`, `equivalence-eco`),
 and writes the pin tables and the exit criteria (`doc/signoff.rst`) from
-release 1.1's.
+release 1.1's build. Run 96 took 108 minutes.
 
 `make handoff` hands off release 1.2's ECO'd top into `build/handoff/eco/`;
 `make handoff HANDOFF_TOP=base` hands off release 1.1's top into
@@ -185,7 +205,7 @@ The other programs come with the machine. Open items stand in
 | `eco/` | release 1.2's change (`CONTROL.stop_on_error`) as a patch over `rtl/` and `tb/`, and its make targets |
 | `model/` | Murphi models of the cache ordering |
 | `constraints/` | SDC by level and mode |
-| `flow/` | floorplan, pins, power grid, scan, clock trunk, routing and repair scripts |
+| `flow/` | floorplan, pins, power grid, scan, clock trunk, routing and repair scripts; `flow/eco/`, the ECO stage |
 | `tools/` | synthesis script, the tools' make includes and notes |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `runs/` | run records, sign-off excerpts and layout pictures |
