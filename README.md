@@ -10,7 +10,7 @@ lanes (`rfc_lane`), with 25 SRAMs.
 
 ![Routed block, release 1.2: lanes 0 and 1, the top centre with its cache SRAMs, lanes 2 and 3](runs/rfc_eco_routed.png)
 
-**Status: release 1.2, the hand-off. It is release 1.1 with one functional
+**Status: release 1.2 (commit `0df1bcc`), the hand-off. It is release 1.1 with one functional
 ECO on the routed top, `CONTROL.stop_on_error` (`runs/eco.rst`), and its
 figures come from run 96, `make signoff` of commit `0df1bcc` from a clean
 clone. Every sign-off run ends SIGNOFF PASS, but the design is not signed
