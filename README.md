@@ -42,7 +42,7 @@ lane's. Every layout stage runs at 8 threads whatever the command line says
 | outline | within 7 mm2, about 5:1 | 6061.44 x 1145.34 um, 6,942,410 um2 (goal at most 6,943,000), 5.29:1; lane 976.32 x 1070 um, 1,044,662 um2 (goal at most 1,045,000) | met |
 | cells | about 130,000 (28,000 a lane, 18,000 top) | 112,965 at synthesis (19,236 a lane, 36,021 top); routed 24,276 a lane and 51,161 top, 71 more in the ECO'd top | see below |
 | utilization at placement | 63% lane, 62% top centre | 61.4% (the lane's queue lost an entry after its outline was fixed at 63%), 62.7% | met |
-| static drop per rail | 2% at 1.25 times peak, 1.0% a level | lane 0.202% VDD, 0.175% VSS; ECO'd top 0.653% VDD, 0.725% VSS; sum 0.854% and 0.900% (the larger of sign-off's drop and the rails-as-drawn solve's, at 1.25 x (173.2 + 10.8) mW) | met |
+| static drop per rail | 2% at 1.25 times peak, 1.0% a level | lane 0.202% VDD, 0.175% VSS; ECO'd top 0.653% VDD, 0.725% VSS; sum 0.855% and 0.900% (the larger of sign-off's drop and the rails-as-drawn solve's, at 1.25 x (173.2 + 10.8) mW) | met |
 | supply current density | 70% of the derated limit (35% of the Process Specification's, section 2.15) | rails as drawn: lane Metal1 0.179 of 0.35 mA/um (51%), other layers and vias within 7%; ECO'd top Metal1 0.196 of 0.35 mA/um (56%), Metal5 73%, TopMetal1 51%, vias within 19%. Sign-off's own currents read 0.561 mA/um on the top's Metal1 | met on the stand-in; `tool:` row open |
 | clock skew across the block | at most 0.7 ns | flat arrival spread 0.373, 0.268 and 0.208 ns (slow, typical, fast) | met |
 | trunk nets on the double rule | every trunk net | lane 181 of 181, top 1174 of 1174 (`clk`) and 10 of 10 (`cfg_clk`), the same in the ECO'd top | met |
@@ -140,8 +140,8 @@ flat skew and clock parts, the hand-off views and the checks' bad inputs.
 It also builds release 1.2's ECO on the routed top, holds its stage
 figures, proves its routed netlist with the sign-off command's `equiv` and
 `rtl` checks and the patched synthesis with the equivalence checker, and
-runs the patched bench with its bad inputs (44 steps, 13 minutes for
-commit `ea215e5` on 15 cores, beside a `make signoff`).
+runs the patched bench with its bad inputs (44 steps, 13.5 minutes for
+commit `17c9a1d` on 15 cores).
 `make eco-rfc` builds the ECO alone (`tools/README.rst`), in 96 seconds in
 that CI run once release 1.1's top was built.
 Other targets: `make sim` (the testbench in Verilator), `make lint`,
