@@ -72,7 +72,9 @@ reason from a review: commit `8d47aa5` sizes the lane's command queue to
 three entries, since the fourth never filled (the dispatcher counts a
 command until its `res_done`, and the resampler takes the head when it
 starts it). From here an RTL change needs a reason from a report, a review
-or a failing test. The outlines at the freeze are goals of the locked
+or a failing test. Release 1.2's change, `CONTROL.stop_on_error`, leaves
+`rtl/` and `tb/` as frozen: it is a patch in `eco/` that the build applies
+to a copy, and an ECO on release 1.1's routed top. The outlines at the freeze are goals of the locked
 limits: `die_area_um2` at most 6,943,000 um2 for the block and 1,045,000
 um2 for the lane.
 
