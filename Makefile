@@ -41,52 +41,23 @@ sim: $(BUILD)/sim/Vrfc_tb
 ci:
 	bash scripts/ci.sh
 
-# Whole sign-off from a clean checkout: both levels of release 1.1 and the ECO'd top of release
-# 1.2 are built and signed off in the order lane, top, ECO'd top, then the project's own checks
-# run on the sign-off runs of both tops, and the documents are generated from release 1.1's.
+# Whole sign-off from a clean checkout: both levels are built and signed off, lane first, then
+# the project's own checks run on the sign-off runs and the documents are generated from them.
 # Every check runs, and the target fails if any did.
-SIGNOFF_CHECKS = supply-lane supply-rfc supply-rfc-eco flat-timing flat-timing-eco flat-skew flat-skew-eco \
-  flat-clock-parts flat-clock-parts-eco trunks-lane trunks-rfc trunks-rfc-eco handoff-base handoff-eco \
-  scan-shift-lane scan-shift-rfc scan-shift-rfc-eco four-state-rtl four-state-rtl-eco \
-  four-state-final four-state-final-eco sim eco-sim equivalence-eco slow-nets doc-pins exit-report
+SIGNOFF_CHECKS = supply-lane supply-rfc flat-timing flat-skew flat-clock-parts trunks-lane trunks-rfc \
+  handoff scan-shift-lane scan-shift-rfc four-state-rtl four-state-final sim slow-nets doc-pins exit-report
 signoff: prerequisites
 	$(MAKE) final-rfc
-	$(MAKE) eco-src eco-rfc
 	mkdir -p $(BUILD)/checks
 	status=0; \
 	signoff run signoff/lane.toml -j 8 --record || status=1; \
 	signoff run signoff/rfc.toml -j 8 --record || status=1; \
-	signoff run signoff/rfc_eco.toml -j 8 --record || status=1; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  start=$$(date +%s); \
 	  if $(MAKE) $$check > $(BUILD)/checks/$$check.log 2>&1; then result=pass; else result=FAIL; status=1; fi; \
 	  echo "$$result $$check $$(( $$(date +%s) - start ))s" | tee -a $(BUILD)/checks/summary.txt; \
 	done; \
 	exit $$status
-
-# Release 1.2's top is release 1.1's routed top with the ECO stop_on_error, beside the same
-# lane; eco-src writes its patched sources and eco-rfc its layout. Its checks are release
-# 1.1's recipes with these settings, each writing to a folder of its own.
-ECO_BUILD = $(abspath $(BUILD))/eco
-ECO_TOP = TOP_BUILD=$(ECO_BUILD)/rfc SIGNOFF_TOP=rfc_eco DESIGN_FILE=$(ECO_BUILD)/design.json \
-  RTL_LIST=$(ECO_BUILD)/src/rtl/files.f TOP_RELEASE="release 1.2, release 1.1 with the ECO stop_on_error"
-.PHONY: supply-rfc-eco trunks-rfc-eco flat-timing-eco flat-skew-eco flat-clock-parts-eco scan-shift-rfc-eco \
-  four-state-rtl-eco four-state-final-eco handoff-base handoff-eco
-supply-rfc-eco trunks-rfc-eco:
-	$(MAKE) $(@:-eco=) $(ECO_TOP)
-
-flat-timing-eco flat-skew-eco flat-clock-parts-eco:
-	$(MAKE) $(@:-eco=) $(ECO_TOP) FLAT_OUT=$(abspath $(BUILD))/flat_eco
-
-scan-shift-rfc-eco:
-	$(MAKE) $(@:-eco=) $(ECO_TOP) SCAN_OUT=$(abspath $(BUILD))/scan_eco
-
-four-state-rtl-eco four-state-final-eco:
-	$(MAKE) $(@:-eco=) $(ECO_TOP) FOUR_STATE_OUT=$(abspath $(BUILD))/four_state_eco
-
-# Hand-off of each top beside the lane; a bare make handoff takes HANDOFF_TOP, eco by default
-handoff-base handoff-eco:
-	$(MAKE) handoff HANDOFF_TOP=$(@:handoff-%=%)
 
 # Programs and Python packages that sign-off calls, looked for before its long build. The
 # install commands are those of .ci/run; the other commands are the machine's own.
@@ -128,7 +99,6 @@ include tools/flat.mk
 include tools/handoff.mk
 include scripts/supply.mk
 -include model/model.mk
-include eco/eco.mk
 
 clean:
 	rm -rf $(BUILD)/sim

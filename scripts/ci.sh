@@ -25,11 +25,7 @@ run_step() {
 function_checks() {
   run_step function-rfc signoff run signoff/rfc.toml --only lock,design,bench,coverage,mutants --out "$out/function-rfc"
   run_step function-lane signoff run signoff/lane.toml --only lock,design,bench,coverage,mutants --out "$out/function-lane"
-  run_step function-rfc-eco signoff run signoff/rfc_eco.toml --only lock,design,bench,coverage,mutants \
-    --out "$out/function-rfc-eco"
 }
-# The ECO's patched sources first, which its function checks and its layout both read
-run_step eco-src make eco-src
 function_checks &
 function_pid=$!
 
@@ -60,20 +56,7 @@ for level in lane rfc; do
 done
 run_step trunks-cases make trunks-test-lane THREADS="$threads"
 
-# Release 1.2: the functional ECO on the routed top and its stage figures; the patched
-# synthesis proved equal to the patched RTL, and the ECO's routed netlist to that synthesis by
-# the sign-off command's check; the patched bench, which must also fail on release 1.1's RTL
-run_step eco-rfc make eco-rfc THREADS="$threads"
-run_step check-eco-route python3 scripts/check_stage.py build/eco/rfc/route_summary.txt flow-rfc-eco-route signoff/pending
-run_step check-eco-final python3 scripts/check_stage.py build/eco/rfc/final_summary.txt flow-rfc-eco-final signoff/pending
-run_step equivalence-eco make equivalence-eco THREADS="$threads"
-run_step equivalence-eco-cases make equivalence-eco-unpatched THREADS="$threads"
-run_step equiv-rfc-eco signoff run signoff/rfc_eco.toml --only equiv,rtl --out "$out/equiv-rfc-eco"
-run_step eco-sim make eco-sim THREADS="$threads"
-run_step eco-sim-unpatched make eco-sim-unpatched THREADS="$threads"
-
-# Hand-off views of both levels and their read-back, with release 1.1's top, the one built
-# here. The tap table needs a whole sign-off run's drop results, which CI has none of, so it
+# Hand-off views of both levels and their read-back, with the top built here. The tap table needs a whole sign-off run's drop results, which CI has none of, so it
 # is left out here and the manifest says so.
 run_step handoff make handoff HANDOFF_TOP=base HANDOFF_WITH_TAPS=0 THREADS="$threads"
 run_step handoff-cases make handoff-test HANDOFF_TOP=base THREADS="$threads"

@@ -35,6 +35,18 @@ module rfc_axi_fabric (
     rlast = 0;
   end
 
+  // One beat of a read with the fault given as its ERROR bit: SLVERR, or axi_rlast low
+  task automatic send_fault(read_t read, bit [31:0] fault);
+    beat_is_stray = 0;
+    beat_address = read.address;
+    rdata <= model.dram_read(read.address);
+    rresp <= fault == ERROR_RESPONSE ? 2'd2 : 2'd0;
+    rlast <= fault != ERROR_RLAST;
+    rvalid <= 1;
+    if (fault == ERROR_RESPONSE) fabric.response_errors_sent++;
+    if (fault == ERROR_RLAST) fabric.rlast_errors_sent++;
+  endtask
+
   // The knobs and records live in fabric, an object of the bench package
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -92,6 +104,21 @@ module rfc_axi_fabric (
           rresp <= 2'd0;
           rlast <= 1;
           rvalid <= 1;
+        end else if (fabric.steered_fault != 0 && $realtime > fabric.steered_after) begin
+          // The steered beat goes out at the first edge after its time, even with the data held
+          if (pending.size() == 0) begin
+            fail("no read waits for the steered beat");
+          end else begin
+            read_t read;
+            read = pending.pop_front();
+            send_fault(read, fabric.steered_fault);
+          end
+          fabric.steered_fault = 0;
+        end else if (pending.size() > 0 && pending[0].due <= cycle && !fabric.hold_data && fabric.next_fault != 0) begin
+          read_t read;
+          read = pending.pop_front();
+          send_fault(read, fabric.next_fault);
+          fabric.next_fault = 0;
         end else if (pending.size() > 0 && pending[0].due <= cycle && !fabric.hold_data &&
                      fabric.random.chance(fabric.r_valid_percent)) begin
           read_t read;

@@ -14,6 +14,9 @@ interface rfc_bench_if;
 
   logic [31:0]  axi_araddr;
   logic         axi_arvalid;
+  logic         axi_rvalid;
+  logic [1:0]   axi_rresp;
+  logic         axi_rlast;
   logic         axi_rready;
 
   logic         cfg_req;

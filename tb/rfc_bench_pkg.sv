@@ -83,6 +83,9 @@ package rfc_bench_pkg;
     int rlast_error_percent = 0;
     bit hold_data = 0;
     bit stray_request = 0;
+    bit [31:0] next_fault = 0;
+    bit [31:0] steered_fault = 0;
+    realtime steered_after = 0;
     random_source random;
 
     int reads = 0;
@@ -200,6 +203,19 @@ package rfc_bench_pkg;
     bit abort = 0;
     int last_x = 0;
     int last_y = 0;
+
+    // CONTROL.stop_on_error: the bit each enable writes, the bad beat that closed intake, the requests taken
+    // after it and those offered from the edge after it
+    bit stop_on_error_wanted = 0;
+    bit intake_stopped = 0;
+    bit stop_reported = 0;
+    longint stop_beat_cycle = 0;
+    longint bad_beat_cycle = -1;
+    realtime bad_beat_time = 0;
+    longint take_cycles [$];
+    bit [63:0] burst_words [$];
+    bit steered = 0;
+    bit [31:0] steered_data = '0;
 
     // Register host
     int cfg_timeout = 400;
@@ -364,6 +380,34 @@ package rfc_bench_pkg;
       end
     endfunction
 
+    // Bad beats at the pins: CONTROL follows the model, and once one has cleared enable no request may be taken
+    // after edge STOP_LAST_INTAKE_EDGE from it
+    function void watch_bad_beats(bit taken);
+      bit enable_before;
+      if (intake_stopped && !stop_reported && cycle > stop_beat_cycle + STOP_LAST_INTAKE_EDGE &&
+          (taken || vif.mc_ready === 1'b1)) begin
+        stop_reported = 1;
+        fail($sformatf("stop_on_error: intake still open %0d edges after the bad beat of edge %0d (mc_ready %b, taken %b)",
+                       cycle - stop_beat_cycle, stop_beat_cycle, vif.mc_ready, taken));
+      end
+      if (taken && intake_stopped) take_cycles.push_back(cycle);
+      if (!vif.rst_n || vif.axi_rvalid !== 1'b1 || vif.axi_rready !== 1'b1) return;
+      if (vif.axi_rresp === 2'd0 && vif.axi_rlast === 1'b1) return;
+      bad_beat_cycle = cycle;
+      bad_beat_time = $realtime;
+      enable_before = model.control_enable;
+      model.control_cycle(steered, steered_data, 1);
+      steered = 0;
+      if (enable_before && !model.control_enable) begin
+        intake_stopped = 1;
+        stop_reported = 0;
+        stop_beat_cycle = cycle;
+        take_cycles.delete();
+        foreach (burst_words[n]) pending_words.push_back(burst_words[n]);
+        burst_words.delete();
+      end
+    endfunction
+
     // A random request over the active pictures: inside, edges, far outside, near the last one
     function int position(int low, int high);
       return clip(request_random.range(low, high), -32768, 32767);
@@ -464,6 +508,7 @@ package rfc_bench_pkg;
         taken = vif.rst_n && vif.mc_valid && vif.mc_ready === 1'b1;
         if (taken) take_request(vif.mc_data);
         check_outputs();
+        watch_bad_beats(taken);
         if (vif.rst_n && reset_acted) check_row();
         else pred_hold = 0;
         drive_requests(taken);
@@ -592,9 +637,12 @@ package rfc_bench_pkg;
       fail("cfg_ack came before every planned reset");
     endtask
 
+    // A CONTROL write may reopen intake from when it starts, and the model takes it once it is acknowledged
     task write(bit [7:0] address, bit [31:0] data);
       bit [31:0] unused;
+      if (address == CONTROL) intake_stopped = 0;
       access(1, address, data, unused);
+      if (address == CONTROL) model.control_cycle(1, data, 0);
     endtask
 
     task read(bit [7:0] address, output bit [31:0] data);
@@ -620,8 +668,15 @@ package rfc_bench_pkg;
     endtask
 
     task enable();
+      bit [31:0] value;
       enable_requested = 1;
-      write(CONTROL, 32'h1);
+      value = 32'h1;
+      value[CONTROL_STOP_ON_ERROR] = stop_on_error_wanted;
+      write(CONTROL, value);
+    endtask
+
+    task expect_control(string what);
+      expect_register(CONTROL, model.control_value(), 32'h7, {"stop_on_error: CONTROL ", what});
     endtask
 
     task clear_counters();
@@ -691,6 +746,10 @@ package rfc_bench_pkg;
       abort = 1;
       expected.delete();
       model.clear_table();
+      model.control_reset();
+      intake_stopped = 0;
+      steered = 0;
+      burst_words.delete();
       enable_requested = 0;
       requests_taken = 0;
       invalid_taken = 0;

@@ -23,6 +23,15 @@ package rfc_model_pkg;
 
   localparam int PICTURES = 16;
 
+  // CONTROL bits
+  localparam int CONTROL_ENABLE = 0;
+  localparam int CONTROL_INVALIDATE = 1;
+  localparam int CONTROL_STOP_ON_ERROR = 2;
+
+  // A bad read beat taken at the AXI pins at clk edge n, with stop_on_error set, leaves mc_ready high until
+  // edge n + STOP_LAST_INTAKE_EDGE, the last edge at which a request is taken
+  localparam int STOP_LAST_INTAKE_EDGE = 3;
+
   // Request fields
   typedef struct {
     bit [63:0] word;
@@ -104,6 +113,31 @@ package rfc_model_pkg;
     // DRAM image by block address, and decoded blocks
     bit [127:0] dram [bit [27:0]];
     bit [255:0] decoded [bit [27:0]];
+
+    // CONTROL as the register file holds it
+    bit control_enable = 0;
+    bit control_stop_on_error = 0;
+
+    function void control_reset();
+      control_enable = 0;
+      control_stop_on_error = 0;
+    endfunction
+
+    // One clk cycle of CONTROL with the write strobe and a bad beat's pulse as they meet in it. The pulse wins
+    // when stop_on_error was set before the cycle.
+    function void control_cycle(bit write, bit [31:0] data, bit bad_beat);
+      if (control_stop_on_error && bad_beat) control_enable = 0;
+      else if (write) control_enable = data[CONTROL_ENABLE];
+      if (write) control_stop_on_error = data[CONTROL_STOP_ON_ERROR];
+    endfunction
+
+    function bit [31:0] control_value();
+      bit [31:0] value;
+      value = '0;
+      value[CONTROL_ENABLE] = control_enable;
+      value[CONTROL_STOP_ON_ERROR] = control_stop_on_error;
+      return value;
+    endfunction
 
     // Table
     function void clear_table();

@@ -35,9 +35,6 @@ module rfc_tb;
 
   logic         axi_arready;
   logic [127:0] axi_rdata;
-  logic [1:0]   axi_rresp;
-  logic         axi_rlast;
-  logic         axi_rvalid;
   logic [15:0]  scan_out;
 
   rfc_top dut (
@@ -57,9 +54,9 @@ module rfc_tb;
     .axi_arvalid (bus.axi_arvalid),
     .axi_arready (axi_arready),
     .axi_rdata   (axi_rdata),
-    .axi_rresp   (axi_rresp),
-    .axi_rlast   (axi_rlast),
-    .axi_rvalid  (axi_rvalid),
+    .axi_rresp   (bus.axi_rresp),
+    .axi_rlast   (bus.axi_rlast),
+    .axi_rvalid  (bus.axi_rvalid),
     .axi_rready  (bus.axi_rready),
     .cfg_clk     (bus.cfg_clk),
     .cfg_rst_n   (bus.cfg_rst_n),
@@ -78,9 +75,9 @@ module rfc_tb;
     .arvalid (bus.axi_arvalid),
     .arready (axi_arready),
     .rdata   (axi_rdata),
-    .rresp   (axi_rresp),
-    .rlast   (axi_rlast),
-    .rvalid  (axi_rvalid),
+    .rresp   (bus.axi_rresp),
+    .rlast   (bus.axi_rlast),
+    .rvalid  (bus.axi_rvalid),
     .rready  (bus.axi_rready)
   );
 

@@ -202,12 +202,14 @@ package rfc_tests_pkg;
       wait_rows(4000);
       expect_register(ERROR, 0, 32'hF, "ERROR before any fault");
 
+      // With stop_on_error clear, faults leave intake open
       fabric.response_error_percent = 25;
       traffic(20, 20);
       wait_rows(5000);
       fabric.response_error_percent = 0;
       if (fabric.response_errors_sent == 0) fail("the fabric sent no error response");
       expect_register(ERROR, ERROR_RESPONSE, 32'hF, "ERROR after error responses");
+      expect_control("after error responses, stop_on_error clear");
       write(ERROR, ERROR_REQUEST | ERROR_RLAST | ERROR_UNEXPECTED);
       expect_register(ERROR, ERROR_RESPONSE, 32'hF, "ERROR after clearing other bits");
       write(ERROR, ERROR_RESPONSE);
@@ -219,6 +221,7 @@ package rfc_tests_pkg;
       fabric.rlast_error_percent = 0;
       if (fabric.rlast_errors_sent == 0) fail("the fabric sent no beat with rlast low");
       expect_register(ERROR, ERROR_RLAST, 32'hF, "ERROR after rlast low");
+      expect_control("after rlast low, stop_on_error clear");
       write(ERROR, ERROR_RESPONSE);
       expect_register(ERROR, ERROR_RLAST, 32'hF, "ERROR after clearing axi_response");
       write(ERROR, ERROR_RLAST);
@@ -231,18 +234,168 @@ package rfc_tests_pkg;
       fabric.response_error_percent = 0;
       fabric.rlast_error_percent = 0;
       expect_register(ERROR, ERROR_RESPONSE | ERROR_RLAST, 32'hF, "ERROR after both faults");
+      expect_control("after both faults, stop_on_error clear");
       write(ERROR, 32'hF);
       expect_register(ERROR, 0, 32'hF, "ERROR after clearing all");
 
-      // A beat while idle
+      // A beat while idle, which stop_on_error does not count as a fault
+      stop_on_error_wanted = 1;
+      enable();
       fabric.stray_request = 1;
       for (int n = 0; n < 200 && fabric.stray_beats == 0; n++) @(posedge vif.clk);
       if (fabric.stray_beats == 0) fail("the beat with no read outstanding was never taken");
       expect_register(ERROR, ERROR_UNEXPECTED, 32'hF, "ERROR after a beat with no read outstanding");
+      expect_control("after a beat with no read outstanding");
       write(ERROR, ERROR_UNEXPECTED);
       traffic(10, 20);
       wait_rows(4000);
+
+      stop_at_bad_beat(ERROR_RESPONSE);
+      stop_at_bad_beat(ERROR_RLAST);
+      control_write_meets_bad_beat();
+      stop_on_error_wanted = 0;
+      enable();
+      traffic(10, 20);
+      wait_rows(4000);
       check_counters();
+    endtask
+
+    // A request over a part of picture 4 that no other request reads, so that it misses
+    function bit [63:0] fresh_request(int width_code);
+      int x;
+      int y;
+      x = 128 * random.range(20, 280);
+      x += random.range(0, 15);
+      y = 64 * random.range(10, 180);
+      y += random.range(0, 15);
+      return make_request(x, y, width_code, 0, 4, 16);
+    endfunction
+
+    task hold_reads(int requests, int reads);
+      fabric.hold_data = 1;
+      for (int n = 0; n < requests; n++) begin
+        pending_words.push_back(fresh_request(1));
+        offers_queued++;
+      end
+      wait_offers(offers_queued, 2000);
+      for (int n = 0; n < 400 && fabric.outstanding < reads; n++) @(posedge vif.clk);
+      if (fabric.outstanding < reads) fail($sformatf("stop_on_error: %0d reads held, %0d wanted", fabric.outstanding, reads));
+      idle_cycles(40);
+    endtask
+
+    // With stop_on_error set, a bad beat among requests in flight. Requests offered back to back from the
+    // edge after it are taken up to edge STOP_LAST_INTAKE_EDGE and then wait for enable to be written.
+    task stop_at_bad_beat(bit [31:0] fault);
+      int ticket;
+      string edges;
+      stop_on_error_wanted = 1;
+      enable();
+      expect_control("with stop_on_error set");
+      gap_percent = 0;
+      hold_reads(2, 2);
+      for (int n = 0; n < STOP_LAST_INTAKE_EDGE + 2; n++) burst_words.push_back(fresh_request(0));
+      offers_queued += STOP_LAST_INTAKE_EDGE + 2;
+      ticket = offers_queued;
+      fabric.next_fault = fault;
+      fabric.hold_data = 0;
+      for (int n = 0; n < 400 && !intake_stopped; n++) @(posedge vif.clk);
+      if (!intake_stopped) begin
+        fail($sformatf("stop_on_error: no beat with fault %0h closed intake", fault));
+        return;
+      end
+      idle_cycles(200);
+      edges = "";
+      foreach (take_cycles[n]) edges = {edges, $sformatf(" %0d", take_cycles[n] - stop_beat_cycle)};
+      $display("stop_on_error: beat with fault %0h at edge %0d, requests taken at edges%s after it", fault,
+               stop_beat_cycle, edges);
+      if (take_cycles.size() != STOP_LAST_INTAKE_EDGE || take_cycles[$] != stop_beat_cycle + STOP_LAST_INTAKE_EDGE) begin
+        fail($sformatf("stop_on_error: requests taken at edges%s after the bad beat, expected one at each edge to %0d",
+                       edges, STOP_LAST_INTAKE_EDGE));
+      end
+      wait_rows(4000);
+      expect_control($sformatf("after a beat with fault %0h", fault));
+      expect_register(ERROR, fault, 32'hF, "ERROR after the beat that closed intake");
+      write(ERROR, fault);
+      enable();
+      wait_offers(ticket, 2000);
+      traffic(6, 20);
+      wait_rows(4000);
+    endtask
+
+    // A CONTROL write whose strobe meets a bad beat's pulse. The write is raised at a cfg_clk edge, the core side
+    // sees its request at the first clk edge after two more cfg_clk edges and strobes it two edges later. So
+    // the fabric puts the beat on the pins at that first edge, and the read master's pulse comes with the strobe.
+    task write_control_at_bad_beat(bit [31:0] data, bit [31:0] fault);
+      bit [31:0] unused;
+      bit done;
+      realtime planned;
+      while (cfg_in_use) @(posedge vif.cfg_clk);
+      cfg_in_use = 1;
+      intake_stopped = 0;
+      steered = 1;
+      steered_data = data;
+      raise(1, CONTROL, data);
+      planned = $realtime + 40ns;
+      fabric.steered_after = planned;
+      fabric.steered_fault = fault;
+      wait_ack(cfg_timeout, unused, done);
+      if (!done) fail($sformatf("no cfg_ack for the CONTROL write of %08h", data));
+      drop();
+      cfg_in_use = 0;
+      if (steered) begin
+        steered = 0;
+        fail("stop_on_error: the steered beat never came");
+      end else if (bad_beat_time - planned <= clk_period * 1ns || bad_beat_time - planned > 2.0 * clk_period * 1ns) begin
+        fail($sformatf("stop_on_error: steered beat taken at %0.3f ns, the second clk edge after %0.3f ns expected",
+                       bad_beat_time / 1ns, planned / 1ns));
+      end
+    endtask
+
+    task control_write_meets_bad_beat();
+      bit [31:0] value;
+      int reads;
+      stop_on_error_wanted = 0;
+      enable();
+      hold_reads(2, 3);
+      write(CONTROL, 0);
+      enable_requested = 0;
+      idle_cycles(20);
+
+      // stop_on_error 0 before a write that sets it: enable as written, so mc_ready rises at the edge after the
+      // one where the beat would have closed intake
+      enable_requested = 1;
+      ready_after_mark = -1;
+      write_control_at_bad_beat(32'h5, ERROR_RESPONSE);
+      idle_cycles(10);
+      if (ready_after_mark < 0) begin
+        fail("stop_on_error: mc_ready stayed low after a write of 5 in the cycle of a bad beat");
+      end else begin
+        $display("stop_on_error: CONTROL write of 5 with the beat of edge %0d, mc_ready high from edge %0d after it",
+                 bad_beat_cycle, ready_after_mark - bad_beat_cycle);
+        if (ready_after_mark != bad_beat_cycle + STOP_LAST_INTAKE_EDGE + 1) begin
+          fail($sformatf("stop_on_error: mc_ready rose %0d edges after the beat, not %0d: the write missed the beat's pulse",
+                         ready_after_mark - bad_beat_cycle, STOP_LAST_INTAKE_EDGE + 1));
+        end
+      end
+      expect_control("after a write setting it in the cycle of a bad beat");
+
+      // stop_on_error 1 before the write: the beat clears enable, the write still sets invalidate and clears
+      // stop_on_error
+      write_control_at_bad_beat(32'h3, ERROR_RLAST);
+      read(CONTROL, value);
+      if (value[2:0] != 3'b010) begin
+        fail($sformatf("stop_on_error: CONTROL %08h after a write of 3 in the cycle of a bad beat, 2 expected", value));
+      end
+      fabric.hold_data = 0;
+      reads = 0;
+      while (value[CONTROL_INVALIDATE] && reads < 200) begin
+        read(CONTROL, value);
+        reads++;
+      end
+      expect_control("after the invalidate written with the bad beat");
+      wait_rows(4000);
+      expect_register(ERROR, ERROR_RESPONSE | ERROR_RLAST, 32'hF, "ERROR after the steered beats");
+      write(ERROR, ERROR_RESPONSE | ERROR_RLAST);
     endtask
 
     // Register map, then invalid requests among valid ones
@@ -271,7 +424,7 @@ package rfc_tests_pkg;
         expect_register(size_register(p), sizes[p], 32'h0FFF_0FFF, "PICTURE_SIZE");
       end
       foreach (unlisted[a]) expect_register(unlisted[a], 0, 32'hFFFF_FFFF, "an unlisted address");
-      expect_register(CONTROL, 0, 32'h3, "CONTROL after reset");
+      expect_register(CONTROL, 0, 32'hFFFF_FFFF, "CONTROL after reset");
       expect_register(LANE_LATENCY, 0, 32'hFFFF, "LANE_LATENCY before any block");
       for (int p = 0; p < 16; p++) configure_picture(p, 0, 0, 0, 0);
 
@@ -281,7 +434,11 @@ package rfc_tests_pkg;
       configure_picture(9, 32'h0070_0000, 32'h100, 0, 5);
       configure_picture(10, 32'h0070_0000, 32'h100, 5, 0);
       enable();
-      expect_register(CONTROL, 1, 32'h3, "CONTROL after enable");
+      expect_register(CONTROL, 1, 32'hFFFF_FFFF, "CONTROL after enable");
+      write(CONTROL, 32'hFFFF_FFF5);
+      expect_register(CONTROL, 32'h5, 32'hFFFF_FFFF, "CONTROL with stop_on_error and the unlisted bits written");
+      enable();
+      expect_control("after stop_on_error is written 0");
       traffic(8, 20);
       wait_rows(3000);
       expect_register(ERROR, 0, 32'hF, "ERROR before any invalid request");
@@ -386,7 +543,11 @@ package rfc_tests_pkg;
       wait_rows(6000);
       check_counters();
 
-      // Register access in the first cfg_clk cycle after the reset
+      // With stop_on_error set, a CONTROL read in the first cfg_clk cycle after the reset, then STATUS
+      stop_on_error_wanted = 1;
+      enable();
+      expect_control("before a core reset");
+      stop_on_error_wanted = 0;
       void'(traffic_in_background(40, 10));
       wait_reads_outstanding(4);
       #2ns;
@@ -394,6 +555,8 @@ package rfc_tests_pkg;
       repeat (12) @(posedge vif.clk);
       @(negedge vif.cfg_clk);
       release_core();
+      read(CONTROL, value);
+      if (value != 0) fail($sformatf("stop_on_error: CONTROL %08h in the first access after a core reset, 0 expected", value));
       read(STATUS, value);
       if (value[0] !== 1'b1) fail($sformatf("STATUS %08h right after a core reset, sweeping expected", value));
       reset_pictures();
@@ -453,6 +616,7 @@ package rfc_tests_pkg;
       ready_percent = 90;
       mixed_pictures();
       active_pictures = '{0, 1, 3};
+      stop_on_error_wanted = 1;
       enable();
 
       // -1 stands for just before cfg_ack would rise
@@ -505,6 +669,7 @@ package rfc_tests_pkg;
           end
           if (value != old_value && value != new_value) fail($sformatf("register reads %08h after the reset", value));
         end
+        expect_control($sformatf("after register-port reset %0d", k));
       end
       wait_offers(ticket, 20000);
       wait_rows(6000);

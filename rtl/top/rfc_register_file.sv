@@ -1,7 +1,8 @@
 // Register file in clk. It serves an access from the register port once the
 // synchronised request is high, and only after it has seen that request low
 // since its own reset, so an access acknowledged before a core reset is never
-// performed twice. Event counters and error bits follow the units' pulses.
+// performed twice. Event counters and error bits follow the units' pulses,
+// and with CONTROL.stop_on_error set a bad read beat also clears enable.
 module rfc_register_file (
   input  logic               clk,
   input  logic               rst_n,
@@ -61,6 +62,7 @@ module rfc_register_file (
   logic [3:0] picture;
   logic [3:0] error;
   logic write_control;
+  logic stop_on_error;
   logic write_error;
   logic [4:0] clear_count;
   logic [15:0] write_base;
@@ -133,14 +135,22 @@ module rfc_register_file (
     end
   end
 
-  // Control
+  // Control. A bad beat's pulse wins over a CONTROL write in the same cycle
+  // when stop_on_error was already set, so that a write cannot reopen intake
+  // past the beat.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       enable <= 1'b0;
+      stop_on_error <= 1'b0;
       invalidate_pending <= 1'b0;
     end else begin
-      if (write_control) begin
+      if (stop_on_error && (axi_response_error || rlast_error)) begin
+        enable <= 1'b0;
+      end else if (write_control) begin
         enable <= hold_wdata[0];
+      end
+      if (write_control) begin
+        stop_on_error <= hold_wdata[2];
       end
       if (write_control && hold_wdata[1]) begin
         invalidate_pending <= 1'b1;
@@ -227,7 +237,7 @@ module rfc_register_file (
       endcase
     end else begin
       case (hold_addr)
-        ADDR_CONTROL: read_value = {30'd0, invalidate_pending, enable};
+        ADDR_CONTROL: read_value = {29'd0, stop_on_error, invalidate_pending, enable};
         ADDR_STATUS: read_value = {30'd0, !(front_idle && cache_idle), sweeping};
         ADDR_ERROR: read_value = {28'd0, error};
         ADDR_REQUEST_COUNT: read_value = request_count;
