@@ -12,15 +12,10 @@ $(addsuffix -lane,$(HANDOFF_TARGETS)):
 $(addsuffix -rfc,$(HANDOFF_TARGETS)):
 	$(MAKE) --no-print-directory -f $(HANDOFF_MK) LEVEL=rfc $(@:-rfc=)
 
-# Both levels' views and their read-back, with one manifest over both folders. HANDOFF_TOP
-# picks the top beside the lane: eco, release 1.2's, with the settings ECO_TOP of the
-# project's Makefile, or base, release 1.1's. Each goes to build/handoff/HANDOFF_TOP.
+# Both levels' views and their read-back, with one manifest over both folders
 HANDOFF_BUILD_DIR = $(or $(BUILD_DIR),$(abspath $(dir $(HANDOFF_MK))/..)/build)
-HANDOFF_TOP ?= eco
-HANDOFF_ROOT = $(HANDOFF_BUILD_DIR)/handoff/$(HANDOFF_TOP)
-HANDOFF_SETTINGS = HANDOFF_ROOT=$(HANDOFF_ROOT) \
-  $(if $(filter eco base,$(HANDOFF_TOP)),,$(error HANDOFF_TOP is eco or base, not '$(HANDOFF_TOP)')) \
-  $(if $(filter eco,$(HANDOFF_TOP)),$(or $(ECO_TOP),$(error HANDOFF_TOP=eco takes the ECO's settings, ECO_TOP, from the project's Makefile)))
+HANDOFF_ROOT = $(HANDOFF_BUILD_DIR)/handoff
+HANDOFF_SETTINGS = HANDOFF_ROOT=$(HANDOFF_ROOT)
 .PHONY: handoff handoff-test
 handoff:
 	$(MAKE) --no-print-directory -f $(HANDOFF_MK) handoff-lane $(HANDOFF_SETTINGS)
@@ -60,15 +55,15 @@ comma = ,
 # Nothing here builds a stage: a database, GDS or SPEF that is missing fails the target.
 # HANDOFF_STAGE names another saved stage for a trial, ABSTRACT_STAGE the stage that the
 # abstract views must come from. The top's build folder, its sign-off run's name and its
-# release are settings, for the ECO'd top.
+# release are settings.
 TOP_BUILD ?= $(BUILD_DIR)/rfc
 SIGNOFF_TOP ?= rfc
-TOP_RELEASE ?= release 1.1
+TOP_RELEASE ?= release 2.0
 OUT = $(abspath $(if $(filter rfc,$(LEVEL)),$(TOP_BUILD),$(BUILD_DIR)/$(LEVEL)))
 HANDOFF_STAGE ?= final
 ABSTRACT_STAGE ?= $(HANDOFF_STAGE)
 DB = $(OUT)/$(HANDOFF_STAGE).odb
-HANDOFF_ROOT ?= $(BUILD_DIR)/handoff/base
+HANDOFF_ROOT ?= $(BUILD_DIR)/handoff
 HANDOFF = $(HANDOFF_ROOT)/$(LEVEL)
 HANDOFF_WORK = $(HANDOFF_ROOT)/work/$(LEVEL)
 SCRATCH = $(BUILD_DIR)/trunks
@@ -151,7 +146,7 @@ $(foreach mode,$(MODES),$(foreach corner,$(CORNERS_OUT),$(eval $(call sdc_rule,$
 HANDOFF_WITH_TAPS ?= 1
 TAPS_CSV ?= $(BUILD_DIR)/supply/$(SIGNOFF_TOP)/taps.csv
 $(HANDOFF)/taps.csv: FORCE
-	@test -s $(TAPS_CSV) || { echo "$(LEVEL): no taps file $(TAPS_CSV); the top's supply check writes it (make supply-rfc, or supply-rfc-eco)"; exit 1; }
+	@test -s $(TAPS_CSV) || { echo "$(LEVEL): no taps file $(TAPS_CSV); the top's supply check writes it (make supply-rfc)"; exit 1; }
 	@rows=$$(grep -c 'VDD\|VSS' $(TAPS_CSV)); [ $$rows -ge 24 ] || \
 	  { echo "$(LEVEL): $(TAPS_CSV) names $$rows taps, not the 24 of six a rail on each edge"; exit 1; }
 	mkdir -p $(@D)

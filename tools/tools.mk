@@ -37,39 +37,15 @@ final-rfc: final-lane
 $(foreach stage,$(LEVEL_TARGETS) $(LANE_TARGETS),$(stage)-rfc):
 	$(MAKE) --no-print-directory -f $(TOOLS_MK) LEVEL=rfc $(@:-rfc=)
 
-# Functional ECO of the top on release 1.1's routed database (tools/eco.mk), from the patched
-# copy of the sources that eco-src writes
-ECO_BUILD_DIR = $(BUILD_DIR)/eco
-ECO_LEVEL = $(MAKE) --no-print-directory -f $(TOOLS_MK) LEVEL=rfc ECO_STAGE=1 BUILD_DIR=$(ECO_BUILD_DIR) \
-  LANE_ABSTRACT_DIR=$(BUILD_DIR)/lane FILE_LIST=$(ECO_BUILD_DIR)/src/rtl/files.f ECO_BASE=$(BUILD_DIR)/rfc
-.PHONY: eco-synth-rfc eco-route-rfc eco-rfc
-eco-synth-rfc: eco-src
-	$(ECO_LEVEL) synth
-eco-route-rfc: final-rfc eco-src
-	$(ECO_LEVEL) eco
-eco-rfc: final-rfc eco-src
-	$(ECO_LEVEL) final
+# A functional ECO on the routed top runs as a build with ECO_STAGE=1 (tools/eco.mk), with
+# FILE_LIST naming the changed sources and ECO_BASE the routed build it starts from. Release
+# 1.2's ECO was built so from commit 0df1bcc (make eco-rfc there).
 
-# The patched RTL's synthesis against the patched RTL. The checker leaves a routed netlist of
-# either release undecided (no relation found for the registers behind the clock tree's copies
-# of the clock gates), so the ECO's routed netlist is proved against this synthesis by the
-# sign-off command's equivalence check (signoff/rfc_eco.toml, which CI runs too).
-.PHONY: equivalence-eco
-equivalence-eco: eco-synth-rfc
-	$(ECO_LEVEL) equivalence EQ_STAGE=synth
-
-# Bad input: release 1.1's synthesis against the patched RTL must be found unequal.
-.PHONY: equivalence-eco-unpatched
-equivalence-eco-unpatched: eco-synth-rfc
-	-$(ECO_LEVEL) equivalence EQ_STAGE=synth EQ_NETLIST=$(BUILD_DIR)/rfc/synth/synth.v > /dev/null 2>&1
-	grep -q 'Verdict: NOT-EQUIVALENT' $(ECO_BUILD_DIR)/rfc/eqcheck/run.log
-	@echo "equivalence-eco-unpatched: release 1.1's synthesis differs from the patched RTL, as it should"
-
-# Nets over SLOW_NETS_LIMIT ns of transition at the slow corner, on release 1.1's top and on the ECO's
+# Nets over SLOW_NETS_LIMIT ns of transition at the slow corner, on the top
 SLOW_NETS_LIMIT ?= 1.0
 .PHONY: slow-nets
 slow-nets:
-	for top in rfc eco/rfc; do \
+	for top in rfc; do \
 	  env -u RFC_TEST_PINS_FREE PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 PDK_ROOT=$(PDK_ROOT) \
 	    LANE_DIR=$(BUILD_DIR)/lane TOP_DIR=$(BUILD_DIR)/$$top SDC_FILE=$(PROJECT_DIR)/constraints/rfc_func.sdc \
 	    SLEW_LIMIT_NS=$(SLOW_NETS_LIMIT) OUT_FILE=$(BUILD_DIR)/$$top/slow_nets.txt \
