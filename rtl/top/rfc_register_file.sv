@@ -29,6 +29,7 @@ module rfc_register_file (
   output logic [15:0][27:0]  picture_stride,
   output logic [15:0][11:0]  picture_width,
   output logic [15:0][11:0]  picture_height,
+  output logic [15:0]        picture_sized,
 
   // events
   input  logic               request_taken,
@@ -209,6 +210,7 @@ module rfc_register_file (
       picture_stride <= '0;
       picture_width <= '0;
       picture_height <= '0;
+      picture_sized <= '0;
     end else begin
       for (int p = 0; p < 16; p++) begin
         if (write_base[p]) begin
@@ -220,6 +222,7 @@ module rfc_register_file (
         if (write_size[p]) begin
           picture_width[p] <= hold_wdata[11:0];
           picture_height[p] <= hold_wdata[27:16];
+          picture_sized[p] <= hold_wdata[11:0] != '0 && hold_wdata[27:16] != '0;
         end
       end
     end

@@ -22,8 +22,7 @@ module rfc_request_queue
   input  logic [63:0]       mc_data,
 
   // picture table
-  input  logic [15:0][11:0] picture_width,
-  input  logic [15:0][11:0] picture_height,
+  input  logic [15:0]       picture_sized,
 
   // events
   output logic              request_taken,
@@ -103,7 +102,9 @@ module rfc_request_queue
     if (pin_data[63:REQ_RESERVED_LSB] != '0) begin
       fields_valid = 1'b0;
     end
-    if (picture_width[picture] == '0 || picture_height[picture] == '0) begin
+    // one bit a picture, written with its size, so the 24-bit size
+    // multiplexer and zero test stay off the path to mc_ready
+    if (!picture_sized[picture]) begin
       fields_valid = 1'b0;
     end
   end
@@ -194,9 +195,17 @@ module rfc_request_queue
   // ready for the next cycle
   // A transfer may be under way in this cycle and another in the next one,
   // and both land in the queue before a pop can be relied on.
-  logic room;
+  // Push settles last, behind the field check, so the sum is formed both
+  // ways and push only selects.
+  logic [POINTER_BITS:0] settled;
+  logic                  room_without_push;
+  logic                  room_with_push;
+  logic                  room;
 
-  assign room = (count_next + (POINTER_BITS+1)'(mc_ready)) < (POINTER_BITS+1)'(DEPTH);
+  assign settled = count - (POINTER_BITS+1)'(pop) + (POINTER_BITS+1)'(mc_ready);
+  assign room_without_push = settled < (POINTER_BITS+1)'(DEPTH);
+  assign room_with_push = settled < (POINTER_BITS+1)'(DEPTH - 1);
+  assign room = push ? room_with_push : room_without_push;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -27,6 +27,7 @@ module rfc_request_side
   input  logic [15:0][27:0] picture_stride,
   input  logic [15:0][11:0] picture_width,
   input  logic [15:0][11:0] picture_height,
+  input  logic [15:0]       picture_sized,
 
   // lookup stream to the cache
   output logic              lookup_valid,
@@ -115,8 +116,7 @@ module rfc_request_side
     .mc_valid            (mc_valid),
     .mc_ready            (mc_ready),
     .mc_data             (mc_data),
-    .picture_width       (picture_width),
-    .picture_height      (picture_height),
+    .picture_sized       (picture_sized),
     .request_taken       (request_taken),
     .request_error       (request_error),
     .request_valid       (request_valid),

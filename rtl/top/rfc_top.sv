@@ -137,6 +137,7 @@ module rfc_top
   logic [15:0][27:0] picture_stride;
   logic [15:0][11:0] picture_width;
   logic [15:0][11:0] picture_height;
+  logic [15:0] picture_sized;
   logic request_taken;
   logic request_error;
   logic hit;
@@ -168,6 +169,7 @@ module rfc_top
     .picture_stride     (picture_stride),
     .picture_width      (picture_width),
     .picture_height     (picture_height),
+    .picture_sized      (picture_sized),
     .request_taken      (request_taken),
     .request_error      (request_error),
     .hit                (hit),
@@ -242,6 +244,7 @@ module rfc_top
     .picture_stride       (picture_stride),
     .picture_width        (picture_width),
     .picture_height       (picture_height),
+    .picture_sized        (picture_sized),
     .lookup_valid         (lookup_valid),
     .lookup_ready         (lookup_ready),
     .lookup_command       (lookup_command),
