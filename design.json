@@ -40,8 +40,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 6.666,
-      "target_ns": 6.666
+      "period_ns": 6.06,
+      "target_ns": 6.06
     },
     {
       "port": "cfg_clk",

@@ -1,7 +1,7 @@
 # rfc_lane, functional mode
 
 # Clocks
-create_clock -name clk -period 6.666 [get_ports clk]
+create_clock -name clk -period 6.060 [get_ports clk]
 set_clock_uncertainty -setup 0.2 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
@@ -23,6 +23,10 @@ if {[info exists ::env(RFC_TEST_PINS_FREE)] && $::env(RFC_TEST_PINS_FREE)} {
   # Scan shift is off in functional operation
   set_case_analysis 0 [get_ports scan_en]
 }
+
+# Data transitions
+# A sixth of the clk period at the slow corner, as at the top.
+set_max_transition 1.0 [current_design]
 
 # Neighbours' drivers and loads
 # Timing views are written with RFC_NO_PORT_DRIVERS set, since a driver on clk would enter every arc.
@@ -60,6 +64,6 @@ set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
 
 # Reset
 # rst_n is released by a top-level flop on clk and reaches the asynchronous clears here. It gets the share of the cycle that the input budget leaves.
-set_max_delay 3.0 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 2.4 -ignore_clock_latency -from [get_ports rst_n]
 # Assertion is asynchronous and the top times the release against clk, so no hold check applies here.
 set_false_path -hold -from [get_ports rst_n]

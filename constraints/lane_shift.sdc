@@ -15,6 +15,9 @@ set_timing_derate -late 1.05 -net_delay
 # Every scan flop takes its scan input
 set_case_analysis 1 [get_ports scan_en]
 
+# Data transitions, as in functional mode
+set_max_transition 1.0 [current_design]
+
 # Neighbours' drivers and loads
 # Timing views are written with RFC_NO_PORT_DRIVERS set, since a driver on clk would enter every arc.
 if {![info exists ::env(RFC_NO_PORT_DRIVERS)] || !$::env(RFC_NO_PORT_DRIVERS)} {

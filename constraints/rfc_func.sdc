@@ -1,7 +1,7 @@
 # rfc_top, functional mode
 
 # Clocks
-create_clock -name clk -period 6.666 [get_ports clk]
+create_clock -name clk -period 6.060 [get_ports clk]
 create_clock -name cfg_clk -period 20.0 [get_ports cfg_clk]
 set_clock_uncertainty -setup 0.2 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -36,6 +36,11 @@ if {[info exists ::env(RFC_TEST_PINS_FREE)] && $::env(RFC_TEST_PINS_FREE)} {
 # Lane feedthrough
 # An inner lane forwards the dispatch mask shifted down, so bit 1 of its outer_disp_mask is always 0 and its timing view has no arc there.
 set_case_analysis 0 [get_pins {u_lane1/outer_disp_mask[1] u_lane2/outer_disp_mask[1]}]
+
+# Data transitions
+# A sixth of the clk period at the slow corner, so that no weak driver on a long net spends a
+# large share of a cycle in one edge.
+set_max_transition 1.0 [current_design]
 
 # Neighbours' drivers and loads
 # Timing views are written with RFC_NO_PORT_DRIVERS set, since a driver on clk would enter every arc.
@@ -90,30 +95,31 @@ set_output_delay {*}$register_port -min 0.0 $west_outputs
 
 # Asynchronous resets
 # rst_n only reaches the clear pins of reset synchronisers, so one clk period bounds it in place of a budget.
-set_max_delay 6.666 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 6.060 -ignore_clock_latency -from [get_ports rst_n]
 # Assertion is asynchronous and release passes two stages, so no hold check applies.
 set_false_path -hold -from [get_ports rst_n]
-# cfg_rst_n only reaches reset synchronisers in cfg_clk. It gets the same bound as rst_n.
-set_max_delay 6.666 -ignore_clock_latency -from [get_ports cfg_rst_n]
+# cfg_rst_n only reaches reset synchronisers in cfg_clk, so one cfg_clk period bounds it.
+set_max_delay 20.0 -ignore_clock_latency -from [get_ports cfg_rst_n]
 # Assertion is asynchronous and release passes two stages, so no hold check applies.
 set_false_path -hold -from [get_ports cfg_rst_n]
 
 # Register port crossings, cfg_clk to clk
+# Each crossing is bounded by one period of the clock that captures it (doc/constraints.rst).
 # The request level enters the request synchroniser. One clk period bounds it, so a new level is sampled within two cycles.
-set_max_delay 6.666 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_pins -hierarchical *first_stage*/D]
+set_max_delay 6.060 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_pins -hierarchical *first_stage*/D]
 # Metastability is resolved by the second stage, so a hold check at the first stage means nothing.
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_pins -hierarchical *first_stage*/D]
-# The holding registers are loaded together with the request and read only after the synchronised request, at least two clk cycles later. One clk period keeps them settled well before that.
-set_max_delay 6.666 -ignore_clock_latency -from [get_cells -hierarchical {*hold_write* *hold_addr* *hold_wdata*}] -to [get_clocks clk]
+# The holding registers are loaded together with the request and read only after the synchronised request, at least two clk cycles later. One clk period keeps them settled a cycle before that.
+set_max_delay 6.060 -ignore_clock_latency -from [get_cells -hierarchical {*hold_write* *hold_addr* *hold_wdata*}] -to [get_clocks clk]
 # The holding registers do not change while the request is high, so no hold check applies.
 set_false_path -hold -from [get_cells -hierarchical {*hold_write* *hold_addr* *hold_wdata*}] -to [get_clocks clk]
 
 # Register port crossings, clk to cfg_clk
-# The acknowledge and core_ready levels enter their synchronisers in cfg_clk. One clk period bounds them, as in the other direction.
-set_max_delay 6.666 -ignore_clock_latency -from [get_clocks clk] -to [get_pins -hierarchical *first_stage*/D]
+# The acknowledge and core_ready levels enter their synchronisers in cfg_clk. One cfg_clk period bounds them, so a new level is sampled within two cfg_clk cycles.
+set_max_delay 20.0 -ignore_clock_latency -from [get_clocks clk] -to [get_pins -hierarchical *first_stage*/D]
 # Metastability is resolved by the second stage, so a hold check at the first stage means nothing.
 set_false_path -hold -from [get_clocks clk] -to [get_pins -hierarchical *first_stage*/D]
-# The read data register is loaded together with the acknowledge and held while it is high. cfg_rdata takes it only after the synchronised acknowledge, two cfg_clk cycles later.
-set_max_delay 6.666 -ignore_clock_latency -from [get_clocks clk] -to [get_pins -hierarchical *cfg_rdata*/D]
+# The read data register is loaded together with the acknowledge and held while it is high. cfg_rdata takes it only after the synchronised acknowledge, at least two cfg_clk cycles later. One cfg_clk period keeps it settled a cycle before that.
+set_max_delay 20.0 -ignore_clock_latency -from [get_clocks clk] -to [get_pins -hierarchical *cfg_rdata*/D]
 # The read data does not change while the acknowledge is high, so no hold check applies.
 set_false_path -hold -from [get_clocks clk] -to [get_pins -hierarchical *cfg_rdata*/D]

@@ -26,6 +26,9 @@ set_case_analysis 1 [get_ports test_mode]
 # An inner lane forwards the dispatch mask shifted down, so bit 1 of its outer_disp_mask is always 0 and its timing view has no arc there.
 set_case_analysis 0 [get_pins {u_lane1/outer_disp_mask[1] u_lane2/outer_disp_mask[1]}]
 
+# Data transitions, as in functional mode
+set_max_transition 1.0 [current_design]
+
 # Neighbours' drivers and loads
 # Timing views are written with RFC_NO_PORT_DRIVERS set, since a driver on clk would enter every arc.
 if {![info exists ::env(RFC_NO_PORT_DRIVERS)] || !$::env(RFC_NO_PORT_DRIVERS)} {

@@ -15,6 +15,10 @@ sdc = ["constraints/lane_func.sdc"]
 name = "shift"
 sdc = ["constraints/lane_shift.sdc"]
 
+# Data transitions, as the constraints set them
+[timing]
+max_slew_ns = 1.0
+
 # Port budgets, derived in the constraints document from the top's period and the longest wire
 [[timing.port]]
 name = ["disp_*", "res_*", "fwd_res_*"]
@@ -81,3 +85,8 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 workload = "test=workload"
 from_ns = "power_start_ns"
 to_ns = "power_end_ns"
+
+# 165 MHz speed grade: clk at 6.060 ns, within the specification's longest period of 6.666 ns
+[[goal]]
+figure = "period_ns"
+max = 6.060

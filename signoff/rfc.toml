@@ -35,6 +35,10 @@ lef = "$lane/rfc_lane.lef"
 gds = "$lane/final.gds"
 lib = { slow = "$lane/rfc_lane_slow.lib", typical = "$lane/rfc_lane_typ.lib", fast = "$lane/rfc_lane_fast.lib" }
 
+# Data transitions, as the constraints set them
+[timing]
+max_slew_ns = 1.0
+
 # Port budgets beyond the specification's: scan in both modes, every port while shifting
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
@@ -133,3 +137,8 @@ sources.VSS = [
 [[goal]]
 figure = "aspect_ratio"
 value = "die_width_um / die_height_um"
+
+# 165 MHz speed grade: clk at 6.060 ns, within the specification's longest period of 6.666 ns
+[[goal]]
+figure = "period_ns"
+max = 6.060
