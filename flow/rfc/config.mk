@@ -99,6 +99,9 @@ export CTS_ARGS = -sink_clustering_size 8 -apply_ndr none -max_skew 0.1
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/rfc/pre_cts.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/common/post_cts.tcl
+# SRAMs clocked ahead of the registers, for their read paths (doc/floorplan.rst)
+export CLOCK_FINISH_TCL = $(PROJECT_DIR)/flow/common/sram_clock.tcl
+export SRAM_CLOCK_OFFSET = 0.25
 export CLOCK_MATCH_TCL = $(PROJECT_DIR)/flow/rfc/post_cts.tcl
 export RFC_SDC_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.1

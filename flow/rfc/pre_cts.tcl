@@ -1,5 +1,6 @@
 # Before the top's clock tree: the clk trunk along the north corridor
 source $::env(PROJECT_DIR)/flow/common/pre_cts.tcl
+source $::env(PROJECT_DIR)/flow/common/sram_clock_hold.tcl
 set ::block [ord::get_db_block]
 set ::dbu [$::block getDbUnitsPerMicron]
 

@@ -1,0 +1,191 @@
+# SRAM clock pins onto the register tree, SRAM_CLOCK_OFFSET ahead of the registers
+# Each SRAM gets a driver of its own in front of its clock pins. The driver hangs on the
+# ungated tree net whose arrival, with the driver's own delay and wire, comes nearest to the
+# registers' mean arrival less the offset at the slow corner (doc/floorplan.rst).
+set ::block [ord::get_db_block]
+set ::dbu [$::block getDbUnitsPerMicron]
+set block $::block
+set dbu $::dbu
+set offset $::env(SRAM_CLOCK_OFFSET)
+if {![llength $::held_clock_pins]} { error "no SRAM clock pin was held out of the tree" }
+estimate_parasitics -placement
+
+# The session holds the slow and the fast corner, so a late arrival is the slow corner's. It
+# is divided by the SDC's late derate.
+proc slow_arrival {pin edge} {
+  expr {[get_property $pin arrival_max_$edge] / 1.05}
+}
+proc register_mean {} {
+  set times {}
+  foreach pin [all_registers -clock_pins -clock [get_clocks clk]] {
+    if {[string match u_lane* [get_full_name $pin]]} continue
+    lappend times [slow_arrival $pin rise]
+  }
+  expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+proc input_loads {net} {
+  llength [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+}
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return NULL
+}
+proc driver_of_inst {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { return $iterm }
+  }
+  return NULL
+}
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Ungated tree nets below the SRAMs' own clock net, each with its polarity
+set ::roots [lsort -unique [lmap held $::held_clock_pins { lindex $held 1 }]]
+set ::polarity {}
+set pending {}
+foreach name $::roots {
+  dict set ::polarity $name 0
+  lappend pending [$block findNet $name]
+}
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[[$iterm getInst] getMaster] getName]
+    if {![regexp {^sg13g2_(buf|inv)_} $master]} continue
+    set output [driver_of_inst [$iterm getInst]]
+    if {$output eq "NULL"} continue
+    set name [[$output getNet] getName]
+    if {[dict exists $::polarity $name]} continue
+    dict set ::polarity $name [expr {[dict get $::polarity [$net getName]] ^ [string match *inv* $master]}]
+    lappend pending [$output getNet]
+  }
+}
+
+# The lane trunk at the top and the roots themselves carry no SRAM.
+proc candidates {} {
+  set found {}
+  dict for {name inverted} $::polarity {
+    if {$name in $::roots || [string match clk_trunk_* $name]} continue
+    set net [$::block findNet $name]
+    if {[input_loads $net] >= 8} continue
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} continue
+    lassign [$driver getAvgXY] ok x y
+    set arrival [slow_arrival [get_pins [pin_name $driver]] [expr {$inverted ? "fall" : "rise"}]]
+    lappend found [list $name $inverted $x $y $arrival]
+  }
+  return $found
+}
+
+# Nets that reach within 400 um of the pins, nearest first in predicted arrival; a net's
+# reach is its nearest pin, since its wire already runs there.
+proc shortlist {pin_x pin_y target} {
+  set ranked {}
+  foreach candidate [candidates] {
+    lassign $candidate name inverted x y arrival
+    set reach ""
+    foreach iterm [[$::block findNet $name] getITerms] {
+      lassign [$iterm getAvgXY] ok px py
+      set distance [expr {(abs($px - $pin_x) + abs($py - $pin_y)) / double($::dbu)}]
+      if {$reach eq "" || $distance < $reach} { set reach $distance }
+    }
+    if {$reach > 400} continue
+    set predicted [expr {$arrival + 0.1 + 0.0005 * $reach}]
+    lappend ranked [list [expr {abs($predicted - $target)}] $name $inverted]
+  }
+  lrange [lsort -real -index 0 $ranked] 0 7
+}
+
+set pins_by_sram {}
+foreach held $::held_clock_pins {
+  lassign $held iterm clock_net
+  dict lappend pins_by_sram [[$iterm getInst] getName] $iterm
+}
+set target [expr {[register_mean] - $offset}]
+set drivers {}
+set count 0
+foreach sram [dict keys $pins_by_sram] {
+  set pins [dict get $pins_by_sram $sram]
+  set xs [lmap iterm $pins { lindex [$iterm getAvgXY] 1 }]
+  set ys [lmap iterm $pins { lindex [$iterm getAvgXY] 2 }]
+  set pin_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set pin_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  set shortlist [shortlist $pin_x $pin_y $target]
+  if {![llength $shortlist]} { error "no ungated tree net reaches within 400 um of $sram's clock pins" }
+
+  # The driver stands outside the SRAM's halo in front of its clock pins; 10 um clears the
+  # 5 um halo by a row and more, and legalisation takes it to the nearest free site.
+  set box [[$block findInst $sram] getBBox]
+  set clear [expr {round(10.0 * $dbu)}]
+  set y [expr {$pin_y < ([$box yMin] + [$box yMax]) / 2 ? [$box yMin] - $clear : [$box yMax] + $clear}]
+  set name clkbuf_sram_$count
+  set output [odb::dbNet_create $block ${name}_out]
+  $output setSigType CLOCK
+
+  # Each net of the shortlist is tried with drivers of four strengths, and the pair whose
+  # arrival at the pins comes nearest to the target is kept. The weaker drivers add delay
+  # between the tree's levels; an edge slower than 0.2 ns at the slow corner is passed over,
+  # which keeps the pins well inside the typical corner's 150 ps.
+  set best ""
+  foreach entry $shortlist {
+    lassign $entry predicted parent inverted
+    foreach strength {16 8 4 2} {
+      set master [expr {$inverted ? "sg13g2_inv_$strength" : "sg13g2_buf_$strength"}]
+      set driver [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal]} { $iterm connect [$block findNet $parent] }
+        if {[$iterm isOutputSignal]} { $iterm connect $output }
+      }
+      foreach iterm $pins {
+        $iterm connect $output
+      }
+      $driver setLocation [expr {round($pin_x)}] [expr {round($y)}]
+      $driver setPlacementStatus PLACED
+      estimate_parasitics -placement
+      set pin [get_pins [pin_name [lindex $pins 0]]]
+      set error [expr {abs([slow_arrival $pin rise] - $target)}]
+      set slew [get_property $pin slew_max_rise]
+      if {$slew <= 0.2 && ($best eq "" || $error < [lindex $best 0])} {
+        set best [list $error $parent $master]
+      }
+      foreach iterm $pins {
+        $iterm disconnect
+      }
+      odb::dbInst_destroy $driver
+    }
+  }
+  if {$best eq ""} { error "no driver of the shortlist gives $sram's clock pins an edge within 0.2 ns" }
+  lassign $best error parent master
+  set driver [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal]} { $iterm connect [$block findNet $parent] }
+    if {[$iterm isOutputSignal]} { $iterm connect $output }
+  }
+  foreach iterm $pins {
+    $iterm connect $output
+  }
+  $driver setLocation [expr {round($pin_x)}] [expr {round($y)}]
+  $driver setPlacementStatus PLACED
+  dict set drivers $sram [list $driver [lindex $pins 0]]
+  incr count
+}
+global_connect
+estimate_parasitics -placement
+
+# Offsets as built
+set mean [register_mean]
+set offsets {}
+dict for {sram item} $drivers {
+  set pin [lindex $item 1]
+  set built [expr {$mean - [slow_arrival [get_pins [pin_name $pin]] rise]}]
+  lappend offsets $built
+  puts [format "%s: %s on %s, %.3f ns ahead of the registers' mean" $sram [[lindex $item 0] getName] \
+    [[[lindex [lmap iterm [[lindex $item 0] getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }] 0] getNet] getName] $built]
+}
+puts [format "SRAM clock drivers: %d, offsets %.3f to %.3f ns (planned %.3f)" \
+  $count [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $offset]
