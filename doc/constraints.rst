@@ -2,7 +2,7 @@ Timing constraints
 ==================
 
 The block runs on two clocks that are asynchronous to each other: ``clk``
-(150 MHz) for the core and ``cfg_clk`` (50 MHz) for the register port.
+(165 MHz, the speed grade of release 2.0) for the core and ``cfg_clk`` (50 MHz) for the register port.
 Both levels, the top (``rfc_top``) and the hardened lane (``rfc_lane``),
 are timed in a functional mode and a scan shift mode. Each level and mode
 has one self-contained SDC file in ``constraints/``, arranged by clock and
@@ -23,7 +23,7 @@ Clocks and modes
 ===== ========== =========== =========== =============
 mode  ``clk``    ``cfg_clk`` ``scan_en`` ``test_mode``
 ===== ========== =========== =========== =============
-func  6.666 ns   20 ns       0           0
+func  6.060 ns   20 ns       0           0
 shift 40 ns      40 ns       1           1
 ===== ========== =========== =========== =============
 
@@ -106,22 +106,35 @@ input and 1.5 ns for an output.
 The lane-to-lane path sets the larger bound. Each lane closes its own
 share against its budgets, so the path meets the period only if the
 output budget of the inner lane and the input budget of the outer lane
-add up to at least the period less the setup uncertainty (6.466 ns), plus
+add up to at least the period less the setup uncertainty (5.86 ns), plus
 the channel wire and the offsets that sign-off allows between a port
 register and the mean clock arrival (up to 0.3 ns in each lane). We take
-3.6 ns for every input and every output. The sum of 7.2 ns leaves 0.73 ns
+3.6 ns for every input and every output. The sum of 7.2 ns leaves 1.34 ns
 for the wire and the offsets, and each budget is 2 ns above what the top's
-own paths need.
+own paths need. The budgets were set at 150 MHz and stand at 165 MHz, since
+they only grew in relation to the period.
 
-Inside the lane this leaves 6.666 - 0.2 - 3.6 = 2.87 ns between a pin and
-its register. That is ample, because each port has a register at the pin.
+Inside the lane this leaves 6.060 - 0.2 - 3.6 = 2.26 ns between a pin and
+its register. That is enough, because each port has a register at the pin.
 The longest such path is the forwarded dispatch bus, whose registers sit
 at the inner edge and drive the outer edge 1.15 mm away (about 0.9 ns).
 
 The lane's ``rst_n`` is released on ``clk`` by the last reset pipeline
 stage at the top and drives only asynchronous clears inside the lane. Its
 path to the lane pin is an input like any other, so the lane's reset tree
-gets the rest of the cycle, rounded down to 3.0 ns, as a maximum delay.
+gets the rest of the cycle after the input budget, 6.060 - 3.6 = 2.46 ns,
+rounded down to 2.4 ns, as a maximum delay.
+
+Data transitions
+----------------
+
+Every net of both levels has a transition limit of 1.0 ns in every mode
+(``set_max_transition``), about a sixth of the ``clk`` period at the slow
+corner. A weak gate on a long net meets timing with such an edge only while
+its path has slack to spare, and the edge's delay grows fastest with load,
+so the limit keeps each stage's share of the cycle small and the repair
+buffers such nets as it places them. Sign-off holds the SDC to it
+(``max_slew_ns`` in both configurations).
 
 Exceptions
 ----------
@@ -134,19 +147,19 @@ and logic between the two registers whatever the clock trees do.
 =============================== ===================== ======== ==========
 exception                       objects               func     shift
 =============================== ===================== ======== ==========
-maximum delay, hold cut         ``rst_n``             6.666    40
-maximum delay, hold cut         ``cfg_rst_n``         6.666    40
-maximum delay, hold cut         ``cfg_clk`` to        6.666    40
+maximum delay, hold cut         ``rst_n``             6.060    40
+maximum delay, hold cut         ``cfg_rst_n``         20.0     40
+maximum delay, hold cut         ``cfg_clk`` to        6.060    40
                                 synchroniser first
                                 stages
-maximum delay, hold cut         holding registers to  6.666    40
+maximum delay, hold cut         holding registers to  6.060    40
                                 ``clk``
-maximum delay, hold cut         ``clk`` to            6.666    40
+maximum delay, hold cut         ``clk`` to            20.0     40
                                 synchroniser first
                                 stages
-maximum delay, hold cut         ``clk`` to            6.666    40
+maximum delay, hold cut         ``clk`` to            20.0     40
                                 ``cfg_rdata``
-maximum delay, hold cut         lane ``rst_n``        3.0      3.0
+maximum delay, hold cut         lane ``rst_n``        2.4      3.0
 =============================== ===================== ======== ==========
 
 The register port crosses in both directions. Its request, acknowledge
@@ -159,9 +172,16 @@ at least two ``clk`` cycles after their launch. ``read_data`` is loaded in
 ``clk`` together with the acknowledge, and ``cfg_rdata`` takes it only
 after the synchronised acknowledge.
 
-We bound every crossing by one period of the faster clock. A level then
-reaches its first stage within a cycle and is seen within two, and held
-data settles at least a cycle before it is read. No bus passes a
+We bound every crossing by one period of the clock that captures it. A
+level then reaches its first stage within a cycle of that clock and is
+seen within two. Held data is read at least two cycles of the capturing
+clock after its launch: the holding registers by ``clk``, at the edge after
+the synchronised request, and ``read_data`` by ``cfg_rdata`` at the
+``cfg_clk`` edge after the synchronised acknowledge. One period of that
+clock therefore keeps the data settled a whole cycle before it is read.
+Until release 1.2 every crossing took one ``clk`` period, which would
+leave ``read_data`` to ``cfg_rdata`` 0.17 ns short at 6.060 ns, with two
+``cfg_clk`` cycles of 20 ns in hand. No bus passes a
 synchroniser, so no skew bound between bits is needed. Hold means nothing
 at a first stage and cannot fail on held data, so it is cut. In shift both
 clocks run at 40 ns and the bound follows. The resets are asynchronous
