@@ -1,7 +1,8 @@
-# SRAM clock pins onto the register tree, SRAM_CLOCK_OFFSET ahead of the registers
+# SRAM clock pins onto the register tree, SRAM_CLOCK_OFFSET ahead of their capture flops
 # Each SRAM gets a driver of its own in front of its clock pins. The driver hangs on the
-# ungated tree net whose arrival, with the driver's own delay and wire, comes nearest to the
-# registers' mean arrival less the offset at the slow corner (doc/floorplan.rst).
+# tree net below the SRAM's own clock net whose arrival, with the driver's own delay and
+# wire, comes nearest to the mean arrival of the SRAM's capture flops less the offset at the
+# slow corner (doc/floorplan.rst).
 set ::block [ord::get_db_block]
 set ::dbu [$::block getDbUnitsPerMicron]
 set block $::block
@@ -15,12 +16,20 @@ estimate_parasitics -placement
 proc slow_arrival {pin edge} {
   expr {[get_property $pin arrival_max_$edge] / 1.05}
 }
-proc register_mean {} {
+proc capture_mean {sram} {
   set times {}
-  foreach pin [all_registers -clock_pins -clock [get_clocks clk]] {
-    if {[string match u_lane* [get_full_name $pin]]} continue
-    lappend times [slow_arrival $pin rise]
+  foreach iterm [[$::block findInst $sram] getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {![$load isInputSignal] || ![[[$load getInst] getMaster] isSequential]} continue
+      foreach pin [[$load getInst] getITerms] {
+        if {[[$pin getMTerm] getSigType] eq "CLOCK"} {
+          lappend times [slow_arrival [get_pins [pin_name $pin]] rise]
+        }
+      }
+    }
   }
+  if {![llength $times]} { error "no capture flop found on the outputs of $sram" }
   expr {[tcl::mathop::+ {*}$times] / [llength $times]}
 }
 proc input_loads {net} {
@@ -56,7 +65,7 @@ while {[llength $pending]} {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set master [[[$iterm getInst] getMaster] getName]
-    if {![regexp {^sg13g2_(buf|inv)_} $master]} continue
+    if {![regexp {^sg13g2_(buf|inv|dlygate)} $master]} continue
     set output [driver_of_inst [$iterm getInst]]
     if {$output eq "NULL"} continue
     set name [[$output getNet] getName]
@@ -106,7 +115,6 @@ foreach held $::held_clock_pins {
   lassign $held iterm clock_net
   dict lappend pins_by_sram [[$iterm getInst] getName] $iterm
 }
-set target [expr {[register_mean] - $offset}]
 set drivers {}
 set count 0
 foreach sram [dict keys $pins_by_sram] {
@@ -115,6 +123,7 @@ foreach sram [dict keys $pins_by_sram] {
   set ys [lmap iterm $pins { lindex [$iterm getAvgXY] 2 }]
   set pin_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
   set pin_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  set target [expr {[capture_mean $sram] - $offset}]
   set shortlist [shortlist $pin_x $pin_y $target]
   if {![llength $shortlist]} { error "no ungated tree net reaches within 400 um of $sram's clock pins" }
 
@@ -129,8 +138,8 @@ foreach sram [dict keys $pins_by_sram] {
 
   # Each net of the shortlist is tried with drivers of four strengths, and the pair whose
   # arrival at the pins comes nearest to the target is kept. The weaker drivers add delay
-  # between the tree's levels; an edge slower than 0.2 ns at the slow corner is passed over,
-  # which keeps the pins well inside the typical corner's 150 ps.
+  # between the tree's levels; an edge slower than 0.15 ns at the slow corner is passed over,
+  # which keeps the pins inside the typical corner's 150 ps.
   set best ""
   foreach entry $shortlist {
     lassign $entry predicted parent inverted
@@ -150,7 +159,7 @@ foreach sram [dict keys $pins_by_sram] {
       set pin [get_pins [pin_name [lindex $pins 0]]]
       set error [expr {abs([slow_arrival $pin rise] - $target)}]
       set slew [get_property $pin slew_max_rise]
-      if {$slew <= 0.2 && ($best eq "" || $error < [lindex $best 0])} {
+      if {$slew <= 0.15 && ($best eq "" || $error < [lindex $best 0])} {
         set best [list $error $parent $master]
       }
       foreach iterm $pins {
@@ -159,7 +168,7 @@ foreach sram [dict keys $pins_by_sram] {
       odb::dbInst_destroy $driver
     }
   }
-  if {$best eq ""} { error "no driver of the shortlist gives $sram's clock pins an edge within 0.2 ns" }
+  if {$best eq ""} { error "no driver of the shortlist gives $sram's clock pins an edge within 0.15 ns" }
   lassign $best error parent master
   set driver [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   foreach iterm [$driver getITerms] {
@@ -177,15 +186,20 @@ foreach sram [dict keys $pins_by_sram] {
 global_connect
 estimate_parasitics -placement
 
-# Offsets as built
-set mean [register_mean]
+# Offsets as built, held to 0.1 ns of the plan. The drivers are kept from the repairs, which
+# would otherwise size them for the registers' timing and move the SRAMs' arrival.
 set offsets {}
+set outside {}
 dict for {sram item} $drivers {
-  set pin [lindex $item 1]
-  set built [expr {$mean - [slow_arrival [get_pins [pin_name $pin]] rise]}]
+  lassign $item driver pin
+  set built [expr {[capture_mean $sram] - [slow_arrival [get_pins [pin_name $pin]] rise]}]
   lappend offsets $built
-  puts [format "%s: %s on %s, %.3f ns ahead of the registers' mean" $sram [[lindex $item 0] getName] \
-    [[[lindex [lmap iterm [[lindex $item 0] getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }] 0] getNet] getName] $built]
+  if {abs($built - $offset) > 0.1} { lappend outside $sram }
+  set input [lindex [lmap iterm [$driver getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }] 0]
+  puts [format "%s: %s (%s) on %s, %.3f ns ahead of its capture flops" $sram [$driver getName] \
+    [[$driver getMaster] getName] [[$input getNet] getName] $built]
+  set_dont_touch [get_cells [$driver getName]]
 }
 puts [format "SRAM clock drivers: %d, offsets %.3f to %.3f ns (planned %.3f)" \
   $count [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $offset]
+if {[llength $outside]} { error "SRAM clock offset more than 0.1 ns from the plan at [join $outside {, }]" }

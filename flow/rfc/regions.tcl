@@ -10,11 +10,16 @@ set keepout [expr {round($::env(REGION_KEEPOUT) * $dbu)}]
 # east end and under the corridor, so that their wires rise straight into it. The placer
 # closes a region to every other cell, so the region holds the port's registers at
 # REGION_DENSITY and no more.
+# The held address and write flag stay out of it and go with the read decode that they feed
+# in clk. The register port's long wire then falls on cfg_addr into them, with the port's
+# 20 ns cycle, and on read_data into cfg_rdata, with a 20 ns bound, and not twice on the
+# read path inside one clk cycle.
 set members {}
 set area 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isSequential]} continue
   if {![string match u_register_port.* [$inst getName]] && ![string match u_port_reset_sync.* [$inst getName]]} continue
+  if {[string match u_register_port.hold_addr* [$inst getName]] || [string match u_register_port.hold_write* [$inst getName]]} continue
   lappend members $inst
   set master [$inst getMaster]
   set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
