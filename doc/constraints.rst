@@ -133,8 +133,11 @@ Every net of both levels has a transition limit of 1.0 ns in every mode
 corner. A weak gate on a long net meets timing with such an edge only while
 its path has slack to spare, and the edge's delay grows fastest with load,
 so the limit keeps each stage's share of the cycle small and the repair
-buffers such nets as it places them. Sign-off holds the SDC to it
-(``max_slew_ns`` in both configurations).
+buffers such nets as it places them. It holds at every corner and binds
+at the slow one. Liberty's own pin limits stay in force where they are
+tighter, and clock nets are held far tighter by the tree and by
+sign-off's 150 ps at the clock pins at the typical corner. Sign-off holds
+the SDC to the limit (``max_slew_ns`` in both configurations).
 
 Exceptions
 ----------

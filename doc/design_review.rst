@@ -4,9 +4,10 @@ Design review
 The plan was reviewed before design work by readers who had only the
 requirements and the plan, and who worked concrete cases through it. Each
 row gives the failing case, its severity, the fix that the plan or the
-specification now carries, and the test or run that covers it. The last
-row, E1, is the change of release 1.2 rather than a review finding, with
-its cases and the bench runs that cover them.
+specification now carries, and the test or run that covers it. Row E1 is the change of release 1.2 rather than a review finding, with
+its cases and the bench runs that cover them. Rows C1 to C12 come from the
+review of the 165 MHz clock and constraints plan of release 2.0, by a
+reader who had only the requirements and the changed plan.
 
 .. list-table::
    :header-rows: 1
@@ -198,8 +199,9 @@ its cases and the bench runs that cover them.
        ``CONTROL.enable`` at the edge that sets its ``ERROR`` bit, and a
        ``CONTROL`` write in that cycle loses to the beat only if the bit
        was set before it. A core reset clears the bit and a register-port
-       reset alone leaves it. Made as an ECO of the top
-       (``eco/stop_on_error.patch`` over the frozen sources).
+       reset alone leaves it. Made as an ECO of the top in release 1.2
+       (a patch over the frozen sources) and folded into ``rtl/`` and
+       ``tb/`` in release 2.0.
      - bench ``axi_errors``: with the bit clear, error responses and beats
        with ``axi_rlast`` low leave ``enable`` at 1; with it set, an error
        response and then a beat with ``axi_rlast`` low in mid-traffic,
@@ -209,5 +211,111 @@ its cases and the bench runs that cover them.
        cycle with the bit 0 and with it 1 before. ``core_reset``: the bit
        set before a reset in mid-traffic reads 0 in the first access after
        it. ``cfg_reset``: the bit reads 1 after each register-port reset.
-       ``invalid``: ``CONTROL`` bits 31:3 read 0. ``make
-       eco-sim-unpatched``: the bench fails on release 1.1's RTL.
+       ``invalid``: ``CONTROL`` bits 31:3 read 0. The same bench
+       failed on release 1.1's RTL (``make eco-sim-unpatched`` at commit
+       ``0df1bcc``).
+   * - C1
+     - With the SRAMs 0.25 ns ahead of the registers' mean, the plan's own
+       items (0.014 ns short with balanced clocks, 0.05 ns of clock derate,
+       0.02 ns of wire, capture flops up to 0.15 ns early) leave 0.016 ns,
+       and the tag SRAM (5.576 ns derated) ends at -0.006 ns.
+     - must fix
+     - The offset counts from each SRAM's own capture flops, which takes
+       out their spread about the mean, and is 0.30 ns: the tag SRAM keeps
+       about 0.13 ns after 0.1 ns of derate and the wire.
+     - every SRAM read path in the flow's routed timing, flat timing and
+       sign-off's ``slack`` at the slow corner (``runs/README.rst``,
+       runs 100 on)
+   * - C2
+     - A driver hung on a net that splits from the capture flops' branch
+       high in the tree leaves about 2.2 ns of unshared clock path, 0.11 ns
+       of derate, twice the allowance.
+     - must fix
+     - The driver's net reaches within 400 um of the SRAM's pins, where its
+       capture flops are fixed, and the timer removes the shared part's
+       pessimism; the plan now allows up to 0.1 ns for the derate.
+     - as C1, on the routed and extracted layouts
+   * - C3
+     - An SRAM behind a clock gate, moved onto an ungated net, would clock
+       every cycle.
+     - must fix
+     - The walk starts at the net that the SRAM's clock pins were on and
+       passes only buffers, inverters and delay cells, so a gated SRAM
+       stays behind its gate. Every SRAM here is on the ungated ``clk``.
+     - sign-off's ``equiv`` and ``rtl`` checks and gate-level bench run
+       (``gatesim``) on the final netlist
+   * - C4
+     - The top's clock match delays the centre buffer after the SRAMs'
+       drivers are chosen; an SRAM on a net above it would end 0.15 ns
+       further ahead.
+     - must fix
+     - Trunk nets are passed over, so every top SRAM hangs below the centre
+       buffer and moves with the top's registers.
+     - ``make flat-skew`` and the SRAM read and input paths in flat timing,
+       both after the match
+   * - C5
+     - The choice is made on the placed tree; a stub can break the fanout
+       limit, repair can resize the driver, and nothing stops an SRAM that
+       ends 0.1 ns off.
+     - must fix
+     - Nets at eight loads are passed over, the drivers are kept from the
+       repairs, and the stage fails if an SRAM ends more than 0.1 ns from
+       the plan. The routed figures judge the result; no re-selection is
+       made after routing.
+     - the stage's offset report; sign-off's ``electrical`` (fanout);
+       routed timing as C1
+   * - C6
+     - A weak driver through a long stub can pass 150 ps at the SRAMs'
+       clock pins at the typical corner while meeting 0.2 ns at slow.
+     - should fix
+     - The choice takes at most 0.15 ns at the slow corner.
+     - sign-off's ``clocks`` (clock-pin slew at typical)
+   * - C7
+     - At the fast corner the offset changes, so hold into the SRAMs need
+       not get easier, and hold at the capture flops depends on the fast
+       corner's least clock to output.
+     - should fix
+     - The plan no longer claims either; both are judged by the timer.
+     - hold at the fast corner in the flow, flat timing and sign-off's
+       ``slack``
+   * - C8
+     - The SRAM input paths were judged with balanced SRAM clocks only.
+     - should fix
+     - Timed again with the offset in: 3.67 ns to spare in the lane
+       (run 99).
+     - as C1, into the SRAM pins
+   * - C9
+     - The lane's ``rst_n`` bound ignores clock latency and has no hold
+       check, so a late lane clock and a fast reset path could release a
+       lane flop a cycle early.
+     - must fix
+     - The release is timed where both ends are seen: flat timing links
+       the lanes' netlists to the top's reset pipeline and checks recovery
+       and removal at every lane flop at the slow and fast corners. The
+       lane's bound only keeps its reset tree short.
+     - ``make flat-timing`` (recovery and removal at slow and fast)
+   * - C10
+     - The transition limit names no corner and covers clock nets, which
+       need 150 ps.
+     - should fix
+     - The constraints document states that the 1.0 ns limit holds at
+       every corner and binds at the slow one, and that clock nets are
+       held far tighter by the tree and sign-off's clock-pin slew limit;
+       Liberty's own pin limits stay in force where tighter.
+     - sign-off's ``electrical`` and ``clocks``; ``make slow-nets``
+   * - C11
+     - A crossing path missing from the table would be timed as
+       synchronous, with edges 0.02 ns apart.
+     - note
+     - Such a path fails at once in slack, and sign-off's ``crossings``
+       and ``constrained`` checks look for it.
+     - sign-off's ``crossings``, ``constrained`` and ``slack``
+   * - C12
+     - The lanes' latency spread now includes their SRAMs' clock pins, so
+       the top's match aims at a middle about 0.03 ns early.
+     - note
+     - Kept as it is: the match centres the spread that flat skew
+       measures, which counts SRAM clock pins (8 of 3,382 clock pins in a
+       lane).
+     - ``make flat-skew``
+

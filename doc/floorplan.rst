@@ -309,11 +309,7 @@ nets alone. Trunk nets, at both levels, are the clock nets above the leaf buffer
 lane's ``clk`` pin continues the trunk; they take the double-width, double-spacing rule
 ``clock_trunk``, which ``make trunks-LEVEL`` lists net by net.
 
-Each lane builds its own tree from its pin. The tree builder would clock the SRAMs on a
-short tree of their own, 0.37 ns ahead of the registers at the slow corner, so their clock
-pins leave the net before the tree is built. Afterwards each SRAM gets a leaf buffer of its
-own in front of its clock pins, driven from the net above the nearest register leaf, which
-clocks it at a leaf's depth with a sharp edge. The lane's abstract step writes its latency
+Each lane builds its own tree from its pin. The lane's abstract step writes its latency
 spread for the top. At the top, a clock gate whose registers the placer spread over more
 than 250 um is split before the tree is built: a copy of the gate, on the same clock and
 enables, for each group of at most 32 nearby registers, placed at the group's centre. The
@@ -324,6 +320,62 @@ should the top be late) bring the middle of the top's own spread to the middle o
 lanes' spread, which keeps the spread over the whole block least. ``make flat-skew``
 then reads every register and SRAM clock pin of the top and the four lanes at each
 corner against 0.7 ns.
+
+SRAM clock offset
+~~~~~~~~~~~~~~~~~
+
+At 6.060 ns the SRAMs' read paths do not fit a cycle with balanced clocks. Every SRAM
+output goes straight into a capture flop fixed in front of its pin, so the path is the
+SRAM's access time and the flop's setup, and no logic can be taken out of it. The line
+buffer's path at the slow corner shows it:
+
+=============================================== ==========
+item                                            time (ns)
+=============================================== ==========
+period                                          6.060
+setup uncertainty                               -0.200
+setup of ``sg13g2_sdfrbpq_1``                   -0.320
+``B_CLK`` to ``B_DOUT`` of the 2P 256x32, with  -5.554
+the 5% late derate (5.290 in Liberty)
+left with balanced clocks                       -0.014
+=============================================== ==========
+
+The tag SRAM (5.31 ns in Liberty, 5.576 ns derated) starts 0.036 ns short and the data
+SRAMs (5.18 ns) 0.10 ns to spare. On top of this come the 5% derates on the clock paths
+below the point that the SRAM and its capture flops share (about 0.05 ns where the two
+split low in the tree, and up to 0.1 ns where they split higher) and the wire to the
+capture flop (under 0.02 ns). So each SRAM is clocked 0.30 ns ahead of the mean arrival of
+its own capture flops at the slow corner (``SRAM_CLOCK_OFFSET``), which leaves the tag
+SRAM's read path about 0.13 ns after the larger derate and the wire. The offset counts from
+the capture flops and not from the registers' mean, since the capture flops of one SRAM
+can lie 0.15 ns either side of that mean.
+
+The offset costs the paths into the SRAMs the same 0.30 ns. Those paths (address, write
+data, write enables) start at registers and have several nanoseconds to spare: with the
+offset in, the lane's worst one, a line buffer's memory enable, has 3.67 ns at the slow
+corner. The capture flops keep their clock, so the stage after each of them loses
+nothing. At the fast corner the SRAM branch, mostly one driver and its wire, shrinks less
+than the registers' deeper branches, so the offset is smaller there; hold into the SRAMs
+and at the capture flops is judged by the timer at the fast corner in the flow, in flat
+timing and at sign-off. The flat spread counts the SRAMs' clock pins, so the SRAMs now
+set its early end: it was 0.54 ns at the slow corner with a 0.25 ns offset (run 99),
+inside the 0.7 ns of the plan.
+
+The offset is built into the tree at both levels. The SRAMs' clock pins leave the clock
+net before the tree is built, since the tree builder would otherwise put them on a
+short tree of their own at whatever depth it gives. Once the tree stands, each SRAM gets
+a driver of its own in front of its clock pins (``flow/common/sram_clock.tcl``). Its
+input is hung on a tree net below the net that the SRAM's clock pins were on, reached
+through buffers, inverters and delay cells only, so an SRAM behind a clock gate would
+stay behind it (every SRAM of this design is on the ungated ``clk``). At the top, the
+lane trunk's nets are passed over, so every top SRAM hangs below the centre buffer and
+moves with the top's registers when the clock match delays that buffer. Of the nets that
+reach within 400 um of the pins and have fewer than eight loads, the eight whose arrival
+comes nearest to the target are tried on the placed tree with drivers of strength 16, 8,
+4 and 2, and the net and strength whose arrival at the pins comes nearest to the
+target is kept, as long as its edge there stays within 0.15 ns at the slow corner (the
+limit is 150 ps at the typical corner). The drivers are then kept from the repairs, and
+the stage fails if any SRAM ends more than 0.1 ns from the planned offset.
 
 ``cfg_clk`` enters on the west edge with the register port and runs along the north
 corridor's band to the register port in the top centre, whose 121 scan flops and
