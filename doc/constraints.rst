@@ -193,7 +193,7 @@ synchronisers. In shift ``test_mode`` bypasses the synchronisers, so they
 reach every register of their domain and are held inactive by the tester.
 
 In the trial synthesis the longest bounded path runs from ``hold_addr``
-through the register decode into the event counters (4.6 ns of 6.666 ns
+through the register decode into the event counters (4.6 ns of a 6.666 ns period
 before layout, slow corner, no wires).
 
 Settings for the flow

@@ -17,7 +17,7 @@ output register through one gate level.
 ============== ===== ====== ========== ===================================
 port           width dir    clock      meaning
 ============== ===== ====== ========== ===================================
-clk            1     in                core clock, 150 MHz
+clk            1     in                core clock, 165 MHz
 rst_n          1     in     async      core and AXI reset, active low
 scan_en        1     in                scan shift enable
 test_mode      1     in                scan test; bypasses the reset

@@ -9,13 +9,16 @@ compressed blocks under the request's footprint, reads those it does not
 hold through an AXI4 read port, decodes them and resamples them with a
 4-tap, 16-phase separable filter into the predicted rows.
 
-It is built in IHP SG13G2 at 150 MHz as one top level (``rfc_top``) and
+It is built in IHP SG13G2 at 165 MHz as one top level (``rfc_top``) and
 four identical hardened lanes (``rfc_lane``, instances ``u_lane0`` to
 ``u_lane3`` from west to east). The ports and registers are tabled in the
 interface description (doc/interface.rst); this page gives the function,
 the arithmetic, the ordering rules, and the floorplan, clock and supply
-plans. It describes release 1.2, which is release 1.1 with one change made
-to the top as an ECO, ``CONTROL.stop_on_error`` (Read errors, below).
+plans. It describes release 2.0, the 165 MHz speed grade of release 1.2
+with the same function, cycle behaviour, outline, pins and taps. Release
+1.2 was release 1.1 at 150 MHz with one change made to the top as an ECO,
+``CONTROL.stop_on_error`` (Read errors, below), which release 2.0 carries
+in its sources.
 
 Data flow
 ---------
@@ -526,7 +529,7 @@ Clocks and test
 ======== ========= ============================================ ============
 clock    period    reaches                                      modes
 ======== ========= ============================================ ============
-clk      6.666 ns  every core register, the SRAMs and the lanes func
+clk      6.060 ns  every core register, the SRAMs and the lanes func
 cfg_clk  20 ns     the register port's front end                func
 both     40 ns     as above, shifting the scan chains           shift
 ======== ========= ============================================ ============
@@ -538,6 +541,12 @@ that those levels qualify (address, write flag and write data towards
 ``clk``, read data towards ``cfg_clk``), which are stable while they are
 sampled.
 
+Every data net has at most 1.0 ns of transition at every corner, about a
+sixth of the ``clk`` period at the slow corner. A weak gate on a long net
+can meet timing with a slower edge only while its path has slack to
+spare, and such an edge's delay grows fastest with load, so the limit
+keeps every stage's share of the cycle small.
+
 ``clk`` enters at the north centre. A trunk on a double-width,
 double-spacing rule runs from a root buffer east and west along the north
 corridor as a balanced binary tree to the four lane clock pins and down
@@ -545,7 +554,11 @@ into the top's own tree. It is symmetric about the centre, and the east
 lanes are mirrored, so equal lane pins see equal trunk delay. Each lane
 builds its own tree from its pin, and the top's tree is matched to the
 lanes' pin-to-register latency, so that skew across every register of the
-block stays within 0.7 ns. ``cfg_clk`` enters at the west end and runs
+block stays within 0.7 ns. The SRAMs are the planned exception: each is
+clocked 0.30 ns ahead of its capture flops, because its access time and
+a flop's setup fill the whole 6.060 ns cycle (doc/floorplan.rst, SRAM
+clock offset), and the 0.7 ns counts their clock pins too. ``cfg_clk``
+enters at the west end and runs
 along the corridor to the register front end at the centre on the same
 rule. Trunk nets are those above the leaf-cluster buffers, at both levels.
 
@@ -613,11 +626,12 @@ by calculation:
   and the dispatcher: about 400 flops and their clock, taken as 10 pJ,
   to be replaced by the per-instance figure of sign-off's power report.
 - Read data every cycle instead of every second cycle adds 0.5 fills a
-  cycle, 75 million a second at 150 MHz, so 75 M/s x 144 pJ = 10.8 mW.
+  cycle, 82.5 million a second at 165 MHz, so 82.5 M/s x 144 pJ =
+  11.9 mW.
 
 The plan's first estimate of the peak is about 0.33 W (0.35 A at 1.25
 times, about 70 mA a lane). The supply script reports drop and current
-density at 1.25 times the workload's power plus these 10.8 mW, scaling
+density at 1.25 times the workload's power plus these 11.9 mW, scaling
 the currents of the grid solve described below. These figures are
 estimates until sign-off's power runs on the routed block.
 

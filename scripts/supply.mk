@@ -18,14 +18,14 @@ SUPPLY_LANE_FILL_MW ?= 0
 SUPPLY_LANE_SOURCES ?= signoff/lane.toml
 SUPPLY_LANE_LEFS ?= $(SUPPLY_CELL_LEF) $(SUPPLY_SRAM_LEF)/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 
-# Top: the workload's power plus 0.5 fills a cycle at 150 MHz and 144 pJ a fill. The top's
-# build folder and the name of its sign-off run are settings, so that the ECO'd top is checked
-# from its own run; the results go to a folder of that name.
+# Top: the workload's power plus 0.5 fills a cycle at 165 MHz and 144 pJ a fill. The top's
+# build folder and the name of its sign-off run are settings; the results go to a folder of
+# that name.
 TOP_BUILD ?= $(BUILD)/rfc
 SIGNOFF_TOP ?= rfc
 SUPPLY_RFC_RUN ?= $(BUILD)/signoff/$(SIGNOFF_TOP)
 SUPPLY_RFC_DEF ?= $(TOP_BUILD)/final.def
-SUPPLY_RFC_FILL_MW ?= 10.8
+SUPPLY_RFC_FILL_MW ?= 11.9
 SUPPLY_RFC_SOURCES ?= signoff/$(SIGNOFF_TOP).toml
 SUPPLY_RFC_LEFS ?= $(SUPPLY_CELL_LEF) \
   $(SUPPLY_SRAM_LEF)/RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
