@@ -110,78 +110,103 @@ proc shortlist {pin_x pin_y target} {
   lrange [lsort -real -index 0 $ranked] 0 7
 }
 
-set pins_by_sram {}
-foreach held $::held_clock_pins {
-  lassign $held iterm clock_net
-  dict lappend pins_by_sram [[$iterm getInst] getName] $iterm
+# Each net of the shortlist is tried with drivers of four strengths, and the pair whose
+# arrival at the pins comes nearest to the target is kept. The weaker drivers add delay
+# between the tree's levels; an edge slower than 0.15 ns at the slow corner is passed over,
+# which keeps the pins inside the typical corner's 150 ps. A driver chosen before is taken
+# out first.
+proc connect_driver {sram master parent} {
+  lassign [dict get $::spots $sram] pin_x pin_y y
+  set name [dict get $::names $sram]
+  set driver [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal]} { $iterm connect [$::block findNet $parent] }
+    if {[$iterm isOutputSignal]} { $iterm connect [$::block findNet ${name}_out] }
+  }
+  foreach iterm [dict get $::pins_by_sram $sram] {
+    $iterm connect [$::block findNet ${name}_out]
+  }
+  $driver setLocation [expr {round($pin_x)}] [expr {round($y)}]
+  $driver setPlacementStatus PLACED
+  return $driver
 }
-set drivers {}
-set count 0
-foreach sram [dict keys $pins_by_sram] {
-  set pins [dict get $pins_by_sram $sram]
-  set xs [lmap iterm $pins { lindex [$iterm getAvgXY] 1 }]
-  set ys [lmap iterm $pins { lindex [$iterm getAvgXY] 2 }]
-  set pin_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-  set pin_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-  set target [expr {[capture_mean $sram] - $offset}]
+proc remove_driver {sram} {
+  set driver [$::block findInst [dict get $::names $sram]]
+  if {$driver eq "NULL"} return
+  foreach iterm [dict get $::pins_by_sram $sram] {
+    $iterm disconnect
+  }
+  odb::dbInst_destroy $driver
+}
+proc choose_driver {sram} {
+  remove_driver $sram
+  lassign [dict get $::spots $sram] pin_x pin_y
+  set target [expr {[capture_mean $sram] - $::offset}]
   set shortlist [shortlist $pin_x $pin_y $target]
   if {![llength $shortlist]} { error "no ungated tree net reaches within 400 um of $sram's clock pins" }
-
-  # The driver stands outside the SRAM's halo in front of its clock pins; 10 um clears the
-  # 5 um halo by a row and more, and legalisation takes it to the nearest free site.
-  set box [[$block findInst $sram] getBBox]
-  set clear [expr {round(10.0 * $dbu)}]
-  set y [expr {$pin_y < ([$box yMin] + [$box yMax]) / 2 ? [$box yMin] - $clear : [$box yMax] + $clear}]
-  set name clkbuf_sram_$count
-  set output [odb::dbNet_create $block ${name}_out]
-  $output setSigType CLOCK
-
-  # Each net of the shortlist is tried with drivers of four strengths, and the pair whose
-  # arrival at the pins comes nearest to the target is kept. The weaker drivers add delay
-  # between the tree's levels; an edge slower than 0.15 ns at the slow corner is passed over,
-  # which keeps the pins inside the typical corner's 150 ps.
   set best ""
   foreach entry $shortlist {
     lassign $entry predicted parent inverted
     foreach strength {16 8 4 2} {
       set master [expr {$inverted ? "sg13g2_inv_$strength" : "sg13g2_buf_$strength"}]
-      set driver [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-      foreach iterm [$driver getITerms] {
-        if {[$iterm isInputSignal]} { $iterm connect [$block findNet $parent] }
-        if {[$iterm isOutputSignal]} { $iterm connect $output }
-      }
-      foreach iterm $pins {
-        $iterm connect $output
-      }
-      $driver setLocation [expr {round($pin_x)}] [expr {round($y)}]
-      $driver setPlacementStatus PLACED
+      connect_driver $sram $master $parent
       estimate_parasitics -placement
-      set pin [get_pins [pin_name [lindex $pins 0]]]
+      set pin [get_pins [pin_name [lindex [dict get $::pins_by_sram $sram] 0]]]
       set error [expr {abs([slow_arrival $pin rise] - $target)}]
       set slew [get_property $pin slew_max_rise]
       if {$slew <= 0.15 && ($best eq "" || $error < [lindex $best 0])} {
         set best [list $error $parent $master]
       }
-      foreach iterm $pins {
-        $iterm disconnect
-      }
-      odb::dbInst_destroy $driver
+      remove_driver $sram
     }
   }
   if {$best eq ""} { error "no driver of the shortlist gives $sram's clock pins an edge within 0.15 ns" }
   lassign $best error parent master
-  set driver [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  foreach iterm [$driver getITerms] {
-    if {[$iterm isInputSignal]} { $iterm connect [$block findNet $parent] }
-    if {[$iterm isOutputSignal]} { $iterm connect $output }
-  }
-  foreach iterm $pins {
-    $iterm connect $output
-  }
-  $driver setLocation [expr {round($pin_x)}] [expr {round($y)}]
-  $driver setPlacementStatus PLACED
-  dict set drivers $sram [list $driver [lindex $pins 0]]
+  connect_driver $sram $master $parent
+}
+proc built_offset {sram} {
+  set pin [get_pins [pin_name [lindex [dict get $::pins_by_sram $sram] 0]]]
+  expr {[capture_mean $sram] - [slow_arrival $pin rise]}
+}
+
+# The driver stands outside the SRAM's halo in front of its clock pins; 10 um clears the
+# 5 um halo by a row and more, and legalisation takes it to the nearest free site.
+set ::offset $offset
+set ::pins_by_sram {}
+foreach held $::held_clock_pins {
+  lassign $held iterm clock_net
+  dict lappend ::pins_by_sram [[$iterm getInst] getName] $iterm
+}
+set ::spots {}
+set ::names {}
+set count 0
+foreach sram [dict keys $::pins_by_sram] {
+  set pins [dict get $::pins_by_sram $sram]
+  set xs [lmap iterm $pins { lindex [$iterm getAvgXY] 1 }]
+  set ys [lmap iterm $pins { lindex [$iterm getAvgXY] 2 }]
+  set pin_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set pin_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  set box [[$block findInst $sram] getBBox]
+  set clear [expr {round(10.0 * $dbu)}]
+  set y [expr {$pin_y < ([$box yMin] + [$box yMax]) / 2 ? [$box yMin] - $clear : [$box yMax] + $clear}]
+  dict set ::spots $sram [list $pin_x $pin_y $y]
+  dict set ::names $sram clkbuf_sram_$count
+  [odb::dbNet_create $block clkbuf_sram_${count}_out] setSigType CLOCK
   incr count
+}
+
+# Each SRAM's driver loads the tree nets that its neighbours' choices were measured on, so
+# an SRAM more than 0.05 ns off the plan once all stand is chosen again, twice at most.
+foreach sram [dict keys $::pins_by_sram] {
+  choose_driver $sram
+}
+for {set round 0} {$round < 2} {incr round} {
+  estimate_parasitics -placement
+  foreach sram [dict keys $::pins_by_sram] {
+    if {abs([built_offset $sram] - $offset) > 0.05} {
+      choose_driver $sram
+    }
+  }
 }
 global_connect
 estimate_parasitics -placement
@@ -190,9 +215,9 @@ estimate_parasitics -placement
 # would otherwise size them for the registers' timing and move the SRAMs' arrival.
 set offsets {}
 set outside {}
-dict for {sram item} $drivers {
-  lassign $item driver pin
-  set built [expr {[capture_mean $sram] - [slow_arrival [get_pins [pin_name $pin]] rise]}]
+foreach sram [dict keys $::pins_by_sram] {
+  set driver [$block findInst [dict get $::names $sram]]
+  set built [built_offset $sram]
   lappend offsets $built
   if {abs($built - $offset) > 0.1} { lappend outside $sram }
   set input [lindex [lmap iterm [$driver getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }] 0]
