@@ -11,6 +11,26 @@ if {[info exists ::env(CLOCK_FINISH_TCL)]} {
   source $::env(CLOCK_FINISH_TCL)
 }
 
+# Ties into hardened blocks
+# The repair buffers the ties of the outer lanes' idle inputs as if they carried data, and
+# its buffers then crowd the end margins, which hold only those wires. A constant has no
+# timing, so their nets are kept from it.
+set tied 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set loads [lmap load [[$iterm getNet] getITerms] { if {[$load isInputSignal]} { set load } else continue }]
+    if {![llength $loads]} continue
+    set blocks [lmap load $loads { if {[[[$load getInst] getMaster] isBlock]} { set load } else continue }]
+    if {[llength $blocks] == [llength $loads]} {
+      set_dont_touch [get_nets [[$iterm getNet] getName]]
+      incr tied
+    }
+  }
+}
+puts "ties into hardened blocks kept from the repair: $tied"
+
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

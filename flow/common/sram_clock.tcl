@@ -32,6 +32,32 @@ proc capture_mean {sram} {
   if {![llength $times]} { error "no capture flop found on the outputs of $sram" }
   expr {[tcl::mathop::+ {*}$times] / [llength $times]}
 }
+# Tree nets above the SRAM's capture flops. A driver hung on one of them shares the capture
+# flops' clock path down to that net, whose derates the timer then takes back, where a net
+# on another branch leaves up to twice the latency under opposite derates.
+proc capture_branch {sram} {
+  set found {}
+  foreach iterm [[$::block findInst $sram] getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {![$load isInputSignal] || ![[[$load getInst] getMaster] isSequential]} continue
+      foreach pin [[$load getInst] getITerms] {
+        if {[[$pin getMTerm] getSigType] ne "CLOCK" || [$pin getNet] eq "NULL"} continue
+        set net [$pin getNet]
+        while {$net ne "NULL" && ![dict exists $found [$net getName]]} {
+          dict set found [$net getName] 1
+          set driver [driver_of $net]
+          if {$driver eq "NULL"} break
+          set master [[[$driver getInst] getMaster] getName]
+          if {![regexp {^sg13g2_(buf|inv|dlygate)} $master]} break
+          set input [lindex [lmap it [[$driver getInst] getITerms] { if {[$it isInputSignal]} { set it } else continue }] 0]
+          set net [$input getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
 proc input_loads {net} {
   llength [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
 }
@@ -93,7 +119,8 @@ proc candidates {} {
 
 # Nets that reach within 400 um of the pins, nearest first in predicted arrival; a net's
 # reach is its nearest pin, since its wire already runs there.
-proc shortlist {pin_x pin_y target} {
+proc shortlist {sram pin_x pin_y target} {
+  set branch [capture_branch $sram]
   set ranked {}
   foreach candidate [candidates] {
     lassign $candidate name inverted x y arrival
@@ -105,13 +132,15 @@ proc shortlist {pin_x pin_y target} {
     }
     if {$reach > 400} continue
     set predicted [expr {$arrival + 0.1 + 0.0005 * $reach}]
-    lappend ranked [list [expr {abs($predicted - $target)}] $name $inverted]
+    set apart [expr {[dict exists $branch $name] ? 0.0 : 0.1}]
+    lappend ranked [list [expr {abs($predicted - $target) + $apart}] $name $inverted $apart]
   }
   lrange [lsort -real -index 0 $ranked] 0 7
 }
 
 # Each net of the shortlist is tried with drivers of four strengths, and the pair whose
-# arrival at the pins comes nearest to the target is kept. The weaker drivers add delay
+# arrival at the pins comes nearest to the target is kept, a net off the capture flops'
+# branch counting as 0.1 ns further. The weaker drivers add delay
 # between the tree's levels; an edge slower than 0.15 ns at the slow corner is passed over,
 # which keeps the pins inside the typical corner's 150 ps. A driver chosen before is taken
 # out first.
@@ -142,17 +171,17 @@ proc choose_driver {sram} {
   remove_driver $sram
   lassign [dict get $::spots $sram] pin_x pin_y
   set target [expr {[capture_mean $sram] - $::offset}]
-  set shortlist [shortlist $pin_x $pin_y $target]
+  set shortlist [shortlist $sram $pin_x $pin_y $target]
   if {![llength $shortlist]} { error "no ungated tree net reaches within 400 um of $sram's clock pins" }
   set best ""
   foreach entry $shortlist {
-    lassign $entry predicted parent inverted
+    lassign $entry predicted parent inverted apart
     foreach strength {16 8 4 2} {
       set master [expr {$inverted ? "sg13g2_inv_$strength" : "sg13g2_buf_$strength"}]
       connect_driver $sram $master $parent
       estimate_parasitics -placement
       set pin [get_pins [pin_name [lindex [dict get $::pins_by_sram $sram] 0]]]
-      set error [expr {abs([slow_arrival $pin rise] - $target)}]
+      set error [expr {abs([slow_arrival $pin rise] - $target) + $apart}]
       set slew [get_property $pin slew_max_rise]
       if {$slew <= 0.15 && ($best eq "" || $error < [lindex $best 0])} {
         set best [list $error $parent $master]
