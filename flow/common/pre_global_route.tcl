@@ -46,7 +46,11 @@ if {[info exists ::env(HARD_BLOCKS)]} {
         set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
         set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
         set diode [odb::dbInst_create $block $master "antenna_block_$placed"]
+        # A tie's net is kept from the repairs (post_cts.tcl) and is opened for the diode alone.
+        set kept [$net isDoNotTouch]
+        $net setDoNotTouch 0
         [$diode findITerm A] connect $net
+        $net setDoNotTouch $kept
         $diode setLocation $x $y
         $diode setPlacementStatus PLACED
         incr placed
