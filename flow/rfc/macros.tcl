@@ -73,6 +73,15 @@ set tag_y [expr {($lane_y0 + $lane_y1 - $tag_h) / 2}]
 place [lindex $tag 0] $tag_x $tag_y R0
 keepout [lindex $tag 0]
 
+# The tag SRAM's pins line its lower edge, and the wires of the pins near its ends turn round
+# its lower corners, past the register file's picture table with its 1,280 outputs to the
+# footprint mapper west of it. The global route overflowed at the south-west corner in every
+# run at 6.060 ns, so cells are held to half the density in 60 um round each lower corner.
+foreach corner_x [list $tag_x [expr {$tag_x + $tag_w}]] {
+  create_blockage -max_density 50 -region [list [expr {$corner_x - 60}] [expr {$tag_y - 60}] \
+    [expr {$corner_x + 60}] [expr {$tag_y + 30}]]
+}
+
 # Corridors and channels keep out logic in global placement; buffers, repeaters and the
 # lanes' reset stages may still be legalised there.
 create_blockage -soft -region [list 0 $lane_y1 $die_w $die_h]
