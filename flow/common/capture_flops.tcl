@@ -37,7 +37,7 @@ proc row_free {row_y x0 x1} {
   }
   foreach blockage [[ord::get_db_block] getBlockages] {
     set box [$blockage getBBox]
-    if {[$blockage isSoft] || [$blockage getMaxDensity] > 0} continue
+    if {[$blockage isSoft]} continue
     if {$x0 < [$box xMax] && $x1 > [$box xMin] && $row_y < [$box yMax] && $row_y + $::row_height > [$box yMin]} {
       return 0
     }
