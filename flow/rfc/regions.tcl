@@ -50,3 +50,6 @@ foreach inst $members {
 }
 puts [format "regions: %d registers, %.0f um2, in register_port, %.1f x %.1f um" [llength $members] \
   [expr {$area / 1e6}] [expr {($x1 - $x0) / 1e3}] [expr {$height / 1e3}]]
+
+# Shared ties
+source $::env(PROJECT_DIR)/flow/rfc/ties.tcl
