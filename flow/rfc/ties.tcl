@@ -24,8 +24,6 @@ foreach lane {u_lane0 u_lane3} {
     for {set first 0} {$first < [llength $pins]} {incr first 8} {
       set run [lrange $pins $first [expr {$first + 7}]]
       set kept [lindex $run 0 3]
-      # The repairs would clone the tie again for each pin, so its net is kept from them.
-      $kept setDoNotTouch 1
       foreach pin [lrange $run 1 end] {
         lassign $pin y iterm tie net
         $iterm disconnect
@@ -34,6 +32,8 @@ foreach lane {u_lane0 u_lane3} {
         odb::dbNet_destroy $net
         incr shared
       }
+      # The repairs would clone the tie again for each pin, so its net is kept from them.
+      $kept setDoNotTouch 1
     }
   }
 }
