@@ -16,6 +16,21 @@ estimate_parasitics -placement
 proc slow_arrival {pin edge} {
   expr {[get_property $pin arrival_max_$edge] / 1.05}
 }
+# The SRAMs count in the block's clock spread, so none is clocked more than
+# SRAM_CLOCK_SPREAD ahead of the level's latest register; that takes precedence over the
+# offset.
+proc latest_register {} {
+  set latest 0
+  foreach pin [all_registers -clock_pins -clock [get_clocks clk]] {
+    set name [get_full_name $pin]
+    if {[string match u_lane* $name] || [string match *RM_IHPSG13* [get_property [get_cells -of $pin] ref_name]]} continue
+    set latest [expr {max($latest, [slow_arrival $pin rise])}]
+  }
+  return $latest
+}
+proc target_of {sram} {
+  expr {max([capture_mean $sram] - $::offset, [latest_register] - $::env(SRAM_CLOCK_SPREAD))}
+}
 proc capture_mean {sram} {
   set times {}
   foreach iterm [[$::block findInst $sram] getITerms] {
@@ -170,7 +185,7 @@ proc remove_driver {sram} {
 proc choose_driver {sram} {
   remove_driver $sram
   lassign [dict get $::spots $sram] pin_x pin_y
-  set target [expr {[capture_mean $sram] - $::offset}]
+  set target [target_of $sram]
   set shortlist [shortlist $sram $pin_x $pin_y $target]
   if {![llength $shortlist]} { error "no ungated tree net reaches within 400 um of $sram's clock pins" }
   set best ""
@@ -232,7 +247,8 @@ foreach sram [dict keys $::pins_by_sram] {
 for {set round 0} {$round < 2} {incr round} {
   estimate_parasitics -placement
   foreach sram [dict keys $::pins_by_sram] {
-    if {abs([built_offset $sram] - $offset) > 0.05} {
+    set pin [get_pins [pin_name [lindex [dict get $::pins_by_sram $sram] 0]]]
+    if {abs([slow_arrival $pin rise] - [target_of $sram]) > 0.05} {
       choose_driver $sram
     }
   }
@@ -240,20 +256,23 @@ for {set round 0} {$round < 2} {incr round} {
 global_connect
 estimate_parasitics -placement
 
-# Offsets as built, held to 0.1 ns of the plan. The drivers are kept from the repairs, which
-# would otherwise size them for the registers' timing and move the SRAMs' arrival.
+# Offsets as built, each SRAM held to 0.1 ns of its target. The drivers are kept from the
+# repairs, which would otherwise size them for the registers' timing and move the SRAMs'
+# arrival.
 set offsets {}
 set outside {}
 foreach sram [dict keys $::pins_by_sram] {
   set driver [$block findInst [dict get $::names $sram]]
+  set pin [get_pins [pin_name [lindex [dict get $::pins_by_sram $sram] 0]]]
   set built [built_offset $sram]
+  set planned [expr {[capture_mean $sram] - [target_of $sram]}]
   lappend offsets $built
-  if {abs($built - $offset) > 0.1} { lappend outside $sram }
+  if {abs([slow_arrival $pin rise] - [target_of $sram]) > 0.1} { lappend outside $sram }
   set input [lindex [lmap iterm [$driver getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }] 0]
-  puts [format "%s: %s (%s) on %s, %.3f ns ahead of its capture flops" $sram [$driver getName] \
-    [[$driver getMaster] getName] [[$input getNet] getName] $built]
+  puts [format "%s: %s (%s) on %s, %.3f ns ahead of its capture flops (target %.3f)" $sram \
+    [$driver getName] [[$driver getMaster] getName] [[$input getNet] getName] $built $planned]
   set_dont_touch [get_cells [$driver getName]]
 }
-puts [format "SRAM clock drivers: %d, offsets %.3f to %.3f ns (planned %.3f)" \
-  $count [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $offset]
-if {[llength $outside]} { error "SRAM clock offset more than 0.1 ns from the plan at [join $outside {, }]" }
+puts [format "SRAM clock drivers: %d, offsets %.3f to %.3f ns (planned %.3f, within %.3f of the latest register %.3f ns)" \
+  $count [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $offset $::env(SRAM_CLOCK_SPREAD) [latest_register]]
+if {[llength $outside]} { error "SRAM clock more than 0.1 ns from its target at [join $outside {, }]" }

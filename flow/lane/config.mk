@@ -66,6 +66,7 @@ export PRE_CTS_TCL = $(PROJECT_DIR)/flow/lane/pre_cts.tcl
 # SRAMs clocked ahead of the registers, for their read paths (doc/floorplan.rst)
 export CLOCK_FINISH_TCL = $(PROJECT_DIR)/flow/common/sram_clock.tcl
 export SRAM_CLOCK_OFFSET = 0.30
+export SRAM_CLOCK_SPREAD = 0.50
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/common/post_cts.tcl
 export RFC_SDC_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.1

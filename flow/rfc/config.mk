@@ -102,6 +102,7 @@ export POST_CTS_TCL = $(PROJECT_DIR)/flow/common/post_cts.tcl
 # SRAMs clocked ahead of the registers, for their read paths (doc/floorplan.rst)
 export CLOCK_FINISH_TCL = $(PROJECT_DIR)/flow/common/sram_clock.tcl
 export SRAM_CLOCK_OFFSET = 0.30
+export SRAM_CLOCK_SPREAD = 0.50
 export CLOCK_MATCH_TCL = $(PROJECT_DIR)/flow/rfc/post_cts.tcl
 export RFC_SDC_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.1
