@@ -68,9 +68,7 @@ set tag [instances RM_IHPSG13_1P_256x48*]
 if {[llength $tag] != 1} {
   error "top floorplan expects one tag SRAM, found [llength $tag]"
 }
-# Its west edge stands on the global route's 7.2 um grid (15 sites), since a gcell that the
-# edge cuts keeps half its tracks and overflowed by one beside the SRAM's west corners (run 113).
-set tag_x [expr {round((($centre_x0 + $centre_x1 - $tag_w) / 2) / 7.2) * 7.2}]
+set tag_x [expr {round((($centre_x0 + $centre_x1 - $tag_w) / 2) / 0.48) * 0.48}]
 set tag_y [expr {($lane_y0 + $lane_y1 - $tag_h) / 2}]
 place [lindex $tag 0] $tag_x $tag_y R0
 keepout [lindex $tag 0]
