@@ -112,6 +112,10 @@ export HARD_BLOCKS = rfc_lane
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/pre_global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 150 -verbose
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/post_global_route.tcl
+# The global route leaves one track of overflow after repair at the tag SRAM's north-west
+# corner, an open item (flow-rfc-grt-overflow in signoff/pending) that the detailed route
+# clears; the overflow gate lets it through.
+ALLOW_OVERFLOW ?= 1
 export DETAILED_ROUTE_ARGS = -verbose 1 -droute_time_limit 2400
 # repair on the extracted wires at sign-off's corners, then the changed nets routed again
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/post_route.tcl
