@@ -45,9 +45,9 @@ run_step equivalence-rfc make equivalence-rfc THREADS="$threads"
 run_step four-state-rtl make four-state-rtl
 
 # Both levels through clock tree, global and detailed route, fill and GDS (the
-# lane is routed by ci-flow already, since the top reads its final views). The top's
-# global route must end with no overflow; the lane's configuration lets its open
-# item through, and the stage checks judge the figures.
+# lane is routed by ci-flow already, since the top reads its final views). Each
+# level's configuration lets its open global-route item through, and the stage
+# checks judge the figures against signoff/pending.
 run_step route-rfc make final-rfc THREADS="$threads"
 for level in lane rfc; do
   run_step check-grt-$level python3 scripts/check_stage.py build/$level/grt_summary.txt flow-$level-grt signoff/pending
