@@ -99,6 +99,21 @@ if {[regexp {There (?:are|is) (\d+) unconstrained endpoints?} $setup_text -> cou
   pass "no unconstrained endpoint in mode $mode"
 }
 
+# The clock tree builds each SRAM's clock SRAM_CLOCK_OFFSET ahead of its capture flops
+# (doc/floorplan.rst), which ideal clocks do not show, so that much latency comes off the
+# SRAMs' clock pins here. Without it every SRAM read path fails at 6.060 ns before the tree.
+if {![info exists ::env(SRAM_CLOCK_OFFSET)]} { error "check_flow: SRAM_CLOCK_OFFSET is not set" }
+set sram_clock_pins {}
+foreach cell [get_cells -quiet *] {
+  if {![string match RM_IHPSG13_* [get_property $cell ref_name]]} continue
+  foreach pin [get_pins -quiet -of_objects $cell] {
+    if {[get_property $pin lib_pin_name] in {A_CLK B_CLK}} { lappend sram_clock_pins $pin }
+  }
+}
+if {[llength $sram_clock_pins]} {
+  set_clock_latency -[format %.3f $::env(SRAM_CLOCK_OFFSET)] $sram_clock_pins
+}
+
 # Setup slack at the slow corner, placed wires estimated
 set wns [sta::worst_slack -max]
 set tns [sta::total_negative_slack -max]
