@@ -56,13 +56,16 @@ for level in lane rfc; do
 done
 run_step trunks-cases make trunks-test-lane THREADS="$threads"
 
-# Hand-off views of both levels and their read-back, with the top built here. The tap table needs a whole sign-off run's drop results, which CI has none of, so it
-# is left out here and the manifest says so.
-run_step handoff make handoff HANDOFF_TOP=base HANDOFF_WITH_TAPS=0 THREADS="$threads"
-run_step handoff-cases make handoff-test HANDOFF_TOP=base THREADS="$threads"
+# Hand-off views of both levels and their read-back, with the top built here. The tap
+# table needs a whole sign-off run's drop results, which CI has none of, so it is left
+# out here and the manifest says so.
+run_step handoff make handoff HANDOFF_WITH_TAPS=0 THREADS="$threads"
+run_step handoff-cases make handoff-test THREADS="$threads"
 
-# The goals: the bench's figures, and the outline that the placement check measures
-run_step goals-rfc signoff run signoff/rfc.toml --only bench,placement,goals --out "$out/goals-rfc"
+# The goals: the bench's figures, the outline that the placement check measures and the
+# period that the slack check reads
+run_step goals-lane signoff run signoff/lane.toml --only placement,slack,goals --out "$out/goals-lane"
+run_step goals-rfc signoff run signoff/rfc.toml --only bench,placement,slack,goals --out "$out/goals-rfc"
 
 # Checks on the final netlists and parasitics
 run_step scan-shift-lane make scan-shift-lane
