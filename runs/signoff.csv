@@ -1,61 +1,61 @@
 name,figure,value
-lane,bench_cycles,1994
+lane,bench_cycles,2021
 lane,bench_half_16x16_busiest_lane_blocks,30
 lane,bench_half_16x16_request_cycles,120
 lane,bench_half_8x16_busiest_lane_blocks,27
 lane,bench_half_8x16_request_cycles,108
 lane,bench_lane_block_cycles,4
 lane,bench_lane_latency_cycles,7
-lane,bench_power_end_ns,11302.2
-lane,bench_power_start_ns,1829.8
+lane,bench_power_end_ns,10256.5
+lane,bench_power_start_ns,1645.3
 lane,bench_request_cycles,44.4
 lane,bench_scale1_16x16_busiest_lane_blocks,12
 lane,bench_scale1_16x16_request_cycles,48
 lane,bench_scale1_4x4_busiest_lane_blocks,4
 lane,bench_scale1_4x4_request_cycles,16
 lane,bench_scale1_row_cycles,1
-lane,cell_area_um2,405936
+lane,cell_area_um2,411903
 lane,core_area_um2,1.02683e+06
 lane,die_area_um2,1.04466e+06
 lane,excepted_endpoints,1856
 lane,exceptions,6
-lane,hold_slack_ns,0.1088
-lane,max_delays_ns,3
-lane,period_ns,6.666
-lane,power_mw,25.0144
-lane,setup_slack_ns,0.390006
-lane,synth_cells,19236
+lane,hold_slack_ns,0.100762
+lane,max_delays_ns,5.4
+lane,period_ns,6.06
+lane,power_mw,27.8474
+lane,setup_slack_ns,0.147919
+lane,synth_cells,19250
 lane,timed_endpoints,15354
-lane,wire_length_um,1.31065e+06
+lane,wire_length_um,1.33015e+06
 rfc,aspect_ratio,5.29226
-rfc,bench_cycles,1994
+rfc,bench_cycles,2021
 rfc,bench_half_16x16_busiest_lane_blocks,30
 rfc,bench_half_16x16_request_cycles,120
 rfc,bench_half_8x16_busiest_lane_blocks,27
 rfc,bench_half_8x16_request_cycles,108
 rfc,bench_lane_block_cycles,4
 rfc,bench_lane_latency_cycles,7
-rfc,bench_power_end_ns,11302.2
-rfc,bench_power_start_ns,1829.8
+rfc,bench_power_end_ns,10256.5
+rfc,bench_power_start_ns,1645.3
 rfc,bench_request_cycles,44.4
 rfc,bench_scale1_16x16_busiest_lane_blocks,12
 rfc,bench_scale1_16x16_request_cycles,48
 rfc,bench_scale1_4x4_busiest_lane_blocks,4
 rfc,bench_scale1_4x4_request_cycles,16
 rfc,bench_scale1_row_cycles,1
-rfc,cell_area_um2,1.10943e+06
+rfc,cell_area_um2,1.12826e+06
 rfc,core_area_um2,6.64529e+06
 rfc,die_area_um2,6.94241e+06
-rfc,excepted_endpoints,5664
+rfc,excepted_endpoints,5732
 rfc,exceptions,27
-rfc,hold_slack_ns,0.056512
-rfc,max_delays_ns,46.666
-rfc,period_ns,6.666
-rfc,power_mw,173.14
-rfc,setup_slack_ns,0.122932
-rfc,synth_cells,36021
-rfc,timed_endpoints,53211
-rfc,wire_length_um,3.76007e+06
+rfc,hold_slack_ns,0.063659
+rfc,max_delays_ns,66.06
+rfc,period_ns,6.06
+rfc,power_mw,192.17
+rfc,setup_slack_ns,0.117644
+rfc,synth_cells,36040
+rfc,timed_endpoints,53296
+rfc,wire_length_um,3.77141e+06
 rfc_eco,aspect_ratio,5.29226
 rfc_eco,bench_cycles,1994
 rfc_eco,bench_half_16x16_busiest_lane_blocks,30
