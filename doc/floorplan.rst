@@ -107,8 +107,11 @@ apart, since the vias that join them to the SRAMs' Metal5 straps widen them by a
 
 End margins. Lanes 0 and 3 stand 10.08 um in from the die's ends. Their outer edges face
 the ends, and the top ties their outer inputs idle: with the lanes flush against the ends,
-the global route found no track to reach those 17 pins a lane. The margins hold no rows
-and carry only those wires.
+the global route found no track to reach those pins. The margins hold no rows and carry
+only those wires. Pins of one lane tied to the same value share a tie cell, eight
+neighbours at most (``flow/rfc/ties.tcl``), and the repairs leave the tie nets alone: with
+a tie cell a pin, and repair buffers on some of them, each margin carried some 30 wires
+and the global route overflowed there at 6.060 ns.
 
 Block width. 4 x 976.32 + 2015.84 + 4 x 30 + 2 x 10.08 = 6061.28 um, rounded up to
 6061.44 um of whole sites. The height is 26 + 1070 + 49 = 1145 um, rounded up to 303 rows of 3.78 um,
@@ -205,13 +208,25 @@ buffers and repeaters can still be legalised there. Each lane's two reset pipeli
 stages are fixed in the north corridor's band above that lane's ``rst_n`` pin. The top
 routes signals on Metal2 to TopMetal1 and leaves TopMetal2 to the chip.
 
-The register port's 125 registers, its reset synchroniser's among them, are held by a
+The register port's registers, its reset synchroniser's among them, are held by a
 placement region (``flow/rfc/regions.tcl``) 60 um wide beside the north-west SRAM pair's
-east end, from under the corridor down 265 um, at half density. Placed by wire length
-alone, the port sat south of that pair at the top centre's west edge, and the 76 wires of
-its pins other than ``cfg_clk`` climbed the channel between the pair and lane 1, which then
-carried one track more than its capacity over 120 um of its height; from the region they
-rise straight into the corridor.
+east end, from under the corridor down about 245 um, at half density. Placed by wire
+length alone, the port sat south of that pair at the top centre's west edge, and the 76
+wires of its pins other than ``cfg_clk`` climbed the channel between the pair and lane 1,
+which then carried one track more than its capacity over 120 um of its height; from the
+region they rise straight into the corridor. The held address and write flag stay out of
+the region and go with the read decode that they feed in ``clk``. With them in it (release
+1.2), each read path ran about 390 um from the region to the decode and multiplexer and
+back to ``read_data``, inside one ``clk`` cycle. Placed by its data flow, the path's long
+wires fall on ``cfg_addr`` into the held address, in the port's 20 ns cycle, and on
+``read_data`` into ``cfg_rdata``, whose bound is 20 ns.
+
+The tag SRAM's pins line its lower edge, and the wires of those near its ends turn round
+its lower corners, the west one past the register file's picture table and its 1,280
+outputs to the footprint mapper. The global route overflowed at the south-west corner in
+every run at 6.060 ns until cells were held to half the density in a band 60 um wide
+beside each end of the tag SRAM, from 60 um below it to 60 um above it
+(``flow/rfc/macros.tcl``); the capture flops in front of its pins keep out of the bands.
 
 Supply
 ------
@@ -358,8 +373,12 @@ nothing. At the fast corner the SRAM branch, mostly one driver and its wire, shr
 than the registers' deeper branches, so the offset is smaller there; hold into the SRAMs
 and at the capture flops is judged by the timer at the fast corner in the flow, in flat
 timing and at sign-off. The flat spread counts the SRAMs' clock pins, so the SRAMs now
-set its early end: it was 0.54 ns at the slow corner with a 0.25 ns offset (run 99),
-inside the 0.7 ns of the plan.
+set its early end: it was 0.54 ns at the slow corner with a 0.25 ns offset (run 99), and
+0.711 ns in run 112, where a data SRAM's capture flops sat early and a gated register of
+the cache's queue late. The top's spread grew there by 0.107 ns from the tree (0.604 ns)
+to the routed layout, mostly at that register. So the offset gives way where it would
+take an SRAM more than 0.5 ns ahead of its level's latest register at the tree
+(``SRAM_CLOCK_SPREAD``), which leaves 0.2 ns of the 0.7 ns for that growth.
 
 The offset is built into the tree at both levels. The SRAMs' clock pins leave the clock
 net before the tree is built, since the tree builder would otherwise put them on a
@@ -374,8 +393,10 @@ reach within 400 um of the pins and have fewer than eight loads, the eight whose
 comes nearest to the target are tried on the placed tree with drivers of strength 16, 8,
 4 and 2, and the net and strength whose arrival at the pins comes nearest to the
 target is kept, as long as its edge there stays within 0.15 ns at the slow corner (the
-limit is 150 ps at the typical corner). The drivers are then kept from the repairs, and
-the stage fails if any SRAM ends more than 0.1 ns from the planned offset.
+limit is 150 ps at the typical corner). Each driver loads nets that its neighbours were
+measured on, so an SRAM more than 0.05 ns off its target once all stand is chosen again,
+twice at most. The drivers are then kept from the repairs, and the stage fails if any
+SRAM ends more than 0.1 ns from its target.
 
 ``cfg_clk`` enters on the west edge with the register port and runs along the north
 corridor's band to the register port in the top centre, whose 121 scan flops and

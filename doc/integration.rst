@@ -13,32 +13,40 @@ Every figure of the current layout below comes from a generated include, which n
 DEF or the runs and the commit that it was read from. The exit criteria of the same build
 are in doc/signoff.rst.
 
-Release 1.2
+Release 2.0
 -----------
 
-The hand-off is release 1.2: release 1.1's layout with one functional ECO on the top,
-``CONTROL.stop_on_error`` (doc/spec.rst, Control; doc/interface.rst). The lanes are release
-1.1's, byte for byte. The ECO keeps the ports, the pin shapes and their order on each edge,
-the outline, the clock tree and the place of every cell of release 1.1's routed top; the
-sign-off command's frozen check holds the ECO'd top to all of these (``signoff/rfc_eco.toml``,
-runs/eco.rst). So the pin, layer and supply tables below, which are read from release 1.1's
-routed top, hold for release 1.2 as well, and a chip floorplan made for release 1.1 takes
-release 1.2 unchanged.
+The hand-off is release 2.0, the 165 MHz speed grade of the block: ``clk`` at 6.060 ns at
+the slow corner, with release 1.2's function and cycle behaviour at every port. It is
+built afresh from RTL at both levels (runs/closure.rst). ``make handoff`` delivers both
+levels' views into ``build/handoff``: the merged GDS, the LEF, Liberty at the slow,
+typical and fast corners, the power-connected netlist, SPEF at each corner, the SDC of
+each mode at each corner, and the taps with their currents from the supply check. The
+``MANIFEST`` names release 2.0 and gives the SHA-256 of every file.
 
-``make handoff`` delivers the ECO'd top's views beside the lane's into
-``build/handoff/eco``: the merged GDS, the LEF, Liberty at the slow, typical and fast
-corners, the power-connected netlist, SPEF at each corner, the SDC of each mode at each
-corner, and the taps with their currents from the ECO'd top's supply check. The
-``MANIFEST`` names the release and the ECO and gives the SHA-256 of every file.
-``HANDOFF_TOP=base`` gives release 1.1's top instead. What changes for the chip:
+What stays as in release 1.2, so a chip floorplan made for release 1.2 takes release 2.0
+unchanged:
 
-- Software may set ``CONTROL.stop_on_error`` (bit 2). Release 1.1 reads it as 0 and ignores
-  a write.
-- Scan chain 0 is one flop longer (3,906 flops), with the new register after ``enable``.
-  Test patterns take the ECO's chain list (``build/eco/rfc/scan_chains.txt``).
-- The timing views, SPEF and netlist are the ECO'd top's. Its setup, hold, drop and
-  current figures are in runs/eco.rst; the tables of this page that are read from the
-  exit report (doc/signoff.rst) are release 1.1's.
+- the outline (6061.44 x 1145.34 um, lanes 976.32 x 1070 um), orientation and the four
+  lane partitions with their 25 SRAMs;
+- every pin, its layer, shape and place, and the pin order on each edge, and the 24
+  supply taps and their places: the pin and tap tables below are generated from release
+  2.0's routed top and equal release 1.2's line for line (only the signal wire lengths
+  by layer differ);
+- the port budgets in ns, the register port and its handshake, the resets and the
+  software sequence, including ``CONTROL.stop_on_error``.
+
+What changes for the chip:
+
+- ``clk`` may run at up to 165 MHz (6.060 ns) at the slow corner. A block closed at
+  6.060 ns holds about 0.6 ns more on every ``clk`` path at 150 MHz.
+- Timing views, SPEF and netlist are new. Inside the block the SRAMs are clocked 0.30 ns
+  ahead of their capture flops (doc/floorplan.rst), so the clock latency table below
+  starts at an SRAM's clock pin.
+- Power and rail currents follow the clock: the workload power and the taps' currents
+  below are at 165 MHz, and the supply limits apply at 1.25 times that power.
+- Scan chains are stitched afresh, so test patterns take the new chain lists
+  (``build/rfc/scan_chains.txt`` and ``build/lane/scan_chains.txt``).
 
 Outline and orientation
 -----------------------
@@ -107,8 +115,7 @@ estimate), and the supply limits apply at 1.25 times that peak. The rail current
 power at 1.25 times the peak divided by the supply, shared by the twelve taps of the rail.
 The hand-off's ``taps.csv`` gives each tap's share, which the supply check takes from the
 current that its grid solve feeds at the tap, so the twelve shares of a rail add up to the
-rail's current. The shares are far from even: in release 1.1 a VDD tap carries from 0.25 to
-15.07 % of its rail and a VSS tap from 4.74 to 12.65 % (``build/supply/rfc/taps.csv`` of
+rail's current. The shares are far from even (``build/supply/rfc/taps.csv`` of
 ``make signoff``), so the chip's grid must size each tap's connection for the largest.
 
 .. include:: signoff.rst
@@ -118,7 +125,7 @@ rail's current. The shares are far from even: in release 1.1 a VDD tap carries f
 Clocks
 ------
 
-``clk`` (150 MHz) enters on the north edge and ``cfg_clk`` (50 MHz) on the west edge (pin
+``clk`` (165 MHz) enters on the north edge and ``cfg_clk`` (50 MHz) on the west edge (pin
 table above). They are asynchronous to each other, and the block needs no phase relation
 between them. Inside, ``clk`` is carried by a buffered trunk along the north corridor to
 the four lanes' clock pins and the top's own tree, and ``cfg_clk`` runs along the same
@@ -162,7 +169,7 @@ and every other port keeps its functional budget.
 For example, ``mc_data`` is launched by a flop of the decoder core. If the chip's clock
 reaches that flop when it reaches the block's port registers (the "port registers'
 mean" column above), the flop's clock-to-output and the wire to the pin may take up to
-3.0 ns, and the block takes the remaining 3.666 ns less its setup and uncertainty. A
+3.0 ns, and the block takes the remaining 3.060 ns less its setup and uncertainty. A
 chip clock that reaches the launching flop later eats into the 3.0 ns.
 
 ``pred_ready`` and ``axi_arready`` drive the load enables of their output registers
@@ -227,7 +234,7 @@ Software
 - Check ``ERROR`` after a read error on the fabric. Blocks that arrive with an error
   response are cached as received, so invalidate after such an error.
 - To stop taking requests at the first bad read beat, set ``CONTROL.stop_on_error``
-  (release 1.2) with ``enable``. Such a beat then clears ``enable``; requests taken before
+  (release 1.2 on) with ``enable``. Such a beat then clears ``enable``; requests taken before
   it are served in full. Clear ``ERROR``, invalidate if needed, and write ``enable`` again
   to resume.
 

@@ -1,6 +1,69 @@
 Sign-off runs
 =============
 
+Release 2.0
+-----------
+
+Release 2.0 is the block at 165 MHz (6.060 ns), built again from RTL at both levels
+(``runs/closure.rst``). ``make signoff`` ran on commit ``b0cac80`` from a clean clone and an
+empty build folder (run 115, 57 minutes at 8 threads): it built both levels, ran ``signoff
+run --record`` on the lane and the top (sign-off 1.6d) and then the project's checks. Both
+levels end SIGNOFF PASS and all 16 project checks pass. The GDS digests (SHA-256) are
+``4ed67b45`` for the lane and ``05a43a0b`` for the top.
+
+Lane, 29 checks::
+
+    PASS  slack        36 of 36 items passed    setup +0.148 ns (slow), hold +0.101 ns (fast)
+    PASS  electrical   19 of 19 items passed    the 1.0 ns transition limit included
+    PASS  clocks       10 of 10 items passed    slew 66 ps
+    PASS  power        3 of 3 items passed      27.8 mW on the workload
+    PASS  ir           2 of 2 items passed      0.123 % at the workload
+    PASS  mutants      2 of 2 items passed      all 28 of 30 (93 %), control 18 of 20 (90 %)
+    PASS  drc          3 of 3 items passed, 571 s
+    PASS  goals        2 of 2 items passed      period 6.06 ns, die area
+    SIGNOFF PASS lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Top, 30 checks::
+
+    PASS  slack        42 of 42 items passed    setup +0.118 ns (slow), hold +0.064 ns (fast)
+    PASS  electrical   19 of 19 items passed    the 1.0 ns transition limit included
+    PASS  clocks       16 of 16 items passed    11,883 clock pins, port skew 0.108 ns, slew 63 ps
+    PASS  power        4 of 4 items passed      192.2 mW on the workload
+    PASS  ir           2 of 2 items passed      VDD 0.345 %, VSS 0.365 % at the workload
+    PASS  mutants      2 of 2 items passed      all 27 of 30 (90 %), control 20 of 20
+    PASS  lvs          12 of 12 items passed
+    PASS  drc          3 of 3 items passed, 2132 s
+    PASS  goals        5 of 5 items passed      period 6.06 ns, die area, the bench's three
+    SIGNOFF PASS rfc: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The survivors of the top's draw are release 1.1's (9, 11 and 19). The lane's are three
+mutants of the latency monitor's pointers (0, 28 and 97), which cannot change its reading
+while every block takes 7 cycles, and the walker's parity flag without reset (108), whose
+start value no output shows.
+
+Project checks of run 115 (``build/checks/summary.txt``)::
+
+    pass supply-lane 41s            pass supply-rfc 131s            pass flat-timing 18s
+    pass flat-skew 16s              pass flat-clock-parts 17s       pass trunks-lane 1s
+    pass trunks-rfc 0s              pass handoff 72s                pass scan-shift-lane 1s
+    pass scan-shift-rfc 3s          pass four-state-rtl 2s          pass four-state-final 4s
+    pass sim 20s                    pass slow-nets 2s               pass doc-pins 3s
+    pass exit-report 1s
+
+Flat timing (``build/flat/timing_summary.txt``)::
+
+    setup_wns_func_slow_ns 0.107     hold_wns_func_slow_ns 0.190
+    setup_wns_func_fast_ns 1.389     hold_wns_func_fast_ns 0.032
+    setup_wns_shift_slow_ns 27.211   hold_wns_shift_slow_ns 0.191
+    setup_wns_shift_fast_ns 28.701   hold_wns_shift_fast_ns 0.032
+
+The flat clock spread is 0.640, 0.374 and 0.235 ns at slow, typical and fast. The supply
+check, at 1.25 times the peak (192.2 + 11.9 mW) with the cells' rails as drawn::
+
+    drop VDD 0.736 %, VSS 0.771 % (lane 0.221 % and 0.168 %); Metal1 0.222 of 0.35 mA/um
+    (63 %); Metal5 80 %, TopMetal1 56 %, vias within 20.4 % of their limits
+    sign-off's own currents, reported and not judged: Metal1 0.820 (VDD, 234 %) and 0.497 mA/um (VSS)
+
 Release 1.2
 -----------
 
