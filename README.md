@@ -15,7 +15,11 @@ pins and taps.
 **Status: release 2.0 at 6.060 ns. Its figures come from run 115, `make
 signoff` of commit `b0cac80` from a clean clone; the commits after it change
 only CI's checks and the records, not the build.
-Both levels end SIGNOFF PASS at 6.060 ns, and all 16 project checks pass, but the design is not signed off: four items stay open in `signoff/pending`, one track of global-route overflow at each level, the equivalence checker's undecided routed top, and a `tool:` row on the top's Metal1 current density.** The open items are in `signoff/pending` and below.
+Both levels end SIGNOFF PASS at 6.060 ns and all 16 project checks pass,
+but the design is not signed off: four items stay open in
+`signoff/pending`, global-route overflow at each level (1 track at the top,
+4 in the lane), the equivalence checker's undecided routed top, and a
+`tool:` row on the top's Metal1 current density.** They are listed below.
 The path inventory of release 1.2 at 6.060 ns (`runs/inventory.rst`) and
 the closure runs (`runs/closure.rst`) give the reasons for each change.
 Every layout stage runs at 8 threads whatever the command line says
