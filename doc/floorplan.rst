@@ -393,7 +393,11 @@ reach within 400 um of the pins and have fewer than eight loads, the eight whose
 comes nearest to the target are tried on the placed tree with drivers of strength 16, 8,
 4 and 2, and the net and strength whose arrival at the pins comes nearest to the
 target is kept, as long as its edge there stays within 0.15 ns at the slow corner (the
-limit is 150 ps at the typical corner). Each driver loads nets that its neighbours were
+limit is 150 ps at the typical corner). A net off the capture flops' own branch counts as
+0.1 ns further from the target, since on such a net the SRAM and its capture flops share
+less of the tree and the timer takes back less of its derates: in run 101 the tag SRAM's
+driver on another branch left about 2 ns of unshared latency, whose derates cost its read
+path 0.13 ns. Each driver loads nets that its neighbours were
 measured on, so an SRAM more than 0.05 ns off its target once all stand is chosen again,
 twice at most. The drivers are then kept from the repairs, and the stage fails if any
 SRAM ends more than 0.1 ns from its target.
