@@ -137,8 +137,8 @@ checks at both levels, takes both levels from RTL to GDS at full size, and
 holds the results to the floorplan, constraints, equivalence, stage
 figures, trunk rule, goals (the period among them), scan shift, four-state
 runs, flat timing and flat skew and clock parts, the hand-off views and the
-checks' bad inputs (35 steps, 14.7 minutes for commit
-`6a1de55` on 15 cores).
+checks' bad inputs (35 steps, 14.0 minutes for commit
+`edacb3e` on 15 cores).
 Other targets: `make sim` (the testbench in Verilator), `make lint`,
 `make model` (the Murphi models of the cache ordering, outside CI),
 `make final-lane final-rfc` (the flow; see `tools/README.rst`),
