@@ -105,8 +105,8 @@ module rfc_footprint_mapper
   logic signed [16:0] position_high_next [4];
   logic signed [16:0] position_bottom_next;
   logic signed [12:0] sample_low [4];
-  logic signed [12:0] sample_high [4];
-  logic signed [12:0] sample_bottom;
+  logic signed [12:1] sample_high [4];
+  logic signed [12:1] sample_bottom;
   logic signed [13:0] row_top_sample;
   logic [11:0]        row_first_next;
 
@@ -150,14 +150,15 @@ module rfc_footprint_mapper
     position_bottom_next = y_wide + signed'(17'(row_offset));
   end
 
-  // integer sample positions only
+  // Integer sample positions only. The high and bottom ones drop their bit 0, which cannot
+  // reach stage 2: adding 2 leaves it alone and the block index shifts it out.
   always_ff @(posedge clk) begin
     if (stage == 4'd1) begin
       for (int k = 0; k < LANES; k++) begin
         sample_low[k] <= 13'(position_low_next[k] >>> 4);
-        sample_high[k] <= 13'(position_high_next[k] >>> 4);
+        sample_high[k] <= 12'(position_high_next[k] >>> 5);
       end
-      sample_bottom <= 13'(position_bottom_next >>> 4);
+      sample_bottom <= 12'(position_bottom_next >>> 5);
       map_row_first <= row_first_next;
     end
   end
@@ -171,9 +172,9 @@ module rfc_footprint_mapper
     if (stage == 4'd2) begin
       for (int k = 0; k < LANES; k++) begin
         column_low[k] <= clamp_index(14'(sample_low[k]) - 14'sd1, map_picture_width, 3);
-        column_high[k] <= clamp_index(14'(sample_high[k]) + 14'sd2, map_picture_width, 3);
+        column_high[k] <= clamp_index(14'(signed'({sample_high[k], 1'b0})) + 14'sd2, map_picture_width, 3);
       end
-      row_last <= clamp_index(14'(sample_bottom) + 14'sd2, map_picture_height, 2);
+      row_last <= clamp_index(14'(signed'({sample_bottom, 1'b0})) + 14'sd2, map_picture_height, 2);
     end
   end
 
