@@ -20,7 +20,7 @@ SRAM read (inventory: all views)  SRAM clocks 0.30 ns ahead of their capture flo
                                   levels (doc/floorplan.rst, SRAM clock offset)
 unit logic, request queue         a size bit per picture written with the table, and the
 (``pin_data`` to ``mc_ready``,    room test with both sums formed ahead of ``push``
--0.463 ns in release 1.2)         (``rfc_request_queue``, ``rfc_register_file``)
+-0.164 ns in run 97)              (``rfc_request_queue``, ``rfc_register_file``)
 weak drivers (258 nets over       a 1.0 ns transition limit on every net in the
 1.0 ns at the top)                constraints, which the repairs meet
 register port crossing            each crossing bounded by one period of its capturing

@@ -8,8 +8,10 @@ planned by cause. Uncertainty (0.2 ns setup, 0.05 ns hold) and the 5% derates ar
 Layouts
 -------
 
-The run read the routed layouts of release 1.2 from ``/var/cache/rfc-rel12``. Release 1.2's top is
-the ECO'd top, an ECO of release 1.1's top (``rfc/``), and release 1.1's top was not timed.
+The run read the routed layouts of release 1.2, built from its commit ``0df1bcc`` with ``make
+final-rfc eco-src eco-rfc`` in a build folder of the reader's choice (``REL12`` below). Release 1.2's
+top is the ECO'd top (``eco/rfc/`` in that folder), an ECO of release 1.1's top (``rfc/``), and
+release 1.1's top was not timed.
 
 ========= ===================================================== ===================================
 level     netlist and wires                                     timing views
@@ -41,8 +43,15 @@ How it was run
 
 .. code-block:: sh
 
-   make -f tools/inventory.mk path-inventory INV_OUT=/var/cache/rfc-inv/out \
-     INV_LANE_BUILD=/var/cache/rfc-rel12/lane INV_TOP_BUILD=/var/cache/rfc-rel12/eco/rfc
+   git clone . ../rel12 && git -C ../rel12 checkout 0df1bcc
+   make -C ../rel12 final-rfc eco-src eco-rfc
+   REL12=$(realpath ../rel12/build)
+   make -f tools/inventory.mk path-inventory INV_OUT=$REL12/inventory \
+     INV_LANE_BUILD=$REL12/lane INV_TOP_BUILD=$REL12/eco/rfc
+
+The first two lines build release 1.2 as the README gives, and can be left out where such a
+build exists (``REL12`` then names its build folder). The inventory runs from this commit's
+``tools/inventory.mk`` and scripts, which time the layouts that the two folder settings name.
 
 ``scripts/path_inventory.tcl`` times one view at one corner. It writes the worst path of every
 endpoint with negative slack to ``VIEW_CORNER_setup.tsv`` and ``VIEW_CORNER_hold.tsv``, the totals to

@@ -67,7 +67,7 @@ from a report, a review or a failing test. Release 2.0 carries:
   (the locked bench is release 1.2's).
 - In the request queue, a size bit per picture written with the table, and
   the room test formed ahead of `push`, for its path from `pin_data` to
-  `mc_ready` (-0.463 ns at 6.060 ns in release 1.2). Every cycle count at
+  `mc_ready` (-0.164 ns at 6.060 ns on release 1.2's layouts, run 97). Every cycle count at
   the ports is as before; the bench's figures are the same at 6.666 ns.
 - Constraints at 6.060 ns, a 1.0 ns data transition limit, and register
   port crossings bounded by one period of their capturing clock
