@@ -155,7 +155,8 @@ proc shortlist {sram pin_x pin_y target} {
 
 # Each net of the shortlist is tried with drivers of four strengths, and the pair whose
 # arrival at the pins comes nearest to the target is kept, a net off the capture flops'
-# branch counting as 0.1 ns further. The weaker drivers add delay
+# branch counting as 0.1 ns further. A pair more than 0.08 ns off is taken only when no
+# other comes nearer, since the stage fails beyond 0.1 ns. The weaker drivers add delay
 # between the tree's levels; an edge slower than 0.15 ns at the slow corner is passed over,
 # which keeps the pins inside the typical corner's 150 ps. A driver chosen before is taken
 # out first.
@@ -196,7 +197,8 @@ proc choose_driver {sram} {
       connect_driver $sram $master $parent
       estimate_parasitics -placement
       set pin [get_pins [pin_name [lindex [dict get $::pins_by_sram $sram] 0]]]
-      set error [expr {abs([slow_arrival $pin rise] - $target) + $apart}]
+      set miss [expr {abs([slow_arrival $pin rise] - $target)}]
+      set error [expr {$miss + $apart + ($miss > 0.08 ? 1.0 : 0.0)}]
       set slew [get_property $pin slew_max_rise]
       if {$slew <= 0.15 && ($best eq "" || $error < [lindex $best 0])} {
         set best [list $error $parent $master]
