@@ -7,7 +7,9 @@ row gives the failing case, its severity, the fix that the plan or the
 specification now carries, and the test or run that covers it. Row E1 is the change of release 1.2 rather than a review finding, with
 its cases and the bench runs that cover them. Rows C1 to C12 come from the
 review of the 165 MHz clock and constraints plan of release 2.0, by a
-reader who had only the requirements and the changed plan.
+reader who had only the requirements and the changed plan. Rows S1 to S9
+come from the review of release 2.1's spare cell plan (``doc/floorplan.rst``,
+Spare cells), by a reader who had only the requirements and that plan.
 
 .. list-table::
    :header-rows: 1
@@ -318,4 +320,84 @@ reader who had only the requirements and the changed plan.
        measures, which counts SRAM clock pins (8 of 3,382 clock pins in a
        lane).
      - ``make flat-skew``
-
+   * - S1
+     - The top's share does not add up if its cells are taken from the
+       plan's 18,000: 102 clusters would then be 6 to 7 % of the top.
+     - high
+     - The share's denominator is defined as the level's placed standard
+       cells (fill, decap and antenna diodes aside, spares included) and
+       measured on the routed DEF. The top places about 53,000 cells
+       (1.08 mm2), twice its plan, so its clusters come to under 2 %.
+     - ``make spares-rfc`` and ``spares-lane`` (share checked against 1 to 2 %)
+   * - S2
+     - The 150 um reach leaves almost nothing for moves: 128 um planned,
+       12 um of cluster size and 8 um of cluster displacement that
+       nothing bounds.
+     - medium
+     - The cluster's distance from its planned centre is bounded by
+       ``SPARE_MOVE_LIMIT`` (15 um) and the placement stage fails beyond
+       it. The planner keeps centres half a cluster clear of every
+       keep-out and of the core's edge, which took the largest move from
+       12.4 um to under 5 um in the lane. The reach is measured on the
+       routed DEF, where it counts.
+     - placement stage's check; ``make spares-lane``, ``spares-rfc``
+   * - S3
+     - A two-bit state machine beside the register file needs two flops,
+       and the second is in the next cluster some 250 um away.
+     - medium
+     - The clusters of the units where fixes are likeliest hold a second
+       flop (and a third low tie); every such unit gets at least one.
+     - ``make spares-*`` (mix per cluster); the hand-off spare list
+   * - S4
+     - A fix that needs a gated clock would move a spare flop onto a
+       gated leaf, which is the unbalanced join the plan rejects, and
+       the leaf already has its eight sinks.
+     - medium
+     - An enabled register takes the cluster's ``mux2`` as a
+       hold-or-load enable driven by the gate's enable net. The plan
+       states that no spare flop runs on ``cfg_clk`` and what a fix
+       among the register port's registers must check.
+     - plan text; the metal-only stage's timing on the fixed layout
+   * - S5
+     - Centres moved onto registers put clusters among the SRAM capture
+       flops and at the channels' mouths, where the read paths and the
+       global route are tightest.
+     - medium
+     - Clusters keep 40 um from every macro corner, which covers the
+       channels' mouths. Clusters inside the channels stay, since the
+       capture flops need spares within reach; the SRAM read paths'
+       slack and the overflow are compared with release 2.0.
+     - closure runs (``runs/spares.rst``)
+   * - S6
+     - A fix's long wire to a spare input can break the antenna rule,
+       and a metal-only fix cannot add a diode.
+     - medium
+     - Such a net is repaired with metal bridges alone (the router's
+       antenna repair can do so), and sign-off's antenna check judges the
+       fixed layout. No spare diode is carried, for area.
+     - the metal-only stage
+   * - S7
+     - A fixed cluster is never flipped later, so a cell in the wrong
+       row orientation would stay wrong.
+     - low
+     - Each cell takes its own row's orientation when it is placed.
+     - sign-off's DRC and LVS
+   * - S8
+     - A measuring script that finds spares by cell, counts clock gates
+       as registers or reads an undefined area could pass without
+       proving anything.
+     - medium
+     - Spares are found by name and left out of the registers, registers
+       are the flip-flops, the distance is centre to centre, the share's
+       denominator is defined, and each cluster's mix is checked. The
+       script fails on a truncated DEF, a missing cell, a far register
+       and a share out of its limits.
+     - ``make spares-cases``
+   * - S9
+     - The scan checks and the equivalence runs could trip on flops that
+       no chain holds and whose outputs are open.
+     - low
+     - The scan checks count scan cells only, and the spare flops are not
+       scan cells. The equivalence runs are reported with the spares in.
+     - ``make check-*``, ``scan-shift-*``, ``equivalence-*``; sign-off's
+       ``equiv`` and ``rtl``

@@ -422,6 +422,113 @@ each) and ``cfg_clk`` chain 3 (121 flops), in the lane ``clk`` takes all three.
 loads a net. At the top the lanes' ``scan_en`` pins hang on a buffer of their own at the
 port, beside the root of that tree, so that they do not wait behind its levels.
 
+Spare cells
+-----------
+
+Both levels carry clusters of spare cells, so that a logic fix after tape-out changes only
+metal and via masks. A cluster holds what a small fix in this design needs, and every
+cluster holds the whole mix:
+
+================== ===== ==============================================================
+cell               count use
+================== ===== ==============================================================
+``sg13g2_dfrbp_1`` 1     a new state bit or pipeline stage (release 1.2's fix added one
+                         register); ``Q`` and ``Q_N`` give either polarity, so a bit that
+                         resets to 1 is kept inverted, and the reset pin lets the bit join
+                         the block's reset
+``sg13g2_mux2_1``  1     a load enable for that bit, or a select between an old and a
+                         new term
+``sg13g2_nand2_1`` 2     gating and decode terms in either sense, and with the inverters
+``sg13g2_nor2_1``  2     any two-input function
+``sg13g2_a21oi_1`` 1     set and clear terms of a flag in one stage, such as an enable
+``sg13g2_o21ai_1`` 1     cleared by a bad beat
+``sg13g2_xor2_1``  1     a compare, a parity or a polarity flip
+``sg13g2_inv_2``   2     polarity, or the two as a buffer
+``sg13g2_buf_4``   1     a long or heavily loaded net (release 1.2's fix needed buffers)
+``sg13g2_tiehi``   1     the flop's reset and seven more inputs
+``sg13g2_tielo``   2     the other inputs, eight each (the kit's fanout limit)
+================== ===== ==============================================================
+
+A cluster takes 183.3 um2, of which 21.8 um2 are its ties. The clusters of the units where
+fixes are likeliest (below) hold a second ``sg13g2_dfrbp_1`` and a third ``sg13g2_tielo``,
+248.6 um2 in all, so that a state machine of two bits needs one cluster. We left out the
+``and2`` and ``or2`` cells and the second flop elsewhere: with them a cluster takes 261.3 um2
+(with the four ties that its 30 inputs need), and the clusters that the reach below needs
+would then cover about 2.6 % of a lane's cells. There is no spare antenna diode. A fix whose
+long wire breaks the antenna rule is repaired with metal bridges alone, which the router's
+antenna repair can do, and sign-off's antenna check judges the result.
+
+Every register must lie within 150 um (Manhattan, centre to centre) of a spare of each
+kind. The clusters are planned after the first global placement from the registers' places
+(clock gates aside) by ``scripts/spare_plan.py``: it lays a diamond lattice of centres with
+a reach of ``SPARE_REACH`` (128 um), tries 36 offsets of it, moves centres that stand away
+from every register (over an SRAM, say) or inside a keep-out onto the nearest register
+outside the keep-outs, adds centres for registers still out of reach and drops centres
+that others make redundant, and keeps the offset with the fewest centres. The 22 um left
+cover a cluster's own size (about 17 by 11 um, so a cell's centre lies up to about 12 um
+from the cluster's), the cluster's distance from its planned centre (at most
+``SPARE_MOVE_LIMIT``, 10 um, or the stage fails) and the registers' moves in legalisation.
+The routed layout is measured, not the plan. Fixes are likeliest where the control is, so
+each of these units gets one more cluster for every ``SPARE_UNIT_REGISTERS`` (400) of its
+registers, and at least one, at the middle of its registers taken in groups along x:
+
+========= ==================================================================================
+level     units
+========= ==================================================================================
+top       register file, request queue, footprint mapper, block sequencer, tag pipeline, AXI
+          read master
+lane      unpacker, command queue, the resampler's walker
+========= ==================================================================================
+
+The lane has no sequencer of its own. Its command queue and the resampler's walker order
+its work, so they take the lane's share.
+
+``flow/common/spares.tcl`` builds each cluster in three (or four) abutting rows on free
+sites near its centre, each cell in its row's orientation, and fixes it there (``FIRM``);
+detailed placement then legalises the logic round it. Clusters keep clear of fixed cells,
+macros, hard and partial blockages, placement regions, and a square of
+``SPARE_CORNER_KEEPOUT`` (40 um) round each macro corner: the global route's worst spots
+are at the SRAMs' corners, where the channels' wires turn, and in the first trial, with a
+cluster 20 um from the north pair's south-east corner, the lane's overflow there grew from
+release 2.0's 4 tracks to 8.
+Soft blockages do not stop a cluster, since the registers in the top's corridors (the
+lanes' reset stages) and in the lanes' SRAM channels (the capture flops) need spares
+within reach.
+
+Each spare's inputs go to its cluster's ties. The ties, their nets and the spare gates are
+``dont_touch``, so the repairs neither clone a tie nor size or remove a spare. The flops
+are not, since the tree builder stops on a ``dont_touch`` sink. Their ``D`` is tied low and
+their ``RESET_B`` high, so they never reset and hold 0 after the first edge. All outputs
+stay open.
+
+The spare flops are sinks of ``clk``'s tree from the start. A metal-only fix cannot add a
+clock buffer, and a flop whose clock was tied would have to join a leaf net by metal, as an
+unbalanced load on a leaf that the tree builder filled to its eight sinks, and as a new
+sink of the tree. As sinks they are balanced now, and the fix leaves the tree as it is.
+They cost clock power, which the power report gives with the spares' share. A fix that
+needs an enabled register takes the cluster's ``mux2`` as a hold-or-load enable, driven by
+the enable net of the clock gate that the fixed logic uses, rather than moving the flop
+onto a gated leaf. No spare flop runs on ``cfg_clk``: a fix among the register port's 121
+``cfg_clk`` registers would move a ``clk`` spare's clock pin to a ``cfg_clk`` leaf by metal,
+and the 20 ns of that clock leave room for the unbalanced load's delay, though its hold
+must then be checked.
+
+The spares are made after the scan chains are stitched and are not scan cells, so no chain
+holds them, and the floorplan check and the scan shift check, which count scan cells
+(``sg13g2_sdf*``), leave them out; the scan notes (``tests/scan/README.rst``) list them.
+They are named ``spare_NNN_CELL_K`` (cluster, kit cell without its prefix, index in the
+cluster), and their tie nets after their tie cells with ``_out`` added. ``global_connect`` joins each to both
+rails when it is made, so the power-connected netlist carries them. The hand-off carries a
+list of them per level (level, instance, cell, place and orientation).
+
+``scripts/spare_cells.py`` measures the spares on each level's routed DEF: count, area, share
+of the level's standard-cell area (every placed cell of the kit's cell library except
+fill, decap and antenna diodes, spares included), and every register's distance to the
+nearest spare of each kind, with the largest and the 95th percentile. Spares are found by
+name, and registers are every flip-flop but the spares. It fails if a register is more
+than 150 um from a spare of some kind, if a cluster lacks a kind, or if the share falls
+outside 1 to 2 %.
+
 Open points
 -----------
 

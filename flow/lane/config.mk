@@ -35,7 +35,15 @@ export POST_MACRO_PLACE_TCL = $(PROJECT_DIR)/flow/common/capture_flops.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/lane/pdn.tcl
 export POST_PDN_TCL = $(PROJECT_DIR)/flow/lane/supply_pins.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/common/scan_swap.tcl
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/lane/post_global_place.tcl
+
+# spare cells: every register within SPARE_REACH um of a cluster's centre, and a cluster more
+# for each SPARE_UNIT_REGISTERS registers of the units where fixes are likeliest
+export SPARE_REACH = 128
+export SPARE_UNITS = u_unpacker u_command_queue u_resampler.u_walker
+export SPARE_UNIT_REGISTERS = 400
+export SPARE_CORNER_KEEPOUT = 40
+export SPARE_MOVE_LIMIT = 15
 
 # macros: keep-out around each, the pin channel inside an SRAM pair, and the pairs' distance
 # from the core's west edge (centre: the same room on both sides)

@@ -56,6 +56,14 @@ export PDN_TCL = $(PROJECT_DIR)/flow/rfc/pdn.tcl
 export POST_PDN_TCL = $(PROJECT_DIR)/flow/rfc/spines.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/common/scan_swap.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/rfc/post_global_place.tcl
+
+# spare cells, as in the lane
+export SPARE_REACH = 128
+export SPARE_UNITS = u_register_file u_request_side.u_request_queue u_request_side.u_footprint_mapper \
+  u_request_side.u_block_sequencer u_block_cache.u_tag_pipeline u_block_cache.u_read_master
+export SPARE_UNIT_REGISTERS = 400
+export SPARE_CORNER_KEEPOUT = 40
+export SPARE_MOVE_LIMIT = 15
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/rfc/regions.tcl
 export REGION_WIDTH = 60
 export REGION_KEEPOUT = 5

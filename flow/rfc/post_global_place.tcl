@@ -1,4 +1,4 @@
-# After the first global placement: scan chains, then the shared ties by the die's ends
+# After the first global placement: scan chains, the shared ties by the die's ends, spares
 source $::env(PROJECT_DIR)/flow/common/scan_stitch.tcl
 
 # Shared ties
@@ -28,3 +28,6 @@ foreach net [$block getNets] {
   incr moved
 }
 puts "ties: $moved shared ties moved above their pins"
+
+# Spare cells
+source $::env(PROJECT_DIR)/flow/common/spares.tcl
