@@ -92,7 +92,8 @@ SYNTH_DONT_USE = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13
 FLOORPLAN_SCRIPTS = $(filter-out %/pre_cts.tcl %/post_cts.tcl,$(wildcard $(PROJECT_DIR)/flow/$(LEVEL)/*.tcl)) $(addprefix $(PROJECT_DIR)/flow/common/, \
   tracks.tcl fastroute.tcl capture_flops.tcl scan_swap.tcl write_def.tcl)
 # The level's own scripts count for placement too, since its placement hooks are among them.
-PLACE_SCRIPTS = $(addprefix $(PROJECT_DIR)/flow/common/,scan_stitch.tcl report_place.tcl) \
+PLACE_SCRIPTS = $(addprefix $(PROJECT_DIR)/flow/common/,scan_stitch.tcl spares.tcl report_place.tcl) \
+  $(PROJECT_DIR)/scripts/spare_plan.py \
   $(filter-out %/pre_cts.tcl %/post_cts.tcl,$(wildcard $(PROJECT_DIR)/flow/$(LEVEL)/*.tcl))
 
 ORFS = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
