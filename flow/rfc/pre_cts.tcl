@@ -16,14 +16,18 @@ set clock_net [[$::block findBTerm clk] getNet]
 # 0.7 ns after their gate, the block's latest sinks. Such a gate gets a copy for each group
 # of at most 32 nearby registers, placed at the group's centre, on the same clock and enables,
 # so each copy's tree is shallow.
+# With CLOCK_GATE_SPLIT=0 every gate stays whole, so that the routed netlist's gates match
+# the RTL's one to one, and the deep trees that the copies avoid come back.
 set split_size 32
 set split_span 250.0
+set split_gates [expr {![info exists ::env(CLOCK_GATE_SPLIT)] || $::env(CLOCK_GATE_SPLIT) ne "0"}]
+set gates [expr {$split_gates ? [$::block getInsts] : {}}]
 set copies 0
 proc sink_xy {iterm} {
   set box [[$iterm getInst] getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
 }
-foreach gate [$::block getInsts] {
+foreach gate $gates {
   if {![string match *lgcp* [[$gate getMaster] getName]]} continue
   set output [[$gate findITerm GCLK] getNet]
   if {$output eq "NULL"} continue
