@@ -217,7 +217,7 @@ endef
 $(STAMPS)/cts.stamp: $(OUT)/place.odb
 $(STAMPS)/cts.stamp: STAMP_INPUTS = $(OUT)/place.odb $(OUT)/place.sdc $(SDC_FILE) $(ROUTE_SCRIPTS) \
   $(PROJECT_DIR)/flow/$(LEVEL)/config.mk $(SLOW_LIBS) $(FAST_LIBS)
-$(STAMPS)/cts.stamp: STAMP_TEXT = $(TOOL_VERSIONS) $(ORFS) $(LAYOUT_ENV)
+$(STAMPS)/cts.stamp: STAMP_TEXT = $(TOOL_VERSIONS) $(ORFS) $(LAYOUT_ENV) $(if $(filter rfc,$(LEVEL)),CLOCK_GATE_SPLIT=$(CLOCK_GATE_SPLIT))
 
 $(OUT)/cts.odb: $(STAMPS)/cts.stamp
 	date +%s > $(OUT)/cts.start
