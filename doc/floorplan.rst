@@ -329,7 +329,14 @@ spread for the top. At the top, a clock gate whose registers the placer spread o
 than 250 um is split before the tree is built: a copy of the gate, on the same clock and
 enables, for each group of at most 32 nearby registers, placed at the group's centre. The
 dispatcher's records, 130 registers over 600 um behind one gate, had arrived 0.7 ns after
-it, the latest sinks of the block. After the top's
+it, the latest sinks of the block. With ``CLOCK_GATE_SPLIT=0`` in the top's configuration
+the gates stay whole, so that the routed netlist's clock gates match the RTL's one to one.
+A build so of commit ``4462d96`` gave a block spread of 0.602, 0.393 and 0.299 ns at the
+slow, typical and fast corners (release 2.0, with 142 copies: 0.640, 0.374 and 0.235 ns),
+with a dispatcher record still the latest sink at the slow corner, and flat timing of
++0.125 ns setup at the slow corner and +0.087 ns hold at the fast one. With the gates split,
+the same sources give release 2.0's routed netlist byte for byte. Only the uncopied netlist
+is proved by the equivalence checker (``tools/README.rst``). After the top's
 repair, delay cells ahead of the centre buffer (or ahead of every lane driver alike,
 should the top be late) bring the middle of the top's own spread to the middle of the
 lanes' spread, which keeps the spread over the whole block least. ``make flat-skew``
