@@ -331,7 +331,7 @@ enables, for each group of at most 32 nearby registers, placed at the group's ce
 dispatcher's records, 130 registers over 600 um behind one gate, had arrived 0.7 ns after
 it, the latest sinks of the block. With ``CLOCK_GATE_SPLIT=0`` in the top's configuration
 the gates stay whole, so that the routed netlist's clock gates match the RTL's one to one.
-A build so of commit ``4462d96`` gave a block spread of 0.602, 0.393 and 0.299 ns at the
+A build so of commit ``57c6513`` (release 2.0 with the gates whole) gave a block spread of 0.602, 0.393 and 0.299 ns at the
 slow, typical and fast corners (release 2.0, with 142 copies: 0.640, 0.374 and 0.235 ns),
 with a dispatcher record still the latest sink at the slow corner, and flat timing of
 +0.125 ns setup at the slow corner and +0.087 ns hold at the fast one. With the gates split,
