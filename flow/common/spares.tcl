@@ -81,7 +81,8 @@ foreach region [$block getRegions] {
   }
 }
 
-# Wherever no row stands: below, between and above the rows and beside their segments
+# Wherever no row stands: below, between and above the rows, beside their segments and
+# outside the die
 set die [$block getDieArea]
 set top [$die yMin]
 foreach y $row_heights {
@@ -96,6 +97,11 @@ foreach y $row_heights {
   set top [expr {$y + $row_height}]
 }
 lappend keepouts [list [$die xMin] $top [$die xMax] [$die yMax]]
+set far [expr {1000 * $dbu}]
+lappend keepouts [list [expr {[$die xMin] - $far}] [expr {[$die yMin] - $far}] [$die xMin] [expr {[$die yMax] + $far}]] \
+  [list [$die xMax] [expr {[$die yMin] - $far}] [expr {[$die xMax] + $far}] [expr {[$die yMax] + $far}]] \
+  [list [$die xMin] [expr {[$die yMin] - $far}] [$die xMax] [$die yMin]] \
+  [list [$die xMin] [$die yMax] [$die xMax] [expr {[$die yMax] + $far}]]
 
 # Fixed cells are kept clear as well: the lanes' reset stages and the shared ties crowd the
 # top's north corridor.
