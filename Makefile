@@ -44,8 +44,9 @@ ci:
 # Whole sign-off from a clean checkout: both levels are built and signed off, lane first, then
 # the project's own checks run on the sign-off runs and the documents are generated from them.
 # Every check runs, and the target fails if any did.
-SIGNOFF_CHECKS = supply-lane supply-rfc flat-timing flat-skew flat-clock-parts trunks-lane trunks-rfc \
-  handoff scan-shift-lane scan-shift-rfc four-state-rtl four-state-final sim slow-nets doc-pins exit-report
+SIGNOFF_CHECKS = supply-lane supply-rfc flat-timing flat-skew flat-clock-parts sram-offsets trunks-lane trunks-rfc \
+  spares-lane spares-rfc handoff scan-shift-lane scan-shift-rfc four-state-rtl four-state-final sim slow-nets \
+  doc-pins exit-report
 signoff: prerequisites
 	$(MAKE) final-rfc
 	mkdir -p $(BUILD)/checks
@@ -96,8 +97,10 @@ doc-example:
 include tools/tools.mk
 include tools/sim.mk
 include tools/flat.mk
+include tools/offsets.mk
 include tools/handoff.mk
 include scripts/supply.mk
+include scripts/spares.mk
 -include model/model.mk
 
 clean:

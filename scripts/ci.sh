@@ -53,8 +53,10 @@ for level in lane rfc; do
   run_step check-grt-$level python3 scripts/check_stage.py build/$level/grt_summary.txt flow-$level-grt signoff/pending
   run_step check-route-$level python3 scripts/check_stage.py build/$level/final_summary.txt flow-$level-final signoff/pending
   run_step trunks-$level make trunks-$level THREADS="$threads"
+  run_step spares-$level make spares-$level
 done
 run_step trunks-cases make trunks-test-lane THREADS="$threads"
+run_step spares-cases make spares-cases
 
 # Hand-off views of both levels and their read-back, with the top built here. The tap
 # table needs a whole sign-off run's drop results, which CI has none of, so it is left
