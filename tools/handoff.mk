@@ -58,7 +58,7 @@ comma = ,
 # release are settings.
 TOP_BUILD ?= $(BUILD_DIR)/rfc
 SIGNOFF_TOP ?= rfc
-TOP_RELEASE ?= release 2.0
+TOP_RELEASE ?= release 2.1
 OUT = $(abspath $(if $(filter rfc,$(LEVEL)),$(TOP_BUILD),$(BUILD_DIR)/$(LEVEL)))
 HANDOFF_STAGE ?= final
 ABSTRACT_STAGE ?= $(HANDOFF_STAGE)
@@ -107,7 +107,7 @@ MODES = func shift
 HANDOFF_FILES = $(DESIGN_NAME).gds $(DESIGN_NAME).lef $(foreach corner,$(CORNERS_OUT),$(DESIGN_NAME)_$(corner).lib) \
   $(DESIGN_NAME).v $(foreach corner,$(CORNERS_OUT),$(DESIGN_NAME)_$(corner).spef) \
   $(foreach mode,$(MODES),$(foreach corner,$(CORNERS_OUT),$(DESIGN_NICKNAME)_$(mode)_$(corner).sdc)) \
-  $(if $(filter rfc,$(LEVEL)),$(if $(filter 1,$(HANDOFF_WITH_TAPS)),taps.csv))
+  $(if $(filter rfc,$(LEVEL)),$(if $(filter 1,$(HANDOFF_WITH_TAPS)),taps.csv)) $(DESIGN_NAME)_spares.csv
 
 $(HANDOFF)/$(DESIGN_NAME).gds: $(OUT)/$(HANDOFF_STAGE).gds
 	mkdir -p $(@D)
@@ -154,6 +154,15 @@ $(HANDOFF)/taps.csv: FORCE
 
 .PHONY: FORCE
 FORCE:
+
+# Spare cells: level, instance, cell, place and orientation, from the routed DEF. The script
+# also checks the spares' mix, reach and share, and the list is not written if one fails.
+$(HANDOFF)/$(DESIGN_NAME)_spares.csv: $(OUT)/$(HANDOFF_STAGE).def $(PROJECT_DIR)/scripts/spare_cells.py
+	mkdir -p $(@D) $(HANDOFF_WORK)
+	$(PYTHON) $(PROJECT_DIR)/scripts/spare_cells.py --def $< --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	  --level $(DESIGN_NICKNAME) --list $@.new --report $(HANDOFF_WORK)/spares.txt > /dev/null \
+	  || { cat $(HANDOFF_WORK)/spares.txt; exit 1; }
+	mv $@.new $@
 
 # Every instance, fillers and taps included, with both rails, held to the LEF's supply pins
 $(HANDOFF)/$(DESIGN_NAME).v: $(DB)
@@ -221,14 +230,18 @@ endif
 # Manifest: each file with its stage, the commit it comes from, its size and SHA-256. A
 # layout file comes from the last commit before its stage was written, since the build does
 # not record one; constraints come from the commit checked out now.
+# A sign-off run with --record rewrites runs/signoff.csv before the hand-off is collected; that
+# file alone leaves the commit named clean, and the manifest's first line says it changed.
 GIT = git -C $(PROJECT_DIR)
-HEAD_COMMIT := $(shell $(GIT) rev-parse --short=12 HEAD)$(if $(shell $(GIT) status --porcelain --untracked-files=no),+modified)
+CHANGED_FILES := $(shell $(GIT) status --porcelain --untracked-files=no | cut -c4-)
+HEAD_COMMIT := $(shell $(GIT) rev-parse --short=12 HEAD)$(if $(filter-out runs/signoff.csv,$(CHANGED_FILES)),+modified)
+RECORD_NOTE = $(if $(filter runs/signoff.csv,$(CHANGED_FILES)), (runs/signoff.csv rewritten by the sign-off record))
 commit_before = $(shell $(GIT) log -1 --format=%h --abbrev=12 --before=@$$(stat -L -c %Y $(1)))
 MANIFEST_TITLE = $(DESIGN_NAME)$(if $(filter rfc,$(LEVEL)),: $(TOP_RELEASE)$(comma) from $(patsubst $(PROJECT_DIR)/%,%,$(OUT))$(comma)) \
   at $(HANDOFF_STAGE)$(if $(filter-out $(HANDOFF_STAGE),$(ABSTRACT_STAGE)),$(comma) \
   abstract views from $(ABSTRACT_STAGE))
 $(HANDOFF)/MANIFEST: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
-	{ echo "# $(MANIFEST_TITLE), collected at $(HEAD_COMMIT): file, stage, commit, bytes, sha256"; \
+	{ echo "# $(MANIFEST_TITLE), collected at $(HEAD_COMMIT)$(RECORD_NOTE): file, stage, commit, bytes, sha256"; \
 	  $(if $(filter rfc,$(LEVEL)),$(if $(filter 1,$(HANDOFF_WITH_TAPS)),,echo "# taps.csv left out: no sign-off run to take the tap currents from";)) \
 	  cd $(HANDOFF) && for file in $(HANDOFF_FILES); do \
 	    case $$file in \
