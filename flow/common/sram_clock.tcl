@@ -155,15 +155,31 @@ proc shortlist {sram pin_x pin_y target} {
 
 # Each net of the shortlist is tried with drivers of four strengths, and the pair whose
 # arrival at the pins comes nearest to the target is kept, a net off the capture flops'
-# branch counting as 0.1 ns further. A pair more than 0.08 ns off is taken only when no
-# other comes nearer, since the stage fails beyond 0.1 ns. The weaker drivers add delay
-# between the tree's levels; an edge slower than 0.15 ns at the slow corner is passed over,
-# which keeps the pins inside the typical corner's 150 ps. A driver chosen before is taken
-# out first.
+# branch counting as 0.1 ns further. Where no pair comes within 0.05 ns, the weakest buffer
+# and a weak buffer or a delay cell ahead of a buffer are tried too, since with the top's
+# clock gates whole the tag SRAM's best buffer came 0.11 ns early and a delay cell alone
+# drove its pin too slowly. A pair more than 0.08 ns off is taken only when no other comes
+# nearer, since the stage fails beyond 0.1 ns. An edge slower than 0.15 ns at the slow
+# corner is passed over, which keeps the pins inside the typical corner's 150 ps, and so is a
+# driver that slows its net's own edge past 0.2 ns: two buf_16 drivers on a net of a buf_1 took
+# its edge to 0.49 ns and the registers below it 0.4 ns later, the top's latest. A driver
+# chosen before is taken out first. The target is taken again with each driver in place,
+# since a driver on the capture flops' branch loads their clock too.
 proc connect_driver {sram master parent} {
   lassign [dict get $::spots $sram] pin_x pin_y y
   set name [dict get $::names $sram]
-  set driver [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+  set masters [split $master +]
+  if {[llength $masters] == 2} {
+    set delay [odb::dbInst_create $::block [[ord::get_db] findMaster [lindex $masters 0]] ${name}_delay]
+    foreach iterm [$delay getITerms] {
+      if {[$iterm isInputSignal]} { $iterm connect [$::block findNet $parent] }
+      if {[$iterm isOutputSignal]} { $iterm connect [$::block findNet ${name}_delayed] }
+    }
+    $delay setLocation [expr {round($pin_x)}] [expr {round($y)}]
+    $delay setPlacementStatus PLACED
+    set parent ${name}_delayed
+  }
+  set driver [odb::dbInst_create $::block [[ord::get_db] findMaster [lindex $masters end]] $name]
   foreach iterm [$driver getITerms] {
     if {[$iterm isInputSignal]} { $iterm connect [$::block findNet $parent] }
     if {[$iterm isOutputSignal]} { $iterm connect [$::block findNet ${name}_out] }
@@ -176,39 +192,70 @@ proc connect_driver {sram master parent} {
   return $driver
 }
 proc remove_driver {sram} {
-  set driver [$::block findInst [dict get $::names $sram]]
+  set name [dict get $::names $sram]
+  set driver [$::block findInst $name]
   if {$driver eq "NULL"} return
   foreach iterm [dict get $::pins_by_sram $sram] {
     $iterm disconnect
   }
   odb::dbInst_destroy $driver
+  set delay [$::block findInst ${name}_delay]
+  if {$delay ne "NULL"} { odb::dbInst_destroy $delay }
 }
 proc choose_driver {sram} {
   remove_driver $sram
   lassign [dict get $::spots $sram] pin_x pin_y
-  set target [target_of $sram]
-  set shortlist [shortlist $sram $pin_x $pin_y $target]
+  set shortlist [shortlist $sram $pin_x $pin_y [target_of $sram]]
   if {![llength $shortlist]} { error "no ungated tree net reaches within 400 um of $sram's clock pins" }
   set best ""
+  set trials {}
+  set parent_slews {}
   foreach entry $shortlist {
-    lassign $entry predicted parent inverted apart
-    foreach strength {16 8 4 2} {
-      set master [expr {$inverted ? "sg13g2_inv_$strength" : "sg13g2_buf_$strength"}]
-      connect_driver $sram $master $parent
-      estimate_parasitics -placement
-      set pin [get_pins [pin_name [lindex [dict get $::pins_by_sram $sram] 0]]]
-      set miss [expr {abs([slow_arrival $pin rise] - $target)}]
-      set error [expr {$miss + $apart + ($miss > 0.08 ? 1.0 : 0.0)}]
-      set slew [get_property $pin slew_max_rise]
-      if {$slew <= 0.15 && ($best eq "" || $error < [lindex $best 0])} {
-        set best [list $error $parent $master]
+    dict set parent_slews [lindex $entry 1] [edge_of [lindex $entry 1]]
+  }
+  foreach kind {drivers delays} {
+    if {$kind eq "delays" && $best ne "" && [lindex $best 1] <= 0.05} break
+    foreach entry $shortlist {
+      lassign $entry predicted parent inverted apart
+      if {$kind eq "drivers"} {
+        set masters [expr {$inverted ? {inv_16 inv_8 inv_4 inv_2} : {buf_16 buf_8 buf_4 buf_2}}]
+      } elseif {$inverted} {
+        continue
+      } else {
+        set masters {buf_1 buf_2+buf_8 buf_1+buf_8 dlygate4sd1_1+buf_8 dlygate4sd2_1+buf_8 dlygate4sd3_1+buf_8}
       }
-      remove_driver $sram
+      foreach master $masters {
+        set master [join [lmap cell [split $master +] { string cat sg13g2_ $cell }] +]
+        connect_driver $sram $master $parent
+        estimate_parasitics -placement
+        set pin [get_pins [pin_name [lindex [dict get $::pins_by_sram $sram] 0]]]
+        set miss [expr {abs([slow_arrival $pin rise] - [target_of $sram])}]
+        set error [expr {$miss + $apart + ($miss > 0.08 ? 1.0 : 0.0)}]
+        set slew [get_property $pin slew_max_rise]
+        set parent_slew [edge_of $parent]
+        lappend trials [list $miss $parent $master $slew]
+        if {$slew <= 0.15 && $parent_slew <= max(0.2, [dict get $parent_slews $parent]) \
+          && ($best eq "" || $error < [lindex $best 0])} {
+          set best [list $error $miss $parent $master]
+        }
+        remove_driver $sram
+      }
+    }
+  }
+  if {$best eq "" || [lindex $best 1] > 0.05} {
+    foreach trial [lrange [lsort -real -index 0 $trials] 0 5] {
+      puts [format "%s: tried %s on %s, %.3f ns off, edge %.3f ns" $sram [lindex $trial 2] [lindex $trial 1] \
+        [lindex $trial 0] [lindex $trial 3]]
     }
   }
   if {$best eq ""} { error "no driver of the shortlist gives $sram's clock pins an edge within 0.15 ns" }
-  lassign $best error parent master
+  lassign $best error miss parent master
   connect_driver $sram $master $parent
+}
+proc edge_of {net} {
+  set driver [driver_of [$::block findNet $net]]
+  set pin [get_pins [pin_name $driver]]
+  expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}
 }
 proc built_offset {sram} {
   set pin [get_pins [pin_name [lindex [dict get $::pins_by_sram $sram] 0]]]
@@ -238,6 +285,7 @@ foreach sram [dict keys $::pins_by_sram] {
   dict set ::spots $sram [list $pin_x $pin_y $y]
   dict set ::names $sram clkbuf_sram_$count
   [odb::dbNet_create $block clkbuf_sram_${count}_out] setSigType CLOCK
+  [odb::dbNet_create $block clkbuf_sram_${count}_delayed] setSigType CLOCK
   incr count
 }
 
@@ -254,6 +302,10 @@ for {set round 0} {$round < 2} {incr round} {
       choose_driver $sram
     }
   }
+}
+foreach sram [dict keys $::pins_by_sram] {
+  set delayed [$block findNet [dict get $::names $sram]_delayed]
+  if {![llength [$delayed getITerms]]} { odb::dbNet_destroy $delayed }
 }
 global_connect
 estimate_parasitics -placement
@@ -274,6 +326,9 @@ foreach sram [dict keys $::pins_by_sram] {
   puts [format "%s: %s (%s) on %s, %.3f ns ahead of its capture flops (target %.3f)" $sram \
     [$driver getName] [[$driver getMaster] getName] [[$input getNet] getName] $built $planned]
   set_dont_touch [get_cells [$driver getName]]
+  if {[$block findInst [$driver getName]_delay] ne "NULL"} {
+    set_dont_touch [get_cells [$driver getName]_delay]
+  }
 }
 puts [format "SRAM clock drivers: %d, offsets %.3f to %.3f ns (planned %.3f, within %.3f of the latest register %.3f ns)" \
   $count [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $offset $::env(SRAM_CLOCK_SPREAD) [latest_register]]
