@@ -409,6 +409,17 @@ measured on, so an SRAM more than 0.05 ns off its target once all stand is chose
 twice at most. The drivers are then kept from the repairs, and the stage fails if any
 SRAM ends more than 0.1 ns from its target.
 
+Release 2.1 added three rules, each after a run in which the choice failed
+(``runs/spares.rst``). A pair more than 0.08 ns off its target is taken only when no other
+comes nearer, even off the capture branch (run 117). The target is taken again with each
+trial driver in place, since a driver on the capture flops' branch loads their clock too
+(run 127). And a driver may not slow its net's own edge past 0.2 ns at the slow corner: in
+run 132 two drivers of strength 16 hung on a net of a ``buf_1`` took that net's edge to
+0.49 ns and the clock gate below it 0.4 ns later, which made that gate's registers the top's
+latest and, through the spread bound, held every top SRAM to an offset of 0 to 0.1 ns. Where
+no pair comes within 0.05 ns, a ``buf_1`` and a weak buffer or delay cell ahead of a
+``buf_8`` are tried as well.
+
 ``cfg_clk`` enters on the west edge with the register port and runs along the north
 corridor's band to the register port in the top centre, whose 121 scan flops and
 synchroniser stages are its only loads.
@@ -458,7 +469,10 @@ cell               count use
 
 A cluster takes 183.3 um2, of which 21.8 um2 are its ties. The clusters of the units where
 fixes are likeliest (below) hold a second ``sg13g2_dfrbp_1`` and a third ``sg13g2_tielo``,
-248.6 um2 in all, so that a state machine of two bits needs one cluster. We left out the
+248.6 um2 in all, so that a state machine of two bits needs one cluster. At the top, whose
+spare flops have their clocks tied (below), one more ``sg13g2_tielo`` takes the clocks, and a
+cluster takes 190.6 um2 (243.2 um2 with the second flop, whose pins the four ties still
+cover). We left out the
 ``and2`` and ``or2`` cells and the second flop elsewhere: with them a cluster takes 261.3 um2
 (with the four ties that its 30 inputs need), and the clusters that the reach below needs
 would then cover about 2.6 % of a lane's cells. There is no spare antenna diode. A fix whose
@@ -508,17 +522,31 @@ are not, since the tree builder stops on a ``dont_touch`` sink. Their ``D`` is t
 their ``RESET_B`` high, so they never reset and hold 0 after the first edge. All outputs
 stay open.
 
-The spare flops are sinks of ``clk``'s tree from the start. A metal-only fix cannot add a
-clock buffer, and a flop whose clock was tied would have to join a leaf net by metal, as an
-unbalanced load on a leaf that the tree builder filled to its eight sinks, and as a new
-sink of the tree. As sinks they are balanced now, and the fix leaves the tree as it is.
-They cost clock power, which the power report gives with the spares' share. A fix that
-needs an enabled register takes the cluster's ``mux2`` as a hold-or-load enable, driven by
-the enable net of the clock gate that the fixed logic uses, rather than moving the flop
-onto a gated leaf. No spare flop runs on ``cfg_clk``: a fix among the register port's 121
-``cfg_clk`` registers would move a ``clk`` spare's clock pin to a ``cfg_clk`` leaf by metal,
-and the 20 ns of that clock leave room for the unbalanced load's delay, though its hold
-must then be checked.
+In the lane the spare flops are sinks of ``clk``'s tree from the start. A metal-only fix
+cannot add a clock buffer, and a flop whose clock was tied would have to join a leaf net by
+metal, as an unbalanced load on a leaf that the tree builder filled to its eight sinks, and
+as a new sink of the tree. As sinks they are balanced now, and the fix leaves the tree as it
+is. They cost clock power, which the power report gives with the spares' share.
+
+At the top the spare flops have their clocks tied low like their data
+(``SPARE_FLOP_CLOCK``). The top's clusters are spread evenly over the top centre and the
+corridors, up to 2 mm from the centre buffer that drives the top's own tree, while its
+registers gather round the cache and the request side, so as sinks they would draw the
+tree's branches out to places that hold few registers, and pay clock power at 165 MHz for
+flops that hold 0. With the SRAM clock drivers chosen as they now are (SRAM clock offset,
+below), both ways met timing at the top; the tied build's global route ended with 1 track
+of overflow, release 2.0's figure, and the build with sinks with 2 (``runs/spares.rst``,
+runs 133 and 135). A fix at the top that needs a spare flop connects its clock pin to the
+nearest leaf net of the registers that it works with, which adds one load to that leaf,
+and the fix's timing and the frozen check's ``clock_tree`` item (with the flop listed under
+``except``) judge it.
+
+A fix that needs an enabled register takes the cluster's ``mux2`` as a hold-or-load enable,
+driven by the enable net of the clock gate that the fixed logic uses, rather than moving the
+flop onto a gated leaf. No spare flop runs on ``cfg_clk``: a fix among the register port's
+121 ``cfg_clk`` registers connects a spare flop to a ``cfg_clk`` leaf by metal, and the
+20 ns of that clock leave room for the unbalanced load's delay, though its hold must then
+be checked.
 
 The spares are made after the scan chains are stitched and are not scan cells, so no chain
 holds them, and the floorplan check and the scan shift check, which count scan cells

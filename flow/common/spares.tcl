@@ -26,12 +26,28 @@ set kinds [dict create reach {
   {dfrbp_1 tiehi}
   {mux2_1 xor2_1 buf_4 a21oi_1 tielo}
   {nand2_1 nand2_1 nor2_1 nor2_1 o21ai_1 inv_2 inv_2 tielo}
+} tied {
+  {dfrbp_1 tiehi tielo}
+  {mux2_1 xor2_1 buf_4 a21oi_1 tielo}
+  {nand2_1 nand2_1 nor2_1 nor2_1 o21ai_1 inv_2 inv_2 tielo}
 } unit {
   {dfrbp_1 tiehi}
   {mux2_1 xor2_1 buf_4 a21oi_1 tielo}
   {nand2_1 nand2_1 nor2_1 nor2_1 o21ai_1 inv_2 inv_2 tielo}
   {dfrbp_1 tielo}
 }]
+
+# SPARE_FLOP_CLOCK is "tree" where the spare flops are sinks of clk's tree, or "tied" where
+# their clocks are tied low like their data (doc/floorplan.rst gives each level's reason).
+set tied_clocks [expr {$::env(SPARE_FLOP_CLOCK) eq "tied"}]
+if {!$tied_clocks && $::env(SPARE_FLOP_CLOCK) ne "tree"} {
+  error "spares: SPARE_FLOP_CLOCK is $::env(SPARE_FLOP_CLOCK), not tree or tied"
+}
+if {$tied_clocks} {
+  dict set kinds reach [dict get $kinds tied]
+  dict set kinds unit [concat [dict get $kinds tied] [list {dfrbp_1}]]
+}
+dict unset kinds tied
 set cluster_width 0
 dict for {kind rows_of_cells} $kinds {
   foreach cells $rows_of_cells {
@@ -53,8 +69,8 @@ set row_heights [lsort -integer [dict keys $rows]]
 set row_height [expr {[lindex $row_heights 1] - [lindex $row_heights 0]}]
 set site_width [lindex [dict get $rows [lindex $row_heights 0]] 0 3]
 
-# Macros, hard and partial blockages, placement regions, everywhere without rows and
-# the corners of every macro are kept clear. The global route's worst spots are at the SRAMs'
+# Macros, hard blockages, partial blockages with the corner margin round them, placement
+# regions, everywhere without rows and the corners of every macro are kept clear. The global route's worst spots are at the SRAMs'
 # corners, where the channels' wires turn, and a cluster beside one grew the lane's overflow
 # there. Soft blockages do not stop a cluster, since the corridors' and channels' registers
 # need spares within reach.
@@ -73,7 +89,9 @@ foreach inst [$block getInsts] {
 foreach blockage [$block getBlockages] {
   if {[$blockage isSoft]} continue
   set box [$blockage getBBox]
-  lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  set margin [expr {[$blockage getMaxDensity] > 0 ? $corner : 0}]
+  lappend keepouts [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
 }
 foreach region [$block getRegions] {
   foreach box [$region getBoundaries] {
@@ -223,8 +241,10 @@ while {[gets $centres line] >= 0} {
       foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
         if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} continue
-        if {[$mterm getName] eq "CLK"} {
+        if {[$mterm getName] eq "CLK" && !$tied_clocks} {
           $iterm connect $clock_net
+        } elseif {[$mterm getName] eq "CLK"} {
+          lappend data $iterm
         } elseif {[$mterm getName] eq "RESET_B"} {
           lappend resets $iterm
         } elseif {[$mterm getName] eq "D"} {

@@ -44,6 +44,8 @@ export SPARE_UNITS = u_unpacker u_command_queue u_resampler.u_walker
 export SPARE_UNIT_REGISTERS = 400
 export SPARE_CORNER_KEEPOUT = 40
 export SPARE_MOVE_LIMIT = 15
+# spare flops as sinks of the lane's tree
+export SPARE_FLOP_CLOCK = tree
 
 # macros: keep-out around each, the pin channel inside an SRAM pair, and the pairs' distance
 # from the core's west edge (centre: the same room on both sides)

@@ -57,6 +57,10 @@ export POST_PDN_TCL = $(PROJECT_DIR)/flow/rfc/spines.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/common/scan_swap.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/rfc/post_global_place.tcl
 
+# density (%) beside the tag SRAM's ends (flow/rfc/macros.tcl); 50 in release 2.0, lowered
+# for the spare cells' share
+export TAG_BAND_DENSITY = 40
+
 # spare cells, as in the lane
 export SPARE_REACH = 128
 export SPARE_UNITS = u_register_file u_request_side.u_request_queue u_request_side.u_footprint_mapper \
@@ -64,6 +68,8 @@ export SPARE_UNITS = u_register_file u_request_side.u_request_queue u_request_si
 export SPARE_UNIT_REGISTERS = 400
 export SPARE_CORNER_KEEPOUT = 40
 export SPARE_MOVE_LIMIT = 15
+# spare flops with their clocks tied low (doc/floorplan.rst, Spare cells)
+export SPARE_FLOP_CLOCK = tied
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/rfc/regions.tcl
 export REGION_WIDTH = 60
 export REGION_KEEPOUT = 5

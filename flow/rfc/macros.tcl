@@ -76,12 +76,12 @@ keepout [lindex $tag 0]
 # The tag SRAM's pins line its lower edge, and the wires of the pins near its ends turn round
 # its lower corners, past the register file's picture table with its 1,280 outputs to the
 # footprint mapper west of it. The global route overflowed at the south-west corner in every
-# run at 6.060 ns, and once at its north-west corner, so cells are held to half the density
+# run at 6.060 ns, and once at its north-west corner, so cells are held to TAG_BAND_DENSITY
 # in a band 60 um wide beside each end, from 60 um below the SRAM to 60 um above it. The
 # capture flops, fixed in front of the pins before global placement, keep out of the bands.
 foreach {x0 x1} [list [expr {$tag_x - $keepout_x - 60}] [expr {$tag_x - $keepout_x}] \
   [expr {$tag_x + $tag_w + $keepout_x}] [expr {$tag_x + $tag_w + $keepout_x + 60}]] {
-  create_blockage -max_density 50 -region [list $x0 [expr {$tag_y - 60}] $x1 [expr {$tag_y + $tag_h + 60}]]
+  create_blockage -max_density $::env(TAG_BAND_DENSITY) -region [list $x0 [expr {$tag_y - 60}] $x1 [expr {$tag_y + $tag_h + 60}]]
 }
 
 # Corridors and channels keep out logic in global placement; buffers, repeaters and the
