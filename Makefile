@@ -45,8 +45,8 @@ ci:
 # the project's own checks run on the sign-off runs and the documents are generated from them.
 # Every check runs, and the target fails if any did.
 SIGNOFF_CHECKS = supply-lane supply-rfc flat-timing flat-skew flat-clock-parts sram-offsets trunks-lane trunks-rfc \
-  spares-lane spares-rfc handoff scan-shift-lane scan-shift-rfc four-state-rtl four-state-final sim slow-nets \
-  doc-pins exit-report
+  spares-lane spares-rfc equivalence-final-lane equivalence-final-rfc handoff scan-shift-lane scan-shift-rfc \
+  four-state-rtl four-state-final sim slow-nets doc-pins exit-report
 signoff: prerequisites
 	$(MAKE) final-rfc
 	mkdir -p $(BUILD)/checks
@@ -59,6 +59,11 @@ signoff: prerequisites
 	  echo "$$result $$check $$(( $$(date +%s) - start ))s" | tee -a $(BUILD)/checks/summary.txt; \
 	done; \
 	exit $$status
+
+# The routed netlists against the RTL in the equivalence checker, as the placed ones in CI
+.PHONY: equivalence-final-lane equivalence-final-rfc
+equivalence-final-lane equivalence-final-rfc:
+	$(MAKE) $(@:equivalence-final-%=equivalence-%) EQ_STAGE=final
 
 # Programs and Python packages that sign-off calls, looked for before its long build. The
 # install commands are those of .ci/run; the other commands are the machine's own.

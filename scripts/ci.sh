@@ -57,6 +57,17 @@ for level in lane rfc; do
 done
 run_step trunks-cases make trunks-test-lane THREADS="$threads"
 run_step spares-cases make spares-cases
+run_step equivalence-final-lane make equivalence-final-lane THREADS="$threads"
+run_step equivalence-final-rfc make equivalence-final-rfc THREADS="$threads"
+
+# A metal-only fix on the routed lane: an inverter pair from the nearest spare cluster on one
+# net, which sign-off's frozen check (base layers kept) and equivalence check must pass, and
+# the edit lists that the stage must refuse
+run_step metal-only-lane bash -c "python3 tests/cases/metal_only/make_inverter_pair.py --def build/lane/final.def \
+  --net 'u_resampler.g_unit\[3\].u_filter.outer_right_q\[7\]' --out build/lane/metal_only_edits.list \
+  && make -f tools/metal_only.mk metal-only-lane METAL_ONLY_EDITS=build/lane/metal_only_edits.list"
+run_step metal-only-signoff signoff run signoff/lane_metal_only.toml --only frozen,equiv --out "$out/metal-only"
+run_step metal-only-cases make -f tools/metal_only.mk metal-only-cases-lane
 
 # Hand-off views of both levels and their read-back, with the top built here. The tap
 # table needs a whole sign-off run's drop results, which CI has none of, so it is left
