@@ -134,7 +134,7 @@ proc candidates {} {
 
 # Nets that reach within 400 um of the pins, nearest first in predicted arrival; a net's
 # reach is its nearest pin, since its wire already runs there.
-proc shortlist {sram pin_x pin_y target} {
+proc shortlist {sram pin_x pin_y target count limit} {
   set branch [capture_branch $sram]
   set ranked {}
   foreach candidate [candidates] {
@@ -145,12 +145,12 @@ proc shortlist {sram pin_x pin_y target} {
       set distance [expr {(abs($px - $pin_x) + abs($py - $pin_y)) / double($::dbu)}]
       if {$reach eq "" || $distance < $reach} { set reach $distance }
     }
-    if {$reach > 400} continue
+    if {$reach > $limit} continue
     set predicted [expr {$arrival + 0.1 + 0.0005 * $reach}]
     set apart [expr {[dict exists $branch $name] ? 0.0 : 0.1}]
     lappend ranked [list [expr {abs($predicted - $target) + $apart}] $name $inverted $apart]
   }
-  lrange [lsort -real -index 0 $ranked] 0 7
+  lrange [lsort -real -index 0 $ranked] 0 [expr {$count - 1}]
 }
 
 # Each net of the shortlist is tried with drivers of four strengths, and the pair whose
@@ -163,7 +163,8 @@ proc shortlist {sram pin_x pin_y target} {
 # corner is passed over, which keeps the pins inside the typical corner's 150 ps, and so is a
 # driver that slows its net's own edge past 0.2 ns: two buf_16 drivers on a net of a buf_1 took
 # its edge to 0.49 ns and the registers below it 0.4 ns later, the top's latest. A driver
-# chosen before is taken out first. The target is taken again with each driver in place,
+# chosen before is taken out first. Where no pair comes within 0.08 ns, the sixteen nearest
+# nets within 800 um are tried as well. The target is taken again with each driver in place,
 # since a driver on the capture flops' branch loads their clock too.
 proc connect_driver {sram master parent} {
   lassign [dict get $::spots $sram] pin_x pin_y y
@@ -205,40 +206,42 @@ proc remove_driver {sram} {
 proc choose_driver {sram} {
   remove_driver $sram
   lassign [dict get $::spots $sram] pin_x pin_y
-  set shortlist [shortlist $sram $pin_x $pin_y [target_of $sram]]
-  if {![llength $shortlist]} { error "no ungated tree net reaches within 400 um of $sram's clock pins" }
   set best ""
   set trials {}
-  set parent_slews {}
-  foreach entry $shortlist {
-    dict set parent_slews [lindex $entry 1] [edge_of [lindex $entry 1]]
-  }
-  foreach kind {drivers delays} {
-    if {$kind eq "delays" && $best ne "" && [lindex $best 1] <= 0.05} break
+  foreach {count limit} {8 400 16 800} {
+    if {$best ne "" && [lindex $best 1] <= 0.08} break
+    set shortlist [shortlist $sram $pin_x $pin_y [target_of $sram] $count $limit]
+    set parent_slews {}
     foreach entry $shortlist {
-      lassign $entry predicted parent inverted apart
-      if {$kind eq "drivers"} {
-        set masters [expr {$inverted ? {inv_16 inv_8 inv_4 inv_2} : {buf_16 buf_8 buf_4 buf_2}}]
-      } elseif {$inverted} {
-        continue
-      } else {
-        set masters {buf_1 buf_2+buf_8 buf_1+buf_8 dlygate4sd1_1+buf_8 dlygate4sd2_1+buf_8 dlygate4sd3_1+buf_8}
-      }
-      foreach master $masters {
-        set master [join [lmap cell [split $master +] { string cat sg13g2_ $cell }] +]
-        connect_driver $sram $master $parent
-        estimate_parasitics -placement
-        set pin [get_pins [pin_name [lindex [dict get $::pins_by_sram $sram] 0]]]
-        set miss [expr {abs([slow_arrival $pin rise] - [target_of $sram])}]
-        set error [expr {$miss + $apart + ($miss > 0.08 ? 1.0 : 0.0)}]
-        set slew [get_property $pin slew_max_rise]
-        set parent_slew [edge_of $parent]
-        lappend trials [list $miss $parent $master $slew]
-        if {$slew <= 0.15 && $parent_slew <= max(0.2, [dict get $parent_slews $parent]) \
-          && ($best eq "" || $error < [lindex $best 0])} {
-          set best [list $error $miss $parent $master]
+      dict set parent_slews [lindex $entry 1] [edge_of [lindex $entry 1]]
+    }
+    foreach kind {drivers delays} {
+      if {$kind eq "delays" && $best ne "" && [lindex $best 1] <= 0.05} break
+      foreach entry $shortlist {
+        lassign $entry predicted parent inverted apart
+        if {$kind eq "drivers"} {
+          set masters [expr {$inverted ? {inv_16 inv_8 inv_4 inv_2} : {buf_16 buf_8 buf_4 buf_2}}]
+        } elseif {$inverted} {
+          continue
+        } else {
+          set masters {buf_1 buf_2+buf_8 buf_1+buf_8 dlygate4sd1_1+buf_8 dlygate4sd2_1+buf_8 dlygate4sd3_1+buf_8}
         }
-        remove_driver $sram
+        foreach master $masters {
+          set master [join [lmap cell [split $master +] { string cat sg13g2_ $cell }] +]
+          connect_driver $sram $master $parent
+          estimate_parasitics -placement
+          set pin [get_pins [pin_name [lindex [dict get $::pins_by_sram $sram] 0]]]
+          set miss [expr {abs([slow_arrival $pin rise] - [target_of $sram])}]
+          set error [expr {$miss + $apart + ($miss > 0.08 ? 1.0 : 0.0)}]
+          set slew [get_property $pin slew_max_rise]
+          set parent_slew [edge_of $parent]
+          lappend trials [list $miss $parent $master $slew]
+          if {$slew <= 0.15 && $parent_slew <= max(0.2, [dict get $parent_slews $parent]) \
+            && ($best eq "" || $error < [lindex $best 0])} {
+            set best [list $error $miss $parent $master]
+          }
+          remove_driver $sram
+        }
       }
     }
   }
@@ -248,7 +251,7 @@ proc choose_driver {sram} {
         [lindex $trial 0] [lindex $trial 3]]
     }
   }
-  if {$best eq ""} { error "no driver of the shortlist gives $sram's clock pins an edge within 0.15 ns" }
+  if {$best eq ""} { error "no driver of the shortlist gives $sram's clock pins an edge within 0.15 ns, or none reaches within 800 um" }
   lassign $best error miss parent master
   connect_driver $sram $master $parent
 }
