@@ -57,9 +57,9 @@ export POST_PDN_TCL = $(PROJECT_DIR)/flow/rfc/spines.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/common/scan_swap.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/rfc/post_global_place.tcl
 
-# density (%) beside the tag SRAM's ends (flow/rfc/macros.tcl); 50 in release 2.0, lowered
-# for the spare cells' share
-export TAG_BAND_DENSITY = 40
+# Density (%) beside the tag SRAM's ends (flow/rfc/macros.tcl). At 40 the placer split the
+# footprint mapper's row logic round the west band (-0.556 ns before the tree).
+export TAG_BAND_DENSITY = 50
 
 # spare cells, as in the lane
 export SPARE_REACH = 128
