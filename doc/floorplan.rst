@@ -409,7 +409,7 @@ measured on, so an SRAM more than 0.05 ns off its target once all stand is chose
 twice at most. The drivers are then kept from the repairs, and the stage fails if any
 SRAM ends more than 0.1 ns from its target.
 
-Release 2.1 added three rules, each after a run in which the choice failed
+Release 2.1 added these rules, each after a run in which the choice failed
 (``runs/spares.rst``). A pair more than 0.08 ns off its target is taken only when no other
 comes nearer, even off the capture branch (run 117). The target is taken again with each
 trial driver in place, since a driver on the capture flops' branch loads their clock too
@@ -418,7 +418,8 @@ run 132 two drivers of strength 16 hung on a net of a ``buf_1`` took that net's 
 0.49 ns and the clock gate below it 0.4 ns later, which made that gate's registers the top's
 latest and, through the spread bound, held every top SRAM to an offset of 0 to 0.1 ns. Where
 no pair comes within 0.05 ns, a ``buf_1`` and a weak buffer or delay cell ahead of a
-``buf_8`` are tried as well.
+``buf_8`` are tried as well, and where none comes within 0.08 ns, the sixteen nearest nets
+within 800 um (run 137, where a data SRAM's eight nearest nets all arrived 0.32 ns late).
 
 ``cfg_clk`` enters on the west edge with the register port and runs along the north
 corridor's band to the register port in the top centre, whose 121 scan flops and

@@ -1,0 +1,154 @@
+Release 2.1: spare cells and closure
+====================================
+
+Release 2.1 is release 2.0 built again with spare cells at both levels for metal-only fixes
+(``doc/floorplan.rst``, Spare cells). The RTL changes only where the footprint mapper stops
+storing five bits that cannot reach its outputs (``rtl/top/rfc_footprint_mapper.sv``); the
+bench passes 12 of 12 with release 2.0's figures. Runs 116 to 138 took both levels from
+RTL to GDS at 6.060 ns with 8 threads, each in about 7 to 15 minutes. The figures below are
+the flow's own (``build/LEVEL/*_summary.txt``), which read 0.01 to 0.02 ns below sign-off's
+setup slack; release 2.0's flow figures, on the same basis, are top setup +0.107 ns, hold
++0.067 ns, lane +0.125 ns and +0.099 ns, and 1 and 4 tracks of global-route overflow.
+
+Runs
+----
+
+=== ================================================== ==========================================
+run change                                             result
+=== ================================================== ==========================================
+116 spare clusters planned from the registers after    lane: the SRAM clock driver choice kept
+    global placement, fixed as blocks of the mix        one SRAM 0.122 ns off, on the capture
+                                                        flops' branch; the stage stopped
+117 a driver more than 0.08 ns off taken only when     lane routed, 8 tracks of overflow at the
+    none comes nearer                                   north pair's south-east corner with a
+                                                        cluster 20 um from it (release 2.0: 4
+                                                        there); top: a cluster planned inside
+                                                        the register port's region found no
+                                                        place
+118 clusters kept from macro corners (40 um),          lane 3 tracks, +0.188/+0.112 ns; top: a
+    regions and partial blockages                       cluster 12.4 um from its centre
+119 centres kept half a cluster from every keep-out,   lane 5 tracks, +0.119/+0.108 ns (SRAM
+    on free sites near the registers                    offsets 0.246 to 0.251 ns); top: 11 um
+120 move limit 15 um, fixed cells as keep-outs         top: 27 um in the north corridor, which
+                                                        has three rows only
+121 rows' gaps as keep-outs and centres on row         lane 2 tracks, +0.189/+0.105 ns; top: 4
+    middles; the flops' clock pins connected (left     registers without a free site within
+    open until then), data tied low, tie nets named    15 um
+    apart from their cells
+122 free sites up to 30 um from a register; the top's  lane: a centre outside the die
+    clock gates whole
+123 centres inside the die                             lane +0.137/+0.104 ns, 3 tracks (5 first),
+                                                        share 1.90 %, reach 133.4 um; the lane's
+                                                        sign-off passed (30 checks, +0.133 and
+                                                        +0.103 ns); top: the tag SRAM's driver
+                                                        0.112 ns early
+124 delay cells in the driver choice                   lane: another SRAM 0.107 ns off
+125 delay cells only where no buffer comes within      lane as run 123; top: the tag SRAM as
+    0.05 ns                                             before
+126 a weak buffer or delay cell ahead of a buffer      top: the tag SRAM as before, though each
+                                                        choice had been within 0.05 ns
+127 the target taken again with each driver in place   lane +0.130/+0.101 ns, 3 tracks; top: its
+                                                        latest register 2.425 ns, so the spread
+                                                        bound held the SRAMs to 0.04 to 0.10 ns
+                                                        ahead; setup -0.270 ns on the SRAM reads
+128 run 127 with the clock gates copied                top: latest register 2.456 ns, setup
+                                                        -0.191 ns
+129 spare flops in the top's corridors with their      top: latest register 2.304 ns, offsets
+    clocks tied                                         0.117 to 0.206 ns, setup -0.023 ns
+130 every spare flop of the top with its clock tied     top: latest register 2.126 ns, offsets
+                                                        0.272 to 0.307 ns, setup +0.038 ns, hold
+                                                        +0.084 ns, 3 tracks
+131 clusters kept 40 um from the tag SRAM's           top: 2 tracks, latest register 2.239 ns,
+    half-density bands                                  offsets 0.06 to 0.11 ns
+132 the bands at 40 % density                          top: latest register 2.400 ns, offsets
+                                                        -0.06 to 0 ns; two ``buf_16`` SRAM
+                                                        drivers on a net of a ``buf_1``, whose
+                                                        edge they took to 0.49 ns
+133 no SRAM driver that slows its net's edge past      lane +0.157/+0.106 ns, 4 tracks; top
+    0.2 ns                                              latest register 2.036 ns, offsets 0.278
+                                                        to 0.325 ns, +0.171/+0.062 ns, 1 track;
+                                                        flat +0.157/+0.061 ns, spread 0.566 ns;
+                                                        both routed netlists proved equal to the
+                                                        RTL
+134 run 133 without the keep-out round the bands       top +0.001/+0.095 ns, 3 tracks
+135 run 133 with the top's spare flops as sinks        top latest register 2.005 ns, offsets
+                                                        0.274 to 0.342 ns, +0.173/+0.094 ns, 2
+                                                        tracks
+136 ``make signoff`` of run 133's commit from a clean  stopped after the lane's sign-off, since
+    clone                                               CI's placement check failed on the top:
+                                                        -0.556 ns before the tree on the
+                                                        footprint mapper's row logic, which the
+                                                        placer had split round the tag SRAM's
+                                                        west band at 40 %
+137 the bands back at 50 %                             placement check +0.190 ns; a data SRAM's
+                                                        eight nearest nets all arrived 0.32 ns
+                                                        late, and the tree stage stopped
+138 the sixteen nearest nets within 800 um tried       lane as run 133; top +0.110/+0.018 ns,
+    where no pair comes within 0.08 ns                  1 track (1 first); flat +0.110/+0.018 ns
+139 ``make signoff`` of the release commit from a
+    clean clone
+=== ================================================== ==========================================
+
+Placing the clusters
+--------------------
+
+Runs 116 to 123 found what a cluster must keep clear of. A cluster is fixed on free sites
+before detailed placement, so whatever the planner does not know about turns up as a cluster
+far from its centre: the register port's region (run 117), the core's edges and the rows'
+gaps (runs 118 to 121), fixed cells, and the north corridor's three rows, which the lanes'
+reset stages share (runs 120 and 121). The planner now reads all of them as keep-outs and
+puts centres on row middles, and the largest move of a cluster from its centre is under
+5 um at both levels. Run 121 also found that the flops' clock pins had been left open (the
+pin is a clock pin, which the connection loop passed over) and that tie nets named like
+their tie cells stop sign-off's equivalence check, whose netlist reader refuses a cell and
+a net of one name.
+
+The SRAM clock drivers
+----------------------
+
+The spare cells move the placement, and with it the tree on which each SRAM's clock driver
+is chosen (doc/floorplan.rst, SRAM clock offset). Five rules came of it. A driver more than
+0.08 ns off is taken only when none comes nearer (run 117). Weak buffers and delay cells are
+tried where no buffer comes within 0.05 ns (runs 124 to 126). The target is taken again with
+each trial driver in place (run 127), since a driver on the capture flops' own branch loads
+their clock. No driver may slow its net's own edge past 0.2 ns (run 133). And where nothing
+comes within 0.08 ns, sixteen nets within 800 um are tried instead of eight within 400 um
+(run 138).
+
+The last rule settled runs 127 to 132. In them the top's latest register came 0.2 to 0.4 ns
+after its SRAMs' capture flops, and the spread bound, which holds each SRAM's clock within
+0.5 ns of that register, cut the SRAMs' offset from 0.30 ns to as little as 0 and the SRAM
+reads lost as much. Runs 129 and 130, which tied the spare flops' clocks, moved that register
+earlier and looked like the cure; run 132 showed the cause instead. Two SRAM drivers of
+strength 16 had been hung on a net driven by a ``buf_1``, which took its edge to 0.49 ns and
+delayed the clock gate below it by 0.4 ns, so that gate's registers (a queue of the block
+cache) became the top's latest. With such drivers refused, the top's latest register fell to
+2.04 ns and every SRAM came within 0.05 ns of its 0.30 ns offset, whether the spare flops
+were sinks (run 135) or tied (run 133).
+
+The top's global route
+----------------------
+
+Every top run with spares ended its global route with 2 or 3 tracks of overflow until run
+133, at the tag SRAM's north-west corner, where release 2.0 had its one track, and at the
+west data SRAM column's inner end. The spare cells add 1.8 % to the top's cells, and some
+clusters stood just outside the tag SRAM's half-density bands. Keeping clusters 40 um from
+those bands and holding the bands at 40 % instead of 50 % brought it to 1 track (run 133);
+without the keep-out it was 3 (run 134), and with the spare flops as sinks 2 (run 135), so the
+top's spare flops have their clocks tied (doc/floorplan.rst, Spare cells). The bands at 40 %
+then failed CI's placement check (run 136): the placer had strung the footprint mapper's row
+logic along both sides of the west band, and that path read -0.556 ns before the tree
+(+1.519 ns in release 2.0). With the bands back at 50 % and the clusters' keep-out round them
+kept, the placement check reads +0.190 ns and the global route ends at 1 track (run 138).
+
+Clock gates whole
+-----------------
+
+The top's clock gates are left whole (``CLOCK_GATE_SPLIT=0``), so that its routed netlist's
+clock gates match the RTL's one to one. The equivalence checker then proves the routed top
+equal to the RTL (run 133; ``make equivalence-final-rfc``), which it could not decide with
+the tree's copies of the gates. The copies had been made for the dispatcher's wide gates,
+whose records had come 0.7 ns late. With the driver rule above, the whole gates' latest
+register is 2.04 ns at the tree and the flat spread 0.566 ns (run 133). Run 128 built the top
+with copies for comparison, before that rule, and its latest register was no earlier
+(2.456 ns).
