@@ -52,11 +52,18 @@ foreach lane $lanes {
     [expr {max([lindex $registers end], [lindex $srams end]) - $pin_arrival}]]
 }
 
-# The top's sinks, grouped by clock gate
+# The top's sinks, grouped by clock gate. The top's spare flops have their clocks tied and
+# no clock; any other register without one stops the report.
 set groups {}
+set tied 0
 foreach pin [all_registers -clock_pins] {
   set name [get_full_name $pin]
   if {[lindex [split $name /] 0] in $lanes} continue
+  if {![llength [get_property $pin clocks]]} {
+    if {![string match spare_* $name]} { error "flat parts: $name has no clock" }
+    incr tied
+    continue
+  }
   if {[get_name [get_property $pin clocks]] ne "clk"} continue
   lassign [gate_of $pin] gate depth
   dict lappend groups $gate [list [mid_arrival $pin] $depth $name]
@@ -71,4 +78,5 @@ foreach gate [lsort [dict keys $groups]] {
   puts $report [format "top %s sinks %d min %.3f max %.3f depth %d-%d%s latest %s" $gate [llength $sinks] \
     [lindex $sinks 0 0] [lindex $sinks end 0] [lindex $depths 0] [lindex $depths end] $gate_arrival [lindex $sinks end 2]]
 }
+puts $report "top spare flops with their clocks tied: $tied"
 close $report

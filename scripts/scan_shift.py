@@ -98,7 +98,10 @@ def lane_ports(netlist, first, chains_per_lane, path):
         kind = re.match(r"sg13g2_(buf|inv|dlygate4sd\d)_\d+$", cell)
         if kind:
             inverting = kind.group(1) == "inv"
-            drivers[pins["Y" if inverting else "X"]] = (pins["A"], inverting)
+            output = pins.get("Y" if inverting else "X")
+            # a spare buffer or inverter drives nothing
+            if output:
+                drivers[output] = (pins["A"], inverting)
         elif cell == "rfc_lane":
             lanes[name] = pins
 
