@@ -44,7 +44,7 @@ foreach net [$block getNets] {
 global_route -start_incremental
 repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin $::env(POST_ROUTE_HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 global_connect

@@ -94,6 +94,8 @@ ALLOW_OVERFLOW ?= 1
 # repair on the extracted wires at sign-off's corners, then the changed nets routed again. The SRAMs'
 # clock now comes at a register leaf's depth, which left their address hold at 26 ps in the flow's view.
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/post_route.tcl
+# hold margin of the repair on the routed lane
+export POST_ROUTE_HOLD_MARGIN = 0.05
 export DETAILED_ROUTE_ARGS = -verbose 1 -droute_time_limit 2400
 
 # final layout: filler cells without decaps, and the SRAMs' layouts for the GDS

@@ -137,6 +137,9 @@ ALLOW_OVERFLOW ?= 1
 export DETAILED_ROUTE_ARGS = -verbose 1 -droute_time_limit 2400
 # repair on the extracted wires at sign-off's corners, then the changed nets routed again
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/post_route.tcl
+# Hold margin of the repair on the routed top. Sign-off read 23 ps less than the flow on a data
+# SRAM's address (run 139), whose hold time is 0.31 ns, so the top repairs to 0.08 ns.
+export POST_ROUTE_HOLD_MARGIN = 0.08
 
 # final layout: filler cells without decaps, and the SRAMs' and the lane's layouts
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
