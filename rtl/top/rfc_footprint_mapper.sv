@@ -105,8 +105,8 @@ module rfc_footprint_mapper
   logic signed [16:0] position_high_next [4];
   logic signed [16:0] position_bottom_next;
   logic signed [12:0] sample_low [4];
-  logic signed [12:1] sample_high [4];
-  logic signed [12:1] sample_bottom;
+  logic signed [11:0] sample_high [4];
+  logic signed [11:0] sample_bottom;
   logic signed [13:0] row_top_sample;
   logic [11:0]        row_first_next;
 
@@ -150,8 +150,8 @@ module rfc_footprint_mapper
     position_bottom_next = y_wide + signed'(17'(row_offset));
   end
 
-  // Integer sample positions only. The high and bottom ones drop their bit 0, which cannot
-  // reach stage 2: adding 2 leaves it alone and the block index shifts it out.
+  // Integer sample positions only. The high and bottom ones are kept halved: their bit 0
+  // cannot reach stage 2, since adding 2 leaves it alone and the block index shifts it out.
   always_ff @(posedge clk) begin
     if (stage == 4'd1) begin
       for (int k = 0; k < LANES; k++) begin
@@ -172,9 +172,9 @@ module rfc_footprint_mapper
     if (stage == 4'd2) begin
       for (int k = 0; k < LANES; k++) begin
         column_low[k] <= clamp_index(14'(sample_low[k]) - 14'sd1, map_picture_width, 3);
-        column_high[k] <= clamp_index(14'(signed'({sample_high[k], 1'b0})) + 14'sd2, map_picture_width, 3);
+        column_high[k] <= clamp_index({sample_high[k][11], sample_high[k], 1'b0} + 14'd2, map_picture_width, 3);
       end
-      row_last <= clamp_index(14'(signed'({sample_bottom, 1'b0})) + 14'sd2, map_picture_height, 2);
+      row_last <= clamp_index({sample_bottom[11], sample_bottom, 1'b0} + 14'd2, map_picture_height, 2);
     end
   end
 
