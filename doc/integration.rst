@@ -13,40 +13,61 @@ Every figure of the current layout below comes from a generated include, which n
 DEF or the runs and the commit that it was read from. The exit criteria of the same build
 are in doc/signoff.rst.
 
-Release 2.0
+Release 2.1
 -----------
 
-The hand-off is release 2.0, the 165 MHz speed grade of the block: ``clk`` at 6.060 ns at
-the slow corner, with release 1.2's function and cycle behaviour at every port. It is
-built afresh from RTL at both levels (runs/closure.rst). ``make handoff`` delivers both
-levels' views into ``build/handoff``: the merged GDS, the LEF, Liberty at the slow,
-typical and fast corners, the power-connected netlist, SPEF at each corner, the SDC of
-each mode at each corner, and the taps with their currents from the supply check. The
-``MANIFEST`` names release 2.0 and gives the SHA-256 of every file.
+The hand-off is release 2.1: release 2.0, the 165 MHz speed grade (``clk`` at 6.060 ns at
+the slow corner), built again with spare cells at both levels for metal-only fixes. Its
+function and cycle behaviour at every port are release 1.2's. ``make handoff`` delivers both
+levels' views into ``build/handoff``: the merged GDS, the LEF, Liberty at the slow, typical
+and fast corners, the power-connected netlist, SPEF at each corner, the SDC of each mode at
+each corner, the taps with their currents from the supply check, and each level's spare
+list (``rfc_lane_spares.csv``, ``rfc_top_spares.csv``). The ``MANIFEST`` names release 2.1
+and gives the SHA-256 of every file.
 
-What stays as in release 1.2, so a chip floorplan made for release 1.2 takes release 2.0
-unchanged:
+Each release's open items (``signoff/pending``) are:
+
+========= ==================================================================================
+release   open items
+========= ==================================================================================
+1.2       lane global-route overflow (1 track); the top's Metal1 current density (a sign-off
+          tool item); the routed top's equivalence, undecided but not listed then
+2.0       top global-route overflow (1 track); lane overflow (4 tracks); the routed top's
+          equivalence, undecided; the Metal1 tool item
+2.1       top global-route overflow (1 track); lane overflow (4 tracks); the Metal1 tool item
+========= ==================================================================================
+
+Release 2.1 is the hand-off because it carries the spares, its routed netlists are proved
+equal to the RTL at both levels, and it closes 165 MHz with release 2.0's pins and taps. It
+has one open item more than release 1.2: both overflow items are global-route figures whose
+detailed routes end with no violation, and the top's item is new with the 165 MHz grade.
+A chip that runs the block at 150 MHz and wants release 1.2's shorter list can take release
+1.2, which has the same outline, pins and taps but no spares.
+
+What stays as in release 2.0, so a chip floorplan made for release 1.2 or 2.0 takes release
+2.1 unchanged:
 
 - the outline (6061.44 x 1145.34 um, lanes 976.32 x 1070 um), orientation and the four
   lane partitions with their 25 SRAMs;
 - every pin, its layer, shape and place, and the pin order on each edge, and the 24
   supply taps and their places: the pin and tap tables below are generated from release
-  2.0's routed top and equal release 1.2's line for line (only the signal wire lengths
-  by layer differ);
+  2.1's routed top and equal release 2.0's line for line;
 - the port budgets in ns, the register port and its handshake, the resets and the
-  software sequence, including ``CONTROL.stop_on_error``.
+  software sequence, and ``clk`` at up to 165 MHz (6.060 ns) at the slow corner.
 
 What changes for the chip:
 
-- ``clk`` may run at up to 165 MHz (6.060 ns) at the slow corner. A block closed at
-  6.060 ns holds about 0.6 ns more on every ``clk`` path at 150 MHz.
-- Timing views, SPEF and netlist are new. Inside the block the SRAMs are clocked 0.30 ns
-  ahead of their capture flops (doc/floorplan.rst), so the clock latency table below
-  starts at an SRAM's clock pin.
-- Power and rail currents follow the clock: the workload power and the taps' currents
-  below are at 165 MHz, and the supply limits apply at 1.25 times that power.
-- Scan chains are stitched afresh, so test patterns take the new chain lists
-  (``build/rfc/scan_chains.txt`` and ``build/lane/scan_chains.txt``).
+- Netlist, timing views and SPEF are new. Each level holds spare clusters
+  (``spare_NNN_CELL_K``): flops, a multiplexer, NAND, NOR, AND-OR and OR-AND gates, an XOR,
+  inverters and a buffer, with their inputs tied and their outputs open
+  (doc/floorplan.rst, Spare cells). The power-connected netlist carries them on both rails.
+  The lane's spare flops are sinks of its ``clk`` tree; the top's have their clocks tied.
+- A later logic fix can be made in metal and via masks alone, by rewiring spares
+  (``flow/eco/metal_only.tcl``); the spare lists give each spare's place for it.
+- The spares add to the cell area and, through the lane's clock tree, a little to power;
+  the workload power below is release 2.1's, and the supply limits apply at 1.25 times it.
+- Scan chains are stitched afresh and hold no spare, so test patterns take the new chain
+  lists (``build/rfc/scan_chains.txt`` and ``build/lane/scan_chains.txt``).
 
 Outline and orientation
 -----------------------

@@ -4,11 +4,13 @@ Release 2.1: spare cells and closure
 Release 2.1 is release 2.0 built again with spare cells at both levels for metal-only fixes
 (``doc/floorplan.rst``, Spare cells). The RTL changes only where the footprint mapper stops
 storing five bits that cannot reach its outputs (``rtl/top/rfc_footprint_mapper.sv``); the
-bench passes 12 of 12 with release 2.0's figures. Runs 116 to 138 took both levels from
-RTL to GDS at 6.060 ns with 8 threads, each in about 7 to 15 minutes. The figures below are
-the flow's own (``build/LEVEL/*_summary.txt``), which read 0.01 to 0.02 ns below sign-off's
-setup slack; release 2.0's flow figures, on the same basis, are top setup +0.107 ns, hold
-+0.067 ns, lane +0.125 ns and +0.099 ns, and 1 and 4 tracks of global-route overflow.
+bench passes 12 of 12 with release 2.0's figures. Runs 116 to 140 took both levels from
+RTL to GDS at 6.060 ns with 8 threads, each in about 7 to 15 minutes, and runs 136 and 139
+went on into sign-off. Where a row does not name sign-off, its slacks are the flow's own
+(``build/LEVEL/*_summary.txt``, setup at the slow corner, then hold at the fast one), which
+differ from sign-off's by up to about 0.02 ns either way; release 2.0's flow figures, on the
+same basis, are top +0.107 and +0.067 ns, lane +0.125 and +0.099 ns, with 1 and 4 tracks of
+global-route overflow.
 
 Runs
 ----
@@ -85,7 +87,24 @@ run change                                             result
                                                         late, and the tree stage stopped
 138 the sixteen nearest nets within 800 um tried       lane as run 133; top +0.110/+0.018 ns,
     where no pair comes within 0.08 ns                  1 track (1 first); flat +0.110/+0.018 ns
-139 ``make signoff`` of the release commit from a
+139 ``make signoff`` of run 138's commit from a clean  lane: SIGNOFF PASS (29 checks); top:
+    clone                                               hold -0.005 ns at sign-off on a data
+                                                        SRAM's address (+0.018 ns in the flow);
+                                                        CI of that commit failed the scan shift
+                                                        and clock parts checks on the top's
+                                                        spares (open buffer outputs, tied
+                                                        clocks), which the checks now take
+140 the top's post-route hold repair to 0.08 ns        top at sign-off (slack check alone):
+                                                        +0.061/+0.059 ns; the worst setup path
+                                                        is ``axi_arready``'s input, which took a
+                                                        delay cell
+141 ``make signoff`` of run 140's commit from a      lane: SIGNOFF PASS (29 checks); top: the
+    clean clone                                         rtl check failed 92 next states: it read
+                                                        the footprint mapper's halved sample
+                                                        registers, declared [12:1], one bit off;
+                                                        they are now declared from bit 0 with an
+                                                        explicit sign bit (bench 12 of 12)
+142 ``make signoff`` of the release commit from a
     clean clone
 === ================================================== ==========================================
 
@@ -152,3 +171,33 @@ whose records had come 0.7 ns late. With the driver rule above, the whole gates'
 register is 2.04 ns at the tree and the flat spread 0.566 ns (run 133). Run 128 built the top
 with copies for comparison, before that rule, and its latest register was no earlier
 (2.456 ns).
+
+The metal-only stage
+--------------------
+
+``flow/eco/metal_only.tcl`` is the stage for the next fix. It reads an edit list, rewires
+only spare cells (and the loads of a net that the fix cuts), routes again only the nets it
+touched, with the router's antenna repair held to metal bridges, and refuses to write a
+database in which any cell or fill differs from its start. It was run on release 2.1's
+routed lane (the same DEF, SHA-256 ``4182f390``, as run 141's) with
+``tests/cases/metal_only/lane_inverter_pair.txt``, which puts the two inverters of spare
+cluster 013 in series on a resampler filter register's output, 91 um from its driver:
+
+====================================== =============================================
+figure                                 value
+====================================== =============================================
+edits, loads moved, spare pins changed 13, 2, 6
+nets routed again                      4 (the cut net, two new ones, a tie net)
+router and antenna violations          0, 0
+cells unchanged                        47,146 of 47,146
+stage time                             20 s
+sign-off's ``frozen`` (keeps logic,    PASS 7 of 7, cells added, removed, resized and
+placement, base layers, pins, pin      moved 0
+order, outline, clock tree)
+sign-off's ``equiv``                   PASS 6 of 6
+====================================== =============================================
+
+The eight refused lists of ``tests/cases/metal_only`` are each refused with their own
+message. CI runs the demonstration, the two sign-off checks and the refused lists on the
+lane that it builds. The stage has not been run on the top, whose spare flops would need a
+clock net joined by metal (doc/floorplan.rst, Spare cells).
