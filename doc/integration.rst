@@ -16,14 +16,17 @@ are in doc/signoff.rst.
 Release 2.1
 -----------
 
-The hand-off is release 2.1: release 2.0, the 165 MHz speed grade (``clk`` at 6.060 ns at
-the slow corner), built again with spare cells at both levels for metal-only fixes. Its
-function and cycle behaviour at every port are release 1.2's. ``make handoff`` delivers both
-levels' views into ``build/handoff``: the merged GDS, the LEF, Liberty at the slow, typical
-and fast corners, the power-connected netlist, SPEF at each corner, the SDC of each mode at
-each corner, the taps with their currents from the supply check, and each level's spare
-list (``rfc_lane_spares.csv``, ``rfc_top_spares.csv``). The ``MANIFEST`` names release 2.1
-and gives the SHA-256 of every file.
+The hand-off is release 2.0 (commit ``b0cac80``, run 115), signed off at both levels.
+Release 2.1 is release 2.0, the 165 MHz speed grade (``clk`` at 6.060 ns at the slow corner),
+built again with spare cells at both levels for metal-only fixes, with release 1.2's function
+and cycle behaviour at every port. It is not yet the hand-off: its lane is signed off, but its
+top is not (run 142, ``runs/signoff.rst``: eight of lane 0's data inputs at 0.95 ns against the
+lane view's 0.87 to 0.90 ns, and a flat clock spread of 0.741 ns against 0.7 ns). When its top
+is signed off, ``make handoff`` of release 2.1 delivers both levels' views into
+``build/handoff``: the merged GDS, the LEF, Liberty at the slow, typical and fast corners, the
+power-connected netlist, SPEF at each corner, the SDC of each mode at each corner, the taps with
+their currents from the supply check, and each level's spare list (``rfc_lane_spares.csv``,
+``rfc_top_spares.csv``); its ``MANIFEST`` names release 2.1 and gives the SHA-256 of every file.
 
 Each release's open items (``signoff/pending``) are:
 
@@ -34,15 +37,17 @@ release   open items
           tool item); the routed top's equivalence, undecided but not listed then
 2.0       top global-route overflow (1 track); lane overflow (4 tracks); the routed top's
           equivalence, undecided; the Metal1 tool item
-2.1       top global-route overflow (1 track); lane overflow (4 tracks); the Metal1 tool item
+2.1       top global-route overflow (2 tracks in run 142); lane overflow (4 tracks); the
+          Metal1 tool item; not signed off at the top (run 142)
 ========= ==================================================================================
 
-Release 2.1 is the hand-off because it carries the spares, its routed netlists are proved
-equal to the RTL at both levels, and it closes 165 MHz with release 2.0's pins and taps. It
-has one open item more than release 1.2: both overflow items are global-route figures whose
-detailed routes end with no violation, and the top's item is new with the 165 MHz grade.
-A chip that runs the block at 150 MHz and wants release 1.2's shorter list can take release
-1.2, which has the same outline, pins and taps but no spares.
+Release 2.0 is the hand-off because it is the latest release signed off at both levels. It
+has open items beyond release 1.2's: the top's overflow item, new with the 165 MHz grade, the
+lane's overflow grown from 1 to 4 tracks (both global-route figures whose detailed routes end
+with no violation), and the routed top's equivalence, which release 1.2 also missed but did not
+list. Release 2.1 removes the equivalence item (its routed netlists are proved equal to the RTL
+at both levels, run 142). A chip that runs the block at 150 MHz and wants release 1.2's shorter
+list can take release 1.2, which has the same outline, pins and taps.
 
 What stays as in release 2.0, so a chip floorplan made for release 1.2 or 2.0 takes release
 2.1 unchanged:
@@ -51,7 +56,8 @@ What stays as in release 2.0, so a chip floorplan made for release 1.2 or 2.0 ta
   lane partitions with their 25 SRAMs;
 - every pin, its layer, shape and place, and the pin order on each edge, and the 24
   supply taps and their places: the pin and tap tables below are generated from release
-  2.1's routed top and equal release 2.0's line for line;
+  2.1's routed top and equal release 2.0's line for line (only the signal wire lengths by
+  layer differ);
 - the port budgets in ns, the register port and its handshake, the resets and the
   software sequence, and ``clk`` at up to 165 MHz (6.060 ns) at the slow corner.
 

@@ -1,6 +1,58 @@
 Sign-off runs
 =============
 
+Release 2.1 (not signed off at the top)
+---------------------------------------
+
+Release 2.1 is release 2.0 with spare cells at both levels (``runs/spares.rst``). ``make
+signoff`` ran on commit ``883b830`` from a clean clone and an empty build folder (run 142, 55
+minutes at 8 threads, sign-off 1.6d). The lane ends SIGNOFF PASS; the top ends SIGNOFF FAIL on
+``electrical``, and 19 of the 21 project checks pass. The GDS digests (SHA-256) are
+``28f6de17`` for the lane and ``959a6f46`` for the top.
+
+Lane, 29 checks::
+
+    PASS  slack        36 of 36 items passed    setup +0.145 ns (slow), hold +0.106 ns (fast)
+    PASS  electrical   19 of 19 items passed
+    PASS  power        3 of 3 items passed      28.3 mW on the workload
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  drc          3 of 3 items passed, 568 s
+    SIGNOFF PASS lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Top::
+
+    PASS  slack        42 of 42 items passed    setup +0.031 ns (slow), hold +0.083 ns (fast)
+    FAIL  electrical   13 of 19 items passed, 130 s
+        fail slew/func/slow_1p08V_125C: 8 pins over; worst u_lane0/outer_res_data[26] 0.9519 ns
+             (at most 0.8721), u_lane0/outer_res_data[29] 0.9532 ns (at most 0.9025)
+        (the same 8 pins at typical and fast, and in the shift mode)
+    PASS  power        4 of 4 items passed      193.3 mW on the workload
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  lvs          12 of 12 items passed
+    PASS  drc          3 of 3 items passed, 2044 s
+    SIGNOFF FAIL rfc (not signed off): 29 passed; failed: electrical; not applicable: frozen,
+    rebuilt, faults, record
+
+Project checks of run 142 (``build/checks/summary.txt``)::
+
+    pass supply-lane 32s            pass supply-rfc 92s             pass flat-timing 17s
+    FAIL flat-skew 11s              pass flat-clock-parts 13s       pass sram-offsets 12s
+    pass trunks-lane 1s             pass trunks-rfc 0s              pass spares-lane 1s
+    pass spares-rfc 1s              pass equivalence-final-lane 9s  pass equivalence-final-rfc 14s
+    pass handoff 58s                pass scan-shift-lane 0s         pass scan-shift-rfc 3s
+    pass four-state-rtl 1s          pass four-state-final 4s        pass sim 16s
+    pass slow-nets 2s               pass doc-pins 3s                FAIL exit-report 1s
+
+    flat: clock arrival spread over 0.7 ns at slow: clk 0.741 ns
+    (latest u_register_file.picture_base[360] at 2.732 ns; 0.466 and 0.300 ns at typical and fast)
+
+Flat timing (``build/flat/timing_summary.txt``)::
+
+    setup_wns_func_slow_ns 0.092     hold_wns_func_slow_ns 0.219
+    setup_wns_func_fast_ns 1.327     hold_wns_func_fast_ns 0.033
+
 Release 2.0
 -----------
 

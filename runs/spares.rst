@@ -104,9 +104,27 @@ run change                                             result
                                                         registers, declared [12:1], one bit off;
                                                         they are now declared from bit 0 with an
                                                         explicit sign bit (bench 12 of 12)
-142 ``make signoff`` of the release commit from a
-    clean clone
+142 ``make signoff`` of commit ``883b830`` from a     lane: SIGNOFF PASS (29 checks), +0.145/
+    clean clone (55 minutes)                            +0.106 ns; top: SIGNOFF FAIL on
+                                                        ``electrical``: 8 of lane 0's
+                                                        ``outer_res_data`` pins at 0.95 ns
+                                                        against the lane view's 0.87 to 0.90 ns;
+                                                        top +0.031/+0.083 ns, 2 tracks (2 first);
+                                                        flat +0.092/+0.033 ns, spread 0.741 ns
+                                                        at slow (the register file's
+                                                        ``picture_base`` at 2.732 ns), which
+                                                        fails the flat skew check and CI
 === ================================================== ==========================================
+
+Run 142 is the first build of the top from the mapper's RTL as changed after run 141. The lane's
+flow figures are those of runs 133 to 141 (+0.157/+0.106 ns). The top's placement moved with
+the changed netlist: its tree's latest register went from 2.04 ns (run 133) to 2.732 ns, on a
+``picture_base`` register of the register file (where the cause lies in the tree is not yet
+read), its global route kept 2 tracks (1 in runs 133 to 140), and the post-route repair left lane 0's ``outer_res_data`` inputs at 0.95 ns, which the
+flow's own slew check (1.0 ns, the constraints' limit) passes but the lane view's pin limits do
+not. Of the checks after sign-off, 19 of 21 pass; ``flat-skew`` and the exit report fail on the
+0.741 ns spread. The causes are named, not yet fixed: the late gate's place and the top's repair
+held to the lane view's pin limits are the next runs.
 
 Placing the clusters
 --------------------

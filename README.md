@@ -8,39 +8,40 @@ from 1 to 1/2. It is built in IHP SG13G2 as one top level (`rfc_top`, with
 a 512-block two-way cache) and four identical hardened lanes (`rfc_lane`),
 with 25 SRAMs. Release 2.0 is its 165 MHz speed grade: `clk` at 6.060 ns at
 the slow corner, with release 1.2's function, cycle behaviour, outline,
-pins and taps.
+pins and taps. Release 2.1 is release 2.0 built again with spare cells at
+both levels, so that a later logic fix costs only metal and via masks.
 
 ![Routed block, release 2.0: lanes 0 and 1, the top centre with its cache SRAMs, lanes 2 and 3](runs/rfc_routed_release2.png)
 
-**Status: release 2.0 at 6.060 ns. Its figures come from run 115, `make
-signoff` of commit `b0cac80` from a clean clone; the commits after it change
-only CI's checks and the records, not the build.
-Both levels end SIGNOFF PASS at 6.060 ns and all 16 project checks pass,
-but the design is not signed off: four items stay open in
-`signoff/pending`, global-route overflow at each level (1 track at the top,
-4 in the lane), the equivalence checker's undecided routed top, and a
-`tool:` row on the top's Metal1 current density.** They are listed below.
-The path inventory of release 1.2 at 6.060 ns (`runs/inventory.rst`) and
-the closure runs (`runs/closure.rst`) give the reasons for each change.
-Every layout stage runs at 8 threads whatever the command line says
+**Hand-off: release 2.0 (commit `b0cac80`, run 115), signed off at both
+levels with its four open items below. Release 2.1 is not signed off: in
+run 142, `make signoff` of commit `883b830` from a clean clone, its lane
+ends SIGNOFF PASS and its top SIGNOFF FAIL on `electrical` (eight of lane
+0's `outer_res_data` inputs at 0.95 ns against the lane view's 0.87 to 0.90
+ns), and the flat clock spread of 0.741 ns at slow fails the project's
+flat skew check (0.7 ns) and with it CI.** The table gives release 2.0's
+figures (run 115) and release 2.1's (run 142). Release 2.0 builds again
+from its commit: `git checkout b0cac80`, then `make signoff` repeats run
+115. Every layout stage runs at 8 threads whatever the command line says
 (`flow/threads.mk`).
 
-| target | specification | measured (run 115) | state |
+| target | specification | release 2.0 (run 115) | release 2.1 (run 142) |
 |---|---|---|---|
-| lane intake, cycles per block (bench) | at most 4.0 | 4.000 | met (bench workload) |
-| scale-1 output, cycles per row (bench) | at most 1.0 | 1.000 | met (bench workload) |
-| lane latency, cycles (bench) | at most 8 | 7 | met (bench workload) |
-| clock | 165 MHz (6.060 ns) at 1.08 V, 125 C, every mode and corner (goal `period_ns` at most 6.060 at both levels) | top: setup +0.118 ns (slow), hold +0.064 ns (fast); lane: setup +0.148 ns, hold +0.101 ns; flat across both levels: setup +0.107 ns, hold +0.032 ns in both modes | met |
-| data transitions | at most 1.0 ns at every corner (the constraints) | sign-off's slew checks pass at both levels; 0 nets over 1.0 ns at the top at slow (`make slow-nets`; 239 in release 1.2) | met |
-| outline | within 7 mm2, about 5:1 | 6061.44 x 1145.34 um, 6,942,410 um2 (goal at most 6,943,000), 5.29:1; lane 976.32 x 1070 um, 1,044,662 um2 (goal at most 1,045,000); pins and taps as release 1.2's | met |
-| cells | about 130,000 (28,000 a lane, 18,000 top) | 113,040 at synthesis (19,250 a lane, 36,040 top); placed 24,901 a lane and 53,003 top | see below |
-| utilization at placement | 63% lane, 62% top centre | 62.2%, 63.5% | met |
-| static drop per rail | 2% at 1.25 times peak, 1.0% a level | lane 0.221% VDD, 0.168% VSS; top 0.736% VDD, 0.771% VSS; sum 0.957% and 0.938% (the larger of sign-off's drop and the rails-as-drawn solve's, at 1.25 x (192.2 + 11.9) mW) | met |
-| supply current density | 70% of the derated limit (35% of the Process Specification's, section 2.15) | rails as drawn: lane Metal1 0.176 of 0.35 mA/um (50%); top Metal1 0.222 of 0.35 mA/um (63%), Metal5 80%, TopMetal1 56%, vias within 21%. Sign-off's own currents read 0.820 mA/um on the top's Metal1 | met on the stand-in; `tool:` row open |
-| clock skew across the block | at most 0.7 ns | flat arrival spread 0.640, 0.374 and 0.235 ns (slow, typical, fast), SRAMs clocked 0.30 ns ahead of their capture flops included | met |
-| trunk nets on the double rule | every trunk net | lane 179 of 179, top 1319 of 1319 (`clk`) and 9 of 9 (`cfg_clk`) | met |
-| DRC and LVS | clean | lane and top: pass (0 markers) | met |
-| global route | no overflow | top 1 track after repair (0 at the first routes), lane 4 (7); both detailed routes clean | open |
+| lane intake, cycles per block (bench) | at most 4.0 | 4.000, met | 4.000, met |
+| scale-1 output, cycles per row (bench) | at most 1.0 | 1.000, met | 1.000, met |
+| lane latency, cycles (bench) | at most 8 | 7, met | 7, met |
+| clock | 165 MHz (6.060 ns) at 1.08 V, 125 C, every mode and corner | top +0.118 ns setup (slow), +0.064 ns hold (fast); lane +0.148/+0.101 ns; flat +0.107/+0.032 ns; met | top +0.031/+0.083 ns (setup 87 ps below release 2.0's, cause not yet traced); lane +0.145/+0.106 ns; flat +0.092/+0.033 ns |
+| data transitions | at most 1.0 ns at every corner (the constraints) | sign-off's slew checks pass at both levels; 0 nets over 1.0 ns at the top; met | 0 nets over 1.0 ns at the top (`make slow-nets`), but sign-off's slew check fails on 8 lane input pins at 0.95 ns against the lane view's own pin limits (0.87 to 0.90 ns); not met |
+| outline | within 7 mm2, about 5:1 | 6061.44 x 1145.34 um, 6,942,410 um2 (goal at most 6,943,000), 5.29:1; lane 976.32 x 1070 um, 1,044,662 um2 (goal at most 1,045,000); pins and taps as release 1.2's; met | as release 2.0's; the pin and tap tables equal release 2.0's line for line; met |
+| cells | about 130,000 (28,000 a lane, 18,000 top) | 113,040 at synthesis (19,250 a lane, 36,040 top) | the same at synthesis; spares 638 a lane (1.90 % of its cell area) and 1,695 at the top (1.80 %) |
+| utilization at placement | 63% lane, 62% top centre | 62.2%, 63.5%; met | 63.4%, 64.5% |
+| static drop per rail | 2% at 1.25 times peak, 1.0% a level | lane 0.221% VDD, 0.168% VSS; top 0.736% VDD, 0.771% VSS; sum 0.957% and 0.938% (the larger of sign-off's drop and the rails-as-drawn solve's, at 1.25 x (192.2 + 11.9) mW) | supply check passes (`make supply-lane supply-rfc`) |
+| supply current density | 70% of the derated limit (35% of the Process Specification's, section 2.15) | rails as drawn: lane Metal1 0.176 of 0.35 mA/um (50%); top Metal1 0.222 of 0.35 mA/um (63%), Metal5 80%, TopMetal1 56%, vias within 21%. Sign-off's own currents read 0.820 mA/um on the top's Metal1 | stand-in passes; `tool:` row open |
+| clock skew across the block | at most 0.7 ns | flat spread 0.640, 0.374, 0.235 ns (slow, typical, fast); met | 0.741, 0.466, 0.300 ns: the register file's `picture_base[360]` at 2.732 ns; not met |
+| trunk nets on the double rule | every trunk net | lane 179 of 179, top 1319 of 1319 (`clk`) and 9 of 9 (`cfg_clk`) | trunk checks pass |
+| DRC and LVS | clean | lane and top: pass (0 markers); met | lane and top: pass; met |
+| global route | no overflow | top 1 track, lane 4; detailed routes clean; open | top 2 tracks, lane 4; detailed routes clean; open |
+| spare cells (release 2.1) | 1 to 2 % of each level's cell area, every register within 150 um of each spare type | none | lane 42 clusters, 638 spares, 7,936 um2 (1.90 %), largest 133.4 um, 95th percentile 121.2 um; top 105 clusters, 1,695 spares, 20,793 um2 (1.80 %), 137.6 and 125.3 um; met (`make spares-lane spares-rfc`) |
 
 At synthesis the block has 113,040 cells (19,250 a lane, 36,040 at the
 top); placement adds scan, buffers and repair. The sizing parameter
@@ -48,7 +49,8 @@ top); placement adds scan, buffers and repair. The sizing parameter
 plan. A lane is about 30% under its planned 28,000 cells and the top's own
 logic about twice its 18,000 (mostly flops of the queues and records that
 hold blocks and commands in flight); nothing was padded or cut. Power on
-the workload is 192.2 mW at 165 MHz (173.2 mW at 150 MHz in release 1.2).
+the workload is 192.2 mW at 165 MHz in release 2.0 and 193.3 mW in release 2.1
+(run 142; 173.2 mW at 150 MHz in release 1.2).
 The bench, coverage and mutant draws pass at both levels (the top's draw
 catches 27 of 30 and its control draw 20 of 20, the lane's 28 of 30 and 18
 of 20). The placed netlists are proved equal to the RTL by the equivalence
@@ -57,6 +59,30 @@ flow's own mode gives the paths from `scan_en` and `test_mode` the tester's
 40 ns cycle by a multicycle (six `clk` periods, 36.36 ns at 6.060 ns); the
 scan shift bench moves both pins into shift mode and round a capture edge
 and asserts that timing at each change (`tests/scan/README.rst`).
+
+### Changes for release 2.1
+
+Release 2.1 is release 2.0 with spare cells (`runs/spares.rst`):
+
+- Spare clusters at both levels (`doc/floorplan.rst`, Spare cells; its
+  review's findings S1 to S9 in `doc/design_review.rst`): per cluster two
+  `dfrbp_1`, a `mux2_1`, two `nand2_1` and two `nor2_1`, an `a21oi_1`, an
+  `o21ai_1`, an `xor2_1`, two `inv_2` and a `buf_4`, inputs on shared ties,
+  outputs open, named `spare_NNN_CELL_K`, left out of the scan chains. The
+  lane's spare flops are sinks of its tree; the top's have their clocks tied.
+  `scripts/spare_cells.py` measures count, area and reach on the routed DEF.
+- The metal-only stage for the next fix (`flow/eco/metal_only.tcl`), run on
+  the routed lane with sign-off's `frozen` and `equiv` checks passing; not
+  yet run on the top.
+- The footprint mapper stops storing five bits that reach no output (the
+  routed top's equivalence had stopped on them); the bench passes 12 of 12
+  with unchanged figures, and the routed top is now proved equal to the RTL
+  by the equivalence checker (`make equivalence-final-rfc`, run 142).
+- The SRAM clock drivers' choice rules and a level's post-route hold margin
+  (`POST_ROUTE_HOLD_MARGIN`, 0.08 ns at the top), and the SRAM offsets as
+  routed reported against the plan (`make sram-offsets`; in run 142 seven
+  of the top's nine SRAMs are outside the 0.5 ns spread bound as routed, so
+  the offset does not hold after the route at the top).
 
 ### Changes for release 2.0
 
@@ -86,6 +112,16 @@ and `make signoff` there repeats run 96.
 
 ### Open
 
+- Release 2.1's top is not signed off (run 142). Sign-off's `electrical`
+  check fails on eight of lane 0's `outer_res_data` inputs at 0.95 ns: the
+  top's repair holds nets to the constraints' 1.0 ns, while the lane view
+  gives those pins 0.87 to 0.90 ns. The flat clock spread is 0.741 ns at
+  slow, over 0.7 ns, with the register file's `picture_base[360]` at
+  2.732 ns (2.04 ns in run 133); the project's flat skew check fails, and
+  so does CI. Both came with the top's first build from the changed mapper
+  RTL; the top's setup slack fell from +0.118 to +0.031 ns in the same run,
+  its cause not yet traced, and its overflow rose to 2 tracks.
+
 - Global-route overflow at both levels (`flow-lane-grt-overflow`,
   `flow-rfc-grt-overflow`). The top keeps 1 track after repair at the tag
   SRAM's north-west corner, in the gcell that the SRAM's edge cuts; the
@@ -96,12 +132,12 @@ and `make signoff` there repeats run 96.
   density beside the tag SRAM took the overflow from 10 tracks to 0, and
   the SRAM clocks' spread bound then left 1; the attempts are in
   `runs/closure.rst` and `signoff/pending`.
-- The equivalence checker leaves the routed top undecided
-  (`equivalence-rfc-final`): it relates no register behind the clock
-  tree's 142 copies of clock gates, and pairing registers one to one, the
-  only way it takes copied gates, stops first on five registers that
-  synthesis removed. The checker proves the placed netlist, and sign-off's
-  `equiv` and `rtl` checks prove the routed one (`tools/README.rst`).
+- Release 2.0 only: the equivalence checker leaves its routed top
+  undecided (`equivalence-rfc-final`): it relates no register behind the
+  clock tree's 142 copies of clock gates, and pairing registers one to
+  one stops first on five registers that synthesis removed. Release 2.1
+  builds the top's tree without copies of the gates and stores none of
+  those bits, and its routed top is proved (run 142).
 - Current density on Metal1, a sign-off tool item (`tool:` row
   `supply-rfc-density-metal1`). Sign-off's drop run lets each cell's supply
   pin bridge the rail under it, so its currents crowd into the few rail
@@ -124,7 +160,8 @@ and `make signoff` there repeats run 96.
   lane's congestion, stay off.
 - The SRAMs' clock offset is chosen on the placed tree and judged on the
   routed layouts; no re-selection follows the route (doc/design_review.rst,
-  C5). Flat hold at the fast corner is +0.032 ns.
+  C5). Flat hold at the fast corner is +0.032 ns in release 2.0 and
+  +0.033 ns in release 2.1 (run 142).
 
 ## Running
 
@@ -136,9 +173,10 @@ It runs the sign-off command's lock, design, bench, coverage and mutant
 checks at both levels, takes both levels from RTL to GDS at full size, and
 holds the results to the floorplan, constraints, equivalence, stage
 figures, trunk rule, goals (the period among them), scan shift, four-state
-runs, flat timing and flat skew and clock parts, the hand-off views and the
-checks' bad inputs (35 steps, 14.0 minutes for commit
-`edacb3e` on 15 cores).
+runs, flat timing and flat skew and clock parts, the spares' reach, the
+metal-only stage on the lane, the hand-off views and the checks' bad
+inputs (43 steps). For commit `883b830` on 15 cores it took 15.4 minutes
+and failed one step, the flat skew check (0.741 ns, as run 142).
 Other targets: `make sim` (the testbench in Verilator), `make lint`,
 `make model` (the Murphi models of the cache ordering, outside CI),
 `make final-lane final-rfc` (the flow; see `tools/README.rst`),
@@ -148,11 +186,11 @@ gives),
 `make handoff` (GDS, LEF, Liberty at three corners, the power-connected
 netlist, SPEF and stand-alone SDC by mode and corner, and the taps with
 their currents, for both levels, each view read back, with a manifest that
-names release 2.0), and `make signoff`, which builds both levels, runs the
+names the release and carries the spare lists), and `make signoff`, which builds both levels, runs the
 whole sign-off of the lane and the top with `--record`, the project's
 supply, flat timing, skew and clock-parts, trunk, hand-off, scan,
 simulation and slow-net checks, and writes the pin tables and the exit
-criteria (`doc/signoff.rst`). Run 115 took 57 minutes.
+criteria (`doc/signoff.rst`). Run 115 took 57 minutes, run 142 55.
 
 The project needs the installed sign-off command `signoff` (configured in
 `signoff/`), OpenROAD-flow-scripts, OpenROAD, Yosys, Verilator, KLayout,
