@@ -71,6 +71,8 @@ export SPARE_MOVE_LIMIT = 15
 # spare flops with their clocks tied low (doc/floorplan.rst, Spare cells)
 export SPARE_FLOP_CLOCK = tied
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/rfc/regions.tcl
+# Capacitance that one shared tie cell of the outer lanes drives, in the lane view (flow/rfc/ties.tcl)
+export TIE_RUN_CAP_PF = 1.0
 export REGION_WIDTH = 60
 export REGION_KEEPOUT = 5
 export REGION_DENSITY = 0.5

@@ -3,6 +3,10 @@
 # the die's ends can only be reached down the 10 um end margins, which held some 30 tie wires
 # each and overflowed the global route there. Pins of one lane tied to the same value share a
 # cell in runs of up to eight neighbours, the kit's fanout limit, so each run is one wire.
+# A run also ends before its pins' capacitance in the lane view passes TIE_RUN_CAP_PF: the
+# lane view gives its inputs 0.14 to 0.19 pF and transition limits from 0.87 ns, and a tie
+# cell driving eight of them (1.50 pF with the wire) gave them 0.95 ns at the slow corner.
+# The tie cell is kept from the repairs, so no buffer would mend that afterwards.
 set block [ord::get_db_block]
 set shared 0
 foreach lane {u_lane0 u_lane3} {
@@ -16,16 +20,33 @@ foreach lane {u_lane0 u_lane3} {
     set tie [[lindex $drivers 0] getInst]
     if {![string match sg13g2_tie* [[$tie getMaster] getName]]} continue
     lassign [$iterm getAvgXY] found x y
+    # the first view read (the slow corner's when several are)
+    set cap [get_property [lindex [get_lib_pins [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]] 0] capacitance]
     dict lappend ties "[[$tie getMaster] getName] [[[lindex $drivers 0] getMTerm] getName]" \
-      [list $y $iterm $tie $net]
+      [list $y $iterm $tie $net $cap]
   }
   dict for {kind pins} $ties {
     set pins [lsort -integer -index 0 $pins]
-    for {set first 0} {$first < [llength $pins]} {incr first 8} {
-      set run [lrange $pins $first [expr {$first + 7}]]
+    set runs {}
+    set run {}
+    set load 0.0
+    foreach pin $pins {
+      set cap [lindex $pin 4]
+      if {[llength $run] == 8 || ([llength $run] > 0 && $load + $cap > $::env(TIE_RUN_CAP_PF))} {
+        lappend runs $run
+        set run {}
+        set load 0.0
+      }
+      lappend run $pin
+      set load [expr {$load + $cap}]
+    }
+    if {[llength $run] > 0} {
+      lappend runs $run
+    }
+    foreach run $runs {
       set kept [lindex $run 0 3]
       foreach pin [lrange $run 1 end] {
-        lassign $pin y iterm tie net
+        lassign $pin y iterm tie net cap
         $iterm disconnect
         $iterm connect $kept
         odb::dbInst_destroy $tie
@@ -37,4 +58,4 @@ foreach lane {u_lane0 u_lane3} {
     }
   }
 }
-puts "ties: $shared tie cells of the outer lanes' pins merged into shared ones"
+puts "ties: $shared tie cells of the outer lanes' pins merged into shared ones, at most $::env(TIE_RUN_CAP_PF) pF a cell"
