@@ -114,6 +114,13 @@ run change                                             result
                                                         at slow (the register file's
                                                         ``picture_base`` at 2.732 ns), which
                                                         fails the flat skew check and CI
+143 the outer lanes' shared ties held to 1.0 pF of      top: no slew violator against the lane
+    lane inputs each (``TIE_RUN_CAP_PF``), 14 ties      view's pin limits (slow corner, read in a
+    for 10 (flow only, from a clean build folder)       timing session); flow +0.114/+0.075 ns;
+                                                        7 tracks (7 first) at the tag SRAM's west
+                                                        edge; flat spread 0.847 ns at slow, the
+                                                        latest register in the tag pipeline; CTS
+                                                        itself reports 1.035 ns of skew
 === ================================================== ==========================================
 
 Run 142 is the first build of the top from the mapper's RTL as changed after run 141. The lane's
@@ -123,8 +130,14 @@ the changed netlist: its tree's latest register went from 2.04 ns (run 133) to 2
 read), its global route kept 2 tracks (1 in runs 133 to 140), and the post-route repair left lane 0's ``outer_res_data`` inputs at 0.95 ns, which the
 flow's own slew check (1.0 ns, the constraints' limit) passes but the lane view's pin limits do
 not. Of the checks after sign-off, 19 of 21 pass; ``flat-skew`` and the exit report fail on the
-0.741 ns spread. The causes are named, not yet fixed: the late gate's place and the top's repair
-held to the lane view's pin limits are the next runs.
+0.741 ns spread. The slew failure's cause is the shared tie: one tie cell, kept from the repairs,
+drove eight lane inputs of 0.14 to 0.19 pF each (1.50 pF with its wire) and gave them 0.95 ns.
+Run 143 bounds each shared tie's load by capacitance and clears it. The clock spread is not
+fixed: the tree builder itself reports 1.14 ns (run 142) and 1.04 ns (run 143) of skew at the
+top, the SRAMs' intended 0.30 ns offset included, so each change of the top's placement moves its latest register by up to 0.7 ns (the
+register file in run 142, the tag pipeline in run 143), and the global route's overflow at the
+tag SRAM's west edge moves with it (1, 2 and 7 tracks in runs 141 to 143). Why the tree leaves
+branches unbalanced by that much is the next thing to read; it has not been found.
 
 Placing the clusters
 --------------------

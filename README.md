@@ -120,7 +120,13 @@ and `make signoff` there repeats run 96.
   2.732 ns (2.04 ns in run 133); the project's flat skew check fails, and
   so does CI. Both came with the top's first build from the changed mapper
   RTL; the top's setup slack fell from +0.118 to +0.031 ns in the same run,
-  its cause not yet traced, and its overflow rose to 2 tracks.
+  its cause not yet traced, and its overflow rose to 2 tracks. The slew
+  failure's cause was one shared tie cell driving eight lane inputs (1.50
+  pF); commit `79e9077` bounds each shared tie's load at 1.0 pF, and its
+  top build (run 143, flow only) has no slew violator, but its flat spread
+  is 0.847 ns and its overflow 7 tracks: the tree builder leaves the top's
+  branches up to about 1 ns apart, and each change of placement moves the
+  latest register (`runs/spares.rst`). The README's figures stay run 142's.
 
 - Global-route overflow at both levels (`flow-lane-grt-overflow`,
   `flow-rfc-grt-overflow`). The top keeps 1 track after repair at the tag
