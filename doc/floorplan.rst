@@ -343,6 +343,22 @@ lanes' spread, which keeps the spread over the whole block least. ``make flat-sk
 then reads every register and SRAM clock pin of the top and the four lanes at each
 corner against 0.7 ns.
 
+The tree builder balances on wires estimated from the placement, drawn straight between
+pins, also over macros. At the top that hid two things (``runs/closure.rst``, top clock
+tree). Clock nets whose pins lie on both sides of the tag SRAM are routed round its ends,
+since its obstructions close Metal1 to Metal4 and no route crossed it on TopMetal1; they
+came out of routing at 1.5 to 4 times their pins' half perimeter. And the trunk nets'
+double rule, given only after the tree, made such nets longer still. Right after the tree
+was built the top's own registers lay within 0.14 ns by the placement's wires, 0.34 ns by
+global routes, and 0.62 ns after routing (run 143 rebuilt: the tag pipeline and the register
+file latest). So at the top (``CLOCK_EVEN_ON_ROUTES``) the trunk nets take their rule first,
+the design is routed globally, and on those routes the tree is evened out again (the router's
+own ``repair_clock_tree`` without data paths), then each buffer on the latest register's
+way from the root is tried one size up and the size that brings the latest register soonest
+without moving the earliest is kept, until a round gains under 5 ps
+(``flow/common/clock_sizing.tcl``). The SRAMs' drivers and the clock match are then also
+timed on global routes (``::clock_parasitics``).
+
 SRAM clock offset
 ~~~~~~~~~~~~~~~~~
 
@@ -408,6 +424,16 @@ path 0.13 ns. Each driver loads nets that its neighbours were
 measured on, so an SRAM more than 0.05 ns off its target once all stand is chosen again,
 twice at most. The drivers are then kept from the repairs, and the stage fails if any
 SRAM ends more than 0.1 ns from its target.
+
+At the top the drivers are first chosen on the placement's wires as above, then checked on
+global routes, and an SRAM more than 0.05 ns off its target there is chosen again with each
+trial timed on fresh global routes, twice at most; the stage's check and its report use the
+global routes. The top also counts the offset from each SRAM's earliest capture flop, not
+from their mean (``SRAM_CLOCK_REFERENCE = earliest``): the tag SRAM's 42 capture flops lie on
+several leaves, and with the offset from their mean its read path into the earliest of them,
+``captured_word[1]``, was the top's worst setup path (+0.005 ns in the flow). The top's
+spread bound is 0.55 ns (``SRAM_CLOCK_SPREAD``), since the growth from the tree to the routed
+layout that the 0.5 ns left room for is now measured before the routes.
 
 Release 2.1 added these rules, each after a run in which the choice failed
 (``runs/spares.rst``). A pair more than 0.08 ns off its target is taken only when no other

@@ -31,6 +31,16 @@ proc latest_register {} {
 proc target_of {sram} {
   expr {max([capture_mean $sram] - $::offset, [latest_register] - $::env(SRAM_CLOCK_SPREAD))}
 }
+# Trials are timed on the placement's wires, or on global routes where the level measures its
+# clock on them (::trial_on_routes, below).
+set ::trial_on_routes 0
+proc trial_parasitics {} {
+  if {$::trial_on_routes} {
+    ::clock_parasitics
+  } else {
+    estimate_parasitics -placement
+  }
+}
 proc capture_mean {sram} {
   set times {}
   foreach iterm [[$::block findInst $sram] getITerms] {
@@ -45,6 +55,11 @@ proc capture_mean {sram} {
     }
   }
   if {![llength $times]} { error "no capture flop found on the outputs of $sram" }
+  # A level whose SRAMs' capture flops lie on several branches counts from the earliest of
+  # them (SRAM_CLOCK_REFERENCE = earliest), since each flop's read path needs the offset.
+  if {[info exists ::env(SRAM_CLOCK_REFERENCE)] && $::env(SRAM_CLOCK_REFERENCE) eq "earliest"} {
+    return [tcl::mathfunc::min {*}$times]
+  }
   expr {[tcl::mathop::+ {*}$times] / [llength $times]}
 }
 # Tree nets above the SRAM's capture flops. A driver hung on one of them shares the capture
@@ -229,7 +244,7 @@ proc choose_driver {sram} {
         foreach master $masters {
           set master [join [lmap cell [split $master +] { string cat sg13g2_ $cell }] +]
           connect_driver $sram $master $parent
-          estimate_parasitics -placement
+          trial_parasitics
           set pin [get_pins [pin_name [lindex [dict get $::pins_by_sram $sram] 0]]]
           set miss [expr {abs([slow_arrival $pin rise] - [target_of $sram])}]
           set error [expr {$miss + $apart + ($miss > 0.08 ? 1.0 : 0.0)}]
@@ -306,12 +321,40 @@ for {set round 0} {$round < 2} {incr round} {
     }
   }
 }
+# On global routes: where the level measures its clock on them, an SRAM more than 0.05 ns
+# off its target there is chosen again with each trial timed on fresh global routes, twice
+# at most. The placement's wires had put the tag SRAM's clock up to 0.2 ns off the target
+# that the global routes showed.
+if {[info exists ::clock_on_routes] && $::clock_on_routes} {
+  for {set round 0} {$round < 2} {incr round} {
+    ::clock_parasitics
+    set again {}
+    foreach sram [dict keys $::pins_by_sram] {
+      set pin [get_pins [pin_name [lindex [dict get $::pins_by_sram $sram] 0]]]
+      set miss [expr {[slow_arrival $pin rise] - [target_of $sram]}]
+      if {abs($miss) > 0.05} {
+        lappend again $sram
+        puts [format "%s: %.3f ns off its target on the global routes, chosen again on them" $sram $miss]
+      }
+    }
+    if {![llength $again]} break
+    set ::trial_on_routes 1
+    foreach sram $again {
+      choose_driver $sram
+    }
+    set ::trial_on_routes 0
+  }
+}
 foreach sram [dict keys $::pins_by_sram] {
   set delayed [$block findNet [dict get $::names $sram]_delayed]
   if {![llength [$delayed getITerms]]} { odb::dbNet_destroy $delayed }
 }
 global_connect
-estimate_parasitics -placement
+if {[info exists ::clock_on_routes] && $::clock_on_routes} {
+  ::clock_parasitics
+} else {
+  estimate_parasitics -placement
+}
 
 # Offsets as built, each SRAM held to 0.1 ns of its target. The drivers are kept from the
 # repairs, which would otherwise size them for the registers' timing and move the SRAMs'

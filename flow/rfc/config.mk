@@ -113,6 +113,8 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export CTS_CLUSTER_SIZE = 8
 export CTS_ARGS = -sink_clustering_size 8 -apply_ndr none -max_skew 0.1
 export SKIP_CTS_REPAIR_TIMING = 1
+# the tree evened out again on its global routes (flow/common/post_cts.tcl)
+export CLOCK_EVEN_ON_ROUTES = 1
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/rfc/pre_cts.tcl
 # Wide clock gates copied by placement before the tree (1), or left whole (0). Whole gates
 # keep the routed netlist's clock gates one to one with the RTL's, which the equivalence
@@ -122,7 +124,9 @@ export POST_CTS_TCL = $(PROJECT_DIR)/flow/common/post_cts.tcl
 # SRAMs clocked ahead of the registers, for their read paths (doc/floorplan.rst)
 export CLOCK_FINISH_TCL = $(PROJECT_DIR)/flow/common/sram_clock.tcl
 export SRAM_CLOCK_OFFSET = 0.30
-export SRAM_CLOCK_SPREAD = 0.50
+export SRAM_CLOCK_SPREAD = 0.55
+# the offset counts from each SRAM's earliest capture flop (flow/common/sram_clock.tcl)
+export SRAM_CLOCK_REFERENCE = earliest
 export CLOCK_MATCH_TCL = $(PROJECT_DIR)/flow/rfc/post_cts.tcl
 export RFC_SDC_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.1

@@ -5,7 +5,8 @@ foreach name {root west_middle west east_middle east u_lane0 u_lane1 u_lane2 u_l
   unset_dont_touch clk_trunk_${name}_out
 }
 
-estimate_parasitics -placement
+# Timed on the wires that flow/common/post_cts.tcl chose (global routes at the top)
+::clock_parasitics
 
 # The lanes' registers and SRAMs see clk at their pin's arrival plus the lane's own latency,
 # whose spread the lane's abstract step measured at the slow corner. Delay cells bring the
@@ -83,7 +84,7 @@ set drivers [expr {$sign > 0 ? "clk_trunk_centre" : "clk_trunk_u_lane0 clk_trunk
 foreach cell $cells {
   while {$sign * $gap > 0.02} {
     set inserted [delay_ahead $drivers $cell $added]
-    estimate_parasitics -placement
+    ::clock_parasitics
     set next [expr {[lane_middle] - [own_middle]}]
     if {$sign * $next >= -0.02} {
       set gap $next
@@ -91,7 +92,7 @@ foreach cell $cells {
       continue
     }
     take_back $inserted
-    estimate_parasitics -placement
+    ::clock_parasitics
     break
   }
 }
