@@ -12,6 +12,9 @@ proc parasitics {} {
     placement {
       estimate_parasitics -placement
     }
+    global_routing {
+      estimate_parasitics -global_routing
+    }
     extraction {
       if {![file exists $::env(OUT)/$::env(STAGE).spef]} {
         source [file join $::env(PROJECT_DIR) flow common cut_resistance.tcl]
