@@ -189,7 +189,7 @@ ROUTE_SCRIPTS = $(addprefix $(PROJECT_DIR)/flow/common/,pre_cts.tcl post_cts.tcl
   report_stage.tcl write_def.tcl check_route.tcl) $(wildcard $(PROJECT_DIR)/flow/$(LEVEL)/*.tcl)
 STAGE_REPORT = $(PROJECT_DIR)/flow/common/report_stage.tcl
 
-# $(1) stage, $(2) parasitics (placement or extraction)
+# $(1) stage, $(2) parasitics (placement, global_routing or extraction)
 define stage_report
 	env $(LAYOUT_ENV) STAGE=$(1) $(LAYPNR_SCRIPT) -log $(OUT)/$(1)_def.log $(PROJECT_DIR)/flow/common/write_def.tcl \
 	  > /dev/null 2>&1 || { tail -20 $(OUT)/$(1)_def.log; exit 1; }
@@ -251,7 +251,7 @@ $(OUT)/grt.odb: $(STAMPS)/grt.stamp
 	    $(OUT)/grt.log; \
 	  grep -h 'GRT-0018' $(OUT)/grt.log | tail -1 | awk '{print "global_wire_length_um", $$(NF-1)}'; \
 	  cat $(ORFS_RESULTS)/grt_timing.txt; } > $(OUT)/grt_extra.txt
-	$(call stage_report,grt,placement)
+	$(call stage_report,grt,global_routing)
 	@overflow=$$(awk '$$1 == "overflow_tracks" {print $$2}' $(OUT)/grt_summary.txt); \
 	if [ "$$overflow" != 0 ] && [ "$(ALLOW_OVERFLOW)" != 1 ]; then \
 	  echo "$(LEVEL): global route overflows by $$overflow tracks"; rm -f $(OUT)/grt.odb; exit 1; fi
