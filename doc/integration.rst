@@ -16,17 +16,17 @@ are in doc/signoff.rst.
 Release 2.1
 -----------
 
-The hand-off is release 2.0 (commit ``b0cac80``, run 115), signed off at both levels.
-Release 2.1 is release 2.0, the 165 MHz speed grade (``clk`` at 6.060 ns at the slow corner),
-built again with spare cells at both levels for metal-only fixes, with release 1.2's function
-and cycle behaviour at every port. It is not yet the hand-off: its lane is signed off, but its
-top is not (run 142, ``runs/signoff.rst``: eight of lane 0's data inputs at 0.95 ns against the
-lane view's 0.87 to 0.90 ns, and a flat clock spread of 0.741 ns against 0.7 ns). When its top
-is signed off, ``make handoff`` of release 2.1 delivers both levels' views into
-``build/handoff``: the merged GDS, the LEF, Liberty at the slow, typical and fast corners, the
-power-connected netlist, SPEF at each corner, the SDC of each mode at each corner, the taps with
-their currents from the supply check, and each level's spare list (``rfc_lane_spares.csv``,
-``rfc_top_spares.csv``); its ``MANIFEST`` names release 2.1 and gives the SHA-256 of every file.
+The hand-off is release 2.1 (commit ``bf0de98``, run 153), signed off at both levels: ``make
+signoff`` from a clean clone ends SIGNOFF PASS for the lane and the top, and every project check
+passes (``runs/signoff.rst``). Release 2.1 is release 2.0, the 165 MHz speed grade (``clk`` at
+6.060 ns at the slow corner), built again with spare cells at both levels for metal-only fixes,
+with release 1.2's function and cycle behaviour at every port. ``make handoff`` delivers both
+levels' views into ``build/handoff``: the merged GDS, the LEF, Liberty at the slow, typical and
+fast corners, the power-connected netlist, SPEF at each corner, the SDC of each mode at each
+corner, the taps with their currents from the supply check, and each level's spare list
+(``rfc_lane_spares.csv``, ``rfc_top_spares.csv``); its ``MANIFEST`` names release 2.1 and the
+commit that built the views, and gives the SHA-256 of every file (in run 153 the top's GDS is
+``8106db1d`` and the lane's ``28f6de17``).
 
 Each release's open items (``signoff/pending``) are:
 
@@ -37,17 +37,19 @@ release   open items
           tool item); the routed top's equivalence, undecided but not listed then
 2.0       top global-route overflow (1 track); lane overflow (4 tracks); the routed top's
           equivalence, undecided; the Metal1 tool item
-2.1       top global-route overflow (2 tracks in run 142); lane overflow (4 tracks); the
-          Metal1 tool item; not signed off at the top (run 142)
+2.1       top global-route overflow (5 tracks in run 153); lane overflow (4 tracks); the
+          Metal1 tool item
 ========= ==================================================================================
 
-Release 2.0 is the hand-off because it is the latest release signed off at both levels. It
-has open items beyond release 1.2's: the top's overflow item, new with the 165 MHz grade, the
-lane's overflow grown from 1 to 4 tracks (both global-route figures whose detailed routes end
-with no violation), and the routed top's equivalence, which release 1.2 also missed but did not
-list. Release 2.1 removes the equivalence item (its routed netlists are proved equal to the RTL
-at both levels, run 142). A chip that runs the block at 150 MHz and wants release 1.2's shorter
-list can take release 1.2, which has the same outline, pins and taps.
+Release 2.1 is the hand-off because it is the latest release signed off at both levels, and
+the first with spare cells. It carries release 2.0's open items less the routed top's
+equivalence (its routed netlists are proved equal to the RTL at both levels, run 153). Its top
+overflow item is at 5 tracks against release 2.0's 1, a global-route figure whose detailed route
+ends with no violation; the release's bar of no more tracks than release 2.0's is not met there.
+Its top's setup slack at sign-off is +0.096 ns, 22 ps below release 2.0's, on the tag SRAM's
+read path. Release 2.0 (commit ``b0cac80``, run 115) stays buildable from its commit for a chip
+that wants no spares; a chip that runs the block at 150 MHz and wants release 1.2's shorter list
+can take release 1.2, which has the same outline, pins and taps.
 
 What stays as in release 2.0, so a chip floorplan made for release 1.2 or 2.0 takes release
 2.1 unchanged:
@@ -72,6 +74,9 @@ What changes for the chip:
   (``flow/eco/metal_only.tcl``); the spare lists give each spare's place for it.
 - The spares add to the cell area and, through the lane's clock tree, a little to power;
   the workload power below is release 2.1's, and the supply limits apply at 1.25 times it.
+- The top's clock tree is built anew and evened out on its global routes (doc/floorplan.rst,
+  Clock); the clock spread over the whole block is 0.564 ns at the slow corner (run 153), and
+  the top's SRAMs are clocked ahead of their earliest capture flops.
 - Scan chains are stitched afresh and hold no spare, so test patterns take the new chain
   lists (``build/rfc/scan_chains.txt`` and ``build/lane/scan_chains.txt``).
 

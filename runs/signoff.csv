@@ -43,19 +43,19 @@ rfc,bench_scale1_16x16_request_cycles,48
 rfc,bench_scale1_4x4_busiest_lane_blocks,4
 rfc,bench_scale1_4x4_request_cycles,16
 rfc,bench_scale1_row_cycles,1
-rfc,cell_area_um2,1.16089e+06
+rfc,cell_area_um2,1.1618e+06
 rfc,core_area_um2,6.64529e+06
 rfc,die_area_um2,6.94241e+06
 rfc,excepted_endpoints,5732
 rfc,exceptions,27
-rfc,hold_slack_ns,0.08274
+rfc,hold_slack_ns,0.091613
 rfc,max_delays_ns,66.06
 rfc,period_ns,6.06
-rfc,power_mw,193.348
-rfc,setup_slack_ns,0.031154
+rfc,power_mw,192.214
+rfc,setup_slack_ns,0.095636
 rfc,synth_cells,36040
 rfc,timed_endpoints,53012
-rfc,wire_length_um,3.84565e+06
+rfc,wire_length_um,3.86806e+06
 rfc_eco,aspect_ratio,5.29226
 rfc_eco,bench_cycles,1994
 rfc_eco,bench_half_16x16_busiest_lane_blocks,30

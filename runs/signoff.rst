@@ -1,8 +1,67 @@
 Sign-off runs
 =============
 
-Release 2.1 (not signed off at the top)
----------------------------------------
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with spare cells at both levels (``runs/spares.rst``) and the top's
+clock tree evened out on its global routes. ``make signoff`` ran on commit ``bf0de98`` from a
+clean clone and an empty build folder (run 153, 66 minutes at 8 threads, sign-off 1.6d, with
+CI running beside it). Both levels end SIGNOFF PASS and all 21 project checks pass. The GDS
+digests (SHA-256) are ``28f6de17`` for the lane (as in run 142) and ``8106db1d`` for the top.
+
+Lane, 29 checks::
+
+    PASS  slack        36 of 36 items passed    setup +0.145 ns (slow), hold +0.106 ns (fast)
+    PASS  electrical   19 of 19 items passed
+    PASS  power        3 of 3 items passed      28.3 mW on the workload
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  drc          3 of 3 items passed, 591 s
+    SIGNOFF PASS lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Top, 30 checks::
+
+    PASS  slack        42 of 42 items passed    setup +0.096 ns (slow), hold +0.092 ns (fast)
+    PASS  electrical   19 of 19 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  power        4 of 4 items passed      192.2 mW on the workload
+    PASS  ir           2 of 2 items passed      drop 0.346 % (4.151 mV)
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  lvs          12 of 12 items passed
+    PASS  drc          3 of 3 items passed, 2341 s
+    SIGNOFF PASS rfc: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Project checks of run 153 (``build/checks/summary.txt``)::
+
+    pass supply-lane 44s            pass supply-rfc 134s            pass flat-timing 18s
+    pass flat-skew 12s              pass flat-clock-parts 16s       pass sram-offsets 16s
+    pass trunks-lane 1s             pass trunks-rfc 1s              pass spares-lane 0s
+    pass spares-rfc 2s              pass equivalence-final-lane 10s pass equivalence-final-rfc 15s
+    pass handoff 67s                pass scan-shift-lane 1s         pass scan-shift-rfc 4s
+    pass four-state-rtl 1s          pass four-state-final 5s        pass sim 18s
+    pass slow-nets 2s               pass doc-pins 4s                pass exit-report 1s
+
+Flat timing (``build/flat/timing_summary.txt``) and spread (``build/flat/skew_summary.txt``)::
+
+    setup_wns_func_slow_ns 0.094     hold_wns_func_fast_ns 0.082
+    clk_spread_slow_ns 0.564         clk_spread_typ_ns 0.429         clk_spread_fast_ns 0.358
+    clk_earliest_pin_slow u_block_cache.g_data[7].u_data_sram.u_macro/A_CLK
+    clk_latest_pin_slow u_block_cache.u_tag_pipeline.write_word[26]$_DFF_P_/CLK
+
+The top's setup slack is 22 ps below release 2.0's +0.118 ns; its worst path is the tag SRAM's
+read into its capture flop ``captured_word[1]`` (5.596 ns of access time with the late derate),
+whose SRAM clock now counts from that earliest capture flop. Flat hold at fast is worst on the
+input port ``axi_rdata[120]`` into ``u_read_master.rdata_q[120]`` (+0.082 ns), a port budget
+path. The hand-off's ``MANIFEST`` names release 2.1 and commit ``bf0de980ac09`` as built,
+with ``runs/signoff.csv`` as the file that the sign-off record rewrote.
+
+Run 142 (``make signoff`` of commit ``883b830``, before the top's tree was evened out) ended
+with the lane SIGNOFF PASS and the top SIGNOFF FAIL on ``electrical``; it is kept below.
+
+Run 142
+~~~~~~~
 
 Release 2.1 is release 2.0 with spare cells at both levels (``runs/spares.rst``). ``make
 signoff`` ran on commit ``883b830`` from a clean clone and an empty build folder (run 142, 55

@@ -121,6 +121,35 @@ run change                                             result
                                                         edge; flat spread 0.847 ns at slow, the
                                                         latest register in the tag pipeline; CTS
                                                         itself reports 1.035 ns of skew
+144 run 143's commit (``6bc3f00``) built again on a    top: flat spread 0.847 ns at slow, as in
+    new machine from an empty build folder             run 143; the top's own registers 2.218 to
+                                                       2.838 ns after routing, 0.62 ns apart
+145 each clock net limited to 1.3 times its pins' half flat spread 0.831 ns; the clock nets round
+    perimeter plus 20 um in the global route           the tag SRAM still went round its ends
+                                                       (not kept)
+146 the top's tree evened out on global routes by the  flat spread 0.701 ns; flow setup +0.016 ns
+    router's tree repair, before the SRAM drivers      (the tag SRAM's read path); 5 tracks
+147 the SRAM drivers and the clock match timed on      0.743 ns (the tag pipeline latest); +0.089
+    global routes as well (targets moved by the miss)  ns; 4 tracks
+148 the latest branches sized up on global routes      0.759 ns; +0.075 ns; 5 tracks
+    (``flow/common/clock_sizing.tcl``)
+149 the trunk rule given before the evening, so that   0.547 ns; +0.005 ns: the tag SRAM's read
+    the global routes round the tag SRAM carry it      path into its earliest capture flop; 6
+                                                       tracks
+150 the top's SRAM offsets counted from each SRAM's    0.572 ns; +0.071 ns (the same path); hold
+    earliest capture flop                              +0.087 ns; 4 tracks
+151 the top's SRAM spread bound 0.55 ns                stopped at the tree: the tag SRAM 0.217 ns
+                                                       off its target on global routes, since the
+                                                       moved targets swung between choices
+152 SRAMs off target on global routes chosen again     0.564 ns (0.429 typical, 0.358 fast);
+    with each trial timed on fresh global routes       +0.094/+0.100 ns; 5 tracks (5 first); the
+    (the flow of ``ec07534``)                          SRAMs 0.228 to 0.309 ns ahead
+153 ``make signoff`` of commit ``bf0de98`` from a      lane: SIGNOFF PASS (29), +0.145/+0.106 ns;
+    clean clone (66 minutes)                           top: SIGNOFF PASS (30), +0.096/+0.092 ns;
+                                                       21 of 21 project checks; flat
+                                                       +0.094/+0.082 ns, spread 0.564 ns; top 5
+                                                       tracks, lane 4; CI of ``f9f5a6d``: 43 of
+                                                       43 steps, 23.2 minutes
 === ================================================== ==========================================
 
 Run 142 is the first build of the top from the mapper's RTL as changed after run 141. The lane's
@@ -136,8 +165,36 @@ Run 143 bounds each shared tie's load by capacitance and clears it. The clock sp
 fixed: the tree builder itself reports 1.14 ns (run 142) and 1.04 ns (run 143) of skew at the
 top, the SRAMs' intended 0.30 ns offset included, so each change of the top's placement moves its latest register by up to 0.7 ns (the
 register file in run 142, the tag pipeline in run 143), and the global route's overflow at the
-tag SRAM's west edge moves with it (1, 2 and 7 tracks in runs 141 to 143). Why the tree leaves
-branches unbalanced by that much is the next thing to read; it has not been found.
+tag SRAM's west edge moves with it (1, 2 and 7 tracks in runs 141 to 143).
+
+The top's clock tree
+--------------------
+
+Runs 144 to 152 found the cause and cured it. Built again (run 144), the top's tree read
+0.14 ns of spread among the top's own registers right after the tree builder, on the
+placement's wires; 0.34 ns on global routes of the same design; and 0.62 ns after routing.
+The tree builder balances on wires drawn straight between pins. Clock nets with pins on
+both sides of the tag SRAM (its obstructions close Metal1 to Metal4) were routed round its
+ends, at 1.5 to 4 times their pins' half perimeter: ``clknet_7_15__f``, from a driver south
+of the SRAM to a leaf buffer north of it, had 367 um of half perimeter and 964 um of wire,
+and its registers (the tag pipeline's ``older_word`` and ``write_word``) were the latest of
+the block. No route crossed the SRAM on TopMetal1, even with the net held to Metal5 and
+TopMetal1 in a trial global route, and a length limit on every clock net changed nothing
+(run 145). Long branches of ``buf_2`` cells, as to the register file's picture table, came
+0.3 to 0.4 ns late for the same reason. The trunk nets' double rule, given only after the
+tree, lengthened such routes further: evened out on global routes without it (runs 146 to
+148), the tree still came out 0.7 to 0.76 ns wide; with the rule given first (run 149), the
+block's spread fell to 0.547 ns. The read path of the tag SRAM into its earliest capture flop
+then bound setup (+0.005 ns), since the offset counted from the capture flops' mean; from
+the earliest one (run 150) it has +0.071 ns. Timed on global routes, the SRAM drivers first
+moved their targets by the miss, which swung between choices (runs 147 and 151); run 152
+times each trial on fresh global routes, and its SRAMs stand 0.228 to 0.309 ns ahead of
+their earliest capture flops, each within the stage's 0.1 ns of its target.
+The global route's overflow at the tag SRAM's south-west corner stays at 4 to 6 tracks in
+these runs. The global route stage's report reads the global routes' own wires from commit
+``41d636b`` on; on the placement's wires it had read -0.054 ns on the tag SRAM's read path
+(run 152), and CI of ``bf0de98`` failed its stage check on it; on the global routes it reads
++0.026 ns.
 
 Placing the clusters
 --------------------

@@ -11,37 +11,36 @@ the slow corner, with release 1.2's function, cycle behaviour, outline,
 pins and taps. Release 2.1 is release 2.0 built again with spare cells at
 both levels, so that a later logic fix costs only metal and via masks.
 
-![Routed block, release 2.0: lanes 0 and 1, the top centre with its cache SRAMs, lanes 2 and 3](runs/rfc_routed_release2.png)
+![Routed block, release 2.1: lanes 0 and 1, the top centre with its cache SRAMs, lanes 2 and 3](runs/rfc_routed_release21.png)
 
-**Hand-off: release 2.0 (commit `b0cac80`, run 115), signed off at both
-levels with its four open items below. Release 2.1 is not signed off: in
-run 142, `make signoff` of commit `883b830` from a clean clone, its lane
-ends SIGNOFF PASS and its top SIGNOFF FAIL on `electrical` (eight of lane
-0's `outer_res_data` inputs at 0.95 ns against the lane view's 0.87 to 0.90
-ns), and the flat clock spread of 0.741 ns at slow fails the project's
-flat skew check (0.7 ns) and with it CI.** The table gives release 2.0's
-figures (run 115) and release 2.1's (run 142). Release 2.0 builds again
-from its commit: `git checkout b0cac80`, then `make signoff` repeats run
-115. Every layout stage runs at 8 threads whatever the command line says
-(`flow/threads.mk`).
+**Hand-off: release 2.1 (commit `bf0de98`, run 153), signed off at both
+levels: `make signoff` from a clean clone ends SIGNOFF PASS for the lane
+(29 checks) and the top (30 checks), and all 21 project checks pass.** Its
+open items are below. Release 2.0 (commit `b0cac80`, run 115), the hand-off
+before it, has no spare cells; it builds again from its commit (`git
+checkout b0cac80`, then `make signoff` repeats run 115). The table gives
+release 2.0's figures (run 115) and release 2.1's (run 153, built from
+`bf0de98`; the later commits change only the global route stage's report
+and the records). Every layout stage runs at 8 threads whatever the
+command line says (`flow/threads.mk`).
 
-| target | specification | release 2.0 (run 115) | release 2.1 (run 142) |
+| target | specification | release 2.0 (run 115) | release 2.1 (run 153) |
 |---|---|---|---|
 | lane intake, cycles per block (bench) | at most 4.0 | 4.000, met | 4.000, met |
 | scale-1 output, cycles per row (bench) | at most 1.0 | 1.000, met | 1.000, met |
 | lane latency, cycles (bench) | at most 8 | 7, met | 7, met |
-| clock | 165 MHz (6.060 ns) at 1.08 V, 125 C, every mode and corner | top +0.118 ns setup (slow), +0.064 ns hold (fast); lane +0.148/+0.101 ns; flat +0.107/+0.032 ns; met | top +0.031/+0.083 ns (setup 87 ps below release 2.0's, cause not yet traced); lane +0.145/+0.106 ns; flat +0.092/+0.033 ns |
-| data transitions | at most 1.0 ns at every corner (the constraints) | sign-off's slew checks pass at both levels; 0 nets over 1.0 ns at the top; met | 0 nets over 1.0 ns at the top (`make slow-nets`), but sign-off's slew check fails on 8 lane input pins at 0.95 ns against the lane view's own pin limits (0.87 to 0.90 ns); not met |
+| clock | 165 MHz (6.060 ns) at 1.08 V, 125 C, every mode and corner | top +0.118 ns setup (slow), +0.064 ns hold (fast); lane +0.148/+0.101 ns; flat +0.107/+0.032 ns; met | top +0.096/+0.092 ns (setup 22 ps below release 2.0's: the tag SRAM's read path into its earliest capture flop); lane +0.145/+0.106 ns; flat +0.094/+0.082 ns; met |
+| data transitions | at most 1.0 ns at every corner (the constraints) | sign-off's slew checks pass at both levels; 0 nets over 1.0 ns at the top; met | sign-off's slew checks pass at both levels; 0 nets over 1.0 ns at the top (`make slow-nets`); met |
 | outline | within 7 mm2, about 5:1 | 6061.44 x 1145.34 um, 6,942,410 um2 (goal at most 6,943,000), 5.29:1; lane 976.32 x 1070 um, 1,044,662 um2 (goal at most 1,045,000); pins and taps as release 1.2's; met | as release 2.0's; the pin and tap tables equal release 2.0's line for line; met |
-| cells | about 130,000 (28,000 a lane, 18,000 top) | 113,040 at synthesis (19,250 a lane, 36,040 top) | the same at synthesis; spares 638 a lane (1.90 % of its cell area) and 1,695 at the top (1.80 %) |
-| utilization at placement | 63% lane, 62% top centre | 62.2%, 63.5%; met | 63.4%, 64.5% |
-| static drop per rail | 2% at 1.25 times peak, 1.0% a level | lane 0.221% VDD, 0.168% VSS; top 0.736% VDD, 0.771% VSS; sum 0.957% and 0.938% (the larger of sign-off's drop and the rails-as-drawn solve's, at 1.25 x (192.2 + 11.9) mW) | supply check passes (`make supply-lane supply-rfc`) |
-| supply current density | 70% of the derated limit (35% of the Process Specification's, section 2.15) | rails as drawn: lane Metal1 0.176 of 0.35 mA/um (50%); top Metal1 0.222 of 0.35 mA/um (63%), Metal5 80%, TopMetal1 56%, vias within 21%. Sign-off's own currents read 0.820 mA/um on the top's Metal1 | stand-in passes; `tool:` row open |
-| clock skew across the block | at most 0.7 ns | flat spread 0.640, 0.374, 0.235 ns (slow, typical, fast); met | 0.741, 0.466, 0.300 ns: the register file's `picture_base[360]` at 2.732 ns; not met |
-| trunk nets on the double rule | every trunk net | lane 179 of 179, top 1319 of 1319 (`clk`) and 9 of 9 (`cfg_clk`) | trunk checks pass |
+| cells | about 130,000 (28,000 a lane, 18,000 top) | 113,040 at synthesis (19,250 a lane, 36,040 top) | the same at synthesis; spares 638 a lane (1.90 % of its cell area) and 1,679 at the top (1.78 %) |
+| utilization at placement | 63% lane, 62% top centre | 62.2%, 63.5%; met | 63.4%, 64.4% |
+| static drop per rail | 2% at 1.25 times peak, 1.0% a level | lane 0.221% VDD, 0.168% VSS; top 0.736% VDD, 0.771% VSS; sum 0.957% and 0.938% (the larger of sign-off's drop and the rails-as-drawn solve's, at 1.25 x (192.2 + 11.9) mW) | top 0.760% VDD, 0.715% VSS (rails as drawn, at 1.25 x (192.2 + 11.9) mW; sign-off's drop 0.346%); the supply checks pass at both levels (`make supply-lane supply-rfc`) |
+| supply current density | 70% of the derated limit (35% of the Process Specification, section 2.15) | rails as drawn: lane Metal1 0.176 of 0.35 mA/um (50%); top Metal1 0.222 of 0.35 mA/um (63%), Metal5 80%, TopMetal1 56%, vias within 21%. Sign-off's own currents read 0.820 mA/um on the top's Metal1 | stand-in passes (`make supply-rfc`); sign-off's own currents read 0.705 mA/um on the top's Metal1; `tool:` row open |
+| clock skew across the block | at most 0.7 ns | flat spread 0.640, 0.374, 0.235 ns (slow, typical, fast); met | 0.564, 0.429, 0.358 ns; met |
+| trunk nets on the double rule | every trunk net | lane 179 of 179, top 1319 of 1319 (`clk`) and 9 of 9 (`cfg_clk`) | trunk checks pass at both levels |
 | DRC and LVS | clean | lane and top: pass (0 markers); met | lane and top: pass; met |
-| global route | no overflow | top 1 track, lane 4; detailed routes clean; open | top 2 tracks, lane 4; detailed routes clean; open |
-| spare cells (release 2.1) | 1 to 2 % of each level's cell area, every register within 150 um of each spare type | none | lane 42 clusters, 638 spares, 7,936 um2 (1.90 %), largest 133.4 um, 95th percentile 121.2 um; top 105 clusters, 1,695 spares, 20,793 um2 (1.80 %), 137.6 and 125.3 um; met (`make spares-lane spares-rfc`) |
+| global route | no overflow | top 1 track, lane 4; detailed routes clean; open | top 5 tracks, lane 4; detailed routes clean; open |
+| spare cells (release 2.1) | 1 to 2 % of each level's cell area, every register within 150 um of each spare type | none | lane 42 clusters, 638 spares, 7,936 um2 (1.90 %), largest 133.4 um, 95th percentile 121.2 um; top 104 clusters, 1,679 spares, 20,603 um2 (1.78 %), 136.0 and 125.7 um; met (`make spares-lane spares-rfc`) |
 
 At synthesis the block has 113,040 cells (19,250 a lane, 36,040 at the
 top); placement adds scan, buffers and repair. The sizing parameter
@@ -49,8 +48,11 @@ top); placement adds scan, buffers and repair. The sizing parameter
 plan. A lane is about 30% under its planned 28,000 cells and the top's own
 logic about twice its 18,000 (mostly flops of the queues and records that
 hold blocks and commands in flight); nothing was padded or cut. Power on
-the workload is 192.2 mW at 165 MHz in release 2.0 and 193.3 mW in release 2.1
-(run 142; 173.2 mW at 150 MHz in release 1.2).
+the workload is 192.2 mW at 165 MHz in release 2.0 and again 192.2 mW in
+release 2.1 (run 153, sign-off's figure for the top; the lane's own run
+gives 28.3 mW; 173.2 mW at 150 MHz in release 1.2). The spares' own share of it was not separated: their inputs are
+tied and their outputs open, so they switch nothing but the lane's spare
+flops' clock pins, which are counted in the lane's clock power (5.5 mW).
 The bench, coverage and mutant draws pass at both levels (the top's draw
 catches 27 of 30 and its control draw 20 of 20, the lane's 28 of 30 and 18
 of 20). The placed netlists are proved equal to the RTL by the equivalence
@@ -80,9 +82,16 @@ Release 2.1 is release 2.0 with spare cells (`runs/spares.rst`):
   by the equivalence checker (`make equivalence-final-rfc`, run 142).
 - The SRAM clock drivers' choice rules and a level's post-route hold margin
   (`POST_ROUTE_HOLD_MARGIN`, 0.08 ns at the top), and the SRAM offsets as
-  routed reported against the plan (`make sram-offsets`; in run 142 seven
-  of the top's nine SRAMs are outside the 0.5 ns spread bound as routed, so
-  the offset does not hold after the route at the top).
+  routed reported against the plan (`make sram-offsets`).
+- The top's clock tree evened out on its global routes (`doc/floorplan.rst`,
+  Clock; `runs/spares.rst`, runs 144 to 152): the trunk nets' double rule
+  first, the router's tree repair and the sizing of the latest branches on
+  global-route wires, the SRAM drivers and the clock match timed there, and
+  each top SRAM clocked 0.30 ns ahead of its earliest capture flop within
+  0.55 ns of the latest register. The tree builder had balanced on straight
+  wires over the tag SRAM, round which routing took its clock nets, and the
+  flat spread had grown to 0.847 ns; it is 0.564 ns in run 153. The global
+  route stage is reported on its own routes.
 
 ### Changes for release 2.0
 
@@ -112,32 +121,17 @@ and `make signoff` there repeats run 96.
 
 ### Open
 
-- Release 2.1's top is not signed off (run 142). Sign-off's `electrical`
-  check fails on eight of lane 0's `outer_res_data` inputs at 0.95 ns: the
-  top's repair holds nets to the constraints' 1.0 ns, while the lane view
-  gives those pins 0.87 to 0.90 ns. The flat clock spread is 0.741 ns at
-  slow, over 0.7 ns, with the register file's `picture_base[360]` at
-  2.732 ns (2.04 ns in run 133); the project's flat skew check fails, and
-  so does CI. Both came with the top's first build from the changed mapper
-  RTL; the top's setup slack fell from +0.118 to +0.031 ns in the same run,
-  its cause not yet traced, and its overflow rose to 2 tracks. The slew
-  failure's cause was one shared tie cell driving eight lane inputs (1.50
-  pF); commit `79e9077` bounds each shared tie's load at 1.0 pF, and its
-  top build (run 143, flow only) has no slew violator, but its flat spread
-  is 0.847 ns and its overflow 7 tracks: the tree builder leaves the top's
-  branches up to about 1 ns apart, and each change of placement moves the
-  latest register (`runs/spares.rst`). The README's figures stay run 142's.
-
 - Global-route overflow at both levels (`flow-lane-grt-overflow`,
-  `flow-rfc-grt-overflow`). The top keeps 1 track after repair at the tag
-  SRAM's north-west corner, in the gcell that the SRAM's edge cuts; the
+  `flow-rfc-grt-overflow`). The top keeps 5 tracks after repair in run 153
+  at the tag SRAM's south-west corner (1 in release 2.0, 2 in run 142); the
   lane keeps 4 beside its SRAM pairs' east corners, where the pairs' edge
-  cuts the gcells (1 in release 1.2). Both detailed routes end with no
-  violation, and each level's build lets its item through
-  (`ALLOW_OVERFLOW`). At the top, sharing the outer lanes' ties and half
-  density beside the tag SRAM took the overflow from 10 tracks to 0, and
-  the SRAM clocks' spread bound then left 1; the attempts are in
-  `runs/closure.rst` and `signoff/pending`.
+  cuts the gcells (4 in release 2.0, 1 in release 1.2). Both detailed
+  routes end with no violation, and each level's build lets its item
+  through (`ALLOW_OVERFLOW`). The top's figure is over release 2.0's, which
+  the release's bar does not allow: the spares and the tree's changes moved
+  the top's placement and clock routes round the tag SRAM, and no attempt
+  since run 133 (1 track) has brought it back; the attempts are in
+  `runs/closure.rst`, `runs/spares.rst` and `signoff/pending`.
 - Release 2.0 only: the equivalence checker leaves its routed top
   undecided (`equivalence-rfc-final`): it relates no register behind the
   clock tree's 142 copies of clock gates, and pairing registers one to
@@ -148,9 +142,12 @@ and `make signoff` there repeats run 96.
   `supply-rfc-density-metal1`). Sign-off's drop run lets each cell's supply
   pin bridge the rail under it, so its currents crowd into the few rail
   segments that no pin spans and read up to 0.820 mA/um on the top's Metal1
-  at 6.060 ns, against 0.35. The project's solve of the same netlist with
-  the rails as drawn (`scripts/rail_solve.py`) stands in and reads 0.222
-  mA/um; the supply check judges its figures and passes.
+  in release 2.0 and 0.705 mA/um in release 2.1 (run 153), against 0.35.
+  The project's solve of the same netlist with the rails as drawn
+  (`scripts/rail_solve.py`) stands in and reads 0.222 and 0.209 mA/um; the
+  supply check judges its figures and passes. Tried again in run 153:
+  sign-off 1.6d's `ir` check judges the drop only (2 items) and reports no
+  current density, so the row stays.
 - Surviving mutants, none of a new kind: at the top the sequencer's done
   counter, which no bench run can reach before the real done, the read
   master's fill flag without reset, whose next value in reset is already
@@ -164,10 +161,23 @@ and `make signoff` there repeats run 96.
   worst path outside the SRAM reads is the resampler's vertical filter,
   +0.152 ns in run 103), so their placement regions, which had raised the
   lane's congestion, stay off.
-- The SRAMs' clock offset is chosen on the placed tree and judged on the
-  routed layouts; no re-selection follows the route (doc/design_review.rst,
-  C5). Flat hold at the fast corner is +0.032 ns in release 2.0 and
-  +0.033 ns in release 2.1 (run 142).
+- The top's setup slack at sign-off is +0.096 ns, 22 ps below release
+  2.0's +0.118 ns (the bar is 20 ps): its worst path is the tag SRAM's
+  read into `captured_word[1]`, the SRAM's access time with the late
+  derate taking 5.596 ns of the 6.060 ns.
+- The SRAMs' clock offset is chosen on global routes at the top and on the
+  placed tree in the lane, and judged on the routed layouts
+  (`make sram-offsets`, doc/design_review.rst C5). As routed (run 153,
+  slow), the lane's SRAMs stand 0.284 to 0.333 ns ahead of their capture
+  flops' mean and the top's 0.278 to 0.457 ns; one top SRAM (`g_data[7]`)
+  is 0.014 ns outside the 0.55 ns spread bound. Flat hold at the fast
+  corner is +0.082 ns (+0.032 ns in release 2.0), worst on the input port
+  `axi_rdata[120]`.
+- The metal-only stage has been run on the routed lane only, not on the
+  top.
+- CI takes 23.2 minutes (commit `f9f5a6d`), over the 15 minutes it is to
+  stay near: the SRAM drivers' trials on global routes at the top's tree
+  stage take about 6 minutes.
 
 ## Running
 
@@ -181,8 +191,11 @@ holds the results to the floorplan, constraints, equivalence, stage
 figures, trunk rule, goals (the period among them), scan shift, four-state
 runs, flat timing and flat skew and clock parts, the spares' reach, the
 metal-only stage on the lane, the hand-off views and the checks' bad
-inputs (43 steps). For commit `883b830` on 15 cores it took 15.4 minutes
-and failed one step, the flat skew check (0.741 ns, as run 142).
+inputs (43 steps). For commit `f9f5a6d` on 15 cores it passed all 43
+steps in 23.2 minutes (15.4 minutes for commit `883b830`, which failed the
+flat skew check): the top's tree stage now takes about 6.5 minutes in
+place of under 1, since each SRAM driver tried again is timed on a fresh
+global route, so CI is no longer near 15 minutes (an open item).
 Other targets: `make sim` (the testbench in Verilator), `make lint`,
 `make model` (the Murphi models of the cache ordering, outside CI),
 `make final-lane final-rfc` (the flow; see `tools/README.rst`),
@@ -196,7 +209,8 @@ names the release and carries the spare lists), and `make signoff`, which builds
 whole sign-off of the lane and the top with `--record`, the project's
 supply, flat timing, skew and clock-parts, trunk, hand-off, scan,
 simulation and slow-net checks, and writes the pin tables and the exit
-criteria (`doc/signoff.rst`). Run 115 took 57 minutes, run 142 55.
+criteria (`doc/signoff.rst`). Run 115 took 57 minutes, run 142 55, run 153
+66 (with CI running beside it).
 
 The project needs the installed sign-off command `signoff` (configured in
 `signoff/`), OpenROAD-flow-scripts, OpenROAD, Yosys, Verilator, KLayout,
