@@ -148,8 +148,8 @@ run change                                             result
     clean clone (66 minutes)                           top: SIGNOFF PASS (30), +0.096/+0.092 ns;
                                                        21 of 21 project checks; flat
                                                        +0.094/+0.082 ns, spread 0.564 ns; top 5
-                                                       tracks, lane 4; CI of ``f9f5a6d``: 43 of
-                                                       43 steps, 23.2 minutes
+                                                       tracks, lane 4; CI of ``77a2187``: 43 of
+                                                       43 steps, 20.4 minutes
 === ================================================== ==========================================
 
 Run 142 is the first build of the top from the mapper's RTL as changed after run 141. The lane's

@@ -130,7 +130,10 @@ and `make signoff` there repeats run 96.
   through (`ALLOW_OVERFLOW`). The top's figure is over release 2.0's, which
   the release's bar does not allow: the spares and the tree's changes moved
   the top's placement and clock routes round the tag SRAM, and no attempt
-  since run 133 (1 track) has brought it back; the attempts are in
+  since run 133 (1 track) has brought it back. In run 153 the congested
+  gcells' nets include several of the top's clock nets that go round the
+  tag SRAM's west end on the double rule; a tree that keeps its nets to one
+  side of the SRAM is not yet tried. The attempts are in
   `runs/closure.rst`, `runs/spares.rst` and `signoff/pending`.
 - Release 2.0 only: the equivalence checker leaves its routed top
   undecided (`equivalence-rfc-final`): it relates no register behind the
@@ -175,7 +178,7 @@ and `make signoff` there repeats run 96.
   `axi_rdata[120]`.
 - The metal-only stage has been run on the routed lane only, not on the
   top.
-- CI takes 23.2 minutes (commit `f9f5a6d`), over the 15 minutes it is to
+- CI takes 20.4 minutes (commit `77a2187`), over the 15 minutes it is to
   stay near: the SRAM drivers' trials on global routes at the top's tree
   stage take about 6 minutes.
 
@@ -191,9 +194,10 @@ holds the results to the floorplan, constraints, equivalence, stage
 figures, trunk rule, goals (the period among them), scan shift, four-state
 runs, flat timing and flat skew and clock parts, the spares' reach, the
 metal-only stage on the lane, the hand-off views and the checks' bad
-inputs (43 steps). For commit `f9f5a6d` on 15 cores it passed all 43
-steps in 23.2 minutes (15.4 minutes for commit `883b830`, which failed the
-flat skew check): the top's tree stage now takes about 6.5 minutes in
+inputs (43 steps). For commit `77a2187` on 15 cores it passed all 43
+steps in 20.4 minutes, with nothing else running (23.2 minutes for
+`f9f5a6d` beside other runs; 15.4 minutes for commit `883b830`, which
+failed the flat skew check): the top's tree stage now takes about 6.5 minutes in
 place of under 1, since each SRAM driver tried again is timed on a fresh
 global route, so CI is no longer near 15 minutes (an open item).
 Other targets: `make sim` (the testbench in Verilator), `make lint`,
