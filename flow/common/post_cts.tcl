@@ -78,7 +78,7 @@ proc ::clock_parasitics {} {
 if {$::clock_on_routes} {
   ::assign_trunk_rule
   ::clock_parasitics
-  repair_clock_tree -no_timing
+  source $::env(PROJECT_DIR)/tools/clock_repair.tcl
   source $::env(PROJECT_DIR)/flow/common/clock_sizing.tcl
 }
 

@@ -1,3 +1,3 @@
 # Before the clock tree
 # Crosstalk cures stay off: no limit asks for them, and their buffers crowd the routes.
-set_signoff_parts -noise_cures 0
+source $::env(PROJECT_DIR)/tools/noise_cures.tcl
