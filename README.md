@@ -20,8 +20,10 @@ open items are below. Release 2.0 (commit `b0cac80`, run 115), the hand-off
 before it, has no spare cells; it builds again from its commit (`git
 checkout b0cac80`, then `make signoff` repeats run 115). The table gives
 release 2.0's figures (run 115) and release 2.1's (run 153, built from
-`bf0de98`; the later commits change only the global route stage's report
-and the records). Every layout stage runs at 8 threads whatever the
+`bf0de98`; the later commits change only the global route stage's report,
+move the layout tool's own commands of the clock tree stage into hooks in
+`tools/`, and add the records; a rebuild at `0b2793c` gives both levels'
+GDS and DEF byte for byte as run 153). Every layout stage runs at 8 threads whatever the
 command line says (`flow/threads.mk`).
 
 | target | specification | release 2.0 (run 115) | release 2.1 (run 153) |
