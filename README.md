@@ -180,7 +180,7 @@ and `make signoff` there repeats run 96.
   `axi_rdata[120]`.
 - The metal-only stage has been run on the routed lane only, not on the
   top.
-- CI takes 20.4 minutes (commit `77a2187`), over the 15 minutes it is to
+- CI takes 20.4 to 22.7 minutes (commits `77a2187`, `d09dd61`), over the 15 minutes it is to
   stay near: the SRAM drivers' trials on global routes at the top's tree
   stage take about 6 minutes.
 
@@ -196,8 +196,8 @@ holds the results to the floorplan, constraints, equivalence, stage
 figures, trunk rule, goals (the period among them), scan shift, four-state
 runs, flat timing and flat skew and clock parts, the spares' reach, the
 metal-only stage on the lane, the hand-off views and the checks' bad
-inputs (43 steps). For commit `77a2187` on 15 cores it passed all 43
-steps in 20.4 minutes, with nothing else running (23.2 minutes for
+inputs (43 steps). For commits `77a2187` and `d09dd61` on 15 cores it
+passed all 43 steps in 20.4 and 22.7 minutes, with nothing else running (23.2 minutes for
 `f9f5a6d` beside other runs; 15.4 minutes for commit `883b830`, which
 failed the flat skew check): the top's tree stage now takes about 6.5 minutes in
 place of under 1, since each SRAM driver tried again is timed on a fresh
