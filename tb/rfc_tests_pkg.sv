@@ -1205,6 +1205,26 @@ package rfc_tests_pkg;
       check_counters();
     endtask
 
+    // A picture 4095 blocks wide, the widest the table holds, whose lane windows run from sample -9 to 0:
+    // every tap of a lane's last column clamps to sample 0 of the row
+    task test_wide_picture();
+      int x;
+      watchdog_cycles = 20000;
+      ready_percent = 100;
+      configure_picture(0, 32'h0A00_0000, 32'h0001_0000, 4095, 8);
+      active_pictures = '{0};
+      enable();
+      for (int k = 0; k < 4; k++) begin
+        for (int phase = 0; phase < 16; phase++) begin
+          // at step 32, lane k's window starts at sample -9 for x + 128k from -128 to -113
+          x = -128 - 128 * k + phase;
+          send(make_request(x, 16 * 8 + 3 * phase, 2, 1, 0, 32));
+        end
+      end
+      wait_rows(8000);
+      check_counters();
+    endtask
+
     task run();
       void'($value$plusargs("test=%s", test_name));
       void'($value$plusargs("seed=%d", seed));
@@ -1229,6 +1249,7 @@ package rfc_tests_pkg;
         "cfg_reset": test_cfg_reset();
         "invalidate": test_invalidate();
         "ordering": test_ordering();
+        "wide_picture": test_wide_picture();
         "slot_sharing": test_slot_sharing();
         "backlog": begin
           test_backlog();

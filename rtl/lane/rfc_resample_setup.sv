@@ -97,8 +97,8 @@ module rfc_resample_setup
   logic signed [14:0] window_high;
   logic [11:0]        low_column;
   logic [11:0]        high_column;
-  logic signed [15:0] left_distance;
-  logic signed [15:0] right_distance;
+  logic signed [16:0] left_distance;
+  logic signed [16:0] right_distance;
   logic [7:0]         clamped_row;
 
   logic [6:0]         first_column_q;
@@ -148,8 +148,8 @@ module rfc_resample_setup
 
     // Window positions below left_count lie left of the picture, those from
     // right_start on lie right of it
-    left_distance = -16'(window_low_q);
-    right_distance = signed'({1'b0, width_last}) - 16'(window_low_q);
+    left_distance = -17'(window_low_q);
+    right_distance = signed'({2'b00, width_last}) - 17'(window_low_q);
 
     if (first_row_q < 0) begin
       clamped_row = '0;
@@ -166,7 +166,7 @@ module rfc_resample_setup
 
     if (left_distance <= 0) begin
       left_count_q <= 4'd0;
-    end else if (left_distance >= 16'(WINDOW)) begin
+    end else if (left_distance >= 17'(WINDOW)) begin
       left_count_q <= 4'(WINDOW);
     end else begin
       left_count_q <= 4'(left_distance);
@@ -174,7 +174,7 @@ module rfc_resample_setup
 
     if (right_distance < 0) begin
       right_start_q <= 4'd0;
-    end else if (right_distance >= 16'(WINDOW - 1)) begin
+    end else if (right_distance >= 17'(WINDOW - 1)) begin
       right_start_q <= 4'(WINDOW);
     end else begin
       right_start_q <= 4'(right_distance) + 4'd1;
