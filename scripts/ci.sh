@@ -43,6 +43,8 @@ run_step early-rfc make early-rfc THREADS="$threads"
 run_step equivalence-lane make equivalence-lane THREADS="$threads"
 run_step equivalence-rfc make equivalence-rfc THREADS="$threads"
 run_step four-state-rtl make four-state-rtl
+run_step reset-split make reset-split
+run_step reset-split-before make reset-split-before
 
 # Both levels through clock tree, global and detailed route, fill and GDS (the
 # lane is routed by ci-flow already, since the top reads its final views). Each

@@ -55,7 +55,9 @@ module rfc_register_file (
   localparam logic [7:0] ADDR_LANE_LATENCY = 8'h08;
   localparam logic [7:0] ADDR_PICTURE = 8'h10;
 
-  logic request_low;
+  logic request_high;
+  logic [1:0] settle;
+  logic armed;
   logic serve;
   logic write;
   logic [7:0] picture_offset;
@@ -76,34 +78,47 @@ module rfc_register_file (
   logic [31:0] lane_wait_blocks;
   logic [31:0] read_value;
 
-  // The request is synchronised inverted, so the synchroniser's reset value
-  // stands for a high request and core_ready waits for a low one that was
-  // really sampled after the reset
+  // The request synchroniser's reset value reads as low, so serve waits for
+  // a high request really sampled after the reset. core_ready waits for a
+  // low one, once the synchroniser holds samples (settle).
   rfc_sync u_request_sync (
     .clk   (clk),
     .rst_n (rst_n),
-    .in    (!request),
-    .out   (request_low)
+    .in    (request),
+    .out   (request_high)
   );
 
-  // Handshake
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle <= '0;
+    end else begin
+      settle <= {settle[0], 1'b1};
+    end
+  end
+
+  // Handshake. Every term of serve falls as the core reset asserts, so the
+  // reset cannot open read_data, which has no reset. armed is core_ready
+  // with no acknowledge outstanding, as a flop for the same reason.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       core_ready <= 1'b0;
       acknowledge <= 1'b0;
+      armed <= 1'b0;
     end else begin
-      if (request_low) begin
+      if (settle[1] && !request_high) begin
         core_ready <= 1'b1;
       end
       if (serve) begin
         acknowledge <= 1'b1;
-      end else if (request_low) begin
+        armed <= 1'b0;
+      end else if (settle[1] && !request_high) begin
         acknowledge <= 1'b0;
+        armed <= 1'b1;
       end
     end
   end
 
-  assign serve = !request_low && core_ready && !acknowledge;
+  assign serve = request_high && armed;
   assign write = serve && hold_write;
   assign picture_offset = hold_addr - ADDR_PICTURE;
   assign picture_select = picture_offset < 8'h40;

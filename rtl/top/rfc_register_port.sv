@@ -34,12 +34,17 @@ module rfc_register_port (
   } state_t;
 
   state_t state;
+  logic idle;
   logic cfg_req_q;
   logic cfg_write_q;
   logic [7:0] cfg_addr_q;
   logic [31:0] cfg_wdata_q;
   logic acknowledge_sync;
   logic core_ready_sync;
+  logic acknowledge_low;
+  logic core_ready_port;
+  logic take;
+  logic taken;
   logic start;
 
   // Pin registers
@@ -57,10 +62,10 @@ module rfc_register_port (
     cfg_wdata_q <= cfg_wdata;
   end
 
-  // A core reset also clears both synchronisers, at once, so an acknowledge
-  // still in flight from before it is never taken. A new access waits for
-  // core_ready_sync, which is high only once both synchronisers hold real
-  // samples again.
+  // Acknowledge synchronisers, also cleared by a core reset, so that an
+  // acknowledge still in flight when the core reset hits is never taken.
+  // Only cfg_ack takes their outputs, so a clear close to an edge cannot
+  // split the state machine.
   rfc_sync u_acknowledge_sync (
     .clk   (cfg_clk),
     .rst_n (crossing_rst_n),
@@ -75,7 +80,49 @@ module rfc_register_port (
     .out   (core_ready_sync)
   );
 
-  assign start = state == IDLE && cfg_req_q && core_ready_sync && !acknowledge_sync;
+  // Port synchronisers, cleared by the port reset alone. The acknowledge
+  // is synchronised inverted, so that every term of start falls as the
+  // port reset asserts and start cannot open the holding registers then.
+  rfc_sync u_acknowledge_low_sync (
+    .clk   (cfg_clk),
+    .rst_n (cfg_rst_n),
+    .in    (!acknowledge),
+    .out   (acknowledge_low)
+  );
+
+  rfc_sync u_core_ready_port_sync (
+    .clk   (cfg_clk),
+    .rst_n (cfg_rst_n),
+    .in    (core_ready),
+    .out   (core_ready_port)
+  );
+
+  // The access is taken once both acknowledge synchronisers have it. Read
+  // data follows the port synchroniser alone, which a core reset does not
+  // clear, so cfg_rdata is whole whenever cfg_ack rises.
+  assign take = state == REQUEST && acknowledge_sync && core_ready_sync && !acknowledge_low;
+
+  always_ff @(posedge cfg_clk or negedge cfg_rst_n) begin
+    if (!cfg_rst_n) begin
+      cfg_rdata <= '0;
+    end else if (state == REQUEST && !acknowledge_low && !cfg_ack) begin
+      cfg_rdata <= read_data;
+    end
+  end
+
+  // Acknowledge to the host, held until cfg_req falls. The state machine
+  // sees it a cycle later, through taken.
+  always_ff @(posedge cfg_clk or negedge cfg_rst_n) begin
+    if (!cfg_rst_n) begin
+      cfg_ack <= 1'b0;
+      taken <= 1'b0;
+    end else begin
+      cfg_ack <= cfg_ack ? cfg_req_q : take;
+      taken <= cfg_ack;
+    end
+  end
+
+  assign start = idle && cfg_req_q && core_ready_port && acknowledge_low;
 
   // Holding registers, never reset so that a crossing access stays intact
   always_ff @(posedge cfg_clk) begin
@@ -86,38 +133,36 @@ module rfc_register_port (
     end
   end
 
-  // Handshake
+  // Handshake. idle marks IDLE but resets to 0, for the same reason.
   always_ff @(posedge cfg_clk or negedge cfg_rst_n) begin
     if (!cfg_rst_n) begin
       state <= IDLE;
+      idle <= 1'b0;
       request <= 1'b0;
-      cfg_ack <= 1'b0;
-      cfg_rdata <= '0;
     end else begin
       case (state)
         IDLE: begin
+          idle <= !start;
           if (start) begin
             request <= 1'b1;
             state <= REQUEST;
           end
         end
 
-        // core_ready is checked first, so an access that the core side
-        // lost in its reset is sent again
+        // taken is checked first: once cfg_ack has risen the access is
+        // done, even if a core reset follows at once
         REQUEST: begin
-          if (!core_ready_sync) begin
+          if (taken) begin
+            request <= 1'b0;
+            state <= DONE;
+          end else if (!core_ready_port) begin
             request <= 1'b0;
             state <= RESEND;
-          end else if (acknowledge_sync) begin
-            request <= 1'b0;
-            cfg_ack <= 1'b1;
-            cfg_rdata <= read_data;
-            state <= DONE;
           end
         end
 
         RESEND: begin
-          if (core_ready_sync && !acknowledge_sync) begin
+          if (core_ready_port && acknowledge_low) begin
             request <= 1'b1;
             state <= REQUEST;
           end
@@ -125,7 +170,7 @@ module rfc_register_port (
 
         default: begin
           if (!cfg_req_q) begin
-            cfg_ack <= 1'b0;
+            idle <= 1'b1;
             state <= IDLE;
           end
         end

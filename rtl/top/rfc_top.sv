@@ -81,11 +81,11 @@ module rfc_top
     .sync_rst_n (port_rst_n)
   );
 
-  // The register port's synchronisers from clk are also cleared by a core
-  // reset, so that the port learns of it at once rather than two cfg_clk
-  // cycles late, when an acknowledge from before the reset could still
-  // arrive. The core reset gets its own synchroniser in cfg_clk, and the
-  // two synchronised resets are joined after it.
+  // The front end's fast synchronisers from clk are also cleared by a core
+  // reset, so that an acknowledge in flight when it hits is discarded at
+  // once. The core reset gets its own synchroniser in cfg_clk, and the two
+  // synchronised resets are joined after it. Inside the front end only
+  // cfg_ack and cfg_rdata take those synchronisers' outputs directly.
   logic core_cfg_rst_n;
 
   rfc_reset_sync u_core_cfg_reset_sync (
