@@ -57,3 +57,29 @@ four-state-placed:
 four-state-final:
 	$(FOUR_STATE) --out $(FOUR_STATE_OUT)/final --netlist $(SIM_BUILD)/lane/final.v --netlist $(TOP_BUILD)/final.v \
 	  -- $(POPPY_NETLIST) --top rfc_tb
+
+# Core resets against the register port's front end, each front-end flop free to take the value
+# from before or after the reset at the edge that the reset meets (tests/reset_split). The copy
+# in tests/cases/reset_split_before, whose front end takes the cleared synchronisers' outputs in
+# its state machine, must fail it.
+RESET_SPLIT_OUT ?= $(SIM_BUILD)/reset_split
+RESET_SPLIT_SEEDS ?= 1 2 3 4 5 6
+.PHONY: reset-split reset-split-before
+reset-split:
+	mkdir -p $(RESET_SPLIT_OUT)
+	cd $(SIM_PROJECT) && for seed in $(RESET_SPLIT_SEEDS); do \
+	  $(POPPY_SIM) -f tests/reset_split/files.f +incdir+tests/reset_split --top rfc_port_split_tb \
+	    --seed $$seed > $(RESET_SPLIT_OUT)/seed_$$seed.log 2>&1 || { tail -5 $(RESET_SPLIT_OUT)/seed_$$seed.log; exit 1; }; \
+	  grep -q '^SPLIT PASS' $(RESET_SPLIT_OUT)/seed_$$seed.log || exit 1; \
+	  grep '^SPLIT' $(RESET_SPLIT_OUT)/seed_$$seed.log; \
+	done
+
+reset-split-before:
+	mkdir -p $(RESET_SPLIT_OUT)
+	cd $(SIM_PROJECT) && for seed in $(RESET_SPLIT_SEEDS); do \
+	  if $(POPPY_SIM) -f tests/cases/reset_split_before/files.f +incdir+tests/cases/reset_split_before \
+	    --top rfc_port_split_tb --seed $$seed > $(RESET_SPLIT_OUT)/before_$$seed.log 2>&1; then \
+	    echo "seed $$seed: the copy from before the fix passed"; exit 1; fi; \
+	  grep -q '^SPLIT FAIL' $(RESET_SPLIT_OUT)/before_$$seed.log || { tail -5 $(RESET_SPLIT_OUT)/before_$$seed.log; exit 1; }; \
+	  grep -E '^SPLIT|hangs|served' $(RESET_SPLIT_OUT)/before_$$seed.log | head -2; \
+	done
