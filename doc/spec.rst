@@ -438,11 +438,16 @@ For each row it reads the bank rows that hold the row's samples from
 row spans three block columns, which can happen only below scale 1), and
 filters them horizontally for its four columns. It keeps the last four
 filtered rows. When row ``v`` equals ``iy(i) + 2`` for the next output
-row ``i``, it filters those four rows vertically and emits row ``i``. As
-``step`` is at least 16, at most one output row follows each reference
-row, and at scale 1 a lane emits one row a cycle after three rows of
-start-up. With ``RESAMPLER_COLUMNS`` below 4 each reference row takes
-``4 / RESAMPLER_COLUMNS`` passes.
+row ``i``, it filters those four rows vertically and emits row ``i``. A
+reference row takes one cycle for each pass of the horizontal filter, and
+one more when it spans three block columns. As ``step`` is at least 16,
+at most one output row follows each reference row, and at scale 1 a lane
+emits one row a cycle after three rows of start-up. With
+``RESAMPLER_COLUMNS`` below 4 each reference row takes
+``4 / RESAMPLER_COLUMNS`` passes, rounded up, so at scale 1 a lane emits
+a row every that many cycles. The output cycles of Sustained rates are
+therefore ``(iy(H-1) - iy(0)) * c + 1``, where ``c`` is the most cycles
+that a reference row takes in one of the request's lanes.
 
 Results. A lane sends its share of each row, four samples with column
 0 in bits 7:0, on ``res_valid``/``res_data``. It needs a credit for each
@@ -581,7 +586,10 @@ is set by block intake in the busiest lane, at one block every 4 cycles.
 A lane's window at scale 1 is 7 samples wide and ``H + 3`` rows high, so
 it spans one or two block columns and ``(H + 3) / 4`` rounded up, or one
 more, block rows. The table gives the busiest lane's blocks over every
-position phase (counted by the footprint rules above).
+position phase (counted by the footprint rules above), and the output
+cycles, from the request's first row to its last on ``pred_data``, both
+counted, over cached blocks, with ``pred_ready`` high (Resampling
+schedule).
 
 ================= ================ ============== ========================
 request           blocks, busiest  intake cycles  output cycles
@@ -590,8 +598,8 @@ request           blocks, busiest  intake cycles  output cycles
 16x16, scale 1    10 to 12         40 to 48       16
 8x8, scale 1      6 to 8           24 to 32       8
 4x4, scale 1      2 to 6           8 to 24        4
-16x16, scale 3/4  14 to 16         56 to 64       about 22
-16x16, scale 1/2  18 to 30         72 to 120      35 to 70
+16x16, scale 3/4  14 to 16         56 to 64       20 to 21
+16x16, scale 1/2  18 to 30         72 to 120      31 to 61
 ================= ================ ============== ========================
 
 A stream of 16x16 requests at scale 1 therefore sustains one request
