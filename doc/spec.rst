@@ -345,11 +345,12 @@ The dispatcher keeps one 4-entry queue per lane. A block whose mask names
 two lanes of a side is written into both queues in one cycle. Each side
 bus carries one beat a cycle; the inner lane may take a beat only in even
 cycles of a free-running cycle counter and the outer lane only in odd
-ones, so the two lanes of a side never contend and a lane that has blocks
-waiting takes one exactly every 4 cycles. A block is therefore sent once
-for each lane that needs it, with a one-hot mask. Block beats to a lane
-are at least 4 cycles apart; a command beat may go in any of the lane's
-own cycles.
+ones, so the two lanes of a side never contend, a lane takes the block at
+the head of its queue at most every 4 cycles, and a command beat held by
+the four-command limit holds the blocks behind it. A block is therefore
+sent once for each lane that needs it, with a one-hot mask. Block beats
+to a lane are at least 4 cycles apart; a command beat may go in any of
+the lane's own cycles.
 
 A lane holds at most four commands (``COMMANDS_PER_LANE``). The
 dispatcher counts a command from its beat until the lane's ``res_done``
@@ -399,8 +400,10 @@ reserved     127:107 zero
 The dispatcher counts, for the lanes together, the intervals between two
 blocks accepted by a lane during which that lane's queue held a block in
 every cycle (``LANE_WAIT_CYCLES`` and ``LANE_WAIT_BLOCKS``). Their ratio
-is the mean intake interval of a lane that has blocks waiting, which must
-be at most 4.0.
+is the mean intake interval of a lane that has blocks waiting. Blocks
+held behind a command beat count as waiting, so the ratio is 4.0 where
+block intake sets the rate (the bench's workload run) and can be higher
+where the resampler does.
 
 Lane
 ----
@@ -582,7 +585,8 @@ Sustained rates
 
 Lanes load a request's blocks before resampling it, with the next
 request loading while the current one resamples, so the sustained rate
-is set by block intake in the busiest lane, at one block every 4 cycles.
+is set by block intake in the busiest lane, at one block every 4 cycles,
+unless resampling or the footprint mapper takes longer.
 A lane's window at scale 1 is 7 samples wide and ``H + 3`` rows high, so
 it spans one or two block columns and ``(H + 3) / 4`` rounded up, or one
 more, block rows. The table gives the busiest lane's blocks over every
@@ -607,7 +611,10 @@ every 40 to 48 cycles, or 0.33 to 0.4 rows a cycle, and within a request
 the rows leave at one a cycle. Over cached blocks and with
 ``pred_ready`` high, a stream of requests of one shape leaves one
 request every ``4*B`` cycles, where ``B`` is the number of blocks of the
-busiest lane (its own block columns over the side's block rows). A 16x16
+busiest lane (its own block columns over the side's block rows), every
+resampling time of the slowest lane (its reference rows times the cycles
+of a row, Resampling schedule) or every 10 cycles, the footprint
+mapper's time for a request, whichever is longest. A 16x16
 request at scale 1 whose lanes each need two block columns over six
 block rows, for example, leaves every 48 cycles. With every block a
 miss, the tag SRAM allows one miss every two cycles; a 16x16 request at

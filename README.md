@@ -28,7 +28,7 @@ command line says (`flow/threads.mk`).
 
 | target | specification | release 2.0 (run 115) | release 2.1 (run 153) |
 |---|---|---|---|
-| lane intake, cycles per block (bench) | at most 4.0 | 4.000, met | 4.000, met |
+| lane intake, cycles per block (bench, `workload` run) | at most 4.0 | 4.000, met | 4.000, met |
 | scale-1 output, cycles per row (bench) | at most 1.0 | 1.000, met | 1.000, met |
 | lane latency, cycles (bench) | at most 8 | 7, met | 7, met |
 | clock | 165 MHz (6.060 ns) at 1.08 V, 125 C, every mode and corner | top +0.118 ns setup (slow), +0.064 ns hold (fast); lane +0.148/+0.101 ns; flat +0.107/+0.032 ns; met | top +0.096/+0.092 ns (setup 22 ps below release 2.0's: the tag SRAM's read path into its earliest capture flop); lane +0.145/+0.106 ns; flat +0.094/+0.082 ns; met |
