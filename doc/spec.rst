@@ -193,8 +193,8 @@ column::
     H(v, j) = sum over t of C[fx][t] * P(ix - 1 + t, v)
     h(v, j) = (H(v, j) + 8) >>> 4
 
-``P`` is the edge-clamped sample. ``H`` lies in -2040 to 16830, and ``h``
-in -128 to 1052 (12 bits signed). The vertical pass then gives the output
+``P`` is the edge-clamped sample. ``H`` lies in -2040 to 18360, and ``h``
+in -127 to 1148 (12 bits signed). The vertical pass then gives the output
 sample::
 
     V(i, j) = sum over t of C[fy][t] * h(iy - 1 + t, j)
