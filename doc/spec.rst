@@ -87,8 +87,8 @@ reserved      63:46  zero
 
 A request is invalid when a code is 3, the step lies outside 16 to 32, a
 reserved bit is set, or the picture's width or height in the table is
-zero. An invalid request is accepted, produces no row, sets
-``ERROR.request`` and is not counted in ``REQUEST_COUNT``.
+zero. An invalid request is accepted, looks nothing up, produces no row,
+sets ``ERROR.request`` and is not counted in ``REQUEST_COUNT``.
 
 Output sample ``(i, j)`` (row ``i``, column ``j``) sits at
 ``px = x + j*step`` and ``py = y + i*step``. Its integer positions are
@@ -255,7 +255,10 @@ set is a flop. Way ``w`` of a set lives in data SRAMs ``4w`` to ``4w+3``
 at the set's address, SRAM ``4w+m`` holding bits ``32m+31:32m`` of the
 block.
 
-Lookup. A hit makes its way the most recent. A miss takes an invalid
+Lookup. A request's blocks are looked up row by row from the top, each
+row's west-side columns from left to right before the east side's, and
+the command markers follow.
+A hit makes its way the most recent. A miss takes an invalid
 way if there is one (way 0 first), else the least recent, writes the new
 tag as valid, makes that way the most recent, and sends one read. A hit
 costs one tag SRAM cycle and a miss two (lookup, then allocation write),
@@ -335,8 +338,10 @@ pipeline holds no lookup and no allocation write, the dispatch queue is
 empty and no read is outstanding; requests
 accepted before the write is performed are served from the old contents,
 those after it from the new. ``CONTROL.invalidate`` reads 1 until the
-sweep ends. Software must invalidate after rewriting a picture buffer or
-changing a table entry, before the first request that reads it.
+sweep ends. A write of 1 while an invalidate is pending joins it, unless
+it is performed in the cycle in which the sweep ends, when a second
+sweep follows. Software must invalidate after rewriting a picture
+buffer or changing a table entry, before the first request that reads it.
 
 Lane dispatch
 -------------
