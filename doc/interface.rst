@@ -41,7 +41,8 @@ axi_rresp      2     in     clk        read response
 axi_rlast      1     in     clk        last beat, expected high
 axi_rvalid     1     in     clk        AXI4 R valid
 axi_rready     1     out    clk        AXI4 R ready
-cfg_clk        1     in                register port clock, 50 MHz
+cfg_clk        1     in                register port clock, at most
+                                       50 MHz, asynchronous to ``clk``
 cfg_rst_n      1     in     async      register port reset, active low
 cfg_req        1     in     cfg_clk    access request (four-phase)
 cfg_ack        1     out    cfg_clk    access done
@@ -111,8 +112,11 @@ address  name               access meaning
 ======== ================== ====== ======================================
 
 ``p`` runs from 0 to 15. ``rc`` counters wrap at 32 bits and are cleared
-by a write of any value. ``w1c`` bits are set by their event and cleared
-by writing 1.
+by a write of any value. A request is counted in ``REQUEST_COUNT`` at the
+second ``clk`` edge after it is taken, and a clearing write removes what
+was counted before the edge at which it is performed. ``w1c`` bits are
+set by their event and cleared by writing 1; an event in the cycle of
+the clearing write sets the bit.
 
 Requests that meet
 ------------------
@@ -130,9 +134,11 @@ Requests that meet
   footprint mapper takes it, so an entry must not change while a request
   that uses it is queued or in flight; software waits for
   ``STATUS.busy`` low, writes the entry and invalidates.
-- An invalidate and requests: requests taken before the write completes
-  are served from the old contents. ``mc_ready`` is low from the write
-  until the sweep ends.
+- An invalidate and requests: requests taken up to the edge at which the
+  write is performed, which lies between ``cfg_req`` rising and
+  ``cfg_ack``, are served from the old contents, and later ones from the
+  new. ``mc_ready`` falls at the next edge and stays low until the sweep
+  ends.
 - A register access and a reset: see Resets in the specification.
 - A read beat and a core reset: beats in flight are lost with the reset,
   and the fabric is reset with the block. A beat that still arrives is
