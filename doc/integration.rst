@@ -218,9 +218,9 @@ domain must run for its release to take effect.
 
 At power-up we assert both, start both clocks and release them in either order. When
 ``rst_n`` rises at least 1 ns before a rising edge of ``clk``, the core leaves reset at the
-fourth edge counted from that one; at the fifth, ``axi_rready`` rises. The cache then
-sweeps its 256 tag sets, one a cycle, with ``mc_ready`` low. While ``rst_n`` is low,
-``mc_ready``, ``pred_valid``, ``axi_arvalid`` and ``axi_rready`` are low.
+fourth edge, counting that edge as the first; at the fifth, ``axi_rready`` rises. The
+cache then sweeps its 256 tag sets, one a cycle, with ``mc_ready`` low. While ``rst_n`` is
+low, ``mc_ready``, ``pred_valid``, ``axi_arvalid`` and ``axi_rready`` are low.
 
 ``rst_n`` is also the AXI reset (ARESETn). The fabric's port that serves the block must be
 reset with it and must return no read data for a read sent before the reset. A beat that

@@ -485,9 +485,9 @@ asserted asynchronously, released on ``clk``) and passed to the four
 lanes and to the top's own registers through two more stages each, so
 that the whole core leaves reset in one cycle. When ``rst_n`` rises at
 least 1 ns before a rising edge of ``clk``, the core leaves reset at the
-fourth edge counted from that one and first acts at the fifth, where
-``axi_rready`` rises. A release closer to an edge may count from the
-next edge. These stages belong to the synchroniser: they have no scan
+fourth edge, counting that edge as the first, and first acts at the
+fifth, where ``axi_rready`` rises. A release closer to an edge may count
+from the next edge. These stages belong to the synchroniser: they have no scan
 and assert asynchronously. In ``test_mode`` a multiplexer after the last
 stage gives each lane and the top tree ``rst_n`` directly. ``cfg_rst_n``
 has its own synchroniser in ``cfg_clk``.
