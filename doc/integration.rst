@@ -159,7 +159,8 @@ Clocks
 
 ``clk`` (165 MHz) enters on the north edge and ``cfg_clk`` (50 MHz) on the west edge (pin
 table above). They are asynchronous to each other, and the block needs no phase relation
-between them. Inside, ``clk`` is carried by a buffered trunk along the north corridor to
+between them. ``cfg_clk`` may stop while no access is in progress.
+Inside, ``clk`` is carried by a buffered trunk along the north corridor to
 the four lanes' clock pins and the top's own tree, and ``cfg_clk`` runs along the same
 corridor to the register port in the top centre.
 
