@@ -87,8 +87,8 @@ reserved      63:46  zero
 
 A request is invalid when a code is 3, the step lies outside 16 to 32, a
 reserved bit is set, or the picture's width or height in the table is
-zero. An invalid request is accepted, produces no row, sets
-``ERROR.request`` and is not counted in ``REQUEST_COUNT``.
+zero. An invalid request is accepted, looks nothing up, produces no row,
+sets ``ERROR.request`` and is not counted in ``REQUEST_COUNT``.
 
 Output sample ``(i, j)`` (row ``i``, column ``j``) sits at
 ``px = x + j*step`` and ``py = y + i*step``. Its integer positions are
@@ -193,8 +193,8 @@ column::
     H(v, j) = sum over t of C[fx][t] * P(ix - 1 + t, v)
     h(v, j) = (H(v, j) + 8) >>> 4
 
-``P`` is the edge-clamped sample. ``H`` lies in -2040 to 16830, and ``h``
-in -128 to 1052 (12 bits signed). The vertical pass then gives the output
+``P`` is the edge-clamped sample. ``H`` lies in -2040 to 18360, and ``h``
+in -127 to 1148 (12 bits signed). The vertical pass then gives the output
 sample::
 
     V(i, j) = sum over t of C[fy][t] * h(iy - 1 + t, j)
@@ -255,7 +255,10 @@ set is a flop. Way ``w`` of a set lives in data SRAMs ``4w`` to ``4w+3``
 at the set's address, SRAM ``4w+m`` holding bits ``32m+31:32m`` of the
 block.
 
-Lookup. A hit makes its way the most recent. A miss takes an invalid
+Lookup. A request's blocks are looked up row by row from the top, each
+row's west-side columns from left to right before the east side's, and
+the command markers follow.
+A hit makes its way the most recent. A miss takes an invalid
 way if there is one (way 0 first), else the least recent, writes the new
 tag as valid, makes that way the most recent, and sends one read. A hit
 costs one tag SRAM cycle and a miss two (lookup, then allocation write),
@@ -335,8 +338,10 @@ pipeline holds no lookup and no allocation write, the dispatch queue is
 empty and no read is outstanding; requests
 accepted before the write is performed are served from the old contents,
 those after it from the new. ``CONTROL.invalidate`` reads 1 until the
-sweep ends. Software must invalidate after rewriting a picture buffer or
-changing a table entry, before the first request that reads it.
+sweep ends. A write of 1 while an invalidate is pending joins it, unless
+it is performed in the cycle in which the sweep ends, when a second
+sweep follows. Software must invalidate after rewriting a picture
+buffer or changing a table entry, before the first request that reads it.
 
 Lane dispatch
 -------------
@@ -345,11 +350,12 @@ The dispatcher keeps one 4-entry queue per lane. A block whose mask names
 two lanes of a side is written into both queues in one cycle. Each side
 bus carries one beat a cycle; the inner lane may take a beat only in even
 cycles of a free-running cycle counter and the outer lane only in odd
-ones, so the two lanes of a side never contend and a lane that has blocks
-waiting takes one exactly every 4 cycles. A block is therefore sent once
-for each lane that needs it, with a one-hot mask. Block beats to a lane
-are at least 4 cycles apart; a command beat may go in any of the lane's
-own cycles.
+ones, so the two lanes of a side never contend, a lane takes the block at
+the head of its queue at most every 4 cycles, and a command beat held by
+the four-command limit holds the blocks behind it. A block is therefore
+sent once for each lane that needs it, with a one-hot mask. Block beats
+to a lane are at least 4 cycles apart; a command beat may go in any of
+the lane's own cycles.
 
 A lane holds at most four commands (``COMMANDS_PER_LANE``). The
 dispatcher counts a command from its beat until the lane's ``res_done``
@@ -399,8 +405,10 @@ reserved     127:107 zero
 The dispatcher counts, for the lanes together, the intervals between two
 blocks accepted by a lane during which that lane's queue held a block in
 every cycle (``LANE_WAIT_CYCLES`` and ``LANE_WAIT_BLOCKS``). Their ratio
-is the mean intake interval of a lane that has blocks waiting, which must
-be at most 4.0.
+is the mean intake interval of a lane that has blocks waiting. Blocks
+held behind a command beat count as waiting, so the ratio is 4.0 where
+block intake sets the rate (the bench's workload run) and can be higher
+where the resampler does.
 
 Lane
 ----
@@ -438,11 +446,16 @@ For each row it reads the bank rows that hold the row's samples from
 row spans three block columns, which can happen only below scale 1), and
 filters them horizontally for its four columns. It keeps the last four
 filtered rows. When row ``v`` equals ``iy(i) + 2`` for the next output
-row ``i``, it filters those four rows vertically and emits row ``i``. As
-``step`` is at least 16, at most one output row follows each reference
-row, and at scale 1 a lane emits one row a cycle after three rows of
-start-up. With ``RESAMPLER_COLUMNS`` below 4 each reference row takes
-``4 / RESAMPLER_COLUMNS`` passes.
+row ``i``, it filters those four rows vertically and emits row ``i``. A
+reference row takes one cycle for each pass of the horizontal filter, and
+one more when it spans three block columns. As ``step`` is at least 16,
+at most one output row follows each reference row, and at scale 1 a lane
+emits one row a cycle after three rows of start-up. With
+``RESAMPLER_COLUMNS`` below 4 each reference row takes
+``4 / RESAMPLER_COLUMNS`` passes, rounded up, so at scale 1 a lane emits
+a row every that many cycles. The output cycles of Sustained rates are
+therefore ``(iy(H-1) - iy(0)) * c + 1``, where ``c`` is the most cycles
+that a reference row takes in one of the request's lanes.
 
 Results. A lane sends its share of each row, four samples with column
 0 in bits 7:0, on ``res_valid``/``res_data``. It needs a credit for each
@@ -472,9 +485,9 @@ asserted asynchronously, released on ``clk``) and passed to the four
 lanes and to the top's own registers through two more stages each, so
 that the whole core leaves reset in one cycle. When ``rst_n`` rises at
 least 1 ns before a rising edge of ``clk``, the core leaves reset at the
-fourth edge counted from that one and first acts at the fifth, where
-``axi_rready`` rises. A release closer to an edge may count from the
-next edge. These stages belong to the synchroniser: they have no scan
+fourth edge, counting that edge as the first, and first acts at the
+fifth, where ``axi_rready`` rises. A release closer to an edge may count
+from the next edge. These stages belong to the synchroniser: they have no scan
 and assert asynchronously. In ``test_mode`` a multiplexer after the last
 stage gives each lane and the top tree ``rst_n`` directly. ``cfg_rst_n``
 has its own synchroniser in ``cfg_clk``.
@@ -577,11 +590,15 @@ Sustained rates
 
 Lanes load a request's blocks before resampling it, with the next
 request loading while the current one resamples, so the sustained rate
-is set by block intake in the busiest lane, at one block every 4 cycles.
+is set by block intake in the busiest lane, at one block every 4 cycles,
+unless resampling or the footprint mapper takes longer.
 A lane's window at scale 1 is 7 samples wide and ``H + 3`` rows high, so
 it spans one or two block columns and ``(H + 3) / 4`` rounded up, or one
 more, block rows. The table gives the busiest lane's blocks over every
-position phase (counted by the footprint rules above).
+position phase (counted by the footprint rules above), and the output
+cycles, from the request's first row to its last on ``pred_data``, both
+counted, over cached blocks, with ``pred_ready`` high (Resampling
+schedule).
 
 ================= ================ ============== ========================
 request           blocks, busiest  intake cycles  output cycles
@@ -590,8 +607,8 @@ request           blocks, busiest  intake cycles  output cycles
 16x16, scale 1    10 to 12         40 to 48       16
 8x8, scale 1      6 to 8           24 to 32       8
 4x4, scale 1      2 to 6           8 to 24        4
-16x16, scale 3/4  14 to 16         56 to 64       about 22
-16x16, scale 1/2  18 to 30         72 to 120      35 to 70
+16x16, scale 3/4  14 to 16         56 to 64       20 to 21
+16x16, scale 1/2  18 to 30         72 to 120      31 to 61
 ================= ================ ============== ========================
 
 A stream of 16x16 requests at scale 1 therefore sustains one request
@@ -599,7 +616,10 @@ every 40 to 48 cycles, or 0.33 to 0.4 rows a cycle, and within a request
 the rows leave at one a cycle. Over cached blocks and with
 ``pred_ready`` high, a stream of requests of one shape leaves one
 request every ``4*B`` cycles, where ``B`` is the number of blocks of the
-busiest lane (its own block columns over the side's block rows). A 16x16
+busiest lane (its own block columns over the side's block rows), every
+resampling time of the slowest lane (its reference rows times the cycles
+of a row, Resampling schedule) or every 10 cycles, the footprint
+mapper's time for a request, whichever is longest. A 16x16
 request at scale 1 whose lanes each need two block columns over six
 block rows, for example, leaves every 48 cycles. With every block a
 miss, the tag SRAM allows one miss every two cycles; a 16x16 request at
