@@ -607,7 +607,7 @@ request           blocks, busiest  intake cycles  output cycles
 16x16, scale 1    10 to 12         40 to 48       16
 8x8, scale 1      6 to 8           24 to 32       8
 4x4, scale 1      2 to 6           8 to 24        4
-16x16, scale 3/4  14 to 16         56 to 64       20 to 21
+16x16, scale 3/4  12 to 14         48 to 56       20 to 21
 16x16, scale 1/2  18 to 30         72 to 120      31 to 61
 ================= ================ ============== ========================
 
