@@ -57,3 +57,12 @@ four-state-placed:
 four-state-final:
 	$(FOUR_STATE) --out $(FOUR_STATE_OUT)/final --netlist $(SIM_BUILD)/lane/final.v --netlist $(TOP_BUILD)/final.v \
 	  -- $(POPPY_NETLIST) --top rfc_tb
+
+# The edge testbenches of the lane's and the front's arithmetic (tests/edges), and copies of
+# the RTL with one width narrowed, each of which must fail them
+.PHONY: edge-ranges edge-ranges-damaged
+edge-ranges:
+	sh $(SIM_PROJECT)/tests/edges/run.sh $(POPPY_SIM)
+
+edge-ranges-damaged:
+	sh $(SIM_PROJECT)/tests/edges/run.sh --damaged $(POPPY_SIM)
