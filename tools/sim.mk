@@ -83,3 +83,12 @@ reset-split-before:
 	  grep -q '^SPLIT FAIL' $(RESET_SPLIT_OUT)/before_$$seed.log || { tail -5 $(RESET_SPLIT_OUT)/before_$$seed.log; exit 1; }; \
 	  grep -E '^SPLIT|hangs|served' $(RESET_SPLIT_OUT)/before_$$seed.log | head -2; \
 	done
+
+# The edge testbenches of the lane's and the front's arithmetic (tests/edges), and copies of
+# the RTL with one width narrowed, each of which must fail them
+.PHONY: edge-ranges edge-ranges-damaged
+edge-ranges:
+	sh $(SIM_PROJECT)/tests/edges/run.sh $(POPPY_SIM)
+
+edge-ranges-damaged:
+	sh $(SIM_PROJECT)/tests/edges/run.sh --damaged $(POPPY_SIM)
