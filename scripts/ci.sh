@@ -45,6 +45,8 @@ run_step equivalence-rfc make equivalence-rfc THREADS="$threads"
 run_step four-state-rtl make four-state-rtl
 run_step reset-split make reset-split
 run_step reset-split-before make reset-split-before
+run_step edge-ranges make edge-ranges
+run_step edge-ranges-damaged make edge-ranges-damaged
 
 # Both levels through clock tree, global and detailed route, fill and GDS (the
 # lane is routed by ci-flow already, since the top reads its final views). Each
