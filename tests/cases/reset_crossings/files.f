@@ -1,0 +1,1 @@
+rdc_pair.sv
