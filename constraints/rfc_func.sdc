@@ -94,18 +94,21 @@ set_output_delay {*}$register_port -max 8.0 $west_outputs
 set_output_delay {*}$register_port -min 0.0 $west_outputs
 
 # Asynchronous resets
-# A release of rst_n at least 1 ns before a clk edge must reach the core reset synchroniser's stages before that edge,
-# so that the core leaves reset at the fourth edge, counting that edge as the first. The input delay puts the release
-# 1 ns before the edge, which gives a recovery check at each stage with the clock's latency there, and a removal check.
-set_input_delay [expr {6.060 - 1.0}] -clock clk [get_ports rst_n]
-# The core reset's synchroniser in cfg_clk takes rst_n with no relation to clk, so one cfg_clk period bounds it.
-set_max_delay 20.0 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks cfg_clk]
-set_false_path -hold -from [get_ports rst_n] -to [get_clocks cfg_clk]
 if {[info exists ::env(RFC_TEST_PINS_FREE)] && $::env(RFC_TEST_PINS_FREE)} {
-  # With test_mode free, rst_n also reaches the reset pins through the synchronisers' bypass, which only test mode
-  # uses. Those paths keep one clk period as their bound.
-  set_max_delay 6.060 -ignore_clock_latency -from [get_ports rst_n] -through [get_nets {core_sync_rst_n top_rst_n lane_rst_n[*]}]
-  set_false_path -hold -from [get_ports rst_n] -through [get_nets {core_sync_rst_n top_rst_n lane_rst_n[*]}]
+  # With test_mode free, rst_n also reaches every reset pin through the synchronisers' bypass, which only test mode
+  # uses, so the flow bounds all of rst_n by one clk period. The path to the core reset synchroniser is held within
+  # 1 ns, which leaves the recovery check below to the clock's latency there.
+  set_max_delay 6.060 -ignore_clock_latency -from [get_ports rst_n]
+  set_max_delay 1.0 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins {u_core_reset_sync.stages*/RESET_B}]
+  set_false_path -hold -from [get_ports rst_n]
+} else {
+  # A release of rst_n at least 1 ns before a clk edge must reach the core reset synchroniser's stages before that
+  # edge, so that the core leaves reset at the fourth edge, counting that edge as the first. The input delay puts the
+  # release 1 ns before the edge, which gives a recovery check at each stage with the clock's latency there.
+  set_input_delay [expr {6.060 - 1.0}] -clock clk [get_ports rst_n]
+  # The core reset's synchroniser in cfg_clk takes rst_n with no relation to clk, so one cfg_clk period bounds it.
+  set_max_delay 20.0 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks cfg_clk]
+  set_false_path -hold -from [get_ports rst_n] -to [get_clocks cfg_clk]
 }
 # cfg_rst_n only reaches reset synchronisers in cfg_clk, so one cfg_clk period bounds it.
 set_max_delay 20.0 -ignore_clock_latency -from [get_ports cfg_rst_n]

@@ -150,8 +150,12 @@ and logic between the two registers whatever the clock trees do.
 =============================== ===================== ======== ==========
 exception                       objects               func     shift
 =============================== ===================== ======== ==========
-maximum delay, hold cut         ``rst_n``             6.060    40
-maximum delay, hold cut         ``cfg_rst_n``         20.0     40
+input delay 5.060 (recovery)    ``rst_n`` to the core 1 ns     held
+                                reset synchroniser             high
+maximum delay, hold cut         ``rst_n`` to          20.0     held
+                                ``cfg_clk``                    high
+maximum delay, hold cut         ``cfg_rst_n``         20.0     held
+                                                               high
 maximum delay, hold cut         ``cfg_clk`` to        6.060    40
                                 synchroniser first
                                 stages
@@ -187,10 +191,20 @@ leave ``read_data`` to ``cfg_rdata`` 0.17 ns short at 6.060 ns, with two
 ``cfg_clk`` cycles of 20 ns in hand. No bus passes a
 synchroniser, so no skew bound between bits is needed. Hold means nothing
 at a first stage and cannot fail on held data, so it is cut. In shift both
-clocks run at 40 ns and the bound follows. The resets are asynchronous
-inputs with no input delay. In func each reaches only the clears of reset
-synchronisers. In shift ``test_mode`` bypasses the synchronisers, so they
-reach every register of their domain and are held inactive by the tester.
+clocks run at 40 ns and the bound follows. In func each reset
+reaches only the clears of reset synchronisers. ``cfg_rst_n`` is an
+asynchronous input with no input delay. The release of ``rst_n`` is timed
+against ``clk``, because the specification promises the cycle in which the
+core leaves reset when ``rst_n`` rises at least 1 ns before an edge. Its
+input delay of one period less 1 ns puts the release 1 ns before the edge,
+so the recovery check at both stages of the core reset synchroniser holds
+that margin with the clock's latency there, at every corner. The path into
+the synchroniser in ``cfg_clk`` keeps one ``cfg_clk`` period as its bound.
+The flow, which leaves ``test_mode`` free, bounds every ``rst_n`` path by
+one ``clk`` period and the path to the core reset synchroniser by 1 ns.
+In shift ``test_mode`` bypasses the synchronisers, so the resets reach
+every register of their domain and are held inactive by the tester, and
+the release timing does not apply.
 
 In the trial synthesis the longest bounded path runs from ``hold_addr``
 through the register decode into the event counters (4.6 ns of a 6.666 ns period
