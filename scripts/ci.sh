@@ -43,6 +43,7 @@ run_step early-rfc make early-rfc THREADS="$threads"
 run_step equivalence-lane make equivalence-lane THREADS="$threads"
 run_step equivalence-rfc make equivalence-rfc THREADS="$threads"
 run_step four-state-rtl make four-state-rtl
+run_step bench-all sh tb/run.sh
 run_step reset-split make reset-split
 run_step reset-split-before make reset-split-before
 run_step edge-ranges make edge-ranges

@@ -81,7 +81,7 @@ reason = "every read is one 16-byte block at an aligned address, so axi_araddr[3
 scheme = "reset"
 from = ["rst_n", "cfg_rst_n"]
 modes = ["func"]
-reason = "each reset enters its own two-stage synchroniser, which asserts asynchronously and releases on its clock"
+reason = "each reset enters its own two-stage synchroniser, which asserts asynchronously and releases on its clock; rst_n also clears the front end's first acknowledge and core_ready synchronisers through one in cfg_clk, and only cfg_ack takes their outputs, while the state machine sees a second pair that only the port reset clears (tests/reset_split gives every front-end flop either value at the edge a reset meets)"
 
 # Register port handshake levels
 [[crossing]]
