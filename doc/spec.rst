@@ -508,13 +508,23 @@ lowers ``cfg_req``, and the block lowers ``cfg_ack``. The front end in
 ``cfg_clk`` copies the access into holding registers and hands it to the
 core side over a request and acknowledge pair, each through a two-stage
 synchroniser. The holding registers have no reset, so they are never
-cleared while an access crosses. The front end's synchronisers of the
-acknowledge and of ``core_ready`` are also reset by the core reset,
-through a reset synchroniser in ``cfg_clk``, so that an acknowledge
-already in flight when the core reset hits is discarded and the access is
-resent. The core side also drives
+cleared while an access crosses. The core side also drives
 ``core_ready``, high once it is out of reset and has seen the internal
 request low.
+
+The front end synchronises the acknowledge and ``core_ready`` twice. The
+first pair is also cleared by the core reset, through a reset
+synchroniser in ``cfg_clk``, so that an acknowledge already in flight
+when the core reset hits is discarded and the access is resent. Only
+``cfg_ack`` takes that pair's outputs. The state machine sees the second
+pair, which only the port reset clears, and sees ``cfg_ack`` one cycle
+after it rises. A core reset that meets a ``cfg_clk`` edge can therefore
+change only ``cfg_ack`` at that edge, and both of its values lead to a
+completed access. ``cfg_rdata`` loads from the second pair, so it holds
+the whole read value whenever ``cfg_ack`` rises. Every term that loads
+the holding registers, or the core side's read data register, falls as
+its reset asserts, so neither reset can load a register that it does not
+clear.
 
 - Core reset alone: an access that the front end has not yet
   acknowledged is resent once the core side is ready again, so it always
