@@ -1,8 +1,9 @@
 # Late branches of the level's own tree sized up, on the wires of the last estimate
 # Where the tree builder left a long branch on small buffers (sg13g2_buf_2 driving a few
 # hundred um, as at the top's register file and round the tag SRAM), the registers behind it
-# came 0.3 to 0.4 ns after the rest. The latest register's way from the root is walked, each
-# buffer on it is tried one size up, and the size that brings the level's latest register
+# came 0.3 to 0.4 ns after the rest, and so did those behind a clock gate whose subtree is a
+# chain of inverters. The latest register's way from the root is walked, each
+# buffer or inverter on it is tried one size up, and the size that brings the level's latest register
 # soonest without moving its earliest one is kept; until a round gains under 5 ps.
 set ::sizing_block [ord::get_db_block]
 proc sizing_pins {} {
@@ -19,7 +20,8 @@ proc sizing_times {pins} {
   set times [lmap pin $pins { get_property $pin arrival_max_rise }]
   list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]
 }
-# Buffers of the tree between the root and a register's clock pin, leaf first
+# Buffers and inverters of the tree between the root and a register's clock pin, leaf first.
+# The walk passes through clock gates, whose subtrees the tree builder makes of inverters.
 proc sizing_way {pin} {
   set way {}
   set iterm [$::sizing_block findITerm [get_full_name $pin]]
@@ -32,13 +34,20 @@ proc sizing_way {pin} {
     }
     if {$driver eq "NULL"} break
     set inst [$driver getInst]
-    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} break
-    lappend way $inst
-    set iterm [$inst findITerm A]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+      lappend way $inst
+      set iterm [$inst findITerm A]
+    } elseif {[string match sg13g2_*lgcp_* $master]} {
+      set iterm [$inst findITerm CLK]
+    } else {
+      break
+    }
   }
   return $way
 }
-set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set buffer_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set inverter_sizes {sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
 set pins [sizing_pins]
 lassign [sizing_times $pins] first last
 puts [format "clock sizing: own registers from %.3f to %.3f ns before" $first $last]
@@ -50,6 +59,7 @@ for {set round 0} {$round < 40} {incr round} {
     set name [$inst getName]
     if {![string match clkbuf_* $name] || [$inst isDoNotTouch]} continue
     set master [[$inst getMaster] getName]
+    set sizes [expr {[string match sg13g2_inv_* $master] ? $inverter_sizes : $buffer_sizes}]
     set index [lsearch $sizes $master]
     if {$index < 0 || $index == [llength $sizes] - 1} continue
     replace_cell [get_cells $name] [lindex $sizes [expr {$index + 1}]]
