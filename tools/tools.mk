@@ -184,7 +184,7 @@ place: $(OUT)/place.odb
 # Stages after placement. Each copies the flow's result to STAGE.odb and .sdc, writes
 # STAGE.def, and reports both corners in the functional mode, a session a corner as sign-off
 # times them, into STAGE_summary.txt with the stage's wall time.
-ROUTE_SCRIPTS = $(addprefix $(PROJECT_DIR)/flow/common/,pre_cts.tcl post_cts.tcl clock_sizing.tcl sram_clock_hold.tcl sram_clock.tcl sram_clock_route.tcl tracks.tcl fastroute.tcl \
+ROUTE_SCRIPTS = $(addprefix $(PROJECT_DIR)/flow/common/,pre_cts.tcl post_cts.tcl clock_sizing.tcl sram_clock_hold.tcl sram_clock.tcl tracks.tcl fastroute.tcl \
   pre_global_route.tcl post_global_route.tcl post_route.tcl extract.tcl cut_resistance.tcl scale_spef.py gds_rewrite.py \
   report_stage.tcl write_def.tcl check_route.tcl) $(wildcard $(PROJECT_DIR)/flow/$(LEVEL)/*.tcl) \
   $(addprefix $(PROJECT_DIR)/tools/,noise_cures.tcl clock_repair.tcl)

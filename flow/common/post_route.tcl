@@ -42,9 +42,6 @@ foreach net [$block getNets] {
 }
 
 global_route -start_incremental
-if {[info exists ::env(SRAM_CLOCK_ROUTE_MARGIN)]} {
-  source $::env(PROJECT_DIR)/flow/common/sram_clock_route.tcl
-}
 repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin $::env(POST_ROUTE_HOLD_MARGIN)

@@ -127,11 +127,6 @@ export SRAM_CLOCK_OFFSET = 0.30
 export SRAM_CLOCK_SPREAD = 0.55
 # the offset counts from each SRAM's earliest capture flop (flow/common/sram_clock.tcl)
 export SRAM_CLOCK_REFERENCE = earliest
-# An SRAM whose read path misses this margin on the extracted wires has its driver moved up the
-# tree after routing, no further than 0.65 ns ahead of the latest register, which keeps the
-# block's clock spread under its 0.7 ns bound (flow/common/sram_clock_route.tcl).
-export SRAM_CLOCK_ROUTE_MARGIN = 0.03
-export SRAM_CLOCK_ROUTE_SPREAD = 0.65
 export CLOCK_MATCH_TCL = $(PROJECT_DIR)/flow/rfc/post_cts.tcl
 export RFC_SDC_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.1
