@@ -321,10 +321,10 @@ for {set round 0} {$round < 2} {incr round} {
     }
   }
 }
-# On global routes: where the level measures its clock on them, an SRAM more than 0.05 ns
-# off its target there is chosen again with each trial timed on fresh global routes, twice
-# at most. The placement's wires had put the tag SRAM's clock up to 0.2 ns off the target
-# that the global routes showed.
+# On global routes: where the level measures its clock on them, an SRAM more than
+# SRAM_CLOCK_RECHOOSE off its target there is chosen again with each trial timed on fresh
+# global routes, twice at most. The placement's wires had put the tag SRAM's clock up to
+# 0.2 ns off the target that the global routes showed.
 if {[info exists ::clock_on_routes] && $::clock_on_routes} {
   for {set round 0} {$round < 2} {incr round} {
     ::clock_parasitics
@@ -332,7 +332,7 @@ if {[info exists ::clock_on_routes] && $::clock_on_routes} {
     foreach sram [dict keys $::pins_by_sram] {
       set pin [get_pins [pin_name [lindex [dict get $::pins_by_sram $sram] 0]]]
       set miss [expr {[slow_arrival $pin rise] - [target_of $sram]}]
-      if {abs($miss) > 0.05} {
+      if {abs($miss) > $::env(SRAM_CLOCK_RECHOOSE)} {
         lappend again $sram
         puts [format "%s: %.3f ns off its target on the global routes, chosen again on them" $sram $miss]
       }
