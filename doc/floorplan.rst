@@ -426,14 +426,18 @@ twice at most. The drivers are then kept from the repairs, and the stage fails i
 SRAM ends more than 0.1 ns from its target.
 
 At the top the drivers are first chosen on the placement's wires as above, then checked on
-global routes, and an SRAM more than 0.05 ns off its target there is chosen again with each
-trial timed on fresh global routes, twice at most; the stage's check and its report use the
+global routes, and an SRAM more than 0.03 ns off its target there (``SRAM_CLOCK_RECHOOSE``)
+is chosen again with each trial timed on fresh global routes, twice at most; the stage's check and its report use the
 global routes. The top also counts the offset from each SRAM's earliest capture flop, not
 from their mean (``SRAM_CLOCK_REFERENCE = earliest``): the tag SRAM's 42 capture flops lie on
 several leaves, and with the offset from their mean its read path into the earliest of them,
 ``captured_word[1]``, was the top's worst setup path (+0.005 ns in the flow). The top's
-spread bound is 0.55 ns (``SRAM_CLOCK_SPREAD``), since the growth from the tree to the routed
-layout that the 0.5 ns left room for is now measured before the routes.
+spread bound is 0.65 ns (``SRAM_CLOCK_SPREAD``), since the growth from the tree to the routed
+layout that the lane's 0.5 ns leaves room for is measured before the routes there. The top's
+latest registers are the lane dispatcher's records, behind clock gates whose subtrees the
+tree builder makes of inverters; at 0.55 ns they held the data SRAMs to 0.0 to 0.2 ns ahead
+of their capture flops, and the tree's sizing of its latest branches now takes in inverters
+as well as buffers (``flow/common/clock_sizing.tcl``).
 
 Release 2.1 added these rules, each after a run in which the choice failed
 (``runs/spares.rst``). A pair more than 0.08 ns off its target is taken only when no other

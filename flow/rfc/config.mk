@@ -124,10 +124,11 @@ export POST_CTS_TCL = $(PROJECT_DIR)/flow/common/post_cts.tcl
 # SRAMs clocked ahead of the registers, for their read paths (doc/floorplan.rst)
 export CLOCK_FINISH_TCL = $(PROJECT_DIR)/flow/common/sram_clock.tcl
 export SRAM_CLOCK_OFFSET = 0.30
-# 0.62 ns leaves the block's 0.7 ns clock spread for the lanes' SRAMs and routing; at 0.55
-# the latest register behind the dispatcher's record gates held the data SRAMs to 0.0 to
-# 0.2 ns ahead of their capture flops, and one read path missed by 0.061 ns
-export SRAM_CLOCK_SPREAD = 0.62
+# 0.65 ns leaves 0.05 ns of the block's 0.7 ns clock spread for routing; at 0.55 the latest
+# register behind the dispatcher's record gates held the data SRAMs to 0.0 to 0.2 ns ahead of
+# their capture flops, and one read path missed by 0.061 ns; at 0.62 the tree stage left one
+# SRAM 0.118 ns short of its target
+export SRAM_CLOCK_SPREAD = 0.65
 # an SRAM this far off its target on the global routes is chosen again there
 export SRAM_CLOCK_RECHOOSE = 0.03
 # the offset counts from each SRAM's earliest capture flop (flow/common/sram_clock.tcl)
