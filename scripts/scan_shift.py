@@ -150,8 +150,9 @@ def damage(netlist, chains, swap, cut):
             fail(f"--swap positions must satisfy 0 <= FIRST < SECOND < {len(names)}")
         first_span = scd_span(netlist, names[first])
         second_span = scd_span(netlist, names[second])
-        first_net = netlist[slice(*first_span)]
-        second_net = netlist[slice(*second_span)]
+        # An escaped name ends at white space, which the span leaves out
+        first_net = netlist[slice(*first_span)] + (" " if netlist[first_span[0]] == "\\" else "")
+        second_net = netlist[slice(*second_span)] + (" " if netlist[second_span[0]] == "\\" else "")
         for (start, end), net in sorted([(first_span, second_net), (second_span, first_net)], reverse=True):
             netlist = netlist[:start] + net + netlist[end:]
         return netlist
