@@ -10,8 +10,24 @@ with 25 SRAMs. Release 2.0 is its 165 MHz speed grade: `clk` at 6.060 ns at
 the slow corner, with release 1.2's function, cycle behaviour, outline,
 pins and taps. Release 2.1 is release 2.0 built again with spare cells at
 both levels, so that a later logic fix costs only metal and via masks.
+Release 2.2 is release 2.1 with three repairs: the register port no longer
+hangs when a core reset meets a `cfg_clk` edge, a picture 4095 blocks wide
+takes its right edge's samples correctly, and the release of `rst_n` is
+timed against `clk` (`runs/release22.rst`).
 
-![Routed block, release 2.1: lanes 0 and 1, the top centre with its cache SRAMs, lanes 2 and 3](runs/rfc_routed_release21.png)
+![Routed block, release 2.2: lanes 0 and 1, the top centre with its cache SRAMs, lanes 2 and 3](runs/rfc_routed_release22.png)
+
+**Release 2.2 (layout of commit `370a9f4`, run 159) is not yet signed off
+at the top.** `make signoff` from a clean clone ends SIGNOFF PASS for the
+lane (29 checks: setup +0.157 ns slow, hold +0.056 ns fast, 28.5 mW) and
+SIGNOFF FAIL for the top, where 29 checks pass (setup +0.050 ns slow, hold
++0.076 ns fast, 193.2 mW, drop 0.351 %; the release of `rst_n` has a
+recovery slack of +1.468 ns fast and +1.798 ns typical, and at least
++0.511 ns slow) and `sdc` fails on one item: the new input delay of
+`rst_n` had no pin budget in `signoff/rfc.toml`. That entry is added
+(commit after `370a9f4`); the top's sign-off has not been run again with
+it. All 21 project checks pass on run 159. Until the top passes, release
+2.1 stays the hand-off.
 
 **Hand-off: release 2.1 (commit `bf0de98`, run 153), signed off at both
 levels: `make signoff` from a clean clone ends SIGNOFF PASS for the lane
@@ -182,7 +198,20 @@ and `make signoff` there repeats run 96.
   top.
 - CI takes 20.4 to 22.7 minutes (commits `77a2187`, `d09dd61`), over the 15 minutes it is to
   stay near: the SRAM drivers' trials on global routes at the top's tree
-  stage take about 6 minutes.
+  stage take about 6 minutes in release 2.1 and 23 minutes in release 2.2.
+- Release 2.2: the top's sign-off with `rst_n`'s pin budget (above), and
+  the layout figures below that release 2.2 changes: global-route overflow
+  2 tracks at the top after repair (run 158; 5 in release 2.1) and 4 in
+  the lane; flat spread 0.640 ns slow, 0.495 typical, 0.417 fast; flat
+  setup +0.084 ns, flat hold +0.040 ns (fast); top SRAM offsets as routed
+  0.129 to 0.320 ns. At placement the clocks are ideal, so the recovery
+  check of `rst_n` reads -0.252 ns there (two place-stage rows in
+  `signoff/pending`). The core reset still clears the front end's first
+  synchroniser pair at once, since the bench's `core_reset` run discards an
+  acknowledge that has reached the synchroniser's output; only `cfg_ack`
+  takes that pair's outputs (`runs/release22.rst`). Sign-off runs eleven
+  of the bench's twelve earlier runs and `wide_picture`; `mixed` seed 2
+  runs in CI (`tool:` row in `signoff/pending`).
 
 ## Running
 
@@ -195,8 +224,8 @@ checks at both levels, takes both levels from RTL to GDS at full size, and
 holds the results to the floorplan, constraints, equivalence, stage
 figures, trunk rule, goals (the period among them), scan shift, four-state
 runs, flat timing and flat skew and clock parts, the spares' reach, the
-metal-only stage on the lane, the hand-off views and the checks' bad
-inputs (43 steps). For commits `77a2187` and `d09dd61` on 15 cores it
+metal-only stage on the lane, the hand-off views, the split-capture bench of the register port, the edge
+testbenches, the whole bench and the checks' bad inputs (48 steps). For commits `77a2187` and `d09dd61` on 15 cores it
 passed all 43 steps in 20.4 and 22.7 minutes, with nothing else running (23.2 minutes for
 `f9f5a6d` beside other runs; 15.4 minutes for commit `883b830`, which
 failed the flat skew check): the top's tree stage now takes about 6.5 minutes in
