@@ -25,8 +25,9 @@ SIGNOFF FAIL for the top, where 29 checks pass (setup +0.050 ns slow, hold
 recovery slack of +1.468 ns fast and +1.798 ns typical, and at least
 +0.511 ns slow) and `sdc` fails on one item: the new input delay of
 `rst_n` had no pin budget in `signoff/rfc.toml`. That entry is added
-(commit after `370a9f4`); the top's sign-off has not been run again with
-it. All 21 project checks pass on run 159. Until the top passes, release
+(commit `d4a9a75`), and with it the `sdc` check alone passes on run 159's
+layout (23 of 23 items, `signoff run --only sdc`); the whole top sign-off
+has not been run again. All 21 project checks pass on run 159. Until the top passes, release
 2.1 stays the hand-off.
 
 **Hand-off: release 2.1 (commit `bf0de98`, run 153), signed off at both
