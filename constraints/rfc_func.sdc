@@ -103,9 +103,11 @@ if {[info exists ::env(RFC_TEST_PINS_FREE)] && $::env(RFC_TEST_PINS_FREE)} {
   set_false_path -hold -from [get_ports rst_n]
 } else {
   # A release of rst_n at least 1 ns before a clk edge must reach the core reset synchroniser's stages before that
-  # edge, so that the core leaves reset at the fourth edge, counting that edge as the first. The input delay puts the
-  # release 1 ns before the edge, which gives a recovery check at each stage with the clock's latency there.
-  set_input_delay [expr {6.060 - 1.0}] -clock clk [get_ports rst_n]
+  # edge, so that the core leaves reset at the fourth edge, counting that edge as the first. Like every port budget,
+  # the input delay counts from the mean clock arrival at the registers: one period less 1 ns puts the release 1 ns
+  # before the edge there, which gives a recovery check at each stage.
+  set_input_delay {*}$core -max [expr {6.060 - 1.0}] [get_ports rst_n]
+  set_input_delay {*}$core -min [expr {6.060 - 1.0}] [get_ports rst_n]
   # The core reset's synchroniser in cfg_clk takes rst_n with no relation to clk, so one cfg_clk period bounds it.
   set_max_delay 20.0 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks cfg_clk]
   set_false_path -hold -from [get_ports rst_n] -to [get_clocks cfg_clk]

@@ -196,9 +196,10 @@ reaches only the clears of reset synchronisers. ``cfg_rst_n`` is an
 asynchronous input with no input delay. The release of ``rst_n`` is timed
 against ``clk``, because the specification promises the cycle in which the
 core leaves reset when ``rst_n`` rises at least 1 ns before an edge. Its
-input delay of one period less 1 ns puts the release 1 ns before the edge,
-so the recovery check at both stages of the core reset synchroniser holds
-that margin with the clock's latency there, at every corner. The path into
+input delay of one period less 1 ns counts, like every port budget, from
+the mean clock arrival at the registers, so it puts the release 1 ns before
+the edge there, and the recovery check at both stages of the core reset
+synchroniser holds that margin at every corner. The path into
 the synchroniser in ``cfg_clk`` keeps one ``cfg_clk`` period as its bound.
 The flow, which leaves ``test_mode`` free, bounds every ``rst_n`` path by
 one ``clk`` period and the path to the core reset synchroniser by 1 ns.

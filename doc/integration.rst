@@ -220,7 +220,8 @@ domain must run for its release to take effect.
 At power-up we assert both, start both clocks and release them in either order. When
 ``rst_n`` rises at least 1 ns before a rising edge of ``clk``, the core leaves reset at the
 fourth edge, counting that edge as the first; at the fifth, ``axi_rready`` rises. The
-block's constraints time this release against ``clk`` at every corner, so the chip may
+block's constraints time this release against ``clk`` at every corner, counting the edge,
+like the port budgets, at the mean clock arrival at the block's registers, so the chip may
 rely on that cycle when its reset controller meets the 1 ns. The
 cache then sweeps its 256 tag sets, one a cycle, with ``mc_ready`` low. While ``rst_n`` is
 low, ``mc_ready``, ``pred_valid``, ``axi_arvalid`` and ``axi_rready`` are low.

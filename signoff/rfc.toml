@@ -49,12 +49,11 @@ output_ns = [0.0, 3.0]
 name = ["scan_en", "test_mode"]
 modes = ["func"]
 input_ns = [0.0, 3.0]
-# rst_n's release is timed at the pin: 1 ns before a clk edge, one period less 1 ns after the one before
+# rst_n's release: 1 ns before a clk edge, one period less 1 ns after the one before
 [[timing.port]]
 name = ["rst_n"]
 modes = ["func"]
 input_ns = [5.06, 5.06]
-against = "pin"
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["shift"]
