@@ -99,6 +99,104 @@ foreach cell $cells {
 puts [format "clock match: %d delay cells ahead of %s, the lanes' spread is centred %.3f ns after the top's" \
   $added [expr {$sign > 0 ? "the centre buffer" : "each lane driver"}] $gap]
 
-# The delay cells go next to the centre buffer; later repairs take up what they change.
+# The core reset synchroniser clocked no earlier than the block's registers
+# The release of rst_n is timed 1 ns before a clk edge as counted at the mean clock arrival at
+# the registers (constraints/rfc_func.sdc). Its path to the synchroniser's stages is short, but
+# the tree can clock them well ahead of that mean (0.39 ns ahead of the whole block's, lanes
+# included, and 0.27 ns ahead of the top's at the slow corner in the layout without this step),
+# which takes as much from the recovery check's margin. Delay cells ahead of the stages' clock
+# pins bring them to the later of the two means that the flow can see: the top's own
+# registers' and the lanes' (their pin arrival plus the median of the lane's own latency). The
+# stages' only data inputs are a constant and the first stage's output, delayed alike, so the
+# delay moves no capture of theirs; their output into the reset pipelines launches later,
+# which the repairs after this stage see.
+proc own_mean {} {
+  set times [lmap pin [all_registers -clock_pins -clock [get_clocks clk]] {
+    if {[string match u_lane* [get_full_name $pin]]} continue
+    arrival $pin
+  }]
+  expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+proc lane_mean {} {
+  set latency [read_figures $::env(LANE_ABSTRACT_DIR)/rfc_lane_slow_latency.txt]
+  set pins [lmap lane {u_lane0 u_lane1 u_lane2 u_lane3} {arrival [get_pins $lane/clk]}]
+  expr {[tcl::mathop::+ {*}$pins] / 4.0 + [dict get $latency clk_latency_median_ns]}
+}
+proc reset_sync_clock_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match {u_core_reset_sync.stages*} [$inst getName]]} {
+      lappend pins [$inst findITerm CLK]
+    }
+  }
+  return $pins
+}
+proc reset_sync_pins {iterms} {
+  get_pins [lmap iterm $iterms {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+}
+proc reset_sync_arrival {} {
+  tcl::mathfunc::min {*}[lmap pin [reset_sync_pins [reset_sync_clock_pins]] {arrival $pin}]
+}
+# The stages may hang on different leaves: each leaf's stages get a delay cell of their own.
+proc delay_reset_sync {cell index} {
+  set groups {}
+  foreach iterm [reset_sync_clock_pins] {
+    dict lappend groups [[$iterm getNet] getName] $iterm
+  }
+  set added {}
+  set k 0
+  dict for {net iterms} $groups {
+    insert_buffer -net $net -load_pins [reset_sync_pins $iterms] -buffer_cell $cell \
+      -buffer_name clk_reset_sync_delay_${index}_${k} -net_name clk_reset_sync_delay_${index}_${k}_out
+    lappend added [list [[ord::get_db_block] findNet $net] $iterms]
+    incr k
+  }
+  return $added
+}
+proc take_back_reset_sync {added} {
+  foreach item $added {
+    lassign $item input iterms
+    set output [[lindex $iterms 0] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set cell [$iterm getInst]
+      }
+    }
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $input
+    }
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $output
+  }
+}
+
+set own [own_mean]
+set lanes [lane_mean]
+set target [expr {max($own, $lanes)}]
+set reach [expr {$target + 0.15}]
+set sync [reset_sync_arrival]
+puts [format "reset synchroniser: clock at %.3f ns, the top's mean %.3f ns, the lanes' %.3f ns" $sync $own $lanes]
+set delays 0
+foreach cell $cells {
+  while {$sync < $target} {
+    set added [delay_reset_sync $cell $delays]
+    ::clock_parasitics
+    set next [reset_sync_arrival]
+    if {$next <= $reach} {
+      set sync $next
+      incr delays
+      continue
+    }
+    take_back_reset_sync $added
+    ::clock_parasitics
+    break
+  }
+}
+puts [format "reset synchroniser: %d delay cells on each leaf, clock at %.3f ns (%.3f ns after the later mean)" \
+  $delays $sync [expr {$sync - $target}]]
+
+# The delay cells go next to the centre buffer and the synchroniser; later repairs take up what
+# they change.
 detailed_placement
 check_placement -verbose
