@@ -3,8 +3,9 @@ Release 2.2: the register port across a core reset, the widest pictures, the res
 
 Release 2.2 is release 2.1 with three repairs. Two change the RTL (the top's register
 port, the lane's resample setup) and one the top's constraints. Both levels were laid out
-again from synthesis, with the flow of release 2.1 and one change to the top's clock
-sizing that the first layout called for.
+again from synthesis, with the flow of release 2.1 and the changes that the layouts called
+for: the top's clock sizing, the core reset synchroniser's clock, and a second repair of
+slew and load limits after routing.
 
 Register port across a core reset
 ---------------------------------
@@ -83,15 +84,26 @@ The release of ``rst_n``
 
 The constraints now time the release of ``rst_n`` against ``clk`` (``doc/constraints.rst``):
 an input delay of one period less 1 ns gives a recovery check at both stages of the core
-reset synchroniser.
-Its slack at sign-off is in ``runs/signoff.rst`` (Release 2.2).
+reset synchroniser. Like every port budget it counts from the mean clock arrival at the
+registers (``at_mean_arrival``), so the release is taken 1 ns before the edge as the
+block's registers see it. The first form counted from the clock pin, with sign-off's port
+entry set to pin timing; sign-off's lock check refuses that setting outside the locked
+limits, since it moves the locked budgets, and CI failed on it.
+
+Counted from the mean, the check had +0.119 ns at sign-off's slow corner on run 159's
+layout (``signoff run --only slack``), but the project's flat timing, whose mean takes in
+the lanes' registers, read -0.005 ns: the tree clocked the synchroniser's stages 0.39 ns
+ahead of the whole block's mean. The top's clock tree stage now puts delay cells ahead of
+the stages' clock pins until they are clocked no earlier than the later of the top's own
+mean and the lanes' (``flow/rfc/post_cts.tcl``). Its slack at sign-off is in
+``runs/signoff.rst`` (Release 2.2).
 
 Layout
 ------
 
 Both levels were built again from synthesis. The lane met timing at once (its flow gives
 +0.172 ns setup at the slow corner and +0.065 ns hold at the fast one, 4 tracks of overflow as
-before). The top took four runs to its layout. The figures are the flow's own, at 6.060 ns,
+before). The top took five runs to its layout. The figures are the flow's own, at 6.060 ns,
 on extracted wires (slow 1.12 times, fast 0.88 times the capacitance), and the offsets are
 ``make sram-offsets`` (capture flops' mean less the SRAM clock, slow corner).
 
@@ -109,6 +121,9 @@ run top                                            setup ns  hold ns  SRAM offse
                                                    short of its target
 158 spread bound 0.65 ns, re-choice at 0.03 ns     +0.084    +0.095   0.129 to     2
                                                                       0.320
+161 158, the core reset synchroniser clocked no    +0.089    +0.094   0.134 to     1
+    earlier than the block's mean, a second                           0.309
+    post-route repair of slew and load limits
 === ============================================== ========= ======== ============ ========
 
 Run 154 missed on the data SRAMs' read paths (``g_data[4]`` into ``g_capture[1]``). The SRAMs
@@ -127,3 +142,19 @@ SRAM 0.03 ns off its target on the global routes. Its flat spread is 0.640 ns at
 corner (0.7 ns bound), 0.495 ns typical and 0.417 ns fast, and flat timing gives +0.084 ns
 setup (slow) and +0.040 ns hold (fast); the top's tree stage takes 23 minutes,
 against about 6 in release 2.1, for its SRAM trials on global routes.
+
+Run 159 was ``make signoff`` of run 158's commit, and run 160 that of the commit that
+counts the release of ``rst_n`` from the mean clock arrival; both built run 158's layout
+again, byte for byte (GDS ``20d1412c`` for the lane, ``a85c748d`` for the top). Run 160 ends
+SIGNOFF PASS at both levels, but the project's flat timing failed on the synchroniser's
+recovery check (-0.005 ns, above). The stage that fixed it (run 161) also changed the
+top's placement, and the router then took one net of three loads, moved by the hold
+repair's placement, on a path twice as long as its global route: 0.192 pF and 1.42 ns of
+transition at sign-off's slow corner, against the 1.0 ns limit (``signoff run --only
+electrical`` on that layout). The route stage now extracts the routed wires again and
+repairs slew and load limits once more, with no timing repair; in run 161 that routes 4
+nets again at the top and none in the lane, whose GDS is unchanged. Run 161's flat
+spread is 0.622 ns at the slow corner, 0.451 typical and 0.357 fast; flat timing gives
++0.064 ns setup (slow) and +0.062 ns hold (fast), and the synchroniser's recovery
++0.272 ns.
+
