@@ -13,12 +13,16 @@ Every figure of the current layout below comes from a generated include, which n
 DEF or the runs and the commit that it was read from. The exit criteria of the same build
 are in doc/signoff.rst.
 
-Release 2.1
+Release 2.2
 -----------
 
-The hand-off is release 2.1 (commit ``bf0de98``, run 153), signed off at both levels: ``make
+The hand-off is release 2.2 (commit ``356d382``, run 161), signed off at both levels: ``make
 signoff`` from a clean clone ends SIGNOFF PASS for the lane and the top, and every project check
-passes (``runs/signoff.rst``). Release 2.1 is release 2.0, the 165 MHz speed grade (``clk`` at
+passes (``runs/signoff.rst``). Release 2.2 is release 2.1 with three repairs: the register port
+completes an access pending across a core reset, a picture 4095 blocks wide takes its right
+edge's samples correctly, and the release of ``rst_n`` is timed against ``clk``
+(``runs/release22.rst``); in run 161 the top's GDS is ``55144091`` and the lane's ``20d1412c``.
+Release 2.1 (commit ``bf0de98``, run 153) is release 2.0, the 165 MHz speed grade (``clk`` at
 6.060 ns at the slow corner), built again with spare cells at both levels for metal-only fixes,
 with release 1.2's function and cycle behaviour at every port. ``make handoff`` delivers both
 levels' views into ``build/handoff``: the merged GDS, the LEF, Liberty at the slow, typical and
@@ -39,7 +43,14 @@ release   open items
           equivalence, undecided; the Metal1 tool item
 2.1       top global-route overflow (5 tracks in run 153); lane overflow (4 tracks); the
           Metal1 tool item
+2.2       top global-route overflow (1 track in run 161); lane overflow (4 tracks); the
+          Metal1 tool item; the place-stage recovery of ``rst_n`` at ideal clocks; the
+          bench's ``mixed`` seed 2 run outside sign-off (a sign-off tool item)
 ========= ==================================================================================
+
+Release 2.2 is the hand-off because it is the latest release signed off at both levels. Its
+top's setup slack at sign-off is +0.058 ns, 38 ps below release 2.1's, on a data SRAM's read
+path.
 
 Release 2.1 is the hand-off because it is the latest release signed off at both levels, and
 the first with spare cells. It carries release 2.0's open items less the routed top's

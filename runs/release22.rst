@@ -154,7 +154,7 @@ transition at sign-off's slow corner, against the 1.0 ns limit (``signoff run --
 electrical`` on that layout). The route stage now extracts the routed wires again and
 repairs slew and load limits once more, with no timing repair; in run 161 that routes 4
 nets again at the top and none in the lane, whose GDS is unchanged. Run 161's flat
-spread is 0.622 ns at the slow corner, 0.451 typical and 0.357 fast; flat timing gives
+spread is 0.622 ns at the slow corner, 0.450 typical and 0.357 fast; flat timing gives
 +0.064 ns setup (slow) and +0.062 ns hold (fast), and the synchroniser's recovery
 +0.272 ns.
 

@@ -14,19 +14,19 @@ lane,bench_scale1_16x16_request_cycles,48
 lane,bench_scale1_4x4_busiest_lane_blocks,4
 lane,bench_scale1_4x4_request_cycles,16
 lane,bench_scale1_row_cycles,1
-lane,cell_area_um2,418754
+lane,cell_area_um2,418404
 lane,core_area_um2,1.02683e+06
 lane,die_area_um2,1.04466e+06
 lane,excepted_endpoints,1856
 lane,exceptions,6
-lane,hold_slack_ns,0.106312
+lane,hold_slack_ns,0.056046
 lane,max_delays_ns,5.4
 lane,period_ns,6.06
-lane,power_mw,28.2893
-lane,setup_slack_ns,0.144507
-lane,synth_cells,19250
+lane,power_mw,28.4852
+lane,setup_slack_ns,0.157
+lane,synth_cells,19295
 lane,timed_endpoints,15354
-lane,wire_length_um,1.33379e+06
+lane,wire_length_um,1.32119e+06
 rfc,aspect_ratio,5.29226
 rfc,bench_cycles,2021
 rfc,bench_half_16x16_busiest_lane_blocks,30
@@ -43,19 +43,19 @@ rfc,bench_scale1_16x16_request_cycles,48
 rfc,bench_scale1_4x4_busiest_lane_blocks,4
 rfc,bench_scale1_4x4_request_cycles,16
 rfc,bench_scale1_row_cycles,1
-rfc,cell_area_um2,1.1618e+06
+rfc,cell_area_um2,1.15524e+06
 rfc,core_area_um2,6.64529e+06
 rfc,die_area_um2,6.94241e+06
-rfc,excepted_endpoints,5732
+rfc,excepted_endpoints,5720
 rfc,exceptions,27
-rfc,hold_slack_ns,0.091613
+rfc,hold_slack_ns,0.090007
 rfc,max_delays_ns,66.06
 rfc,period_ns,6.06
-rfc,power_mw,192.214
-rfc,setup_slack_ns,0.095636
-rfc,synth_cells,36040
-rfc,timed_endpoints,53012
-rfc,wire_length_um,3.86806e+06
+rfc,power_mw,193.36
+rfc,setup_slack_ns,0.057518
+rfc,synth_cells,36057
+rfc,timed_endpoints,53043
+rfc,wire_length_um,3.90048e+06
 rfc_eco,aspect_ratio,5.29226
 rfc_eco,bench_cycles,1994
 rfc_eco,bench_half_16x16_busiest_lane_blocks,30

@@ -1,6 +1,68 @@
 Sign-off runs
 =============
 
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1 with the register port's repair across a core reset, 17-bit edge
+distances for pictures 4095 blocks wide, and the release of ``rst_n`` timed against ``clk``
+(``runs/release22.rst``). ``make signoff`` ran on commit ``356d382`` from a clean clone and
+an empty build folder (run 161, sign-off 1.6d, with CI running beside it). Both levels end
+SIGNOFF PASS and all 21 project checks pass. The GDS digests (SHA-256) are ``20d1412c`` for
+the lane (as in runs 159 and 160) and ``55144091`` for the top.
+
+Lane, 29 checks::
+
+    PASS  slack        36 of 36 items passed    setup +0.157 ns (slow), hold +0.056 ns (fast)
+    PASS  electrical   19 of 19 items passed
+    PASS  power        3 of 3 items passed      28.5 mW on the workload
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  drc          3 of 3 items passed, 1093 s
+    SIGNOFF PASS lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Top, 30 checks::
+
+    PASS  slack        42 of 42 items passed    setup +0.058 ns (slow), hold +0.090 ns (fast)
+    PASS  electrical   19 of 19 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  power        4 of 4 items passed      193.4 mW on the workload
+    PASS  ir           2 of 2 items passed      drop 0.351 %
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  lvs          12 of 12 items passed
+    PASS  drc          3 of 3 items passed, 4140 s
+    SIGNOFF PASS rfc: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Recovery of the release of ``rst_n`` at the core reset synchroniser's stages
+(``timing/func/CORNER/setup.rpt``, input delay 5.060 ns from the mean clock arrival)::
+
+    fast_1p32V_m40C   stages[0] +0.633 ns   stages[1] +0.637 ns
+    typ_1p20V_25C     stages[0] +0.555 ns   stages[1] +0.559 ns
+    slow_1p08V_125C   stages[0] +0.405 ns   stages[1] +0.410 ns
+
+Project checks of run 161 (``build/checks/summary.txt``)::
+
+    pass supply-lane 56s            pass supply-rfc 173s            pass flat-timing 33s
+    pass flat-skew 24s              pass flat-clock-parts 24s       pass sram-offsets 20s
+    pass trunks-lane 1s             pass trunks-rfc 1s              pass spares-lane 2s
+    pass spares-rfc 3s              pass equivalence-final-lane 14s pass equivalence-final-rfc 22s
+    pass handoff 90s                pass scan-shift-lane 1s         pass scan-shift-rfc 6s
+    pass four-state-rtl 3s          pass four-state-final 9s        pass sim 26s
+    pass slow-nets 4s               pass doc-pins 5s                pass exit-report 2s
+
+Flat timing (``build/flat/timing_summary.txt``) and spread (``build/flat/skew_summary.txt``)::
+
+    setup_wns_func_slow_ns 0.064     hold_wns_func_fast_ns 0.062
+    clk_spread_slow_ns 0.622         clk_spread_typ_ns 0.450         clk_spread_fast_ns 0.357
+
+The top's worst setup path is the data SRAM ``g_data[4]``'s read into ``g_capture[1]``.
+Run 159 (commit ``370a9f4``) ended SIGNOFF PASS for the lane and SIGNOFF FAIL for the top on
+one ``sdc`` item (no port entry for the new input delay of ``rst_n``). Run 160 (commit
+``492248f``, the same GDS as run 159) ended SIGNOFF PASS at both levels (top +0.050 ns setup,
++0.076 ns hold, 193.2 mW), but the project's flat timing failed on the synchroniser's
+recovery check (-0.005 ns), which the tree stage of run 161 mends.
+
 Release 2.1
 -----------
 

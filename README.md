@@ -17,59 +17,54 @@ timed against `clk` (`runs/release22.rst`).
 
 ![Routed block, release 2.2: lanes 0 and 1, the top centre with its cache SRAMs, lanes 2 and 3](runs/rfc_routed_release22.png)
 
-**Release 2.2 (layout of commit `370a9f4`, run 159) is not yet signed off
-at the top.** `make signoff` from a clean clone ends SIGNOFF PASS for the
-lane (29 checks: setup +0.157 ns slow, hold +0.056 ns fast, 28.5 mW) and
-SIGNOFF FAIL for the top, where 29 checks pass (setup +0.050 ns slow, hold
-+0.076 ns fast, 193.2 mW, drop 0.351 %; the release of `rst_n` has a
-recovery slack of +1.468 ns fast and +1.798 ns typical, and at least
-+0.511 ns slow) and `sdc` fails on one item: the new input delay of
-`rst_n` had no pin budget in `signoff/rfc.toml`. That entry is added
-(commit `d4a9a75`), and with it the `sdc` check alone passes on run 159's
-layout (23 of 23 items, `signoff run --only sdc`); the whole top sign-off
-has not been run again. All 21 project checks pass on run 159. Until the top passes, release
-2.1 stays the hand-off.
-
-**Hand-off: release 2.1 (commit `bf0de98`, run 153), signed off at both
+**Hand-off: release 2.2 (commit `356d382`, run 161), signed off at both
 levels: `make signoff` from a clean clone ends SIGNOFF PASS for the lane
-(29 checks) and the top (30 checks), and all 21 project checks pass.** Its
-open items are below. Release 2.0 (commit `b0cac80`, run 115), the hand-off
-before it, has no spare cells; it builds again from its commit (`git
-checkout b0cac80`, then `make signoff` repeats run 115). The table gives
-release 2.0's figures (run 115) and release 2.1's (run 153, built from
-`bf0de98`; the later commits change only the global route stage's report,
-move the layout tool's own commands of the clock tree stage into hooks in
-`tools/`, and add the records; a rebuild at `0b2793c` gives both levels'
-GDS and DEF byte for byte as run 153). Every layout stage runs at 8 threads whatever the
-command line says (`flow/threads.mk`).
+(29 checks: setup +0.157 ns slow, hold +0.056 ns fast, 28.5 mW) and the
+top (30 checks: setup +0.058 ns slow, hold +0.090 ns fast, 193.4 mW,
+drop 0.351 %), and all 21 project checks pass.** The release of `rst_n`
+has a recovery slack of +0.405 ns slow, +0.555 ns typical and +0.633 ns fast at the core reset synchroniser, counted from
+the mean clock arrival like every port budget. Its open items are below.
+Run 159 (commit `370a9f4`) failed the top's `sdc` check for want of a port
+entry for `rst_n`, and run 160 (commit `492248f`, the same GDS) passed both
+levels but failed the project's flat timing on that recovery check
+(-0.005 ns); `runs/release22.rst` gives both. Release 2.1 (commit
+`bf0de98`, run 153), the hand-off before it, has the same outline, pins,
+taps and spare cells; it builds again from its commit (`git checkout
+bf0de98`, then `make signoff` repeats run 153), as release 2.0 does from
+`b0cac80` (run 115). The table gives release 2.1's figures (run 153) and
+release 2.2's (run 161); release 2.0's are in `runs/signoff.rst`. Every
+layout stage runs at 8 threads whatever the command line says
+(`flow/threads.mk`).
 
-| target | specification | release 2.0 (run 115) | release 2.1 (run 153) |
+| target | specification | release 2.1 (run 153) | release 2.2 (run 161) |
 |---|---|---|---|
 | lane intake, cycles per block (bench, `workload` run) | at most 4.0 | 4.000, met | 4.000, met |
 | scale-1 output, cycles per row (bench) | at most 1.0 | 1.000, met | 1.000, met |
 | lane latency, cycles (bench) | at most 8 | 7, met | 7, met |
-| clock | 165 MHz (6.060 ns) at 1.08 V, 125 C, every mode and corner | top +0.118 ns setup (slow), +0.064 ns hold (fast); lane +0.148/+0.101 ns; flat +0.107/+0.032 ns; met | top +0.096/+0.092 ns (setup 22 ps below release 2.0's: the tag SRAM's read path into its earliest capture flop); lane +0.145/+0.106 ns; flat +0.094/+0.082 ns; met |
-| data transitions | at most 1.0 ns at every corner (the constraints) | sign-off's slew checks pass at both levels; 0 nets over 1.0 ns at the top; met | sign-off's slew checks pass at both levels; 0 nets over 1.0 ns at the top (`make slow-nets`); met |
-| outline | within 7 mm2, about 5:1 | 6061.44 x 1145.34 um, 6,942,410 um2 (goal at most 6,943,000), 5.29:1; lane 976.32 x 1070 um, 1,044,662 um2 (goal at most 1,045,000); pins and taps as release 1.2's; met | as release 2.0's; the pin and tap tables equal release 2.0's line for line; met |
-| cells | about 130,000 (28,000 a lane, 18,000 top) | 113,040 at synthesis (19,250 a lane, 36,040 top) | the same at synthesis; spares 638 a lane (1.90 % of its cell area) and 1,679 at the top (1.78 %) |
-| utilization at placement | 63% lane, 62% top centre | 62.2%, 63.5%; met | 63.4%, 64.4% |
-| static drop per rail | 2% at 1.25 times peak, 1.0% a level | lane 0.221% VDD, 0.168% VSS; top 0.736% VDD, 0.771% VSS; sum 0.957% and 0.938% (the larger of sign-off's drop and the rails-as-drawn solve's, at 1.25 x (192.2 + 11.9) mW) | top 0.760% VDD, 0.715% VSS (rails as drawn, at 1.25 x (192.2 + 11.9) mW; sign-off's drop 0.346%); the supply checks pass at both levels (`make supply-lane supply-rfc`) |
-| supply current density | 70% of the derated limit (35% of the Process Specification, section 2.15) | rails as drawn: lane Metal1 0.176 of 0.35 mA/um (50%); top Metal1 0.222 of 0.35 mA/um (63%), Metal5 80%, TopMetal1 56%, vias within 21%. Sign-off's own currents read 0.820 mA/um on the top's Metal1 | stand-in passes (`make supply-rfc`); sign-off's own currents read 0.705 mA/um on the top's Metal1; `tool:` row open |
-| clock skew across the block | at most 0.7 ns | flat spread 0.640, 0.374, 0.235 ns (slow, typical, fast); met | 0.564, 0.429, 0.358 ns; met |
-| trunk nets on the double rule | every trunk net | lane 179 of 179, top 1319 of 1319 (`clk`) and 9 of 9 (`cfg_clk`) | trunk checks pass at both levels |
-| DRC and LVS | clean | lane and top: pass (0 markers); met | lane and top: pass; met |
-| global route | no overflow | top 1 track, lane 4; detailed routes clean; open | top 5 tracks, lane 4; detailed routes clean; open |
-| spare cells (release 2.1) | 1 to 2 % of each level's cell area, every register within 150 um of each spare type | none | lane 42 clusters, 638 spares, 7,936 um2 (1.90 %), largest 133.4 um, 95th percentile 121.2 um; top 104 clusters, 1,679 spares, 20,603 um2 (1.78 %), 136.0 and 125.7 um; met (`make spares-lane spares-rfc`) |
+| clock | 165 MHz (6.060 ns) at 1.08 V, 125 C, every mode and corner | top +0.096/+0.092 ns (setup 22 ps below release 2.0's: the tag SRAM's read path into its earliest capture flop); lane +0.145/+0.106 ns; flat +0.094/+0.082 ns; met | top +0.058 ns setup (slow), +0.090 ns hold (fast); lane +0.157/+0.056 ns; flat +0.064/+0.062 ns; `rst_n` recovery +0.405 ns (slow); met |
+| data transitions | at most 1.0 ns at every corner (the constraints) | sign-off's slew checks pass at both levels; 0 nets over 1.0 ns at the top (`make slow-nets`); met | sign-off's slew checks pass at both levels; 0 nets over 1.0 ns at the top; met |
+| outline | within 7 mm2, about 5:1 | 6061.44 x 1145.34 um, 6,942,410 um2 (goal at most 6,943,000), 5.29:1; lane 976.32 x 1070 um, 1,044,662 um2 (goal at most 1,045,000); pin and tap tables equal release 2.0's line for line; met | as release 2.1's; met |
+| cells | about 130,000 (28,000 a lane, 18,000 top) | 113,040 at synthesis (19,250 a lane, 36,040 top); spares 638 a lane (1.90 % of its cell area) and 1,679 at the top (1.78 %) | 113,266 at synthesis (19,299 a lane, 36,070 top); spares 653 a lane (1.95 %) and 1,679 at the top (1.80 %) |
+| utilization at placement | 63% lane, 62% top centre | 63.4%, 64.4% | 63.4%, 64.4% |
+| static drop per rail | 2% at 1.25 times peak, 1.0% a level | top 0.760% VDD, 0.715% VSS (rails as drawn, at 1.25 x (192.2 + 11.9) mW; sign-off's drop 0.346%); the supply checks pass at both levels (`make supply-lane supply-rfc`) | top 0.698% VDD, 0.734% VSS (rails as drawn, at 1.25 x (193.4 + 11.9) mW; sign-off's drop 0.351%); the supply checks pass at both levels |
+| supply current density | 70% of the derated limit (35% of the Process Specification, section 2.15) | stand-in passes (`make supply-rfc`); sign-off's own currents read 0.705 mA/um on the top's Metal1; `tool:` row open | stand-in passes; sign-off's own currents read 0.565 mA/um on the top's Metal1; `tool:` row open |
+| clock skew across the block | at most 0.7 ns | 0.564, 0.429, 0.358 ns; met | 0.622, 0.450, 0.357 ns; met |
+| trunk nets on the double rule | every trunk net | trunk checks pass at both levels | trunk checks pass at both levels |
+| DRC and LVS | clean | lane and top: pass; met | lane and top: pass; met |
+| global route | no overflow | top 5 tracks, lane 4; detailed routes clean; open | top 1 track, lane 4; detailed routes clean; open |
+| spare cells (since release 2.1) | 1 to 2 % of each level's cell area, every register within 150 um of each spare type | lane 42 clusters, 638 spares, 7,936 um2 (1.90 %), largest 133.4 um, 95th percentile 121.2 um; top 104 clusters, 1,679 spares, 20,603 um2 (1.78 %), 136.0 and 125.7 um; met (`make spares-lane spares-rfc`) | lane 43 clusters, 653 spares, 8,119 um2 (1.95 %), largest 137.6 um, 95th percentile 125.5 um; top 104 clusters, 1,679 spares, 20,603 um2 (1.80 %), 136.1 and 125.5 um; met |
 
-At synthesis the block has 113,040 cells (19,250 a lane, 36,040 at the
-top); placement adds scan, buffers and repair. The sizing parameter
+At synthesis the block has 113,266 cells in release 2.2 (19,299 a lane,
+36,070 at the top; 113,040 in release 2.1); placement adds scan, buffers
+and repair. The sizing parameter
 `RESAMPLER_COLUMNS` is 4, the top of its range and the setting nearest the
 plan. A lane is about 30% under its planned 28,000 cells and the top's own
 logic about twice its 18,000 (mostly flops of the queues and records that
 hold blocks and commands in flight); nothing was padded or cut. Power on
 the workload is 192.2 mW at 165 MHz in release 2.0 and again 192.2 mW in
 release 2.1 (run 153, sign-off's figure for the top; the lane's own run
-gives 28.3 mW; 173.2 mW at 150 MHz in release 1.2). The spares' own share of it was not separated: their inputs are
+gives 28.3 mW; 173.2 mW at 150 MHz in release 1.2), and 193.4 mW in
+release 2.2 (run 161; the lane's own run 28.5 mW). The spares' own share of it was not separated: their inputs are
 tied and their outputs open, so they switch nothing but the lane's spare
 flops' clock pins, which are counted in the lane's clock power (5.5 mW).
 The bench, coverage and mutant draws pass at both levels (the top's draw
@@ -141,7 +136,8 @@ and `make signoff` there repeats run 96.
 ### Open
 
 - Global-route overflow at both levels (`flow-lane-grt-overflow`,
-  `flow-rfc-grt-overflow`). The top keeps 5 tracks after repair in run 153
+  `flow-rfc-grt-overflow`). The top keeps 1 track after repair in release
+  2.2 (run 161; 2 in run 158). In release 2.1 it kept 5 tracks after repair in run 153
   at the tag SRAM's south-west corner (1 in release 2.0, 2 in run 142); the
   lane keeps 4 beside its SRAM pairs' east corners, where the pairs' edge
   cuts the gcells (4 in release 2.0, 1 in release 1.2). Both detailed
@@ -183,10 +179,11 @@ and `make signoff` there repeats run 96.
   worst path outside the SRAM reads is the resampler's vertical filter,
   +0.152 ns in run 103), so their placement regions, which had raised the
   lane's congestion, stay off.
-- The top's setup slack at sign-off is +0.096 ns, 22 ps below release
-  2.0's +0.118 ns (the bar is 20 ps): its worst path is the tag SRAM's
-  read into `captured_word[1]`, the SRAM's access time with the late
-  derate taking 5.596 ns of the 6.060 ns.
+- The top's setup slack at sign-off is +0.058 ns in release 2.2 (run
+  161), 38 ps below release 2.1's +0.096 ns (the bar is 20 ps) and 60 ps
+  below release 2.0's: its worst path is the data SRAM `g_data[4]`'s read
+  into `g_capture[1]`, whose SRAM clock the tree stage holds within 0.65
+  ns of the latest register (`runs/release22.rst`).
 - The SRAMs' clock offset is chosen on global routes at the top and on the
   placed tree in the lane, and judged on the routed layouts
   (`make sram-offsets`, doc/design_review.rst C5). As routed (run 153,
@@ -197,22 +194,21 @@ and `make signoff` there repeats run 96.
   `axi_rdata[120]`.
 - The metal-only stage has been run on the routed lane only, not on the
   top.
-- CI takes 20.4 to 22.7 minutes (commits `77a2187`, `d09dd61`), over the 15 minutes it is to
-  stay near: the SRAM drivers' trials on global routes at the top's tree
+- CI took 20.4 to 22.7 minutes in release 2.1 (commits `77a2187`, `d09dd61`) and 51 minutes
+  for commit `356d382` beside a sign-off run, far over the 15 minutes it is to stay near: the SRAM drivers' trials on global routes at the top's tree
   stage take about 6 minutes in release 2.1 and 23 minutes in release 2.2.
-- Release 2.2: the top's sign-off with `rst_n`'s pin budget (above), and
-  the layout figures below that release 2.2 changes: global-route overflow
-  2 tracks at the top after repair (run 158; 5 in release 2.1) and 4 in
-  the lane; flat spread 0.640 ns slow, 0.495 typical, 0.417 fast; flat
-  setup +0.084 ns, flat hold +0.040 ns (fast); top SRAM offsets as routed
-  0.129 to 0.320 ns. At placement the clocks are ideal, so the recovery
-  check of `rst_n` reads -0.252 ns there (two place-stage rows in
-  `signoff/pending`). The core reset still clears the front end's first
-  synchroniser pair at once, since the bench's `core_reset` run discards an
-  acknowledge that has reached the synchroniser's output; only `cfg_ack`
-  takes that pair's outputs (`runs/release22.rst`). Sign-off runs eleven
-  of the bench's twelve earlier runs and `wide_picture`; `mixed` seed 2
-  runs in CI (`tool:` row in `signoff/pending`).
+- Release 2.2: at placement the clocks are ideal and the path from
+  `rst_n` to the core reset synchroniser is not yet repaired, so its
+  recovery check reads -0.252 ns there (two place-stage rows in
+  `signoff/pending`); the flow's own 1.0 ns bound on that path does not by
+  itself imply the check, which the tree stage's delay cells and sign-off
+  do. The core reset still clears the front end's first synchroniser pair
+  at once, since the bench's `core_reset` run discards an acknowledge that
+  has reached the synchroniser's output; only `cfg_ack` takes that pair's
+  outputs (`runs/release22.rst`). Sign-off runs eleven of the bench's
+  twelve earlier runs and `wide_picture`; `mixed` seed 2 runs in CI
+  (`tool:` row in `signoff/pending`). Top SRAM offsets as routed are 0.134
+  to 0.309 ns (run 161, `make sram-offsets`).
 
 ## Running
 
@@ -226,12 +222,14 @@ holds the results to the floorplan, constraints, equivalence, stage
 figures, trunk rule, goals (the period among them), scan shift, four-state
 runs, flat timing and flat skew and clock parts, the spares' reach, the
 metal-only stage on the lane, the hand-off views, the split-capture bench of the register port, the edge
-testbenches, the whole bench and the checks' bad inputs (48 steps). For commits `77a2187` and `d09dd61` on 15 cores it
+testbenches, the whole bench and the checks' bad inputs (48 steps). For commit `356d382` it passed all
+48 steps in 51 minutes on 15 cores beside a sign-off run. For commits `77a2187` and `d09dd61` it
 passed all 43 steps in 20.4 and 22.7 minutes, with nothing else running (23.2 minutes for
 `f9f5a6d` beside other runs; 15.4 minutes for commit `883b830`, which
 failed the flat skew check): the top's tree stage now takes about 6.5 minutes in
 place of under 1, since each SRAM driver tried again is timed on a fresh
-global route, so CI is no longer near 15 minutes (an open item).
+global route, so CI is no longer near 15 minutes (an open item); in release 2.2
+that stage takes 23 minutes.
 Other targets: `make sim` (the testbench in Verilator), `make lint`,
 `make model` (the Murphi models of the cache ordering, outside CI),
 `make final-lane final-rfc` (the flow; see `tools/README.rst`),
@@ -246,7 +244,7 @@ whole sign-off of the lane and the top with `--record`, the project's
 supply, flat timing, skew and clock-parts, trunk, hand-off, scan,
 simulation and slow-net checks, and writes the pin tables and the exit
 criteria (`doc/signoff.rst`). Run 115 took 57 minutes, run 142 55, run 153
-66 (with CI running beside it).
+66 and run 161 about 180 (each of the last two with CI running beside it).
 
 The project needs the installed sign-off command `signoff` (configured in
 `signoff/`), OpenROAD-flow-scripts, OpenROAD, Yosys, Verilator, KLayout,
