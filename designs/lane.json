@@ -69,6 +69,7 @@
     "plusargs": [
       "+test=workload",
       "+test=mixed +seed=1",
+      "+test=mixed +seed=2",
       "+test=stalls +seed=3",
       "+test=axi_errors +seed=4",
       "+test=invalid +seed=5",
@@ -77,8 +78,7 @@
       "+test=invalidate +seed=8",
       "+test=ordering +seed=9",
       "+test=slot_sharing +seed=10",
-      "+test=backlog +seed=11",
-      "+test=wide_picture +seed=12"
+      "+test=backlog +seed=11"
     ],
     "timescale": "1ns/1ps"
   },

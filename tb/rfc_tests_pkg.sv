@@ -1206,7 +1206,8 @@ package rfc_tests_pkg;
     endtask
 
     // A picture 4095 blocks wide, the widest the table holds, whose lane windows run from sample -9 to 0:
-    // every tap of a lane's last column clamps to sample 0 of the row
+    // every tap of a lane's last column clamps to sample 0 of the row. The entry may have been in use, so
+    // it is invalidated before the first request.
     task test_wide_picture();
       int x;
       watchdog_cycles = 20000;
@@ -1214,6 +1215,7 @@ package rfc_tests_pkg;
       configure_picture(0, 32'h0A00_0000, 32'h0001_0000, 4095, 8);
       active_pictures = '{0};
       enable();
+      invalidate();
       for (int k = 0; k < 4; k++) begin
         for (int phase = 0; phase < 16; phase++) begin
           // at step 32, lane k's window starts at sample -9 for x + 128k from -128 to -113
@@ -1248,7 +1250,10 @@ package rfc_tests_pkg;
         "core_reset": test_core_reset();
         "cfg_reset": test_cfg_reset();
         "invalidate": test_invalidate();
-        "ordering": test_ordering();
+        "ordering": begin
+          test_ordering();
+          test_wide_picture();
+        end
         "wide_picture": test_wide_picture();
         "slot_sharing": test_slot_sharing();
         "backlog": begin
