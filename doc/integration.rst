@@ -44,8 +44,7 @@ release   open items
 2.1       top global-route overflow (5 tracks in run 153); lane overflow (4 tracks); the
           Metal1 tool item
 2.2       top global-route overflow (1 track in run 161); lane overflow (4 tracks); the
-          Metal1 tool item; the place-stage recovery of ``rst_n`` at ideal clocks; the
-          bench's ``mixed`` seed 2 run outside sign-off (a sign-off tool item)
+          Metal1 tool item; the place-stage recovery of ``rst_n`` at ideal clocks
 ========= ==================================================================================
 
 Release 2.2 is the hand-off because it is the latest release signed off at both levels. Its

@@ -34,7 +34,7 @@ to 34808 and was 16 bits signed. It wraps only at ``PW = 4095`` with ``window_lo
 ``left_count`` first. ``right_start`` then fell to 0 and window position 9 took the
 picture's last sample instead of sample 0. That position exists for step 27 and above at
 the right phases. At 17 bits the distance holds (3bebb76), and the bench's ``wide_picture``
-run shows it. The edge benches see it on the 16-bit copy::
+test shows it (since commit 35fc89d within the ``ordering`` run). The edge benches see it on the 16-bit copy::
 
     FAIL tap 3 of column 3 at 23, not 0: x0 -113 y -2161 step 29 width 4095 height 4095 side offset 1
     setup exhaustive: 5822148 passed, 52 failed
