@@ -58,7 +58,7 @@ comma = ,
 # release are settings.
 TOP_BUILD ?= $(BUILD_DIR)/rfc
 SIGNOFF_TOP ?= rfc
-TOP_RELEASE ?= release 2.1
+TOP_RELEASE ?= release 2.2
 OUT = $(abspath $(if $(filter rfc,$(LEVEL)),$(TOP_BUILD),$(BUILD_DIR)/$(LEVEL)))
 HANDOFF_STAGE ?= final
 ABSTRACT_STAGE ?= $(HANDOFF_STAGE)
