@@ -16,12 +16,14 @@ are in doc/signoff.rst.
 Release 2.2
 -----------
 
-The hand-off is release 2.2 (commit ``356d382``, run 161), signed off at both levels: ``make
-signoff`` from a clean clone ends SIGNOFF PASS for the lane and the top, and every project check
+The hand-off is release 2.2 (commit ``35fc89d``, run 162), signed off at both levels: ``make
+signoff`` from a clean clone ends SIGNOFF PASS for the lane and the top, with all twelve bench
+runs in sign-off's bench, gate-level, coverage and mutant checks, and every project check
 passes (``runs/signoff.rst``). Release 2.2 is release 2.1 with three repairs: the register port
 completes an access pending across a core reset, a picture 4095 blocks wide takes its right
 edge's samples correctly, and the release of ``rst_n`` is timed against ``clk``
-(``runs/release22.rst``); in run 161 the top's GDS is ``55144091`` and the lane's ``20d1412c``.
+(``runs/release22.rst``); in run 162, as in run 161 (commit ``356d382``), the top's GDS is
+``55144091`` and the lane's ``20d1412c``.
 Release 2.1 (commit ``bf0de98``, run 153) is release 2.0, the 165 MHz speed grade (``clk`` at
 6.060 ns at the slow corner), built again with spare cells at both levels for metal-only fixes,
 with release 1.2's function and cycle behaviour at every port. ``make handoff`` delivers both
@@ -43,7 +45,7 @@ release   open items
           equivalence, undecided; the Metal1 tool item
 2.1       top global-route overflow (5 tracks in run 153); lane overflow (4 tracks); the
           Metal1 tool item
-2.2       top global-route overflow (1 track in run 161); lane overflow (4 tracks); the
+2.2       top global-route overflow (1 track in run 162); lane overflow (4 tracks); the
           Metal1 tool item; the place-stage recovery of ``rst_n`` at ideal clocks
 ========= ==================================================================================
 

@@ -117,8 +117,9 @@ run top                                            setup ns  hold ns  SRAM offse
                                                                       0.215
 156 155, SRAM driver moved up after routing        +0.001    -0.009   --           --
     (route stage only, not kept)
-157 spread bound 0.62 ns, re-choice at 0.03 ns     tree stage stopped: g_data[5] 0.118 ns
-                                                   short of its target
+157 spread bound 0.62 ns, re-choice at 0.03 ns     --        --       --           --
+    (tree stage stopped: g_data[5] 0.118 ns
+    short of its target)
 158 spread bound 0.65 ns, re-choice at 0.03 ns     +0.084    +0.095   0.129 to     2
                                                                       0.320
 161 158, the core reset synchroniser clocked no    +0.089    +0.094   0.134 to     1
@@ -158,3 +159,37 @@ spread is 0.622 ns at the slow corner, 0.450 typical and 0.357 fast; flat timing
 +0.064 ns setup (slow) and +0.062 ns hold (fast), and the synchroniser's recovery
 +0.272 ns.
 
+
+The bench's twelve runs in sign-off (run 162)
+---------------------------------------------
+
+The bench had thirteen runs once ``wide_picture`` came in, one over the twelve that the
+sign-off command's design check takes, so runs 159 to 161 ran ``mixed`` seed 2 only on the
+RTL, in CI. The locked bench now runs ``test_wide_picture`` after ``test_ordering`` in the
+``ordering`` run (seed 9), with an invalidate after its table entry is rewritten, and
+``runs.txt`` has twelve entries again; both sign-off configurations list all twelve
+(commit ``35fc89d``). No RTL, constraint or layout file changed.
+
+With the new bench on release 2.1's RTL (``rtl/`` of ``bf0de98``) the ``ordering`` run fails
+with 304 checks, in column 3 of each lane's rows, as ``wide_picture`` did alone; on release
+2.2's RTL all twelve runs pass in Verilator (``sh tb/run.sh``, 47 s with the build).
+
+Run 162 was ``make signoff`` of ``35fc89d`` from a clean clone (146 minutes at 8
+threads, with CI of the same commit beside it for its first hour). It built both layouts
+again byte for byte (GDS ``20d1412c`` for the lane, ``55144091`` for the top, as in run 161)
+and ends SIGNOFF PASS at both levels, with all 21 project checks passing. The sign-off
+command's bench, gate-level (synthesised and final netlists, four start states each),
+coverage and mutant checks now take all twelve runs at both levels. Their figures:
+
+===== ========================= ========================== ======================
+level bench and gate-level runs coverage (lines, branches) mutants (all, control)
+===== ========================= ========================== ======================
+lane  12 of 12; 24 of 24        500 of 500; 114 of 115     28 of 30; 17 of 20
+top   12 of 12; 24 of 24        1465 of 1465; 516 of 520   27 of 30; 20 of 20
+===== ========================= ========================== ======================
+
+The top's survivors are those of every earlier release (9, 11 and 19). The lane's control
+draw catches 17 of 20 (18 in run 161): its survivors are the resampler's pass flag and the
+walker's parity flag without reset (94, 108) and the latency monitor's start pointer (97),
+the same three as in release 1.1 (``runs/signoff.rst``); the bar is 70 %. Slack, power,
+drop and the flat figures equal run 161's, on the same layouts.

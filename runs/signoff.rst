@@ -6,10 +6,15 @@ Release 2.2
 
 Release 2.2 is release 2.1 with the register port's repair across a core reset, 17-bit edge
 distances for pictures 4095 blocks wide, and the release of ``rst_n`` timed against ``clk``
-(``runs/release22.rst``). ``make signoff`` ran on commit ``356d382`` from a clean clone and
-an empty build folder (run 161, sign-off 1.6d, with CI running beside it). Both levels end
+(``runs/release22.rst``). ``make signoff`` ran on commit ``35fc89d`` from a clean clone and
+an empty build folder (run 162, sign-off 1.6d, with CI running beside it for its first
+hour), with the bench's twelve runs in both sign-off configurations. Both levels end
 SIGNOFF PASS and all 21 project checks pass. The GDS digests (SHA-256) are ``20d1412c`` for
-the lane (as in runs 159 and 160) and ``55144091`` for the top.
+the lane and ``55144091`` for the top, as in run 161 (commit ``356d382``), whose sign-off
+ran eleven of the bench's runs and ``wide_picture`` alone. The recorded figures
+(``runs/signoff.csv``) are run 161's, unchanged; of the draws, the lane's control draw caught
+18 of 20 in run 161 and 17 of 20 now (survivor 97, the latency monitor's start pointer, as
+in release 1.1).
 
 Lane, 29 checks::
 
@@ -18,7 +23,11 @@ Lane, 29 checks::
     PASS  power        3 of 3 items passed      28.5 mW on the workload
     PASS  equiv        6 of 6 items passed
     PASS  rtl          7 of 7 items passed
-    PASS  drc          3 of 3 items passed, 1093 s
+    PASS  bench        15 of 15 items passed    12 runs
+    PASS  gatesim      24 of 24 items passed    12 runs on the synthesised and final netlists
+    PASS  coverage     3 of 3 items passed      lines 500 of 500, branches 114 of 115
+    PASS  mutants      2 of 2 items passed      all 28 of 30 (93 %), control 17 of 20 (85 %)
+    PASS  drc          3 of 3 items passed, 982 s
     SIGNOFF PASS lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 Top, 30 checks::
@@ -30,8 +39,12 @@ Top, 30 checks::
     PASS  ir           2 of 2 items passed      drop 0.351 %
     PASS  equiv        6 of 6 items passed
     PASS  rtl          6 of 6 items passed
-    PASS  lvs          12 of 12 items passed
-    PASS  drc          3 of 3 items passed, 4140 s
+    PASS  bench        16 of 16 items passed    12 runs
+    PASS  gatesim      24 of 24 items passed    12 runs on the synthesised and final netlists
+    PASS  coverage     3 of 3 items passed      lines 1465 of 1465, branches 516 of 520
+    PASS  mutants      2 of 2 items passed      all 27 of 30 (90 %), control 20 of 20
+    PASS  lvs          12 of 12 items passed, 1620 s
+    PASS  drc          3 of 3 items passed, 4417 s
     SIGNOFF PASS rfc: 30 passed; not applicable: frozen, rebuilt, faults, record
 
 Recovery of the release of ``rst_n`` at the core reset synchroniser's stages
@@ -41,15 +54,15 @@ Recovery of the release of ``rst_n`` at the core reset synchroniser's stages
     typ_1p20V_25C     stages[0] +0.555 ns   stages[1] +0.559 ns
     slow_1p08V_125C   stages[0] +0.405 ns   stages[1] +0.410 ns
 
-Project checks of run 161 (``build/checks/summary.txt``)::
+Project checks of run 162 (``build/checks/summary.txt``)::
 
-    pass supply-lane 56s            pass supply-rfc 173s            pass flat-timing 33s
-    pass flat-skew 24s              pass flat-clock-parts 24s       pass sram-offsets 20s
-    pass trunks-lane 1s             pass trunks-rfc 1s              pass spares-lane 2s
-    pass spares-rfc 3s              pass equivalence-final-lane 14s pass equivalence-final-rfc 22s
-    pass handoff 90s                pass scan-shift-lane 1s         pass scan-shift-rfc 6s
-    pass four-state-rtl 3s          pass four-state-final 9s        pass sim 26s
-    pass slow-nets 4s               pass doc-pins 5s                pass exit-report 2s
+    pass supply-lane 65s            pass supply-rfc 195s            pass flat-timing 34s
+    pass flat-skew 25s              pass flat-clock-parts 26s       pass sram-offsets 22s
+    pass trunks-lane 2s             pass trunks-rfc 1s              pass spares-lane 1s
+    pass spares-rfc 3s              pass equivalence-final-lane 29s pass equivalence-final-rfc 33s
+    pass handoff 123s               pass scan-shift-lane 2s         pass scan-shift-rfc 10s
+    pass four-state-rtl 3s          pass four-state-final 11s       pass sim 37s
+    pass slow-nets 5s               pass doc-pins 6s                pass exit-report 2s
 
 Flat timing (``build/flat/timing_summary.txt``) and spread (``build/flat/skew_summary.txt``)::
 

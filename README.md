@@ -17,11 +17,14 @@ timed against `clk` (`runs/release22.rst`).
 
 ![Routed block, release 2.2: lanes 0 and 1, the top centre with its cache SRAMs, lanes 2 and 3](runs/rfc_routed_release22.png)
 
-**Hand-off: release 2.2 (commit `356d382`, run 161), signed off at both
+**Hand-off: release 2.2 (commit `35fc89d`, run 162), signed off at both
 levels: `make signoff` from a clean clone ends SIGNOFF PASS for the lane
 (29 checks: setup +0.157 ns slow, hold +0.056 ns fast, 28.5 mW) and the
 top (30 checks: setup +0.058 ns slow, hold +0.090 ns fast, 193.4 mW,
-drop 0.351 %), and all 21 project checks pass.** The release of `rst_n`
+drop 0.351 %), and all 21 project checks pass; sign-off's bench,
+gate-level, coverage and mutant checks take all twelve bench runs.** Run
+162 built run 161's layouts (commit `356d382`) again byte for byte; only
+the bench changed between them. The release of `rst_n`
 has a recovery slack of +0.405 ns slow, +0.555 ns typical and +0.633 ns fast at the core reset synchroniser, counted from
 the mean clock arrival like every port budget. Its open items are below.
 Run 159 (commit `370a9f4`) failed the top's `sdc` check for want of a port
@@ -32,11 +35,11 @@ levels but failed the project's flat timing on that recovery check
 taps and spare cells; it builds again from its commit (`git checkout
 bf0de98`, then `make signoff` repeats run 153), as release 2.0 does from
 `b0cac80` (run 115). The table gives release 2.1's figures (run 153) and
-release 2.2's (run 161); release 2.0's are in `runs/signoff.rst`. Every
+release 2.2's (run 162); release 2.0's are in `runs/signoff.rst`. Every
 layout stage runs at 8 threads whatever the command line says
 (`flow/threads.mk`).
 
-| target | specification | release 2.1 (run 153) | release 2.2 (run 161) |
+| target | specification | release 2.1 (run 153) | release 2.2 (run 162) |
 |---|---|---|---|
 | lane intake, cycles per block (bench, `workload` run) | at most 4.0 | 4.000, met | 4.000, met |
 | scale-1 output, cycles per row (bench) | at most 1.0 | 1.000, met | 1.000, met |
@@ -47,7 +50,7 @@ layout stage runs at 8 threads whatever the command line says
 | cells | about 130,000 (28,000 a lane, 18,000 top) | 113,040 at synthesis (19,250 a lane, 36,040 top); spares 638 a lane (1.90 % of its cell area) and 1,679 at the top (1.78 %) | 113,266 at synthesis (19,299 a lane, 36,070 top); spares 653 a lane (1.95 %) and 1,679 at the top (1.80 %) |
 | utilization at placement | 63% lane, 62% top centre | 63.4%, 64.4% | 63.4%, 64.4% |
 | static drop per rail | 2% at 1.25 times peak, 1.0% a level | top 0.760% VDD, 0.715% VSS (rails as drawn, at 1.25 x (192.2 + 11.9) mW; sign-off's drop 0.346%); the supply checks pass at both levels (`make supply-lane supply-rfc`) | top 0.698% VDD, 0.734% VSS (rails as drawn, at 1.25 x (193.4 + 11.9) mW; sign-off's drop 0.351%); the supply checks pass at both levels |
-| supply current density | 70% of the derated limit (35% of the Process Specification, section 2.15) | stand-in passes (`make supply-rfc`); sign-off's own currents read 0.705 mA/um on the top's Metal1; `tool:` row open | stand-in passes; sign-off's own currents read 0.565 mA/um on the top's Metal1; `tool:` row open |
+| supply current density | 70% of the derated limit (35% of the Process Specification, section 2.15) | stand-in passes (`make supply-rfc`); sign-off's own currents read 0.705 mA/um on the top's Metal1; `tool:` row open | stand-in passes; sign-off's own currents read 0.565 (VDD) and 0.656 mA/um (VSS) on the top's Metal1; `tool:` row open |
 | clock skew across the block | at most 0.7 ns | 0.564, 0.429, 0.358 ns; met | 0.622, 0.450, 0.357 ns; met |
 | trunk nets on the double rule | every trunk net | trunk checks pass at both levels | trunk checks pass at both levels |
 | DRC and LVS | clean | lane and top: pass; met | lane and top: pass; met |
@@ -64,12 +67,12 @@ hold blocks and commands in flight); nothing was padded or cut. Power on
 the workload is 192.2 mW at 165 MHz in release 2.0 and again 192.2 mW in
 release 2.1 (run 153, sign-off's figure for the top; the lane's own run
 gives 28.3 mW; 173.2 mW at 150 MHz in release 1.2), and 193.4 mW in
-release 2.2 (run 161; the lane's own run 28.5 mW). The spares' own share of it was not separated: their inputs are
+release 2.2 (run 162; the lane's own run 28.5 mW). The spares' own share of it was not separated: their inputs are
 tied and their outputs open, so they switch nothing but the lane's spare
 flops' clock pins, which are counted in the lane's clock power (5.5 mW).
-The bench, coverage and mutant draws pass at both levels (the top's draw
-catches 27 of 30 and its control draw 20 of 20, the lane's 28 of 30 and 18
-of 20). The placed netlists are proved equal to the RTL by the equivalence
+The bench, coverage and mutant draws pass at both levels on all twelve
+bench runs (run 162: the top's draw catches 27 of 30 and its control draw
+20 of 20, the lane's 28 of 30 and 17 of 20). The placed netlists are proved equal to the RTL by the equivalence
 checker, and the routed ones by sign-off's `equiv` and `rtl` checks. The
 flow's own mode gives the paths from `scan_en` and `test_mode` the tester's
 40 ns cycle by a multicycle (six `clk` periods, 36.36 ns at 6.060 ns); the
@@ -137,7 +140,7 @@ and `make signoff` there repeats run 96.
 
 - Global-route overflow at both levels (`flow-lane-grt-overflow`,
   `flow-rfc-grt-overflow`). The top keeps 1 track after repair in release
-  2.2 (run 161; 2 in run 158). In release 2.1 it kept 5 tracks after repair in run 153
+  2.2 (runs 161 and 162; 2 in run 158). In release 2.1 it kept 5 tracks after repair in run 153
   at the tag SRAM's south-west corner (1 in release 2.0, 2 in run 142); the
   lane keeps 4 beside its SRAM pairs' east corners, where the pairs' edge
   cuts the gcells (4 in release 2.0, 1 in release 1.2). Both detailed
@@ -179,8 +182,8 @@ and `make signoff` there repeats run 96.
   worst path outside the SRAM reads is the resampler's vertical filter,
   +0.152 ns in run 103), so their placement regions, which had raised the
   lane's congestion, stay off.
-- The top's setup slack at sign-off is +0.058 ns in release 2.2 (run
-  161), 38 ps below release 2.1's +0.096 ns (the bar is 20 ps) and 60 ps
+- The top's setup slack at sign-off is +0.058 ns in release 2.2 (runs
+  161 and 162), 38 ps below release 2.1's +0.096 ns (the bar is 20 ps) and 60 ps
   below release 2.0's: its worst path is the data SRAM `g_data[4]`'s read
   into `g_capture[1]`, whose SRAM clock the tree stage holds within 0.65
   ns of the latest register (`runs/release22.rst`).
@@ -195,7 +198,7 @@ and `make signoff` there repeats run 96.
 - The metal-only stage has been run on the routed lane only, not on the
   top.
 - CI took 20.4 to 22.7 minutes in release 2.1 (commits `77a2187`, `d09dd61`) and 51 minutes
-  for commit `356d382` beside a sign-off run, far over the 15 minutes it is to stay near: the SRAM drivers' trials on global routes at the top's tree
+  for commit `356d382` and 58 minutes for `35fc89d`, each beside a sign-off run, far over the 15 minutes it is to stay near: the SRAM drivers' trials on global routes at the top's tree
   stage take about 6 minutes in release 2.1 and 23 minutes in release 2.2.
 - Release 2.2: at placement the clocks are ideal and the path from
   `rst_n` to the core reset synchroniser is not yet repaired, so its
@@ -205,10 +208,8 @@ and `make signoff` there repeats run 96.
   do. The core reset still clears the front end's first synchroniser pair
   at once, since the bench's `core_reset` run discards an acknowledge that
   has reached the synchroniser's output; only `cfg_ack` takes that pair's
-  outputs (`runs/release22.rst`). Sign-off runs eleven of the bench's
-  twelve earlier runs and `wide_picture`; `mixed` seed 2 runs in CI
-  (`tool:` row in `signoff/pending`). Top SRAM offsets as routed are 0.134
-  to 0.309 ns (run 161, `make sram-offsets`).
+  outputs (`runs/release22.rst`). Top SRAM offsets as routed are 0.134
+  to 0.309 ns (runs 161 and 162, slow corner, `make sram-offsets`).
 
 ## Running
 
@@ -222,8 +223,8 @@ holds the results to the floorplan, constraints, equivalence, stage
 figures, trunk rule, goals (the period among them), scan shift, four-state
 runs, flat timing and flat skew and clock parts, the spares' reach, the
 metal-only stage on the lane, the hand-off views, the split-capture bench of the register port, the edge
-testbenches, the whole bench and the checks' bad inputs (48 steps). For commit `356d382` it passed all
-48 steps in 51 minutes on 15 cores beside a sign-off run. For commits `77a2187` and `d09dd61` it
+testbenches, the whole bench and the checks' bad inputs (48 steps). For commit `35fc89d` it passed all
+48 steps in 58 minutes on 15 cores beside a sign-off run (51 minutes for `356d382`). For commits `77a2187` and `d09dd61` it
 passed all 43 steps in 20.4 and 22.7 minutes, with nothing else running (23.2 minutes for
 `f9f5a6d` beside other runs; 15.4 minutes for commit `883b830`, which
 failed the flat skew check): the top's tree stage now takes about 6.5 minutes in
@@ -244,7 +245,7 @@ whole sign-off of the lane and the top with `--record`, the project's
 supply, flat timing, skew and clock-parts, trunk, hand-off, scan,
 simulation and slow-net checks, and writes the pin tables and the exit
 criteria (`doc/signoff.rst`). Run 115 took 57 minutes, run 142 55, run 153
-66 and run 161 about 180 (each of the last two with CI running beside it).
+66, run 161 about 180 and run 162 146 (each of the last three with CI running beside it).
 
 The project needs the installed sign-off command `signoff` (configured in
 `signoff/`), OpenROAD-flow-scripts, OpenROAD, Yosys, Verilator, KLayout,
