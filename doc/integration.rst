@@ -30,7 +30,7 @@ with release 1.2's function and cycle behaviour at every port. ``make handoff`` 
 levels' views into ``build/handoff``: the merged GDS, the LEF, Liberty at the slow, typical and
 fast corners, the power-connected netlist, SPEF at each corner, the SDC of each mode at each
 corner, the taps with their currents from the supply check, and each level's spare list
-(``rfc_lane_spares.csv``, ``rfc_top_spares.csv``); its ``MANIFEST`` names release 2.1 and the
+(``rfc_lane_spares.csv``, ``rfc_top_spares.csv``); its ``MANIFEST`` names the release and the
 commit that built the views, and gives the SHA-256 of every file (in run 153 the top's GDS is
 ``8106db1d`` and the lane's ``28f6de17``).
 

@@ -193,3 +193,8 @@ draw catches 17 of 20 (18 in run 161): its survivors are the resampler's pass fl
 walker's parity flag without reset (94, 108) and the latency monitor's start pointer (97),
 the same three as in release 1.1 (``runs/signoff.rst``); the bar is 70 %. Slack, power,
 drop and the flat figures equal run 161's, on the same layouts.
+
+The top's hand-off manifest in runs 161 and 162 named release 2.1, the release setting of
+the hand-off rules not having been moved on; from commit ``d6c018c`` it names release 2.2.
+``make handoff`` at ``d146b90`` on run 162's build wrote the same views (top GDS
+``55144091``) under a manifest that names release 2.2, and its read-back checks passed.
