@@ -23,8 +23,9 @@ levels: `make signoff` from a clean clone ends SIGNOFF PASS for the lane
 top (30 checks: setup +0.058 ns slow, hold +0.090 ns fast, 193.4 mW,
 drop 0.351 %), and all 21 project checks pass; sign-off's bench,
 gate-level, coverage and mutant checks take all twelve bench runs.** Run
-162 built run 161's layouts (commit `356d382`) again byte for byte; only
-the bench changed between them. The release of `rst_n`
+162 built run 161's layouts (commit `356d382`) again byte for byte;
+between the two commits only the bench, the sign-off configurations' run
+lists, the open-item list and the records changed. The release of `rst_n`
 has a recovery slack of +0.405 ns slow, +0.555 ns typical and +0.633 ns fast at the core reset synchroniser, counted from
 the mean clock arrival like every port budget. Its open items are below.
 Run 159 (commit `370a9f4`) failed the top's `sdc` check for want of a port
