@@ -199,7 +199,7 @@ and `make signoff` there repeats run 96.
 - The metal-only stage has been run on the routed lane only, not on the
   top.
 - CI took 20.4 to 22.7 minutes in release 2.1 (commits `77a2187`, `d09dd61`) and 51 minutes
-  for commit `356d382` and 58 minutes for `35fc89d`, each beside a sign-off run, far over the 15 minutes it is to stay near: the SRAM drivers' trials on global routes at the top's tree
+  for commit `356d382` and 58 minutes for `35fc89d`, each beside a sign-off run, and 56 minutes for `9af7507` alone, far over the 15 minutes it is to stay near: the SRAM drivers' trials on global routes at the top's tree
   stage take about 6 minutes in release 2.1 and 23 minutes in release 2.2.
 - Release 2.2: at placement the clocks are ideal and the path from
   `rst_n` to the core reset synchroniser is not yet repaired, so its
@@ -225,7 +225,8 @@ figures, trunk rule, goals (the period among them), scan shift, four-state
 runs, flat timing and flat skew and clock parts, the spares' reach, the
 metal-only stage on the lane, the hand-off views, the split-capture bench of the register port, the edge
 testbenches, the whole bench and the checks' bad inputs (48 steps). For commit `35fc89d` it passed all
-48 steps in 58 minutes on 15 cores beside a sign-off run (51 minutes for `356d382`). For commits `77a2187` and `d09dd61` it
+48 steps in 58 minutes on 15 cores beside a sign-off run (51 minutes for `356d382`), and for
+`9af7507` in 56 minutes with nothing else running. For commits `77a2187` and `d09dd61` it
 passed all 43 steps in 20.4 and 22.7 minutes, with nothing else running (23.2 minutes for
 `f9f5a6d` beside other runs; 15.4 minutes for commit `883b830`, which
 failed the flat skew check): the top's tree stage now takes about 6.5 minutes in
